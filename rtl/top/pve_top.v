@@ -1,0 +1,118 @@
+// ASTRAGAL-PVE block: four lanes, the shared command contexts with their
+// crossbar, the chain unit with the abort sweep, the event queue, the command
+// post port and the AHB-Lite register file on the fabric clock.
+module pve_top #(
+    parameter EVQ_DEPTH   = 16,
+    parameter SCAN_CHAINS = 20
+) (
+    input  wire                   core_clk,
+    input  wire                   core_rst_n,
+    input  wire                   fab_clk,
+    input  wire                   fab_rst_n,
+
+    // test
+    input  wire                   scan_en,
+    input  wire                   test_mode,
+    input  wire [SCAN_CHAINS-1:0] scan_in,
+    output wire [SCAN_CHAINS-1:0] scan_out,
+
+    // receive streams, lane 0 to 3
+    input  wire                   rx0_valid,
+    output wire                   rx0_ready,
+    input  wire [127:0]           rx0_data,
+    input  wire                   rx0_last,
+    input  wire [4:0]             rx0_bytes,
+    input  wire [8:0]             rx0_qid,
+    input  wire                   rx1_valid,
+    output wire                   rx1_ready,
+    input  wire [127:0]           rx1_data,
+    input  wire                   rx1_last,
+    input  wire [4:0]             rx1_bytes,
+    input  wire [8:0]             rx1_qid,
+    input  wire                   rx2_valid,
+    output wire                   rx2_ready,
+    input  wire [127:0]           rx2_data,
+    input  wire                   rx2_last,
+    input  wire [4:0]             rx2_bytes,
+    input  wire [8:0]             rx2_qid,
+    input  wire                   rx3_valid,
+    output wire                   rx3_ready,
+    input  wire [127:0]           rx3_data,
+    input  wire                   rx3_last,
+    input  wire [4:0]             rx3_bytes,
+    input  wire [8:0]             rx3_qid,
+
+    // validated streams to the placement DMA, lane 0 to 3
+    output wire                   dma0_valid,
+    input  wire                   dma0_ready,
+    output wire [127:0]           dma0_data,
+    output wire                   dma0_last,
+    output wire [4:0]             dma0_bytes,
+    output wire                   dma0_poison,
+    output wire [10:0]            dma0_slot,
+    output wire [8:0]             dma0_qid,
+    output wire [23:0]            dma0_offset,
+    output wire [7:0]             dma0_type,
+    output wire [3:0]             dma0_flags,
+    output wire                   dma1_valid,
+    input  wire                   dma1_ready,
+    output wire [127:0]           dma1_data,
+    output wire                   dma1_last,
+    output wire [4:0]             dma1_bytes,
+    output wire                   dma1_poison,
+    output wire [10:0]            dma1_slot,
+    output wire [8:0]             dma1_qid,
+    output wire [23:0]            dma1_offset,
+    output wire [7:0]             dma1_type,
+    output wire [3:0]             dma1_flags,
+    output wire                   dma2_valid,
+    input  wire                   dma2_ready,
+    output wire [127:0]           dma2_data,
+    output wire                   dma2_last,
+    output wire [4:0]             dma2_bytes,
+    output wire                   dma2_poison,
+    output wire [10:0]            dma2_slot,
+    output wire [8:0]             dma2_qid,
+    output wire [23:0]            dma2_offset,
+    output wire [7:0]             dma2_type,
+    output wire [3:0]             dma2_flags,
+    output wire                   dma3_valid,
+    input  wire                   dma3_ready,
+    output wire [127:0]           dma3_data,
+    output wire                   dma3_last,
+    output wire [4:0]             dma3_bytes,
+    output wire                   dma3_poison,
+    output wire [10:0]            dma3_slot,
+    output wire [8:0]             dma3_qid,
+    output wire [23:0]            dma3_offset,
+    output wire [7:0]             dma3_type,
+    output wire [3:0]             dma3_flags,
+
+    // command post from the transmit engine
+    input  wire                   cmd_valid,
+    output wire                   cmd_ready,
+    input  wire [10:0]            cmd_queue,
+    input  wire [15:0]            cmd_cid,
+
+    // error and abort events to the completion engine
+    output wire                   evt_valid,
+    input  wire                   evt_ready,
+    output wire [3:0]             evt_code,
+    output wire [10:0]            evt_queue,
+    output wire [15:0]            evt_cid,
+    output wire [7:0]             evt_detail,
+
+    // AHB-Lite slave on fab_clk
+    input  wire                   ahb_hsel,
+    input  wire [31:0]            ahb_haddr,
+    input  wire [1:0]             ahb_htrans,
+    input  wire                   ahb_hwrite,
+    input  wire [2:0]             ahb_hsize,
+    input  wire [31:0]            ahb_hwdata,
+    input  wire                   ahb_hready,
+    output wire [31:0]            ahb_hrdata,
+    output wire                   ahb_hreadyout,
+    output wire                   ahb_hresp
+);
+
+endmodule
