@@ -1,0 +1,135 @@
+Memory plan
+===========
+
+The engine keeps four tables in SRAM. The new memory release withdraws the
+256x64 single-port macro (``fakeram_256x64``), which the first plan used for
+both 64-bit tables, so those two are rebanked on the 128x64 macro. The other
+two tables keep their shapes. This page gives each table's old and new
+banking and the read path of each, edge by edge.
+
+Tables
+------
+
+================================ ======== ======================= ================================== =====
+table                            level    old banking             new banking                        count
+================================ ======== ======================= ================================== =====
+queue contexts, 512 x 64         lane     2 x fakeram_256x64      4 x fakeram7_128x64, bank = qid[1:0] 16
+quarantine buffer, 64 x 256      lane     1 x fakeram7_64x256     unchanged                          4
+command contexts, 2048 x 64      top      8 x fakeram_256x64      16 x fakeram7_128x64,              16
+                                                                  bank = slot[3:0], word = slot[10:4]
+chain heads and tails, 2048 x 39 top      1 x fakeram7_2048x39    unchanged                          1
+================================ ======== ======================= ================================== =====
+
+That is 5 macros in each lane and 17 at the top, 37 in all. Each stands
+behind a wrapper (``sram_128x64``, ``sram_64x256``, ``sram_2048x39``) whose
+read data is valid in the cycle after the access. The kit ships no
+simulation model for the 128x64 and 64x256 shapes, and its 2048x39 model ORs
+a write into the old word, so we keep our own models of all three, in which a
+write replaces the word and the read returns the word before the write.
+
+The macros have a typical Liberty view only. We time them with a 10% derate,
+so their 218 ps read becomes 240 ps at sign-off.
+
+Sizes of the macros, from their abstracts:
+
+=================== ================ ===========================================
+macro               size (um)        pins
+=================== ================ ===========================================
+fakeram7_128x64     16.72 x 21.60    all on the left edge, M4
+fakeram7_64x256     33.25 x 46.80    all on the left edge, M4
+fakeram7_2048x39    20.33 x 166.60   all on the left edge, M4
+=================== ================ ===========================================
+
+Why these shapes
+~~~~~~~~~~~~~~~~
+
+The 128x64 shape keeps a context word in one macro word, so a change stays one
+read-modify-write. The 256x32 and 256x34 shapes would split a word across two
+macros that must both be written, and the 256x256 shape would turn each
+64-bit change into a 256-bit read-modify-write and give too few banks for
+four lanes' lookups and commits. Banking the command contexts on the slot's
+low bits keeps consecutive slots in different banks, so a burst of commands
+spreads over all 16.
+
+Queue contexts (lane)
+---------------------
+
+A PDU's queue context is read once, in the cycle after its first beat is
+accepted. The lane registers ``rx_qid`` with the beat and drives the bank
+select and word address from that register.
+
+==== ============================================================================
+edge lane queue context read
+==== ============================================================================
+0    first beat in the input register; qid decoded to bank qid[1:0], word qid[8:2]
+1    SRAM bank captures the address (ce high, we low)
+2    read data (240 ps) through the 4-way bank select into the context register
+==== ============================================================================
+
+A quarantine is a read-modify-write of the same word: read at one edge, the
+quarantined bit set and the word written at the next. Firmware accesses use
+the cycles that no PDU needs, and never stall the PDU stream.
+
+Quarantine buffer (lane)
+------------------------
+
+Written once per failed PDU (32 bytes in one write) and read by firmware one
+32-bit word at a time. Its read path is not timing critical: the data is
+captured into the management response register one cycle after the access.
+
+Command contexts (top)
+----------------------
+
+Every lane looks up the context of each PDU that names a command, and must
+have it within five core cycles of the request leaving it, because the
+placement engine's credit loop is sized for that.
+
+==== ============================================ =========================================
+edge place                                        register
+==== ============================================ =========================================
+0    lane, east edge                              request leaves the lane's output register
+1    top, crossbar at the column's middle height  request captured after the channel
+2    top, beside the bank                         arbitration done, bank command register
+3    macro                                        address captured by the SRAM
+4    top, crossbar                                read data through the 16-way bank select
+5    lane, east edge                              context in the lane's response register
+==== ============================================ =========================================
+
+Edge 3 to edge 4 is the tightest cycle: 240 ps of SRAM, up to about 180 um of
+wire to the crossbar and the 16-way select, about 555 ps of the 909. A change
+(commit, claim, link edit, abort, firmware write) reads at edge 3, modifies
+the word in the same cycle and writes it at edge 4. That path runs from the
+SRAM's output through the bank controller's modify logic back to its own
+input, about 615 ps. The bank is therefore busy for one cycle on a lookup and
+for two on a change, and a request that follows a change reads the written
+word. A commit's answer (applied or not) returns on the lookup's schedule.
+
+Uncontended means that no other request takes the bank in the cycles that
+this one needs. Under contention each bank serves its requesters in round
+robin, and a requester's requests complete in order, so a lane's lookups
+return in the order they left.
+
+Chain table (top)
+-----------------
+
+The chain unit alone uses the 2048 x 39 table, one job at a time. A read is
+captured by the SRAM at one edge and the word is registered in the chain unit
+at the next; a write follows one edge later. The strip stands on the top
+column's east side, next to the chain unit, and no lane reaches it.
+
+Hold at the macro inputs
+------------------------
+
+Each SRAM input needs 50 ps of hold, plus the 10 ps of hold uncertainty at
+the fast corner, which a register beside the macro does not give. The layout
+therefore adds one to a few hold buffers on each input: 1,220 inputs at the
+top and 556 in each lane. The macros' pin edges face the logic with room for
+those buffers.
+
+Withdrawn macro
+---------------
+
+A set-up step makes the run-time copy of the ASAP7 platform without any file
+of the withdrawn macro, and synthesis and the layout read only that copy. A
+script fails if the withdrawn name appears in any source, netlist, LEF, DEF or
+GDS of the build or of the repository.

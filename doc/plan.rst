@@ -1,0 +1,163 @@
+ASTRAGAL-PVE design plan
+========================
+
+ASTRAGAL-PVE checks every NVMe/TCP PDU that the receive TCP engine hands over
+on the four lanes of one 400GbE port, and forwards the good ones to the
+placement DMA. The chip carries two of these blocks, one per port. The block
+is closed in ASAP7 at 1.1 GHz on the new SRAM release, which withdraws the
+256x64 single-port macro.
+
+This plan is the specification. The ports, checks, contexts, events,
+registers and resets are in the interface specification, the tables and
+their read paths in the memory plan, and the review of this plan in the
+design review. Here we cover the structure, the clocks, the floorplan, the
+power grid and the sizes and margins that follow from them.
+
+Structure
+---------
+
+The block has two levels. ``pve_lane`` is hardened once and placed four
+times (``u_lane0`` to ``u_lane3``). ``pve_top`` holds the lanes and the state
+that all lanes share.
+
+Each lane is a straight pipeline from west to east. A beat enters the input
+register, the header is captured from the first two beats and checked
+against the queue's context, both digests are computed on the incoming beats,
+and the command's context is looked up in the top. The beats wait in a delay
+line until the verdict is known, are realigned to the data offset and leave
+on the dma stream. Commits go back to the top in PDU order.
+
+The top holds the 2,048 command contexts in 16 banks behind a crossbar, the
+chain unit with the chain table and the abort sweep, the event queue, the
+command post port and the AHB-Lite register file with its bridge to the core
+clock.
+
+========================= ============================================= =========================
+unit                      job                                           memories
+========================= ============================================= =========================
+``lane_rx``               input register, skid buffer
+``lane_hdr``              header capture, fields, checks
+``lane_qctx``             queue contexts                                4 x 128x64
+``lane_hcrc``             header digest
+``lane_dcrc``             data digest, 128 bits a cycle
+``lane_cmd``              lookups, in-order commits, in-flight merge,
+                          sweep requests
+``lane_dly``              delay line
+``lane_align``            data realign to PDO
+``lane_tx``               output register, skid buffer, poison
+``lane_qbuf``             quarantine buffer                             1 x 64x256
+``lane_ctl``              counters, status, management, events
+``top_xbar``              crossbar: ten requesters, sixteen banks
+``top_cctx``              command contexts and bank controllers         16 x 128x64
+``top_chain``             chains, posts, the sweep                      1 x 2048x39
+``top_evq``               event queue, ``EVQ_DEPTH`` entries
+``top_cmdin``             command post port
+``top_ahb``               AHB-Lite slave, registers, bridge
+``top_rst``               reset synchronisers
+========================= ============================================= =========================
+
+Clocks and modes
+----------------
+
+``core_clk`` (909 ps, 1.1 GHz) runs the lanes and the top's shared state.
+``fab_clk`` (2.0 ns, 500 MHz, asynchronous to it) runs only the AHB slave and
+the fabric half of the bridge.
+
+The only crossings are the bridge's request and busy levels, each through a
+two-flop synchroniser (``cell_sync``), the bridge's held address and data,
+which the core side takes only after its synchronised request rises, and the
+core-ready status. Each is bounded in the constraints by
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``. We use
+no clock groups, so every other path between the clocks would show up as a
+violation.
+
+Both resets are asserted asynchronously and released synchronously by
+``top_rst``. Every other register resets synchronously, so that every flop
+can become a scan flop. The core reset reaches each lane through a register,
+as a synchronous reset.
+
+=========== ================================= ==================================
+mode        clocks                            case analysis
+=========== ================================= ==================================
+``func``    core_clk 909 ps, fab_clk 2.0 ns    scan_en 0, test_mode 0
+``shift``   both clocks 10 ns, own ports       scan_en 1, test_mode 1
+=========== ================================= ==================================
+
+Targets are timed at SS, 0.63 V, 100 C with 5% on-chip variation early and
+late, 25 ps of setup and 10 ps of hold uncertainty. Hold is also timed at
+FF. The SRAMs have a typical view only and carry a 10% derate.
+
+Clock gates are the wrapped ICG, with its test enable on ``test_mode``. They
+sit on the delay line, the header capture, the event queue entries and the
+register file, where wide registers load only now and then.
+
+Scan
+~~~~
+
+Scan is full: every register but the synchronisers' first stages becomes an
+SDFH scan flop after the floorplan, and the chains are stitched by location
+after a first global placement. ASAP7's scan flop has only an inverted
+output, so a chain may invert. Each lane has four chains and the top has
+twenty ports: sixteen pass through the lanes, three cover the top's
+``core_clk`` registers and one its ``fab_clk`` registers. Chains never mix
+clocks and never end on a synchroniser's first stage.
+
+Floorplan
+---------
+
+The outline is portrait, about 1 : 1.6, so that four lanes stacked north to
+south each keep the 46.8 um quarantine macro and a full width of logic.
+
+::
+
+   north: cmd_, evt_, ahb_, scan, clocks (over the top column)
+   +----+------------------------------+--+---------------------------+----+
+   | rx |  u_lane0                     |ch|  top column               | dma|
+   | 0  |                              |  |  AHB, bridge, evq, cmdin  | 0  |
+   |    +------------------------------+  |  bank stack A | B  chain  |    |
+   | rx |  u_lane1                     |  |  (MY)  spine (R0) + sweep | dma|
+   | 1  |                              |  |        crossbar   2048x39 | 1  |
+   |    +------------------------------+  |        (middle)   strip   |    |
+   | rx |  u_lane2                     |  |                           | dma|
+   |    +------------------------------+  |                           |    |
+   | rx |  u_lane3                     |  |                           | dma|
+   +----+------------------------------+--+---------------------------+----+
+
+The lanes are one abstract in R0, stacked in lane order with 8 um channels
+(the limit is 12). Their rx pins face the top's input buffers on the west
+edge. Their dma pins, lookup and commit ports, event, sweep and management
+ports, clock, reset and scan pins are on the east edge, facing the top
+column. Inside a lane the data flows west to east. The lane's macros sit on
+its north and south edges with their pins facing the logic, staggered along
+the lane so that their 4 to 5 um halos never face each other across it.
+
+The top column holds the 16 banks in two stacks of eight over the full
+height, pins facing a shared spine of bank controllers (west stack mirrored,
+east stack R0). The crossbar sits at the spine's middle height, so that no
+lane and no bank is more than about 180 um from it. The 2048 x 39 strip
+stands on the column's east side with the chain unit between it and the
+banks. The AHB slave, bridge, event queue and command port sit at the north
+end under their pins. The dma outputs cross the column on M6 over the macros
+to their output buffers at the east edge.
+
+Layers and power
+----------------
+
+Lanes route on M1 to M6 and bring their supply pins out on M6. The top
+routes on M1 to M7, crossing the lanes on M7 only. M8 and M9 carry the top's
+power mesh, and M7 straps reach down to the lanes' M6 pins.
+
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add: 1.0% inside a lane and 2.0% at the top. For the drop
+analysis each macro of 128 words or fewer counts 1.0 mW, each 64x256 1.5 mW
+and the 2048x39 3 mW, all active.
+
+Sizes
+-----
+
+The first estimate was about 26,000 cells per lane and 17,000 of the top's
+own, 121,000 in all, with 37 macros. The review expected the bank
+controllers and crossbar to take the top past 20,000. ``EVQ_DEPTH`` (8 to 32,
+16 planned) moves the top's size most, and is set once at trial synthesis to
+bring the top nearest its estimate. Below eight a long sweep stalls on the
+completion engine.
