@@ -1,0 +1,233 @@
+Lane design
+===========
+
+A lane takes one 128-bit beat per cycle from its rx stream and never stalls
+in steady state, across PDU boundaries too. Beats are issued from a two-beat
+input buffer into a pipeline that cannot stall: a beat is issued only while
+the delay line has room for it, and a first beat only while the verdict
+pipeline can take one more PDU. Every beat is written into the delay line
+and, at the same time, passes the header unit, the digest units and the pad
+check. The verdict pipeline collects one result of each kind per PDU, in PDU
+order, and releases the PDU's beats from the delay line to the aligner and
+the output register.
+
+Cycles below count from the rising edge at which the first beat is accepted
+on the rx stream (edge 0), with the lane idle and the top answering lookups
+and commits in five cycles.
+
+=============================================== ========
+event                                           edge
+=============================================== ========
+first beat issued into the beat register        1
+queue context word read (macro clocked)         2
+header complete, checks start                   3
+lookup request loaded into its output register  3
+header record to the verdict pipeline           5
+lookup response in the response register        8
+decision (beats released)                       9
+final verdict of a two-beat PDU, commit loaded  10
+commit response in the response register        15
+=============================================== ========
+
+Measured latencies, rx handshake to dma handshake, in a unit simulation of
+the lane against a top model with five-cycle lookups and commits (that
+testbench is not kept in the repository; the top-level testbench checks the
+stream behaviour):
+
+========================================== =========================== ======
+PDU                                        from                        cycles
+========================================== =========================== ======
+CapsuleResp, 2 beats                       first rx beat to dma beat   19
+CapsuleResp, 2 beats                       last rx beat to dma beat    18
+C2HData, digests on, any length            first rx beat to first dma  15
+C2HData, digests on, any length            last rx beat to last dma    16
+========================================== =========================== ======
+
+The lookup round trip reads 5 in LOOKUP_MAX when uncontended. A commit leaves
+one cycle after the final verdict and its answer releases the PDU's last beat
+two cycles before it reaches the dma port.
+
+Input and issue (lane_rx)
+-------------------------
+
+``rx_ready`` is a register, set while the two-entry input buffer will still
+have a free entry after the current cycle, so a beat arriving in the cycle
+after ``rx_ready`` falls always has room. The buffer head is issued into the
+beat register when three counters allow it: beats issued and not yet out of
+the delay line (at most 20), PDUs issued and not yet out of the delay line
+(at most 11), and PDUs issued and not yet taken by the verdict pipeline (at
+most 8). Because nothing after the issue stalls, every per-PDU FIFO behind
+it is sized by these limits and has no full check. ``rx_bytes`` is not used,
+since PLEN and DATAL give every boundary that the lane needs.
+
+Queue contexts (lane_qctx)
+--------------------------
+
+The 512 contexts sit in four 128x64 macros, bank = qid[1:0], with every
+macro input driven from a register. A first beat loads its bank's input
+register at the edge at which it enters the beat register, the macro reads at
+the next edge and the word is registered at the one after, ready when the
+header is complete. A PDU therefore uses the word as read two cycles after
+its first beat is accepted when the lane is not stalled, and later when the
+issue waits. The specification leaves the order of a firmware write and a
+PDU free, so this does not change any outcome.
+
+Quarantine marks and firmware accesses share one read-modify-write engine
+(read, two cycles, modify and write), which uses a bank only in a cycle that
+no PDU read takes; PDU reads come at most every second cycle, so the engine
+waits one cycle at most per access. A firmware write of one half is a
+read-modify-write of the word. After reset all four macros are written with
+zero for 128 cycles, and ``lane_ready``, ``rx_ready`` and ``mg_ready`` stay
+low until then. Only context bits [9:0] are used by the lane. Bit 7 is not
+defined by the specification and is kept as written.
+
+Header and header digest (lane_hdr, lane_hcrc)
+----------------------------------------------
+
+The first two beats are captured in registers behind clock gates. The
+lookup request is formed while the second beat is in the beat register (the
+command ID of a CapsuleResp is in that beat), so it leaves at edge 3. The
+checks of codes 12, 3 to 8 run in the next cycle on the captured header and
+the queue word, and the cycle after picks the first failing one, with the
+header digest result, as the header record.
+
+The header digest folds bytes 0 to 15 into a CRC32C register in the cycle
+after they are captured and bytes 16 to 23 one cycle later, then compares
+with bytes 24 to 27. It is used only when the queue enables header digests.
+
+Data digest and pad check (lane_dcrc)
+-------------------------------------
+
+Bytes outside ``[PDO, PDO+DATAL)`` are zeroed and each beat is folded in one
+128-bit step. For the first data beat with ``j`` leading zero bytes the step
+starts from the constant ``0xFFFFFFFF * x^(-8j) mod P`` (a table of 16), so
+the leading zeros cost nothing. The ``k`` trailing zero bytes of the last
+data beat are removed after the step by multiplying the register by
+``x^(-8k) mod P`` in four conditional constant steps, two per cycle. The
+received digest is taken from the four bytes after the data, over two beats
+where it straddles them. The geometry (first and last data beat and byte) is
+computed from PDO and DATAL as the second beat passes, so every beat is
+masked one cycle after the beat register.
+
+=========================== ===============================================
+stage                       work
+=========================== ===============================================
+mask                        byte masks, pad bytes, received digest bytes
+step                        128-bit CRC32C step
+correct 1                   trailing bytes, 1 and 2
+correct 2                   trailing bytes, 4 and 8, compare
+=========================== ===============================================
+
+The digest result of a PDU is ready four cycles after its last beat leaves
+the beat register. The pad check ORs the bytes between ``24 + 4*HDGSTF`` and
+PDO as they pass and gives its result once the beat holding PDO has passed,
+or at the last beat. With PDO up to 255 that is beat 15 at the latest.
+
+Verdict and command client (lane_cmd)
+-------------------------------------
+
+Lookups are read only. A lookup request queue of eight feeds the output
+register; at most four lookups are loaded and not yet used by a verdict, and
+the four-entry response FIFO behind the response register can therefore
+never overflow although ``lk_rsp_valid`` has no ready. The response is
+captured straight from the port into the response register. A PDU whose type
+names no command passes the request queue without a lookup.
+
+Verdicts are taken one PDU at a time, in PDU order, in three steps:
+
+#. Match, once the header record, the pad result and, where needed, the
+   lookup response are in. The PDU's slot is looked up among the commits in
+   flight and its queue among the quarantine marks not yet seen by every
+   later PDU.
+#. Decision, in the next cycle. The command context as the lane sees it is
+   the newest commit in flight of the slot, or else the looked-up word. The
+   CMD and OFFSET checks run on it, and the PDU is released to the delay line
+   as forwarded or discarded.
+#. Final verdict, once the data digest result is in, in the same cycle as the
+   decision at the earliest. It sends the commit, the event and, for a fatal
+   PDU, the quarantine mark and the sweep request, and enters the commit in
+   the table of commits in flight.
+
+The match of the next PDU runs in the cycle of the final verdict at the
+earliest; the decision then takes that verdict's commit and quarantine mark
+from registers, so it sees every earlier commit of its lane. A headers-only
+PDU takes two cycles from match to final verdict, and PDUs with other slots
+can follow one per cycle, which lets the pipeline catch up after a slow
+lookup.
+
+A commit in flight is kept until it is acknowledged and every lookup that was
+loaded before the acknowledgement has been matched. The table has one entry
+fewer than the PDUs in flight (10), which is the most that can be needed, so
+it never holds up a final verdict for good. A DDGST error turns ADVANCE into
+FAIL (or ADVANCE_RETIRE into FAIL_RETIRE), and the entry then shows the
+command as failed, which sets flag [2] of later PDUs of the command.
+
+A fatal PDU's quarantine mark is kept until the engine in ``lane_qctx`` has
+issued its write and every PDU issued up to that edge has been matched; any
+PDU of the queue matched in that time is dropped. Two marks are held, and a
+third fatal PDU waits. A sweep request leaves once its PDU's event has been
+sent and every commit made before it has been acknowledged; two requests can
+wait in the lane.
+
+Rules decided here, where the interface specification leaves room:
+
+* A PDU on a quarantined queue, or after a fatal PDU of its queue, is dropped
+  before any check, DISABLED included.
+* Events leave from ``lane_cmd``, which orders them with the commits and the
+  sweep requests.
+* PDU_COUNT, PDU_FORWARDED, PDU_ERRORS and PDU_DROPPED count at the final
+  verdict. A DDGST PDU counts both as forwarded and as an error.
+* A counter write clears the counter; an event in the same cycle is counted
+  after the clear. LOOKUP_MAX holds 8 bits (up to 255 cycles), read as a
+  32-bit register.
+
+Delay line (lane_dly)
+---------------------
+
+Every issued beat is written into one of 20 entries, each behind its own
+clock gate. A beat leaves once its PDU has been decided; the last beat also
+waits for the final verdict and, when the PDU commits, for the commit's
+answer, which gives the poison. The depth follows from a stream of
+headers-only CapsuleResps: their last beat waits for the RETIRE answer,
+about 13 cycles after it was issued, and beats keep arriving one per cycle.
+Sixteen entries sustain one such PDU every two cycles with five-cycle lookups
+and commits; 20 entries and 11 PDUs keep the full rate with six-cycle
+round trips and give about 89% of it at seven cycles. A large PDO delays the
+decision until the pad check has passed the beat that holds PDO (beat 15 for
+PDO 255); the rate of a stream of PDUs with PDO near 255 has not been
+measured and is expected to be below the full rate.
+
+Realignment and output (lane_align, lane_tx)
+--------------------------------------------
+
+Output beat ``j`` of a C2HData is PDU bytes ``PDO+16j`` to ``PDO+16j+15``,
+formed from the carry register (the previous beat) and the current beat by a
+16-byte rotator, and is sent as input beat ``PDO/16 + j + 1`` arrives. The
+last output beat waits for the PDU's last input beat, which brings the
+poison. When the data ends in the last input beat, the last output is formed
+from the carry alone in the next cycle, which can only bring the next PDU's
+first beat and so never needs an output of its own. When one digest-only beat
+follows, the last output is kept in the carry register until that beat
+arrives. Bytes past DATAL are zero. A CapsuleResp or R2T leaves as one beat
+formed with a rotation of 8 from its two beats. The descriptor goes on the
+first output beat. ``lane_tx`` is the output register with a skid register
+behind a registered ready, and its sideband is reset so that no dma control
+output is unknown after reset.
+
+Quarantine buffer and management (lane_qbuf, lane_ctl)
+------------------------------------------------------
+
+The first two beats of each PDU are captured as they leave the delay line.
+When the PDU's last beat carries an error code, bytes 0 to 27 and the verdict
+word are written at the tail of the ring, or QBUF_DROPPED counts the header
+when all 64 entries are in use. A QBUF_POP in the same cycle as a new header
+is taken first, so a full buffer keeps the new header and an empty one does
+not lose it. Firmware reads wait for a cycle without a header write.
+
+The management port takes one access at a time. ``mg_ready`` is a register.
+An access is decoded in the cycle after it is taken; a register access is
+answered in the next cycle, a context or buffer access after the memory
+access. Lane-local addresses are AHB address
+bits [13:0]. An address outside the map, an address not aligned to a word, a
+write to QBUF, LANE_STATUS or QBUF_HEAD, and 0x1800 to 0x1FFF and 0x2024 to
+0x3FFF end with ``mg_rsp_error``. A read of QBUF_POP returns 0.

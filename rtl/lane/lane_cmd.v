@@ -1,0 +1,844 @@
+// Command-context client and verdict pipeline. Lookups leave as soon as a
+// PDU's header is in and only read. Verdicts are taken one PDU at a time in
+// PDU order: the match stage looks the slot up among the lane's own commits
+// still in flight, the decision stage finishes the checks and releases the
+// PDU's beats, and once the data digest is in, the final verdict sends the
+// commit, the event and, for a fatal PDU, the quarantine mark and the sweep
+// request. The next PDU's match stage runs in the cycle of that final verdict
+// at the earliest, so it always sees every earlier commit.
+module lane_cmd #(
+    parameter PDU_MAX     = 9,
+    parameter LOOKUP_MAX  = 4
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire [1:0]   lane_id,
+
+    // from the header unit
+    input  wire         lookup_push,
+    input  wire         lookup_needed,
+    input  wire [10:0]  lookup_slot,
+    input  wire         record_push,
+    input  wire [102:0] record,
+
+    // from the data digest unit
+    input  wire         pad_push,
+    input  wire         pad_bad,
+    input  wire         digest_push,
+    input  wire         digest_bad,
+
+    // first beats entering the pipeline
+    input  wire         issue_first,
+    output wire         verdict_take,
+
+    // lookup port
+    output reg          lk_valid,
+    input  wire         lk_ready,
+    output reg  [10:0]  lk_slot,
+    input  wire         lk_rsp_valid,
+    input  wire [63:0]  lk_rsp_ctx,
+
+    // commit port
+    output wire         cm_valid,
+    input  wire         cm_ready,
+    output wire [2:0]   cm_op,
+    output wire [10:0]  cm_slot,
+    output wire [4:0]   cm_cid_hi,
+    output wire [8:0]   cm_qid,
+    output wire [23:0]  cm_length,
+    input  wire         cm_rsp_valid,
+    input  wire         cm_rsp_applied,
+
+    // sweep requests
+    output reg          sw_valid,
+    input  wire         sw_ready,
+    output reg  [8:0]   sw_qid,
+
+    // events
+    output wire         ev_valid,
+    input  wire         ev_ready,
+    output wire [3:0]   ev_code,
+    output wire [8:0]   ev_qid,
+    output wire [15:0]  ev_cid,
+    output wire [7:0]   ev_detail,
+
+    // quarantine mark in the queue context table
+    output wire         quarantine_valid,
+    output wire [8:0]   quarantine_qid,
+    input  wire         quarantine_done,
+
+    // release of the delay line
+    output wire         release_empty,
+    output wire [90:0]  release_token,
+    output wire         final_empty,
+    output wire [22:0]  final_token,
+    output wire         applied_empty,
+    output wire         applied_value,
+    input  wire         release_pop,
+    input  wire         applied_pop,
+
+    // counters
+    output wire         count_pdu,
+    output wire         count_forwarded,
+    output wire         count_error,
+    output wire         count_dropped,
+    output reg          latency_valid,
+    output reg  [7:0]   latency
+);
+
+    // Commits in flight, with their lookups still to be matched; one fewer
+    // than the PDUs in flight is enough, so the table never holds up a verdict
+    // for good.
+    localparam integer ENTRIES   = PDU_MAX - 1;
+    localparam integer ENTRY_LAST = ENTRIES - 1;
+    localparam [3:0]   ENTRY_END  = ENTRY_LAST[3:0];
+    localparam OP_ADVANCE        = 3'd0;
+    localparam OP_FAIL           = 3'd1;
+    localparam OP_RETIRE         = 3'd2;
+    localparam OP_ADVANCE_RETIRE = 3'd3;
+    localparam OP_FAIL_RETIRE    = 3'd4;
+
+    // lane number, a static input, registered to keep it off the verdict paths
+    reg [1:0] lane;
+
+    always @(posedge clk) begin
+        lane <= lane_id;
+    end
+
+    // ------------------------------------------------------------------
+    // lookup requests
+
+    reg  [2:0]  lookups_held;
+    reg  [7:0]  cycle;
+    reg         response_valid;
+    reg  [41:0] response_word;
+
+    wire        request_empty;
+    wire [11:0] request_head;
+    wire        source_valid;
+    wire        source_needed;
+    wire [10:0] source_slot;
+    wire        request_pass;
+    wire        request_load;
+    wire        lookup_fire;
+    wire        lookup_room;
+    wire        lookup_consume;
+    wire [2:0]  lookups_next;
+    wire        stamp_empty;
+    wire [7:0]  stamp_head;
+    wire        word_empty;
+    wire [41:0] word_head;
+    wire        word_available;
+    wire [41:0] word_source;
+    wire        word_direct;
+
+    assign source_valid  = !request_empty || lookup_push;
+    assign source_needed = request_empty ? lookup_needed : request_head[11];
+    assign source_slot   = request_empty ? lookup_slot : request_head[10:0];
+    assign lookup_fire   = lk_valid && lk_ready;
+    assign lookup_room   = (lookups_held < LOOKUP_MAX);
+    assign request_load  = source_valid && source_needed && (!lk_valid || lk_ready) && lookup_room;
+    assign request_pass  = (source_valid && !source_needed) || request_load;
+
+    lane_fifo #(
+        .WIDTH       (12),
+        .DEPTH       (8),
+        .INDEX_WIDTH (3)
+    ) u_requests (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .push      (lookup_push && !(request_empty && request_pass)),
+        .push_data ({lookup_needed, lookup_slot}),
+        .pop       (request_pass && !request_empty),
+        .head      (request_head),
+        .empty     (request_empty),
+        .full      ()
+    );
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lk_valid <= 1'b0;
+        end else if (!lk_valid || lk_ready) begin
+            lk_valid <= request_load;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (request_load) begin
+            lk_slot <= source_slot;
+        end
+    end
+
+    // lookups loaded and not yet used by a verdict; bounds the responses held
+    assign lookups_next = lookups_held + {2'd0, request_load} - {2'd0, lookup_consume};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lookups_held <= 3'd0;
+        end else begin
+            lookups_held <= lookups_next;
+        end
+    end
+
+    // response register, straight from the port
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            response_valid <= 1'b0;
+        end else begin
+            response_valid <= lk_rsp_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        response_word <= lk_rsp_ctx[41:0];
+    end
+
+    assign word_available = response_valid || !word_empty;
+    assign word_source    = word_empty ? response_word : word_head;
+    assign word_direct    = response_valid && word_empty && lookup_consume;
+
+    lane_fifo #(
+        .WIDTH       (42),
+        .DEPTH       (LOOKUP_MAX),
+        .INDEX_WIDTH (2)
+    ) u_words (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .push      (response_valid && !word_direct),
+        .push_data (response_word),
+        .pop       (lookup_consume && !word_empty),
+        .head      (word_head),
+        .empty     (word_empty),
+        .full      ()
+    );
+
+    // round trip, from the cycle the request is taken to the response register
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            cycle <= 8'd0;
+        end else begin
+            cycle <= cycle + 1'b1;
+        end
+    end
+
+    lane_fifo #(
+        .WIDTH       (8),
+        .DEPTH       (LOOKUP_MAX),
+        .INDEX_WIDTH (2)
+    ) u_stamps (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .push      (lookup_fire),
+        .push_data (cycle),
+        .pop       (response_valid && !stamp_empty),
+        .head      (stamp_head),
+        .empty     (stamp_empty),
+        .full      ()
+    );
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            latency_valid <= 1'b0;
+        end else begin
+            latency_valid <= response_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        latency <= cycle - stamp_head;
+    end
+
+    // ------------------------------------------------------------------
+    // per-PDU results waiting for the verdict
+
+    wire         record_empty;
+    wire [102:0] record_head;
+    wire         pad_empty;
+    wire         pad_head;
+    wire         digest_empty;
+    wire         digest_head;
+
+    lane_fifo #(
+        .WIDTH       (103),
+        .DEPTH       (8),
+        .INDEX_WIDTH (3)
+    ) u_records (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .push      (record_push),
+        .push_data (record),
+        .pop       (verdict_take),
+        .head      (record_head),
+        .empty     (record_empty),
+        .full      ()
+    );
+
+    lane_fifo #(
+        .WIDTH       (1),
+        .DEPTH       (16),
+        .INDEX_WIDTH (4)
+    ) u_pads (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .push      (pad_push),
+        .push_data (pad_bad),
+        .pop       (verdict_take),
+        .head      (pad_head),
+        .empty     (pad_empty),
+        .full      ()
+    );
+
+    wire final_now;
+
+    lane_fifo #(
+        .WIDTH       (1),
+        .DEPTH       (16),
+        .INDEX_WIDTH (4)
+    ) u_digests (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .push      (digest_push),
+        .push_data (digest_bad),
+        .pop       (final_now),
+        .head      (digest_head),
+        .empty     (digest_empty),
+        .full      ()
+    );
+
+    // ------------------------------------------------------------------
+    // commits in flight, newest first per slot
+
+    reg  [ENTRIES-1:0] entry_valid;
+    reg  [ENTRIES-1:0] entry_latest;
+    reg  [ENTRIES-1:0] entry_acked;
+    reg  [10:0]        entry_slot   [0:ENTRIES-1];
+    reg  [23:0]        entry_offset [0:ENTRIES-1];
+    reg  [1:0]         entry_state  [0:ENTRIES-1];
+    reg  [2:0]         entry_count  [0:ENTRIES-1];
+    reg  [3:0]         entry_alloc;
+    reg  [3:0]         entry_ack;
+    reg  [3:0]         entry_free;
+
+    // quarantine marks not yet seen by every later PDU
+    reg  [1:0]         mark_valid;
+    reg  [1:0]         mark_landed;
+    reg  [8:0]         mark_qid   [0:1];
+    reg  [4:0]         mark_count [0:1];
+    reg                mark_alloc;
+    reg                mark_land;
+    reg  [4:0]         pdus_unchecked;
+
+    // commit responses
+    reg                commit_response;
+    reg                commit_applied;
+
+    // ------------------------------------------------------------------
+    // match stage
+
+    wire [8:0]  a_qid;
+    wire [10:0] a_slot;
+    wire [7:0]  a_type;
+    wire        a_needed;
+    wire        a_ready;
+    wire        b_free;
+    wire [ENTRIES-1:0] a_match;
+    wire        a_found;
+    reg  [23:0] a_offset;
+    reg  [1:0]  a_state;
+    wire        a_mark_hit;
+
+    assign a_type   = record_head[11:4];
+    assign a_qid    = record_head[28:20];
+    assign a_slot   = record_head[39:29];
+    assign a_needed = (a_type == 8'h05) || (a_type == 8'h07) || (a_type == 8'h09);
+
+    assign a_ready        = !record_empty && !pad_empty && (!a_needed || word_available) && b_free;
+    assign verdict_take   = a_ready;
+    assign lookup_consume = a_ready && a_needed;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : gen_match
+            assign a_match[entry] = entry_valid[entry] && entry_latest[entry]
+                                    && (entry_slot[entry] == a_slot)
+                                    && (!entry_acked[entry] || (entry_count[entry] != 3'd0));
+        end
+    endgenerate
+
+    assign a_found = |a_match;
+
+    integer select;
+    always @(*) begin
+        a_offset = 24'd0;
+        a_state  = 2'd0;
+        for (select = 0; select < ENTRIES; select = select + 1) begin
+            a_offset = a_offset | (entry_offset[select] & {24{a_match[select]}});
+            a_state  = a_state | (entry_state[select] & {2{a_match[select]}});
+        end
+    end
+
+    assign a_mark_hit = (mark_valid[0] && (mark_qid[0] == a_qid) && (!mark_landed[0] || (mark_count[0] != 5'd0)))
+                        || (mark_valid[1] && (mark_qid[1] == a_qid) && (!mark_landed[1] || (mark_count[1] != 5'd0)));
+
+    // ------------------------------------------------------------------
+    // decision stage
+
+    reg          b_valid;
+    reg          b_released;
+    reg  [102:0] b_record;
+    reg          b_pad_bad;
+    reg  [41:0]  b_word;
+    reg          b_found;
+    reg  [23:0]  b_entry_offset;
+    reg  [1:0]   b_entry_state;
+    reg          b_mark_hit;
+    reg          b_late;
+
+    // the verdict just before, for a match stage that ran beside it
+    reg          last_commit;
+    reg  [10:0]  last_slot;
+    reg  [23:0]  last_offset;
+    reg  [1:0]   last_state;
+    reg          last_fatal;
+    reg  [8:0]   last_qid;
+
+    wire [3:0]   b_code_header;
+    wire [7:0]   b_type;
+    wire [7:0]   b_flags;
+    wire [8:0]   b_qid;
+    wire [15:0]  b_cid;
+    wire [23:0]  b_datao;
+    wire         b_datao_high;
+    wire [23:0]  b_datal;
+    wire [7:0]   b_pdo;
+    wire         b_quarantined;
+    wire         b_is_response;
+    wire         b_is_data;
+    wire         b_is_r2t;
+    wire         b_needed;
+    wire         b_use_last;
+    wire [23:0]  b_offset;
+    wire [1:0]   b_state;
+    wire         b_command_bad;
+    wire         b_offset_bad;
+    wire         b_dropped;
+    wire [3:0]   b_code;
+    wire         b_forward;
+    wire         b_fatal;
+    wire [23:0]  b_new_offset;
+    wire         b_digest_bad;
+    wire [3:0]   b_final_code;
+    wire         b_commit;
+    wire [2:0]   b_op;
+    wire [1:0]   b_new_state;
+    wire         b_event;
+    wire [90:0]  b_release;
+    wire [22:0]  b_final;
+
+    assign b_code_header = b_record[3:0];
+    assign b_type        = b_record[11:4];
+    assign b_flags       = b_record[19:12];
+    assign b_qid         = b_record[28:20];
+    assign b_cid         = b_record[44:29];
+    assign b_datao       = b_record[68:45];
+    assign b_datao_high  = b_record[69];
+    assign b_datal       = b_record[93:70];
+    assign b_pdo         = b_record[101:94];
+    assign b_quarantined = b_record[102];
+    assign b_is_response = (b_type == 8'h05);
+    assign b_is_data     = (b_type == 8'h07);
+    assign b_is_r2t      = (b_type == 8'h09);
+    assign b_needed      = b_is_response || b_is_data || b_is_r2t;
+
+    // context as the lane sees it: the word merged with its own commits
+    assign b_use_last = b_late && last_commit && (last_slot == b_cid[10:0]);
+    assign b_offset   = b_use_last ? last_offset : b_found ? b_entry_offset : b_word[41:18];
+    assign b_state    = b_use_last ? last_state : b_found ? b_entry_state : b_word[17:16];
+
+    assign b_command_bad = b_needed && ((b_word[10:0] != {lane, b_qid})
+                                        || (b_word[15:11] != b_cid[15:11])
+                                        || !((b_state == 2'd1) || (b_state == 2'd2)));
+    assign b_offset_bad  = b_is_data && (b_datao_high || (b_datao != b_offset));
+    assign b_dropped     = b_quarantined || b_mark_hit || (b_late && last_fatal && (last_qid == b_qid));
+
+    assign b_code = (b_code_header != 4'd0) ? b_code_header :
+                    b_pad_bad               ? 4'd9 :
+                    b_command_bad           ? 4'd10 :
+                    b_offset_bad            ? 4'd11 :
+                                              4'd0;
+
+    assign b_forward    = !b_dropped && (b_code == 4'd0);
+    assign b_fatal      = !b_dropped && (b_code != 4'd0);
+    assign b_new_offset = b_offset + b_datal;
+
+    // final verdict, once the data digest is known
+    assign b_digest_bad = b_forward && b_is_data && b_flags[1] && digest_head;
+    assign b_final_code = b_fatal ? b_code : b_digest_bad ? 4'd2 : 4'd0;
+    assign b_commit     = b_forward && (b_is_data || b_is_response);
+    assign b_op         = b_is_response ? OP_RETIRE :
+                          b_flags[3]    ? (b_digest_bad ? OP_FAIL_RETIRE : OP_ADVANCE_RETIRE) :
+                                          (b_digest_bad ? OP_FAIL : OP_ADVANCE);
+    assign b_new_state  = (b_is_response || b_flags[3]) ? 2'd3 : b_digest_bad ? 2'd2 : b_state;
+    assign b_event      = (b_final_code != 4'd0);
+
+    assign b_release = {b_datal, b_pdo,
+                        1'b0, (b_state == 2'd2), b_flags[3], b_flags[2],
+                        b_type, (b_is_data ? b_datao : 24'd0), b_qid, b_cid[10:0],
+                        (b_is_response || b_is_r2t), b_is_data, b_forward};
+    assign b_final   = {b_cid, b_fatal, b_final_code, b_digest_bad, b_commit};
+
+    // resources for the final verdict
+    wire release_full;
+    wire final_full;
+    wire commit_full;
+    wire event_full;
+    wire sweep_full;
+    wire entries_full;
+    wire marks_full;
+    wire release_now;
+    wire final_ready;
+    reg  [1:0] sweep_count;
+
+    assign entries_full = entry_valid[entry_alloc];
+    assign marks_full   = mark_valid[mark_alloc];
+    assign sweep_full   = (sweep_count == 2'd2);
+
+    assign release_now = b_valid && !b_released && !release_full;
+    assign final_ready = !digest_empty && !final_full
+                         && !(b_commit && (commit_full || entries_full))
+                         && !(b_event && event_full)
+                         && !(b_fatal && (sweep_full || marks_full));
+    assign final_now   = b_valid && (b_released || release_now) && final_ready;
+    assign b_free      = !b_valid || final_now;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            b_valid    <= 1'b0;
+            b_released <= 1'b0;
+        end else if (a_ready) begin
+            b_valid    <= 1'b1;
+            b_released <= 1'b0;
+        end else if (final_now) begin
+            b_valid    <= 1'b0;
+            b_released <= 1'b0;
+        end else if (release_now) begin
+            b_released <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (a_ready) begin
+            b_record       <= record_head;
+            b_pad_bad      <= pad_head;
+            b_word         <= word_source;
+            b_found        <= a_found;
+            b_entry_offset <= a_offset;
+            b_entry_state  <= a_state;
+            b_mark_hit     <= a_mark_hit;
+            b_late         <= final_now;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            last_commit <= 1'b0;
+            last_fatal  <= 1'b0;
+        end else if (final_now) begin
+            last_commit <= b_commit;
+            last_fatal  <= b_fatal;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (final_now) begin
+            last_slot   <= b_cid[10:0];
+            last_offset <= b_new_offset;
+            last_state  <= b_new_state;
+            last_qid    <= b_qid;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // tokens for the delay line
+
+    lane_fifo #(
+        .WIDTH       (91),
+        .DEPTH       (PDU_MAX),
+        .INDEX_WIDTH (4)
+    ) u_release (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .push      (release_now),
+        .push_data (b_release),
+        .pop       (release_pop),
+        .head      (release_token),
+        .empty     (release_empty),
+        .full      (release_full)
+    );
+
+    lane_fifo #(
+        .WIDTH       (23),
+        .DEPTH       (PDU_MAX),
+        .INDEX_WIDTH (4)
+    ) u_final (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .push      (final_now),
+        .push_data (b_final),
+        .pop       (release_pop),
+        .head      (final_token),
+        .empty     (final_empty),
+        .full      (final_full)
+    );
+
+    lane_fifo #(
+        .WIDTH       (1),
+        .DEPTH       (16),
+        .INDEX_WIDTH (4)
+    ) u_applied (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .push      (commit_response),
+        .push_data (commit_applied),
+        .pop       (applied_pop),
+        .head      (applied_value),
+        .empty     (applied_empty),
+        .full      ()
+    );
+
+    // ------------------------------------------------------------------
+    // commits
+
+    wire [51:0] commit_data;
+    reg  [4:0]  commits_made;
+    reg  [4:0]  commits_acked;
+
+    lane_outq #(
+        .WIDTH       (52),
+        .DEPTH       (4),
+        .INDEX_WIDTH (2)
+    ) u_commits (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .push      (final_now && b_commit),
+        .push_data ({b_op, b_cid[10:0], b_cid[15:11], b_qid, (b_is_data ? b_datal : 24'd0)}),
+        .full      (commit_full),
+        .out_valid (cm_valid),
+        .out_data  (commit_data),
+        .out_ready (cm_ready)
+    );
+
+    assign cm_op     = commit_data[51:49];
+    assign cm_slot   = commit_data[48:38];
+    assign cm_cid_hi = commit_data[37:33];
+    assign cm_qid    = commit_data[32:24];
+    assign cm_length = commit_data[23:0];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            commit_response <= 1'b0;
+        end else begin
+            commit_response <= cm_rsp_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        commit_applied <= cm_rsp_applied;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            commits_made  <= 5'd0;
+            commits_acked <= 5'd0;
+        end else begin
+            commits_made  <= commits_made + {4'd0, final_now && b_commit};
+            commits_acked <= commits_acked + {4'd0, commit_response};
+        end
+    end
+
+    // entry table
+    integer index;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            entry_valid <= {ENTRIES{1'b0}};
+            entry_alloc <= 4'd0;
+            entry_ack   <= 4'd0;
+            entry_free  <= 4'd0;
+        end else begin
+            for (index = 0; index < ENTRIES; index = index + 1) begin
+                if (final_now && b_commit && entry_valid[index] && (entry_slot[index] == b_cid[10:0])) begin
+                    entry_latest[index] <= 1'b0;
+                end
+                if (lookup_consume && entry_acked[index] && (entry_count[index] != 3'd0)) begin
+                    entry_count[index] <= entry_count[index] - 1'b1;
+                end
+            end
+            if (commit_response) begin
+                entry_acked[entry_ack] <= 1'b1;
+                entry_count[entry_ack] <= lookups_next;
+                entry_ack              <= (entry_ack == ENTRY_END) ? 4'd0 : entry_ack + 1'b1;
+            end
+            if (entry_valid[entry_free] && entry_acked[entry_free] && (entry_count[entry_free] == 3'd0)) begin
+                entry_valid[entry_free] <= 1'b0;
+                entry_free              <= (entry_free == ENTRY_END) ? 4'd0 : entry_free + 1'b1;
+            end
+            if (final_now && b_commit) begin
+                entry_valid[entry_alloc]  <= 1'b1;
+                entry_latest[entry_alloc] <= 1'b1;
+                entry_acked[entry_alloc]  <= 1'b0;
+                entry_alloc               <= (entry_alloc == ENTRY_END) ? 4'd0 : entry_alloc + 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (final_now && b_commit) begin
+            entry_slot[entry_alloc]   <= b_cid[10:0];
+            entry_offset[entry_alloc] <= b_new_offset;
+            entry_state[entry_alloc]  <= b_new_state;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // quarantine marks
+
+    assign quarantine_valid = mark_valid[mark_land] && !mark_landed[mark_land];
+    assign quarantine_qid   = mark_qid[mark_land];
+
+    wire [4:0] pdus_unchecked_next;
+
+    assign pdus_unchecked_next = pdus_unchecked + {4'd0, issue_first} - {4'd0, verdict_take};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pdus_unchecked <= 5'd0;
+            mark_valid     <= 2'd0;
+            mark_landed    <= 2'd0;
+            mark_alloc     <= 1'b0;
+            mark_land      <= 1'b0;
+        end else begin
+            pdus_unchecked <= pdus_unchecked_next;
+            for (index = 0; index < 2; index = index + 1) begin
+                if (verdict_take && mark_landed[index] && (mark_count[index] != 5'd0)) begin
+                    mark_count[index] <= mark_count[index] - 1'b1;
+                end
+                if (mark_valid[index] && mark_landed[index] && (mark_count[index] == 5'd0)) begin
+                    mark_valid[index] <= 1'b0;
+                end
+            end
+            if (quarantine_done) begin
+                mark_landed[mark_land] <= 1'b1;
+                mark_count[mark_land]  <= pdus_unchecked_next;
+                mark_land              <= !mark_land;
+            end
+            if (final_now && b_fatal) begin
+                mark_valid[mark_alloc]  <= 1'b1;
+                mark_landed[mark_alloc] <= 1'b0;
+                mark_alloc              <= !mark_alloc;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (final_now && b_fatal) begin
+            mark_qid[mark_alloc] <= b_qid;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // events, in PDU order
+
+    reg [4:0] events_made;
+    reg [4:0] events_sent;
+
+    wire [36:0] event_data;
+
+    lane_outq #(
+        .WIDTH       (37),
+        .DEPTH       (4),
+        .INDEX_WIDTH (2)
+    ) u_events (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .push      (final_now && b_event),
+        .push_data ({b_flags, b_cid, b_qid, b_final_code}),
+        .full      (event_full),
+        .out_valid (ev_valid),
+        .out_data  (event_data),
+        .out_ready (ev_ready)
+    );
+
+    assign ev_code   = event_data[3:0];
+    assign ev_qid    = event_data[12:4];
+    assign ev_cid    = event_data[28:13];
+    assign ev_detail = event_data[36:29];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            events_made <= 5'd0;
+            events_sent <= 5'd0;
+        end else begin
+            events_made <= events_made + {4'd0, final_now && b_event};
+            events_sent <= events_sent + {4'd0, ev_valid && ev_ready};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // sweep requests, after the PDU's event and every earlier commit
+
+    reg [8:0] sweep_qid     [0:1];
+    reg [4:0] sweep_commits [0:1];
+    reg [4:0] sweep_events  [0:1];
+    reg       sweep_read;
+    reg       sweep_write;
+
+    wire       sweep_start;
+    wire [4:0] commits_behind;
+    wire [4:0] events_behind;
+
+    // counters run on past the marks, so the difference is taken as signed
+    assign commits_behind = commits_acked - sweep_commits[sweep_read];
+    assign events_behind  = events_sent - sweep_events[sweep_read];
+    assign sweep_start    = (sweep_count != 2'd0) && (commits_behind < 5'd16) && (events_behind < 5'd16)
+                            && (!sw_valid || sw_ready);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            sweep_count <= 2'd0;
+            sweep_read  <= 1'b0;
+            sweep_write <= 1'b0;
+            sw_valid    <= 1'b0;
+        end else begin
+            sweep_count <= sweep_count + {1'b0, final_now && b_fatal} - {1'b0, sweep_start};
+            if (final_now && b_fatal) begin
+                sweep_write <= !sweep_write;
+            end
+            if (sweep_start) begin
+                sweep_read <= !sweep_read;
+            end
+            if (!sw_valid || sw_ready) begin
+                sw_valid <= sweep_start;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (final_now && b_fatal) begin
+            sweep_qid[sweep_write]     <= b_qid;
+            sweep_commits[sweep_write] <= commits_made;
+            sweep_events[sweep_write]  <= events_made + 1'b1;
+        end
+        if (sweep_start) begin
+            sw_qid <= sweep_qid[sweep_read];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // counters
+
+    assign count_pdu       = final_now;
+    assign count_forwarded = final_now && b_forward;
+    assign count_error     = final_now && b_event;
+    assign count_dropped   = final_now && b_dropped;
+
+endmodule

@@ -1,0 +1,61 @@
+// FIFO in front of an output register, for the lane's request ports. An entry
+// goes straight to the register when the FIFO is empty and the register is free.
+module lane_outq #(
+    parameter WIDTH       = 8,
+    parameter DEPTH       = 4,
+    parameter INDEX_WIDTH = 2
+) (
+    input  wire             clk,
+    input  wire             rst_n,
+    input  wire             push,
+    input  wire [WIDTH-1:0] push_data,
+    output wire             full,
+    output reg              out_valid,
+    output reg  [WIDTH-1:0] out_data,
+    input  wire             out_ready
+);
+
+    wire             fifo_empty;
+    wire             fifo_full;
+    wire [WIDTH-1:0] fifo_head;
+    wire             register_free;
+    wire             direct;
+    wire             refill;
+
+    assign register_free = !out_valid || out_ready;
+    assign direct        = push && fifo_empty && register_free;
+    assign refill        = !fifo_empty && register_free;
+    assign full          = fifo_full;
+
+    lane_fifo #(
+        .WIDTH       (WIDTH),
+        .DEPTH       (DEPTH),
+        .INDEX_WIDTH (INDEX_WIDTH)
+    ) u_fifo (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .push      (push && !direct),
+        .push_data (push_data),
+        .pop       (refill),
+        .head      (fifo_head),
+        .empty     (fifo_empty),
+        .full      (fifo_full)
+    );
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+        end else if (register_free) begin
+            out_valid <= direct || refill;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (refill) begin
+            out_data <= fifo_head;
+        end else if (direct) begin
+            out_data <= push_data;
+        end
+    end
+
+endmodule
