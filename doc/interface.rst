@@ -193,7 +193,7 @@ code name           fatal fails when
 ==== ============== ===== ===================================================================
 
 A PDU on a queue whose context is quarantined, or that follows a fatal PDU of
-its queue in the lane, is dropped without an error code: nothing leaves,
+its queue in the lane, is dropped before any check, without an error code: nothing leaves,
 nothing is committed, no event is raised and no header is kept. It is counted
 in PDU_DROPPED.
 
@@ -325,8 +325,9 @@ bits     field          meaning
 [63:10]  spare          kept as written
 ======== ============== ======================================================
 
-A PDU uses its queue's context as read in the cycle after its first beat is
-accepted. The lane sets the quarantined bit with a read-modify-write of the
+A PDU uses its queue's context as read a few cycles after its first beat is
+accepted, before its verdict. The order of that read against a firmware write
+of the same word is free. The lane sets the quarantined bit with a read-modify-write of the
 word when the fatal PDU reaches its verdict.
 
 Quarantine buffer
@@ -386,7 +387,9 @@ address                          name             access meaning
                                                          (h = 1 holds bits [38:32] in [6:0])
 ================================ ================ ====== ==========================================
 
-RW0 means read, and a write clears. A write of one half changes only that
+RW0 means read, and a write clears. The PDU counters count at the PDU's
+verdict, and a PDU with a DDGST error counts as both forwarded and an error.
+LOOKUP_MAX holds 8 bits and stops at 255. A write of one half changes only that
 half. LOOKUP_MAX counts from the cycle in which a lookup request leaves the
 lane's output register to the cycle in which the context is in the lane's
 response register, both included, so an uncontended lookup reads 5.
@@ -415,8 +418,9 @@ firmware and a lane on one queue context     in either order; a PDU uses the wor
                                              its first cycle
 firmware and a commit on a command context   in either order; each is atomic
 firmware and the chain unit on a chain word  in arrival order at the chain unit
-QBUF_POP and a new header                    both take effect; the count never goes below 0
-                                             or above 64
+QBUF_POP and a new header                    the pop is taken first, so a full buffer
+                                             keeps the new header; the count never goes
+                                             below 0 or above 64
 ============================================ ====================================================
 
 Resets
