@@ -437,13 +437,20 @@ fab_rst_n       16 cycles of fab_clk,        every fab_clk register but the brid
                 with fab_clk running         address and data
 =============== ============================ ============================================
 
-The core side is ready once the reset has been released and all clearing has
-ended, about 2,060 cycles later. Until then ``rxN_ready`` and ``cmd_ready``
+Both reset pins are synchronised inside the block. A reset takes hold at the
+first rising edge of its clock after the pin falls and ends at the second
+rising edge after the pin rises. No port accepts a transfer at or after the
+third rising edge of ``core_clk`` after ``core_rst_n`` falls, and beats or
+posts accepted before that are lost with the reset.
+
+The core side is ready once the reset has ended and all clearing has ended,
+about 2,060 cycles later. Until then ``rxN_ready`` and ``cmd_ready``
 are 0, ``dmaN_valid`` and ``evt_valid`` are 0, and core-side AHB accesses end
 with ERROR once the fabric side has seen the core side not ready.
 
 During a fabric reset ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and no
-access is taken. The first access after the release is taken normally.
+access is taken. An access whose address phase starts at the second rising
+edge of ``fab_clk`` after ``fab_rst_n`` rises, or later, is taken normally.
 
 A fabric reset alone leaves the core side running. A core-side access in
 flight finishes there and its answer is discarded. The fabric side raises no

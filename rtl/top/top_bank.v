@@ -1,0 +1,199 @@
+// Controller of one command-context bank. A granted command is held in the
+// command register for the SRAM read; a change then stays one more cycle, in
+// which the read word is modified and written back, so the bank takes a
+// lookup every cycle and a change every second cycle. The read word and the
+// outcome go to the crossbar in the cycle after the read, tagged with the
+// requester in the response register.
+module top_bank (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    // clearing after reset
+    input  wire        clearing,
+    input  wire [6:0]  clear_word,
+
+    // granted command
+    input  wire        command_valid,
+    input  wire [3:0]  command_op,
+    input  wire [6:0]  command_word,
+    input  wire [10:0] command_queue,
+    input  wire [4:0]  command_cid_hi,
+    input  wire [31:0] command_operand,
+    input  wire [9:0]  command_requester,
+    output wire        free,
+
+    // response, one cycle after the read
+    output reg  [9:0]  response_requester,
+    output wire [63:0] response_word,
+    output wire        response_applied
+);
+
+    localparam OP_READ       = 4'd0;
+    localparam OP_CLAIM      = 4'd1;
+    localparam OP_LINK_NEXT  = 4'd2;
+    localparam OP_LINK_PREV  = 4'd3;
+    localparam OP_ABORT      = 4'd4;
+    localparam OP_WRITE_LOW  = 4'd5;
+    localparam OP_WRITE_HIGH = 4'd6;
+    localparam OP_ADVANCE    = 4'd8;
+    localparam OP_FAIL       = 4'd9;
+    localparam OP_RETIRE     = 4'd10;
+
+    localparam FREE    = 2'd0;
+    localparam ACTIVE  = 2'd1;
+    localparam FAILED  = 2'd2;
+    localparam RETIRED = 2'd3;
+
+    // command register
+    reg        command_held;
+    reg        write_phase;
+    reg [3:0]  op;
+    reg [6:0]  word;
+    reg [10:0] queue;
+    reg [4:0]  cid_hi;
+    reg [31:0] operand;
+    reg [9:0]  requester;
+    reg        change;
+
+    assign free = ~(command_held & change & ~write_phase) & ~clearing;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            command_held <= 1'b0;
+            write_phase <= 1'b0;
+        end else if (command_valid) begin
+            command_held <= 1'b1;
+            write_phase <= 1'b0;
+        end else if (command_held & change & ~write_phase) begin
+            write_phase <= 1'b1;
+        end else begin
+            command_held <= 1'b0;
+            write_phase <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (command_valid) begin
+            op <= command_op;
+            change <= (command_op != OP_READ);
+            word <= command_word;
+            queue <= command_queue;
+            cid_hi <= command_cid_hi;
+            operand <= command_operand;
+            requester <= command_requester;
+        end
+    end
+
+    // response register: who gets the word read in this cycle
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            response_requester <= 10'd0;
+        end else if (command_held & ~write_phase) begin
+            response_requester <= requester;
+        end else begin
+            response_requester <= 10'd0;
+        end
+    end
+
+    // modify
+    wire [63:0] old_word;
+    wire [1:0]  old_state;
+    wire        queue_match;
+    wire        cid_match;
+    wire        live;
+    wire [23:0] offset_sum;
+
+    assign old_state = old_word[17:16];
+    assign queue_match = (old_word[10:0] == queue);
+    assign cid_match = (old_word[15:11] == cid_hi);
+    assign live = (old_state == ACTIVE) | (old_state == FAILED);
+    assign offset_sum = old_word[41:18] + operand[23:0];
+
+    reg [63:0] new_word;
+    reg        applied;
+
+    always @(*) begin
+        new_word = old_word;
+        applied = 1'b0;
+        if (op[3]) begin
+            // lane commits: ADVANCE, FAIL, RETIRE, ADVANCE_RETIRE, FAIL_RETIRE
+            if (queue_match & cid_match & live) begin
+                applied = 1'b1;
+                if (op == OP_FAIL) begin
+                    new_word[17:16] = FAILED;
+                end else if (op != OP_ADVANCE) begin
+                    new_word[17:16] = RETIRED;
+                end
+            end
+        end else begin
+            case (op)
+                OP_CLAIM: begin
+                    if (old_state == FREE) begin
+                        applied = 1'b1;
+                        new_word[10:0] = queue;
+                        new_word[15:11] = cid_hi;
+                        new_word[17:16] = ACTIVE;
+                        new_word[41:18] = 24'd0;
+                        new_word[63:53] = operand[10:0];
+                    end
+                end
+                OP_LINK_NEXT: begin
+                    applied = 1'b1;
+                    new_word[52:42] = operand[10:0];
+                end
+                OP_LINK_PREV: begin
+                    applied = 1'b1;
+                    new_word[63:53] = operand[10:0];
+                end
+                OP_ABORT: begin
+                    if ((queue_match & live) | (old_state == RETIRED)) begin
+                        applied = 1'b1;
+                        new_word[17:16] = FREE;
+                    end
+                end
+                OP_WRITE_LOW: begin
+                    applied = 1'b1;
+                    new_word[31:0] = operand;
+                end
+                OP_WRITE_HIGH: begin
+                    applied = 1'b1;
+                    new_word[63:32] = operand;
+                end
+                default: applied = 1'b0;
+            endcase
+        end
+    end
+
+    assign response_applied = applied;
+
+    // The offset sum is the latest signal of the write; it meets the rest of
+    // the word only in the last multiplexer before the SRAM.
+    wire        take_sum;
+    wire [63:0] write_word;
+
+    assign take_sum = ~clearing & op[3] & (op != OP_RETIRE) & queue_match & cid_match & live;
+    assign write_word = clearing ? 64'd0 : new_word;
+
+    // SRAM port: the clear writes zeros to every word after reset
+    wire        sram_enable;
+    wire        sram_write;
+    wire [6:0]  sram_address;
+    wire [63:0] sram_data;
+
+    assign sram_enable = clearing | command_held;
+    assign sram_write = clearing | write_phase;
+    assign sram_address = clearing ? clear_word : word;
+    assign sram_data = {write_word[63:42], take_sum ? offset_sum : write_word[41:18], write_word[17:0]};
+
+    sram_128x64 u_sram (
+        .clk   (clk),
+        .ce    (sram_enable),
+        .we    (sram_write),
+        .addr  (sram_address),
+        .wdata (sram_data),
+        .rdata (old_word)
+    );
+
+    assign response_word = old_word;
+
+endmodule
