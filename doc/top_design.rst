@@ -21,7 +21,7 @@ module         contents
 ``top_cmdin``  command post port
 ``top_bridge`` core half of the bridge, top registers, core-side ready
 ``top_ahb``    AHB-Lite slave, fabric registers, fabric half of the bridge
-``top_rst``    core reset synchroniser and its registered copies
+``top_rst``    reset synchronisers and the core reset's registered copies
 ============== =================================================================
 
 ``top_skid`` (two-entry input register) and ``top_round_robin`` (arbiter) are
@@ -270,23 +270,21 @@ carries it out once. New core-side accesses end with ERROR while STATUS[0] is
 Resets
 ------
 
-``top_rst`` synchronises ``core_rst_n`` with a two-stage synchroniser. The raw
-reset, ANDed with the synchroniser's output, asserts the synchronous reset
-at once and releases it on a ``core_clk`` edge two edges after the raw
-release. One register per lane and one per group of top units (crossbar,
-banks, chain unit, the rest) carries it on, so every lane and unit sees a
-registered synchronous reset, three edges after the raw release. The clears
-then start; with the lanes' own 128-cycle clear in parallel, the core side
-reports ready 2,052 cycles after the raw release in the unit testbench, and
-``rxN_ready`` and ``cmd_ready`` stay 0 until then. The top gates each lane's
-``rx_ready`` and ``rx_valid`` with the core-side ready, because the top's chain
-table clear outlasts the lanes' own.
+``top_rst`` passes each reset pin through a two-stage reset synchroniser
+(``cell_reset_sync``), whose flops are cleared asynchronously by the pin and
+released two edges of their own clock after it rises. These are the only
+asynchronous clears in the design. One register per lane and one per group of
+top units (crossbar, banks, chain unit, the rest) carries the core reset on,
+so every lane and unit sees a registered synchronous reset, three edges after
+the raw release. The clears then start; with the lanes' own 128-cycle clear
+in parallel, the core side reports ready about 2,052 cycles after the raw
+release, and ``rxN_ready`` and ``cmd_ready`` stay 0 until then. The top gates
+each lane's ``rx_ready`` and ``rx_valid`` with the core-side ready, because the
+top's chain table clear outlasts the lanes' own.
 
-The fabric registers use ``fab_rst_n`` itself as their synchronous reset, with
-no synchroniser. A synchroniser would hold the slave in reset for two more
-cycles and lose an access made in the first cycle after the release. This
-relies on ``fab_rst_n`` being released synchronously to ``fab_clk`` by the
-fabric, which its asynchronous-assertion-only port description implies.
+The fabric registers take the synchronised fabric reset. The slave is
+therefore still in reset for two edges after ``fab_rst_n`` rises, and the
+interface specification gives the first edge at which an access is taken.
 
 Rules settled here
 ------------------
