@@ -1,0 +1,5 @@
+# Settings of the place and route tool's own, read by every layout stage
+
+# Keep the synchronous reset gates as the RTL has them, so that the equivalence
+# check's reset rules still hold after timing repair.
+set_opt_config -keep_reset_gates 1

@@ -1,0 +1,24 @@
+# Tool commands of the flow. Only this folder names the tools.
+
+THREADS ?= 8
+# CPUs that our jobs are pinned to
+CPUS ?= 7-14
+PIN = taskset -c $(CPUS)
+
+SYNTH_EFFORT ?= medium
+
+# synthesis: TOP FILE_LIST SDC OUT_DIR [BLACK_BOX ..]
+SYNTH_RUN = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(PIN) gatesyn tools/synth.tcl
+
+# place and route: one Tcl script a stage, OpenROAD's commands
+PNR_RUN = $(PIN) laypnr -threads $(THREADS) -no_splash -exit
+
+# layout pictures, which the place and route tool does not draw
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(PIN) openroad -threads $(THREADS) -no_splash -exit
+
+SYNTH_VERSION = gatesyn --version
+PNR_VERSION = laypnr --version
+
+# the layout scripts source this file when it is set
+export PNR_TOOL_SETTINGS = tools/laypnr_settings.tcl
