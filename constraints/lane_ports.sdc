@@ -1,0 +1,35 @@
+# Lane port budgets, counted from the lane's mean register clock arrival.
+# Each follows from the block's budget at the same interface (see the plan).
+set core [at_mean_arrival core_clk]
+
+proc lane_ports {direction patterns} {
+    get_ports -filter "direction == $direction" $patterns
+}
+
+# receive stream, west edge
+set_input_delay {*}$core -max 400 [lane_ports input rx_*]
+set_input_delay {*}$core -min 0 [lane_ports input rx_*]
+set_output_delay {*}$core -max 400 [lane_ports output rx_*]
+set_output_delay {*}$core -min 0 [lane_ports output rx_*]
+
+# validated stream, east edge, across the top column to the block's east edge
+set_input_delay {*}$core -max 500 [lane_ports input dma_*]
+set_input_delay {*}$core -min 0 [lane_ports input dma_*]
+set_output_delay {*}$core -max 500 [lane_ports output dma_*]
+set_output_delay {*}$core -min 0 [lane_ports output dma_*]
+
+# command lookup and commit, registered in the crossbar
+set_input_delay {*}$core -max 584 [lane_ports input {lk_* cm_*}]
+set_input_delay {*}$core -min 0 [lane_ports input {lk_* cm_*}]
+set_output_delay {*}$core -max 584 [lane_ports output {lk_* cm_*}]
+set_output_delay {*}$core -min 0 [lane_ports output {lk_* cm_*}]
+
+# sweep requests, events and management, registered in the top
+set_input_delay {*}$core -max 584 [lane_ports input {sw_* ev_* mg_*}]
+set_input_delay {*}$core -min 0 [lane_ports input {sw_* ev_* mg_*}]
+set_output_delay {*}$core -max 584 [lane_ports output {sw_* ev_* mg_* lane_ready}]
+set_output_delay {*}$core -min 0 [lane_ports output {sw_* ev_* mg_* lane_ready}]
+
+# reset and lane number, from registers of the top
+set_input_delay {*}$core -max 584 [get_ports {core_rst_n lane_id*}]
+set_input_delay {*}$core -min 0 [get_ports {core_rst_n lane_id*}]

@@ -1,0 +1,82 @@
+# Floorplan: outline, tracks, macros, halos and pins
+source flow/load.tcl
+source flow/checks.tcl
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.27
+
+# outline from the synthesized area, macros included
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set core_area [expr {$area / $utilisation}]
+set sites [expr {int(ceil(sqrt($core_area / $aspect) / $site_width))}]
+set rows [expr {2 * int(ceil(sqrt($core_area * $aspect) / $row_height / 2))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+
+# a level built round hardened blocks takes its outline from them
+if {[info procs level_outline] ne ""} {
+    lassign [level_outline] width height
+    set core_width [expr {ceil($width / $site_width - 1e-6) * $site_width}]
+    set core_height [expr {2 * ceil($height / $row_height / 2 - 1e-6) * $row_height}]
+}
+puts "outline: [format %.1f $area] um2 of cells and macros, core [format %.3f $core_width] x [format %.3f $core_height] um"
+file mkdir $results/reports
+set out [open $results/reports/floorplan_outline.txt w]
+puts $out "synthesized_area_um2 [format %.3f $area]"
+puts $out "core_width_um [format %.3f $core_width]"
+puts $out "core_height_um [format %.3f $core_height]"
+close $out
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+# positions on the site and row grid of the core
+proc snap_x {x} {
+    global core_x0 site_width
+    expr {$core_x0 + ceil(($x - $core_x0) / $site_width - 1e-6) * $site_width}
+}
+proc snap_y {y} {
+    global core_y0 row_height
+    expr {$core_y0 + floor(($y - $core_y0) / $row_height + 1e-6) * $row_height}
+}
+
+source flow/$level.macros.tcl
+
+# halos as hard placement blockages
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo $macro_halo
+    if {[dict exists $block_halos [[$inst getMaster] getName]]} {
+        set halo [dict get $block_halos [[$inst getMaster] getName]]
+    }
+    if {$halo <= 0} continue
+    set margin [expr {round($halo * $dbu)}]
+    set x0 [expr {max([$core xMin], [$box xMin] - $margin)}]
+    set y0 [expr {max([$core yMin], [$box yMin] - $margin)}]
+    set x1 [expr {min([$core xMax], [$box xMax] + $margin)}]
+    set y1 [expr {min([$core yMax], [$box yMax] + $margin)}]
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1 $inst
+}
+
+source flow/$level.pins.tcl
+
+gate_constraint_matches $::env(SDC)
+gate_macros
+
+write_db $results/1_floorplan.odb
+write_def $results/1_floorplan.def

@@ -1,0 +1,15 @@
+# Timing-driven global placement, then the gates that CI holds the flow to
+source flow/load.tcl
+source flow/checks.tcl
+set block [ord::get_db_block]
+
+gate_constraint_matches $::env(SDC)
+gate_constrained_endpoints
+gate_macros
+gate_supplies
+
+global_placement -timing_driven -density $place_density -skip_io
+
+write_db $results/6_global_place.odb
+write_def $results/6_global_place.def
+write_verilog $results/6_global_place.v

@@ -1,0 +1,59 @@
+# Top floorplan. The lanes stack north to south in lane order, in R0, behind a
+# strip for the receive ports' buffers and with channels between them. East of
+# them the top column holds the command context banks in two stacks of eight
+# over the full height, the west stack in MY and the east stack in R0, so that
+# all their pins face the spine of bank controllers between the stacks. The
+# chain table stands at mid height on the column's east side, pins west,
+# facing the chain unit.
+set lanes {}
+set banks {}
+set chain_table ""
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {$master eq "pve_lane" && [regexp {^u_lane(\d)$} $name -> lane]} {
+        dict set lanes $lane $inst
+    } elseif {$master eq "fakeram7_128x64" && [regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank]} {
+        dict set banks $bank $inst
+    } elseif {$master eq "fakeram7_2048x39"} {
+        set chain_table $inst
+    }
+}
+if {[dict size $lanes] != 4 || [dict size $banks] != 16 || $chain_table eq ""} {
+    error "top floorplan: found lanes [dict keys $lanes], [dict size $banks] banks, chain table '$chain_table'"
+}
+
+proc size_of {inst} {
+    global dbu
+    set master [$inst getMaster]
+    list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# lanes
+lassign [size_of [dict get $lanes 0]] lane_width lane_height
+set x [snap_x [expr {$core_x0 + $west_strip}]]
+for {set lane 0} {$lane < 4} {incr lane} {
+    set y [snap_y [expr {$core_y1 - ($lane + 1) * $lane_height - $lane * $lane_channel}]]
+    place_macro -macro_name [[dict get $lanes $lane] getName] -location [list $x $y] -orientation R0 -exact
+}
+set column_x0 [expr {$x + $lane_width + $lane_channel}]
+
+# bank stacks, banks 0 to 7 west and 8 to 15 east, north to south
+lassign [size_of [dict get $banks 0]] bank_width bank_height
+set pitch [expr {($core_y1 - $core_y0) / 8.0}]
+set west_x [snap_x [expr {$column_x0 + $macro_halo}]]
+set east_x [snap_x [expr {$west_x + $bank_width + $bank_spine}]]
+for {set row 0} {$row < 8} {incr row} {
+    set y [snap_y [expr {$core_y1 - ($row + 0.5) * $pitch - $bank_height / 2}]]
+    place_macro -macro_name [[dict get $banks $row] getName] -location [list $west_x $y] -orientation MY -exact
+    place_macro -macro_name [[dict get $banks [expr {$row + 8}]] getName] -location [list $east_x $y] -orientation R0 -exact
+}
+
+# chain table at mid height, east side
+lassign [size_of $chain_table] strip_width strip_height
+set x [snap_x [expr {$east_x + $bank_width + 2 * $macro_halo + $chain_room}]]
+set y [snap_y [expr {($core_y0 + $core_y1 - $strip_height) / 2}]]
+place_macro -macro_name [$chain_table getName] -location [list $x $y] -orientation R0 -exact
+if {$x + $strip_width + $macro_halo > $core_x1 + 0.001} {
+    error "top floorplan: the chain table ends past the core's east edge"
+}

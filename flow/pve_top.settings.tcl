@@ -1,0 +1,62 @@
+# pve_top layout settings, by stage
+
+# libraries
+set macros {fakeram7_128x64 fakeram7_2048x39}
+set hard_blocks {pve_lane}
+
+# floorplan: lanes stacked north to south, the top column east of them
+set utilisation 0.56
+set aspect 1.6
+set core_margin 1.08
+set macro_halo 4.5
+# lanes abut their strip and channels; their own core margin keeps cells off
+set block_halos {pve_lane 0}
+set west_strip 4.0
+set lane_channel 8.0
+set bank_spine 14.0
+set chain_room 8.0
+set macro_orientations {R0 MY}
+
+proc level_outline {} {
+    global dbu west_strip lane_channel macro_halo bank_spine chain_room
+    set lane [[ord::get_db] findMaster pve_lane]
+    set bank [[ord::get_db] findMaster fakeram7_128x64]
+    set strip [[ord::get_db] findMaster fakeram7_2048x39]
+    set lane_width [expr {[$lane getWidth] / double($dbu)}]
+    set lane_height [expr {[$lane getHeight] / double($dbu)}]
+    set column [expr {4 * $macro_halo + 2 * [$bank getWidth] / double($dbu) + $bank_spine + $chain_room + [$strip getWidth] / double($dbu)}]
+    # one um for snapping the macros to the site grid
+    list [expr {$west_strip + $lane_width + $lane_channel + $column + 1.0}] [expr {4 * $lane_height + 3 * $lane_channel}]
+}
+
+# pins
+set west_pins {rx0* rx1* rx2* rx3*}
+set east_pins {dma0* dma1* dma2* dma3*}
+set north_pins {
+    core_clk core_rst_n fab_clk fab_rst_n test_mode scan_en scan_in* scan_out*
+    cmd_* evt_* ahb_*
+}
+set pin_layer M4
+set north_pin_layer M5
+set pin_track_step 2
+
+# layers
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# power grid
+set supply_pin_layer M9
+set rail_layers {M1 M2}
+set strap_layers {M5 M6 M7 M8 M9}
+set strap_pitch 5.4
+
+# taps; rows stop just short of the lanes and SRAMs, whose halos are placement blockages
+set tap_distance 25
+set tap_halo 0.54
+
+# scan: the lanes' chains pass through the RTL; the top's own are 16 to 19
+set scan_chain_map {core_clk {16 17 18} fab_clk {19}}
+set scan_column_width 6.0
+
+# placement
+set place_density 0.62
