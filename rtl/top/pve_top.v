@@ -2,7 +2,7 @@
 // crossbar, the chain unit with the abort sweep, the event queue, the command
 // post port and the AHB-Lite register file on the fabric clock.
 module pve_top #(
-    parameter EVQ_DEPTH   = 16,
+    parameter EVQ_DEPTH   = 8,
     parameter SCAN_CHAINS = 20
 ) (
     input  wire                   core_clk,
