@@ -1,0 +1,107 @@
+include = "signoff/pve_lane.limits.toml"
+design = "designs/pve_lane.json"
+
+[files]
+synth = "build/pve_lane/synth/synth.v"
+def = "build/pve_lane/7_place_repair.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pve_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pve_lane.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# lane port budgets, derived from the block's in the plan
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rx_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "dma_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "lk_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.584]
+output_ns = [0.0, 0.584]
+
+[[timing.port]]
+name = "cm_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.584]
+output_ns = [0.0, 0.584]
+
+[[timing.port]]
+name = "sw_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.584]
+output_ns = [0.0, 0.584]
+
+[[timing.port]]
+name = "ev_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.584]
+output_ns = [0.0, 0.584]
+
+[[timing.port]]
+name = "mg_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.584]
+output_ns = [0.0, 0.584]
+
+[[timing.port]]
+name = "lane_ready"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.584]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.584]
+
+[[timing.port]]
+name = "lane_id*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.584]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.584]
+output_ns = [0.0, 0.584]
