@@ -22,3 +22,6 @@ PNR_VERSION = laypnr --version
 
 # the layout scripts source this file when it is set
 export PNR_TOOL_SETTINGS = tools/laypnr_settings.tcl
+
+# four-state simulation: FILE_LIST TOP SEED
+SIM_RUN = poppy sim -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps
