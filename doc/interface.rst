@@ -87,7 +87,9 @@ queues of the port, and restores the host's own CID outside this block. Slot
 is low from the cycle after a post is accepted until that post has taken
 effect, and while a sweep or a firmware access to the chain table runs. The
 transmit engine sends a command to the controller only once its post has
-taken effect.
+taken effect. A post takes 9 to about 32 cycles, so the port takes at least
+one post every 32 cycles (34 million a second), well above the roughly
+12 million 4 KiB commands a second of a 400 Gb/s port.
 
 Event queue (``evt_``)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -157,6 +159,12 @@ C2HData adds DATAO (bytes 12 to 15) and DATAL (bytes 16 to 19). HDGST, when
 present, is bytes 24 to 27. DDGST, when present, is the 4 bytes after the
 data.
 
+HDGST is read from bytes 8 to 11 of the second beat whatever PLEN says, so a
+24-byte PDU on a queue with header digests fails HDGST. The command ID that
+events and kept headers report is taken from the position that the type
+names, even when an earlier check fails, and is 0 for C2HTermReq and for
+unknown types.
+
 Digests are CRC32C (polynomial 0x1EDC6F41, reflected, initial value and final
 XOR 0xFFFFFFFF, so that the digest of the ASCII string ``123456789`` is
 0xE3069283), stored little-endian. HDGST covers bytes 0 to 23. DDGST covers
@@ -187,7 +195,8 @@ code name           fatal fails when
 9    PAD            yes   a C2HData has a nonzero byte between 24 + 4*HDGSTF and PDO
 10   CMD            yes   the command's context, as the lane sees it, has another queue,
                           another CID[15:11], or a state other than active or failed
-11   OFFSET         yes   a C2HData's DATAO differs from the command's expected offset
+11   OFFSET         yes   a C2HData's DATAO, all 32 bits, differs from the command's expected
+                          offset
 2    DDGST          no    a C2HData on a queue with data digests enabled has a DDGST that
                           differs from the digest of its data
 ==== ============== ===== ===================================================================
@@ -334,7 +343,9 @@ Quarantine buffer
 -----------------
 
 Each lane keeps up to 64 headers of PDUs with an error code, oldest first.
-An entry is 32 bytes: PDU bytes 0 to 27, then a verdict word with the code at
+An entry is 32 bytes: PDU bytes 0 to 27 as they stood in the first two beats
+(for a 24-byte PDU, bytes 24 to 27 are whatever the second beat carried),
+then a verdict word with the code at
 [3:0], 1 at [4] for a fatal code, the qid at [13:5], 0 at [15:14] and the
 command ID (or 0) at [31:16]. When all 64 entries are in use, further headers
 are counted in QBUF_DROPPED and dropped.
@@ -367,7 +378,7 @@ address                          name             access meaning
 0x01000                          TOP_STATUS       RO     [0] ready, [1] chain unit busy,
                                                          [2] sweep running, [15:8] event count
 0x01004                          TOP_CONFIG       RO     [7:0] EVQ_DEPTH
-0x01008                          POSTS            RW0    posts taken
+0x01008                          POSTS            RW0    posts accepted, refused ones included
 0x0100C                          POSTS_REFUSED    RW0    posts refused
 0x01010                          ABORTS           RW0    ABORT events raised
 0x01014                          SWEEPS           RW0    sweeps finished

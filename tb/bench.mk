@@ -1,0 +1,71 @@
+# Testbench runs on the RTL
+
+BENCH_BUILD ?= $(BUILD)/bench
+BENCH_FILES := tb/pve_tb.f
+BENCH_SOURCES := $(shell sed -e 's/\#.*//' $(BENCH_FILES))
+BENCH_PERIOD ?= 0.909
+BENCH_JOBS ?= 4
+
+# one entry a run, as the sign-off configuration lists them
+BENCH_RUNS ?= \
+	test=workload \
+	test=headers \
+	test=lookup \
+	test=errors \
+	test=cmdcheck \
+	test=ddgst \
+	test=sweep \
+	test=chains \
+	test=queues \
+	test=registers \
+	test=resets \
+	test=random,seed=7
+
+BENCH_BINARY := $(BENCH_BUILD)/verilator/pve_tb
+
+.PHONY: bench bench-four-state
+
+# every RTL file must be in the bench's list
+BENCH_RTL := $(wildcard rtl/lib/*.v rtl/models/*.v rtl/lane/*.v rtl/top/*.v)
+BENCH_UNLISTED := $(filter-out $(BENCH_SOURCES),$(BENCH_RTL))
+
+$(BENCH_BINARY): $(BENCH_FILES) $(BENCH_SOURCES)
+	@[ -z "$(BENCH_UNLISTED)" ] || { echo "not in $(BENCH_FILES): $(BENCH_UNLISTED)"; exit 1; }
+	@mkdir -p $(BENCH_BUILD)/verilator
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --x-assign unique --x-initial unique \
+		-j $(BENCH_JOBS) --top-module pve_tb -f $(BENCH_FILES) \
+		--Mdir $(BENCH_BUILD)/verilator/obj -o $(abspath $(BENCH_BINARY)) > $(BENCH_BUILD)/verilator/build.log 2>&1 \
+		|| { tail -20 $(BENCH_BUILD)/verilator/build.log; exit 1; }
+
+# every run from a random start state; the last line of each run must be BENCH PASS
+bench: $(BENCH_BINARY)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+		plusargs=$$(echo "+$$run" | sed 's/,/ +/g'); \
+		log=$(BENCH_BUILD)/verilator/$$(echo $$run | tr '=,' '_-').log; \
+		start=$$(date +%s%N); \
+		$(BENCH_BINARY) $$plusargs +verilator+rand+reset+2 +verilator+seed+11 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+		last=$$(grep -v '^- ' $$log | tail -n 1); \
+		printf '%-24s %6d ms  %s\n' "$$run" "$$milliseconds" "$$last"; \
+		[ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
+
+# the same runs in four states; tools/ defines SIM_RUN as a function of the
+# file list, the top and the seed
+bench-four-state:
+	@[ -n "$(SIM_RUN)" ] || { echo "SIM_RUN is not defined in tools/"; exit 1; }
+	@mkdir -p $(BENCH_BUILD)/four_state
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+		plusargs=$$(echo "+$$run" | sed 's/,/ +/g'); \
+		log=$(BENCH_BUILD)/four_state/$$(echo $$run | tr '=,' '_-').log; \
+		start=$$(date +%s%N); \
+		$(call SIM_RUN,$(BENCH_FILES),pve_tb,1) $$plusargs +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+		last=$$(grep -v '^- \|warning' $$log | tail -n 1); \
+		printf '%-24s %6d ms  %s\n' "$$run" "$$milliseconds" "$$last"; \
+		[ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
