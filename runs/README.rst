@@ -1,0 +1,78 @@
+Runs
+====
+
+One row per run that decided something, newest last. Timing is at SS
+(0.63 V, 100 C) with 5% OCV and 25 ps of setup uncertainty; before the
+clock tree the clocks are ideal. Hold is at FF once the tree exists. Area is
+the standard-cell area without macros. Each run has a record beside this
+page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - r01
+     - c545965
+     - pve_lane
+     - synthesis
+     - -5 (estimate)
+     -
+     -
+     -
+     -
+     - 32,408
+     - 5,122
+   * - r01
+     - b40748f
+     - pve_top
+     - synthesis
+     - +3 (estimate)
+     -
+     -
+     -
+     -
+     - 21,750
+     -
+   * - r02
+     - ffaea31
+     - pve_lane
+     - placement repair
+     - 0 (+7.5 worst)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 35,036
+     - 6,233
+   * - r03
+     - ffaea31
+     - pve_top
+     - placement repair
+     - 0 (+40.6 worst)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 36,166
+     -
+   * - b01
+     - 894c9ec
+     - pve_top
+     - bench on RTL
+     - 9 of 12 runs pass
+     -
+     -
+     -
+     -
+     -
+     -
