@@ -221,6 +221,13 @@ fatal (any other code)       nothing forwarded; no commit; queue quarantined;
 dropped                      nothing at all, counted
 ============================ ===================================================
 
+A PDU that names the same slot, queue and CID[15:11] as the previous PDU of
+its lane that named a command, while that PDU is still in the lane, makes no
+lookup of its own. It sees the context as that PDU leaves it, with that PDU's
+commit applied. The order of such a skipped lookup against a firmware write
+or a chain unit change of the word is free. Back-to-back data PDUs of one
+command therefore cost their bank one change each and no lookup.
+
 Commits, by type: a C2HData commits ADVANCE, or ADVANCE_RETIRE when SUCCESS
 is set, with length DATAL (FAIL and FAIL_RETIRE after a data digest error). A
 CapsuleResp commits RETIRE. An R2T commits nothing and only looks up.

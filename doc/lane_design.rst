@@ -27,25 +27,29 @@ lookup response in the response register        8
 decision (beats released)                       9
 final verdict of a two-beat PDU, commit loaded  10
 commit response in the response register        15
+last beat released from the delay line          15
 =============================================== ========
 
-Measured latencies, rx handshake to dma handshake, in a unit simulation of
-the lane against a top model with five-cycle lookups and commits (that
-testbench is not kept in the repository; the top-level testbench checks the
-stream behaviour):
+Latencies, rx handshake to dma handshake, with five-cycle lookups and
+commits. They were measured in a unit simulation of the lane against a top
+model (that testbench is not kept in the repository; the top-level testbench
+checks the stream behaviour). Since then the commit answer releases the last
+beat one cycle earlier, and the figures of PDUs that commit are one cycle
+lower than measured there:
 
 ========================================== =========================== ======
 PDU                                        from                        cycles
 ========================================== =========================== ======
-CapsuleResp, 2 beats                       first rx beat to dma beat   19
-CapsuleResp, 2 beats                       last rx beat to dma beat    18
+CapsuleResp, 2 beats                       first rx beat to dma beat   18
+CapsuleResp, 2 beats                       last rx beat to dma beat    17
 C2HData, digests on, any length            first rx beat to first dma  15
-C2HData, digests on, any length            last rx beat to last dma    16
+C2HData, digests on, any length            last rx beat to last dma    15
 ========================================== =========================== ======
 
 The lookup round trip reads 5 in LOOKUP_MAX when uncontended. A commit leaves
-one cycle after the final verdict and its answer releases the PDU's last beat
-two cycles before it reaches the dma port.
+one cycle after the final verdict, and its answer releases the PDU's last beat
+in the cycle in which it reaches the response register, two cycles before the
+beat reaches the dma port.
 
 Input and issue (lane_rx)
 -------------------------
@@ -133,6 +137,22 @@ never overflow although ``lk_rsp_valid`` has no ready. The response is
 captured straight from the port into the response register. A PDU whose type
 names no command passes the request queue without a lookup.
 
+A PDU also makes no lookup when the PDU before it that named a command names
+the same slot, qid and CID[15:11] and is still in the lane (from its header
+until its last beat leaves the delay line). Its context is then the one that
+PDU leaves behind: that PDU's context with its commit applied, or unchanged
+when it commits nothing (an R2T, or a PDU that was fatal or dropped). The
+decision stage takes it from a register written at every final verdict of a
+PDU that names a command, together with whether that PDU's looked-up word had
+the right queue and CID[15:11]. This is what a lookup merged with our commits
+in flight would give, except for changes by firmware or the chain unit in
+between, whose order against a lookup is free anyway. Two-beat C2HData PDUs of
+one command therefore cost their bank only the ADVANCE, two cycles a PDU, and
+run at the full rate. We compare only with the last PDU that named a command,
+so PDUs of two commands interleaved on one lane still look up each time. A
+4-bit count of headers and of PDUs leaving the delay line tells when that PDU
+has left.
+
 Verdicts are taken one PDU at a time, in PDU order, in three steps:
 
 #. Match, once the header record, the pad result and, where needed, the
@@ -154,6 +174,15 @@ from registers, so it sees every earlier commit of its lane. A headers-only
 PDU takes two cycles from match to final verdict, and PDUs with other slots
 can follow one per cycle, which lets the pipeline catch up after a slow
 lookup.
+
+A commit is not loaded into the port register in a cycle in which one of our
+lookups to the same bank is loaded, and waits one cycle instead. Otherwise a
+commit can take the bank for its two cycles just ahead of our own lookup. With
+slots that repeat their banks every few PDUs (four lanes of back-to-back
+CapsuleResps, each lane on four banks) that locks in for every lookup, the
+lookup port of the crossbar falls behind, and the lane settled at 2.2 cycles
+per PDU. A commit answer that arrives while none is waiting goes straight to
+the delay line, without passing the answer FIFO.
 
 A commit in flight is kept until it is acknowledged and every lookup that was
 loaded before the acknowledgement has been matched. The table has one entry
@@ -180,6 +209,10 @@ Rules decided here, where the interface specification leaves room:
 * A counter write clears the counter; an event in the same cycle is counted
   after the clear. LOOKUP_MAX holds 8 bits (up to 255 cycles), read as a
   32-bit register.
+* A PDU that makes no lookup because the PDU before it named the same
+  command sees the context as that PDU leaves it, so a firmware write or a
+  chain unit change of the word in between is not seen by it. The
+  specification leaves the order of a lookup against such a change free.
 
 Delay line (lane_dly)
 ---------------------
@@ -196,6 +229,22 @@ round trips and give about 89% of it at seven cycles. A large PDO delays the
 decision until the pad check has passed the beat that holds PDO (beat 15 for
 PDO 255); the rate of a stream of PDUs with PDO near 255 has not been
 measured and is expected to be below the full rate.
+
+A stream of back-to-back CapsuleResps holds 14 beats in the line when
+lookups and commits take five cycles. Note that the line releases one beat a
+cycle, which for two-beat PDUs is exactly the rate at which they arrive. A
+PDU whose lookup or commit waits for a busy bank therefore leaves its delay
+behind it: the number of beats held is the longest round trip seen since the
+stream last paused, not the average. With random slots on four lanes the
+banks are busy 37.5% of the time and a round trip takes up to eight cycles
+more than five. In a run of the top-level testbench with a test of this case
+added (four lanes, 128 CapsuleResps each, random distinct slots, four rounds;
+the test is not kept in the repository) the slowest lane took 2.18 cycles per
+PDU, against 2.0 with the slots of the kept tests. A deeper line only moves the point at which it fills: 28 entries
+with 15 PDUs, 12 verdicts and 8 lookups still gave 2.01. The cause is the
+single beat per cycle at the exit, and the remedy is to release both beats of
+a two-beat PDU in one cycle (two read ports on the line, and an aligner and
+quarantine-buffer capture that take a pair), which is not done.
 
 Realignment and output (lane_align, lane_tx)
 --------------------------------------------

@@ -231,7 +231,13 @@ read of SCRATCH in the cycle after its write returns the written data.
 
 A core-side access goes through a four-phase handshake. The fabric side holds
 the address at the address phase and the write data at the first data cycle;
-neither register is reset. The request rises once the fabric side sees both
+neither register is reset. The address register is loaded through an enable,
+not behind a clock gate. In a burst the master moves HADDR at the edge that
+samples the address phase, and the cycle-based simulator that runs the
+testbench evaluates a gated clock after the testbench's updates of that edge,
+so a gated address register took the next beat's address there. The write
+data register keeps its clock gate, since HWDATA holds through the first data
+cycle of a core-side access. The request rises once the fabric side sees both
 core-side levels, busy and acknowledge, low. The core side, on seeing the
 request while ready, copies the held address and data into its own registers
 and raises busy. When the access is done it holds the answer (data and error)

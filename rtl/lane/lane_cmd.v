@@ -5,7 +5,10 @@
 // PDU's beats, and once the data digest is in, the final verdict sends the
 // commit, the event and, for a fatal PDU, the quarantine mark and the sweep
 // request. The next PDU's match stage runs in the cycle of that final verdict
-// at the earliest, so it always sees every earlier commit.
+// at the earliest, so it always sees every earlier commit. A PDU that names
+// the same slot, queue and CID[15:11] as the PDU before it that named a
+// command, while that PDU is still in the lane, makes no lookup and takes the
+// context as that PDU leaves it.
 module lane_cmd #(
     parameter PDU_MAX     = 9,
     parameter LOOKUP_MAX  = 4
@@ -18,6 +21,8 @@ module lane_cmd #(
     input  wire         lookup_push,
     input  wire         lookup_needed,
     input  wire [10:0]  lookup_slot,
+    input  wire [4:0]   lookup_cid_hi,
+    input  wire [8:0]   lookup_qid,
     input  wire         record_push,
     input  wire [102:0] record,
 
@@ -27,8 +32,9 @@ module lane_cmd #(
     input  wire         digest_push,
     input  wire         digest_bad,
 
-    // first beats entering the pipeline
+    // first beats entering the pipeline, last beats leaving the delay line
     input  wire         issue_first,
+    input  wire         pdu_exit,
     output wire         verdict_take,
 
     // lookup port
@@ -106,6 +112,56 @@ module lane_cmd #(
     end
 
     // ------------------------------------------------------------------
+    // lookups taken from the PDU before
+
+    // The last header that named a command, and whether its PDU is still in
+    // the lane. Headers and exits come in PDU order, so a 4-bit count of each
+    // identifies the PDU (at most 11 are in flight).
+    reg         named_live;
+    reg  [10:0] named_slot;
+    reg  [8:0]  named_qid;
+    reg  [4:0]  named_cid_hi;
+    reg  [3:0]  named_sequence;
+    reg  [3:0]  header_count;
+    reg  [3:0]  exit_count;
+
+    wire        lookup_skip;
+    wire        lookup_wanted;
+    wire        named_push;
+
+    assign named_push    = lookup_push && lookup_needed;
+    assign lookup_skip   = named_push && named_live
+                           && (named_slot == lookup_slot)
+                           && (named_qid == lookup_qid)
+                           && (named_cid_hi == lookup_cid_hi);
+    assign lookup_wanted = lookup_needed && !lookup_skip;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            named_live   <= 1'b0;
+            header_count <= 4'd0;
+            exit_count   <= 4'd0;
+        end else begin
+            header_count <= header_count + {3'd0, lookup_push};
+            exit_count   <= exit_count + {3'd0, pdu_exit};
+            if (named_push) begin
+                named_live <= 1'b1;
+            end else if (pdu_exit && (exit_count == named_sequence)) begin
+                named_live <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (named_push) begin
+            named_slot     <= lookup_slot;
+            named_qid      <= lookup_qid;
+            named_cid_hi   <= lookup_cid_hi;
+            named_sequence <= header_count;
+        end
+    end
+
+    // ------------------------------------------------------------------
     // lookup requests
 
     reg  [2:0]  lookups_held;
@@ -133,7 +189,7 @@ module lane_cmd #(
     wire        word_direct;
 
     assign source_valid  = !request_empty || lookup_push;
-    assign source_needed = request_empty ? lookup_needed : request_head[11];
+    assign source_needed = request_empty ? lookup_wanted : request_head[11];
     assign source_slot   = request_empty ? lookup_slot : request_head[10:0];
     assign lookup_fire   = lk_valid && lk_ready;
     assign lookup_room   = (lookups_held < LOOKUP_MAX);
@@ -148,7 +204,7 @@ module lane_cmd #(
         .clk       (clk),
         .rst_n     (rst_n),
         .push      (lookup_push && !(request_empty && request_pass)),
-        .push_data ({lookup_needed, lookup_slot}),
+        .push_data ({lookup_wanted, lookup_slot}),
         .pop       (request_pass && !request_empty),
         .head      (request_head),
         .empty     (request_empty),
@@ -257,6 +313,7 @@ module lane_cmd #(
     wire         pad_head;
     wire         digest_empty;
     wire         digest_head;
+    wire         skip_head;
 
     lane_fifo #(
         .WIDTH       (103),
@@ -285,6 +342,22 @@ module lane_cmd #(
         .pop       (verdict_take),
         .head      (pad_head),
         .empty     (pad_empty),
+        .full      ()
+    );
+
+    // skip marks, from the header to the match stage
+    lane_fifo #(
+        .WIDTH       (1),
+        .DEPTH       (8),
+        .INDEX_WIDTH (3)
+    ) u_skips (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .push      (lookup_push),
+        .push_data (lookup_skip),
+        .pop       (verdict_take),
+        .head      (skip_head),
+        .empty     (),
         .full      ()
     );
 
@@ -339,6 +412,8 @@ module lane_cmd #(
     wire [10:0] a_slot;
     wire [7:0]  a_type;
     wire        a_needed;
+    wire        a_lookup;
+    wire        a_key_ok;
     wire        a_ready;
     wire        b_free;
     wire [ENTRIES-1:0] a_match;
@@ -352,9 +427,13 @@ module lane_cmd #(
     assign a_slot   = record_head[39:29];
     assign a_needed = (a_type == 8'h05) || (a_type == 8'h07) || (a_type == 8'h09);
 
-    assign a_ready        = !record_empty && !pad_empty && (!a_needed || word_available) && b_free;
+    assign a_lookup       = a_needed && !skip_head;
+    assign a_ready        = !record_empty && !pad_empty && (!a_lookup || word_available) && b_free;
     assign verdict_take   = a_ready;
-    assign lookup_consume = a_ready && a_needed;
+    assign lookup_consume = a_ready && a_lookup;
+
+    // queue and CID[15:11] of the looked-up word
+    assign a_key_ok = (word_source[10:0] == {lane, a_qid}) && (word_source[15:11] == record_head[44:40]);
 
     genvar entry;
     generate
@@ -387,12 +466,19 @@ module lane_cmd #(
     reg          b_released;
     reg  [102:0] b_record;
     reg          b_pad_bad;
-    reg  [41:0]  b_word;
+    reg  [41:16] b_word;
     reg          b_found;
     reg  [23:0]  b_entry_offset;
     reg  [1:0]   b_entry_state;
     reg          b_mark_hit;
     reg          b_late;
+    reg          b_skip;
+    reg          b_word_key_ok;
+
+    // context as the last PDU that named a command left it
+    reg  [23:0]  view_offset;
+    reg  [1:0]   view_state;
+    reg          view_key_ok;
 
     // the verdict just before, for a match stage that ran beside it
     reg          last_commit;
@@ -419,6 +505,7 @@ module lane_cmd #(
     wire         b_use_last;
     wire [23:0]  b_offset;
     wire [1:0]   b_state;
+    wire         b_key_ok;
     wire         b_command_bad;
     wire         b_offset_bad;
     wire         b_dropped;
@@ -452,12 +539,13 @@ module lane_cmd #(
 
     // context as the lane sees it: the word merged with its own commits
     assign b_use_last = b_late && last_commit && (last_slot == b_cid[10:0]);
-    assign b_offset   = b_use_last ? last_offset : b_found ? b_entry_offset : b_word[41:18];
-    assign b_state    = b_use_last ? last_state : b_found ? b_entry_state : b_word[17:16];
+    assign b_offset   = b_skip ? view_offset :
+                        b_use_last ? last_offset : b_found ? b_entry_offset : b_word[41:18];
+    assign b_state    = b_skip ? view_state :
+                        b_use_last ? last_state : b_found ? b_entry_state : b_word[17:16];
+    assign b_key_ok   = b_skip ? view_key_ok : b_word_key_ok;
 
-    assign b_command_bad = b_needed && ((b_word[10:0] != {lane, b_qid})
-                                        || (b_word[15:11] != b_cid[15:11])
-                                        || !((b_state == 2'd1) || (b_state == 2'd2)));
+    assign b_command_bad = b_needed && (!b_key_ok || !((b_state == 2'd1) || (b_state == 2'd2)));
     assign b_offset_bad  = b_is_data && (b_datao_high || (b_datao != b_offset));
     assign b_dropped     = b_quarantined || b_mark_hit || (b_late && last_fatal && (last_qid == b_qid));
 
@@ -530,12 +618,14 @@ module lane_cmd #(
         if (a_ready) begin
             b_record       <= record_head;
             b_pad_bad      <= pad_head;
-            b_word         <= word_source;
+            b_word         <= word_source[41:16];
             b_found        <= a_found;
             b_entry_offset <= a_offset;
             b_entry_state  <= a_state;
             b_mark_hit     <= a_mark_hit;
             b_late         <= final_now;
+            b_skip         <= a_needed && skip_head;
+            b_word_key_ok  <= a_key_ok;
         end
     end
 
@@ -546,6 +636,15 @@ module lane_cmd #(
         end else if (final_now) begin
             last_commit <= b_commit;
             last_fatal  <= b_fatal;
+        end
+    end
+
+    // a PDU without a commit leaves the context as it found it
+    always @(posedge clk) begin
+        if (final_now && b_needed) begin
+            view_offset <= b_commit ? b_new_offset : b_offset;
+            view_state  <= b_commit ? b_new_state : b_state;
+            view_key_ok <= b_key_ok;
         end
     end
 
@@ -591,6 +690,11 @@ module lane_cmd #(
         .full      (final_full)
     );
 
+    // A commit answer goes straight to the delay line when none is waiting,
+    // which takes a cycle off every PDU that commits.
+    wire applied_fifo_empty;
+    wire applied_fifo_head;
+
     lane_fifo #(
         .WIDTH       (1),
         .DEPTH       (16),
@@ -598,19 +702,30 @@ module lane_cmd #(
     ) u_applied (
         .clk       (clk),
         .rst_n     (rst_n),
-        .push      (commit_response),
+        .push      (commit_response && !(applied_fifo_empty && applied_pop)),
         .push_data (commit_applied),
-        .pop       (applied_pop),
-        .head      (applied_value),
-        .empty     (applied_empty),
+        .pop       (applied_pop && !applied_fifo_empty),
+        .head      (applied_fifo_head),
+        .empty     (applied_fifo_empty),
         .full      ()
     );
+
+    assign applied_empty = applied_fifo_empty && !commit_response;
+    assign applied_value = applied_fifo_empty ? commit_applied : applied_fifo_head;
 
     // ------------------------------------------------------------------
     // commits
 
     wire [51:0] commit_data;
+    wire [51:0] commit_next;
+    wire        commit_hold;
     reg  [4:0]  commits_made;
+
+    // A commit does not enter the crossbar in the cycle in which a lookup of
+    // ours to the same bank does. Otherwise the commit can take the bank for
+    // its two cycles just ahead of the lookup, and with slots that repeat
+    // their banks every few PDUs that happens to every lookup.
+    assign commit_hold = request_load && (source_slot[3:0] == commit_next[41:38]);
     reg  [4:0]  commits_acked;
 
     lane_outq #(
@@ -625,7 +740,9 @@ module lane_cmd #(
         .full      (commit_full),
         .out_valid (cm_valid),
         .out_data  (commit_data),
-        .out_ready (cm_ready)
+        .out_ready (cm_ready),
+        .hold      (commit_hold),
+        .next_data (commit_next)
     );
 
     assign cm_op     = commit_data[51:49];
@@ -765,7 +882,9 @@ module lane_cmd #(
         .full      (event_full),
         .out_valid (ev_valid),
         .out_data  (event_data),
-        .out_ready (ev_ready)
+        .out_ready (ev_ready),
+        .hold      (1'b0),
+        .next_data ()
     );
 
     assign ev_code   = event_data[3:0];

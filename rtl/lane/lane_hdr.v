@@ -26,6 +26,8 @@ module lane_hdr (
     output wire         lookup_push,
     output wire         lookup_needed,
     output wire [10:0]  lookup_slot,
+    output wire [4:0]   lookup_cid_hi,
+    output wire [8:0]   lookup_qid,
 
     // header record
     output wire         record_push,
@@ -120,6 +122,8 @@ module lane_hdr (
     assign lookup_push   = second;
     assign lookup_needed = (type_byte == 8'h05) || (type_byte == 8'h07) || (type_byte == 8'h09);
     assign lookup_slot   = (type_byte == 8'h05) ? beat_data[42:32] : header0[74:64];
+    assign lookup_cid_hi = (type_byte == 8'h05) ? beat_data[47:43] : header0[79:75];
+    assign lookup_qid    = header_qid;
 
     // fields
     assign flags_byte    = header0[15:8];

@@ -1,5 +1,6 @@
 // FIFO in front of an output register, for the lane's request ports. An entry
-// goes straight to the register when the FIFO is empty and the register is free.
+// goes straight to the register when the FIFO is empty and the register is
+// free, unless hold keeps the next entry (next_data) back for a cycle.
 module lane_outq #(
     parameter WIDTH       = 8,
     parameter DEPTH       = 4,
@@ -12,7 +13,9 @@ module lane_outq #(
     output wire             full,
     output reg              out_valid,
     output reg  [WIDTH-1:0] out_data,
-    input  wire             out_ready
+    input  wire             out_ready,
+    input  wire             hold,
+    output wire [WIDTH-1:0] next_data
 );
 
     wire             fifo_empty;
@@ -23,8 +26,9 @@ module lane_outq #(
     wire             refill;
 
     assign register_free = !out_valid || out_ready;
-    assign direct        = push && fifo_empty && register_free;
-    assign refill        = !fifo_empty && register_free;
+    assign direct        = push && fifo_empty && register_free && !hold;
+    assign refill        = !fifo_empty && register_free && !hold;
+    assign next_data     = fifo_empty ? push_data : fifo_head;
     assign full          = fifo_full;
 
     lane_fifo #(

@@ -120,6 +120,8 @@ module pve_lane #(
     wire         lookup_push;
     wire         lookup_needed;
     wire [10:0]  lookup_slot;
+    wire [4:0]   lookup_cid_hi;
+    wire [8:0]   lookup_qid;
     wire         record_push;
     wire [102:0] record;
 
@@ -246,6 +248,8 @@ module pve_lane #(
         .lookup_push   (lookup_push),
         .lookup_needed (lookup_needed),
         .lookup_slot   (lookup_slot),
+        .lookup_cid_hi (lookup_cid_hi),
+        .lookup_qid    (lookup_qid),
         .record_push   (record_push),
         .record        (record)
     );
@@ -280,6 +284,8 @@ module pve_lane #(
         .lookup_push      (lookup_push),
         .lookup_needed    (lookup_needed),
         .lookup_slot      (lookup_slot),
+        .lookup_cid_hi    (lookup_cid_hi),
+        .lookup_qid       (lookup_qid),
         .record_push      (record_push),
         .record           (record),
         .pad_push         (pad_push),
@@ -287,6 +293,7 @@ module pve_lane #(
         .digest_push      (digest_push),
         .digest_bad       (digest_bad),
         .issue_first      (issue_first),
+        .pdu_exit         (pdu_exit),
         .verdict_take     (verdict_take),
         .lk_valid         (lk_valid),
         .lk_ready         (lk_ready),

@@ -177,9 +177,8 @@ module top_ahb (
         end
     end
 
-    // register file and held access, clock-gated
+    // register file and held access
     wire scratch_clk;
-    wire address_clk;
     wire data_clk;
 
     cell_clock_gate u_scratch_gate (
@@ -197,17 +196,15 @@ module top_ahb (
         end
     end
 
-    // the held access keeps its value through a fabric reset
-    cell_clock_gate u_address_gate (
-        .clk       (fab_clk),
-        .enable    (fab_rst_n & (state == IDLE) & address_phase & core_access),
-        .test_mode (test_mode),
-        .gated_clk (address_clk)
-    );
-
-    always @(posedge address_clk) begin
-        held_address <= ahb_haddr[17:2];
-        held_write <= ahb_hwrite;
+    // The held address keeps its value through a fabric reset. It is loaded
+    // through an enable, not a clock gate: in a burst the master moves the
+    // address at this same edge, and the cycle-based simulator evaluates a
+    // gated clock after the testbench's updates of the edge.
+    always @(posedge fab_clk) begin
+        if (fab_rst_n & (state == IDLE) & address_phase & core_access) begin
+            held_address <= ahb_haddr[17:2];
+            held_write <= ahb_hwrite;
+        end
     end
 
     cell_clock_gate u_data_gate (
