@@ -69,7 +69,14 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
 read_rtl {*}$rtl_options {*}$files
 
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc] $sdc
-synthesize -effort $::env(SYNTH_EFFORT)
+
+# The inner stages guide the equivalence check and leave the netlist as it is.
+if {$counting} {
+    synthesize -effort $::env(SYNTH_EFFORT)
+} else {
+    file delete -force $out_dir/stages
+    synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+}
 
 if {$counting} {
     write_netlist $out_dir/synth_hier.v
