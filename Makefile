@@ -1,0 +1,44 @@
+# ASTRAGAL-PVE: RTL, bench, layout and sign-off of both levels
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+BUILD ?= build
+export TMPDIR ?= /tmp
+
+include flow/flow.mk
+include tools/eqcheck.mk
+include tools/checks.mk
+include scripts/checks.mk
+include tb/bench.mk
+
+.PHONY: help ci signoff lock
+
+help:
+	@echo "make bench      testbench runs on the RTL"
+	@echo "make ci         the checks that run on every landing"
+	@echo "make model      protocol model check (outside CI)"
+	@echo "make signoff    every level from a clean checkout to GDS, then sign-off"
+
+lock:
+	signoff lock
+
+# checks of every landing: sources and bench at both levels, the lane
+# through global placement with its gates, equivalence of that netlist,
+# the constraints of both levels, and the floorplan and scan targets
+SIGNOFF_CI = $(BUILD)/signoff_ci
+CI_CHECKS ?= lock,design,bench
+
+ci: ci-signoff ci-pve_lane ci-floorplan eqcheck-pve_lane eqcheck-pve_top ci-early check-withdrawn test-withdrawn
+
+ci-signoff:
+	signoff run signoff/pve_lane.toml --only $(CI_CHECKS) -j 4 --out $(SIGNOFF_CI)/pve_lane
+	signoff run signoff/pve_top.toml --only $(CI_CHECKS) -j 4 --out $(SIGNOFF_CI)/pve_top
+
+ci-floorplan: $(pve_lane_DIR)/6_global_place.odb
+	LEVEL=pve_lane PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(pve_lane_DIR) SDC=constraints/pve_lane.func.sdc \
+		IN_DB=$< $(PNR_RUN) scripts/check_floorplan.tcl
+
+ci-early: $(pve_lane_DIR)/6_global_place.odb $(pve_top_DIR)/synth/synth.v
+	signoff run signoff/pve_lane.toml --early $(pve_lane_DIR)/6_global_place.def -j 4
+	signoff run signoff/pve_top.toml --early $(pve_top_DIR)/synth/synth.v -j 4
+
+.PHONY: ci-signoff ci-floorplan ci-early

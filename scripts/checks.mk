@@ -1,0 +1,133 @@
+# The project's own checks for make signoff: scan shift, unknowns after reset, the
+# targets that sign-off does not judge, and withdrawn macros. Include after
+# flow/flow.mk, tools/checks.mk and tools/eqcheck.mk. Each check writes a short
+# report under $(CHECKS_DIR), and each test-* target shows its check failing on
+# a bad input made under build/.
+
+CHECKS_DIR ?= $(BUILD)/checks
+# the stage whose database and netlist sign-off reads
+CHECK_STAGE ?= 7_place_repair
+
+CELL_MODEL_FILES = $(CHECKS_DIR)/models/cells.v tb/cells/ICGx1_ASAP7_75t_R.v $(sort $(wildcard rtl/models/*.v))
+
+.PHONY: signoff-checks test-signoff-checks withdrawn
+
+signoff-checks: $(foreach level,$(LEVELS),scan-$(level) xcheck-$(level) targets-$(level)) withdrawn
+test-signoff-checks: $(foreach level,$(LEVELS),test-scan-$(level)) test-xcheck-pve_lane $(foreach level,$(LEVELS),test-targets-$(level))
+
+$(CHECKS_DIR)/models/cells.v: $(PLATFORM_DIR)/.done
+	@mkdir -p $(dir $@)
+	$(CELL_MODELS_RUN) $@ > $(dir $@)models.log 2>&1 || { tail -5 $(dir $@)models.log; exit 1; }
+
+# One simulation check as a single shell command, which fails unless the simulator
+# exits 0 and prints the pass line: $(1) check, $(2) folder holding files.f,
+# $(3) top, $(4) pass line, $(5) report, $(6) lines put ahead of the log's.
+define check_sim
+( start=$$$$(date +%s); $(call CHECK_SIM_RUN,$(2)/files.f,$(3)) > $(2)/sim.log 2>&1; status=$$$$?; \
+  seconds=$$$$(( $$$$(date +%s) - start )); \
+  { cat $(6); grep -v -i warning $(2)/sim.log | grep -v '^ *Time:' | tail -n 40; \
+    echo "simulator exit $$$$status, $$$$seconds s"; } > $(5); \
+  if [ $$$$status = 0 ] && grep -q -x '$(4)' $(2)/sim.log; then \
+      echo "$(1): PASS ($$$$seconds s), $(5)"; \
+  else \
+      tail -n 25 $(5); echo "$(1): FAIL, $(5)"; exit 1; \
+  fi )
+endef
+
+# scan shift through every chain of the level's netlist, the top's lanes included
+define scan_rules
+$(1)_SCAN_DIR = $(CHECKS_DIR)/scan/$(1)
+$(1)_SCAN_BLOCKS = $(foreach box,$($(1)_BLACK_BOXES),$(box)=$(CHECKS_DIR)/scan/$(box)/chains.txt)
+$(1)_SCAN_NETLISTS = $(foreach box,$($(1)_BLACK_BOXES),$$($(box)_DIR)/$(CHECK_STAGE).v) $$($(1)_DIR)/$(CHECK_STAGE).v
+$(1)_SCAN_STUBS = $(foreach box,$($(1)_BLACK_BOXES),$(CHECKS_DIR)/scan/$(box)/physical_cells.v)
+
+scan-$(1): $$($(1)_DIR)/$(CHECK_STAGE).odb $(CHECKS_DIR)/models/cells.v $(foreach box,$($(1)_BLACK_BOXES),scan-$(box))
+	@rm -rf $$($(1)_SCAN_DIR) && mkdir -p $$($(1)_SCAN_DIR)
+	tclsh scripts/scan_shift.tcl $(1) $$($(1)_DIR)/$(CHECK_STAGE).v $$($(1)_SCAN_DIR) $$($(1)_SCAN_BLOCKS)
+	@printf '%s\n' $(CELL_MODEL_FILES) $$($(1)_SCAN_STUBS) $$($(1)_SCAN_DIR)/physical_cells.v \
+		$$($(1)_SCAN_NETLISTS) $$($(1)_SCAN_DIR)/scan_shift_tb.sv > $$($(1)_SCAN_DIR)/files.f
+	@$(call check_sim,scan-$(1),$$($(1)_SCAN_DIR),scan_shift_tb,SCAN SHIFT PASS,$(CHECKS_DIR)/scan-$(1).txt,$$($(1)_SCAN_DIR)/chains.txt)
+
+# the shift must break where one flop's scan enable is tied low
+test-scan-$(1): $$($(1)_DIR)/$(CHECK_STAGE).odb $(CHECKS_DIR)/models/cells.v $(foreach box,$($(1)_BLACK_BOXES),scan-$(box))
+	@rm -rf $$($(1)_SCAN_DIR)_bad && mkdir -p $$($(1)_SCAN_DIR)_bad
+	tclsh scripts/mutate.tcl scan_enable $$($(1)_DIR)/$(CHECK_STAGE).v $$($(1)_SCAN_DIR)_bad/netlist_bad.v
+	tclsh scripts/scan_shift.tcl $(1) $$($(1)_SCAN_DIR)_bad/netlist_bad.v $$($(1)_SCAN_DIR)_bad $$($(1)_SCAN_BLOCKS)
+	@printf '%s\n' $(CELL_MODEL_FILES) $$($(1)_SCAN_STUBS) $$($(1)_SCAN_DIR)_bad/physical_cells.v \
+		$$(filter-out $$($(1)_DIR)/$(CHECK_STAGE).v,$$($(1)_SCAN_NETLISTS)) $$($(1)_SCAN_DIR)_bad/netlist_bad.v \
+		$$($(1)_SCAN_DIR)_bad/scan_shift_tb.sv > $$($(1)_SCAN_DIR)_bad/files.f
+	@if $(call check_sim,scan-$(1) on a bad input,$$($(1)_SCAN_DIR)_bad,scan_shift_tb,SCAN SHIFT PASS,$(CHECKS_DIR)/test-scan-$(1).txt,$$($(1)_SCAN_DIR)_bad/chains.txt) \
+		> $$($(1)_SCAN_DIR)_bad/check.log 2>&1; then \
+	    cat $$($(1)_SCAN_DIR)_bad/check.log; echo "test-scan-$(1): the check passed a bad input"; exit 1; \
+	else \
+	    cat $$($(1)_SCAN_DIR)_bad/mutation.txt >> $(CHECKS_DIR)/test-scan-$(1).txt; \
+	    tail -n 4 $$($(1)_SCAN_DIR)_bad/check.log; \
+	    echo "test-scan-$(1): the check failed on the bad input, as it must"; \
+	fi
+.PHONY: scan-$(1) test-scan-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
+
+# four-state run of the RTL: no control output unknown after reset
+define xcheck_rules
+$(1)_XCHECK_DIR = $(CHECKS_DIR)/xcheck/$(1)
+$(1)_XCHECK_RTL = $(sort $(wildcard rtl/lib/*.v) $(wildcard rtl/lane/*.v) $(if $(filter pve_top,$(1)),$(wildcard rtl/top/*.v)))
+
+xcheck-$(1):
+	@rm -rf $$($(1)_XCHECK_DIR) && mkdir -p $$($(1)_XCHECK_DIR)
+	$(PORTS_RUN) $(1) $$($(1)_XCHECK_RTL) > $$($(1)_XCHECK_DIR)/ports.json 2> $$($(1)_XCHECK_DIR)/ports.log \
+		|| { tail -5 $$($(1)_XCHECK_DIR)/ports.log; exit 1; }
+	tclsh scripts/reset_xcheck.tcl $(1) $$($(1)_XCHECK_DIR)/ports.json $$($(1)_XCHECK_DIR)
+	@printf '%s\n' $$($(1)_XCHECK_RTL) $(sort $(wildcard rtl/models/*.v)) tb/cells/ICGx1_ASAP7_75t_R.v \
+		$$($(1)_XCHECK_DIR)/reset_xcheck_tb.sv > $$($(1)_XCHECK_DIR)/files.f
+	@$(call check_sim,xcheck-$(1),$$($(1)_XCHECK_DIR),reset_xcheck_tb,RESET XCHECK PASS,$(CHECKS_DIR)/xcheck-$(1).txt,/dev/null)
+
+# the check must refuse the lane with the reset of dma_valid removed
+test-xcheck-$(1): xcheck-$(1)
+	@rm -rf $$($(1)_XCHECK_DIR)_bad && mkdir -p $$($(1)_XCHECK_DIR)_bad
+	tclsh scripts/mutate.tcl reset rtl/lane/lane_tx.v $$($(1)_XCHECK_DIR)_bad/lane_tx.v dma_valid
+	@sed 's|^rtl/lane/lane_tx.v$$$$|$$($(1)_XCHECK_DIR)_bad/lane_tx.v|' $$($(1)_XCHECK_DIR)/files.f > $$($(1)_XCHECK_DIR)_bad/files.f
+	@if $(call check_sim,xcheck-$(1) on a bad input,$$($(1)_XCHECK_DIR)_bad,reset_xcheck_tb,RESET XCHECK PASS,$(CHECKS_DIR)/test-xcheck-$(1).txt,/dev/null) \
+		> $$($(1)_XCHECK_DIR)_bad/check.log 2>&1; then \
+	    cat $$($(1)_XCHECK_DIR)_bad/check.log; echo "test-xcheck-$(1): the check passed a bad input"; exit 1; \
+	else \
+	    cat $$($(1)_XCHECK_DIR)_bad/mutation.txt >> $(CHECKS_DIR)/test-xcheck-$(1).txt; \
+	    tail -n 4 $$($(1)_XCHECK_DIR)_bad/check.log; \
+	    echo "test-xcheck-$(1): the check failed on the bad input, as it must"; \
+	fi
+.PHONY: xcheck-$(1) test-xcheck-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call xcheck_rules,$(level))))
+
+# utilisation, channels and SLVT share, read from the level's database
+define targets_rules
+targets-$(1): $$($(1)_DIR)/$(CHECK_STAGE).odb
+	@mkdir -p $(CHECKS_DIR)/targets
+	@LEVEL=$(1) IN_DB=$$< REPORT=$(CHECKS_DIR)/targets-$(1).txt $(PNR_RUN) scripts/check_targets.tcl \
+		> $(CHECKS_DIR)/targets/$(1).log 2>&1; status=$$$$?; \
+	grep -v '^generated-by\|^read ' $(CHECKS_DIR)/targets/$(1).log; \
+	[ $$$$status = 0 ] && grep -q -x 'check_targets: PASS' $(CHECKS_DIR)/targets-$(1).txt
+
+# a copy with a third of the cells in SLVT, the lane's core taller and the top's last lane moved
+test-targets-$(1): $$($(1)_DIR)/$(CHECK_STAGE).odb
+	@mkdir -p $(CHECKS_DIR)/targets
+	@LEVEL=$(1) IN_DB=$$< OUT_DB=$(CHECKS_DIR)/targets/$(1)_bad.odb $(PNR_RUN) scripts/bad_targets.tcl \
+		> $(CHECKS_DIR)/targets/$(1)_bad_input.log 2>&1 || { tail -5 $(CHECKS_DIR)/targets/$(1)_bad_input.log; exit 1; }
+	@if LEVEL=$(1) IN_DB=$(CHECKS_DIR)/targets/$(1)_bad.odb REPORT=$(CHECKS_DIR)/test-targets-$(1).txt \
+		$(PNR_RUN) scripts/check_targets.tcl > $(CHECKS_DIR)/targets/$(1)_bad.log 2>&1; then \
+	    echo "test-targets-$(1): the check passed a bad input"; exit 1; \
+	else \
+	    grep 'bad_targets:' $(CHECKS_DIR)/targets/$(1)_bad_input.log >> $(CHECKS_DIR)/test-targets-$(1).txt; \
+	    grep 'MISS\|check_targets' $(CHECKS_DIR)/targets/$(1)_bad.log; \
+	    echo "test-targets-$(1): the check failed on the bad input, as it must"; \
+	fi
+.PHONY: targets-$(1) test-targets-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call targets_rules,$(level))))
+
+# no withdrawn macro in any source, netlist, library or layout of the tree and build/
+withdrawn:
+	@mkdir -p $(CHECKS_DIR)
+	@start=$$(date +%s); scripts/check_withdrawn.sh > $(CHECKS_DIR)/withdrawn.txt 2>&1; status=$$?; \
+	echo "$$(( $$(date +%s) - start )) s" >> $(CHECKS_DIR)/withdrawn.txt; \
+	tail -n 3 $(CHECKS_DIR)/withdrawn.txt; exit $$status
