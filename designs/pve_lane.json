@@ -47,7 +47,8 @@
   "model": "model/pve_ref_pkg.sv",
   "macros": [
     "fakeram7_128x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "fakeram7_2048x39"
   ],
   "platform": "asap7",
   "flow": {

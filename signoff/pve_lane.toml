@@ -21,6 +21,11 @@ model = ["rtl/models/fakeram7_128x64.v"]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.v"]
 
+# in the block's bench only, where the lane is tested
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/models/fakeram7_2048x39.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
