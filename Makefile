@@ -33,11 +33,10 @@ ci-signoff:
 	signoff run signoff/pve_lane.toml --only $(CI_CHECKS) -j 4 --out $(SIGNOFF_CI)/pve_lane
 	signoff run signoff/pve_top.toml --only $(CI_CHECKS) -j 4 --out $(SIGNOFF_CI)/pve_top
 
-ci-floorplan: $(pve_lane_DIR)/6_global_place.odb
-	LEVEL=pve_lane PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(pve_lane_DIR) SDC=constraints/pve_lane.func.sdc \
-		IN_DB=$< $(PNR_RUN) scripts/check_floorplan.tcl
+# the floorplan and scan targets hold on the legal placement
+ci-floorplan: check-floorplan-pve_lane
 
-ci-early: $(pve_lane_DIR)/6_global_place.odb $(pve_top_DIR)/synth/synth.v
+ci-early: $(pve_lane_DIR)/6_global_place.odb $(pve_top_DIR)/synth/synth.v views-pve_lane
 	signoff run signoff/pve_lane.toml --early $(pve_lane_DIR)/6_global_place.def -j 4
 	signoff run signoff/pve_top.toml --early $(pve_top_DIR)/synth/synth.v -j 4
 

@@ -162,3 +162,27 @@ Second set of cases
        sweep.
      - bench ``test=headers`` (four lanes of CapsuleResps), figure
        ``header_pdu_cycles``
+
+Later changes
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - Four lanes of back-to-back CapsuleResps to random distinct slots: the
+       banks are busy 37.5% of the time, single lookups or commits wait up
+       to about 14 cycles, and a lane with 20 beats, 11 PDUs, 8 verdicts and
+       4 lookups in flight fell to 2.125 cycles per PDU. Releasing two beats
+       a cycle from the delay line gave nothing, since a cycle without
+       ``rx_ready`` is lost for good.
+     - serious
+     - The lane's in-flight limits are raised to 28 beats, 15 PDUs, 12
+       verdicts and 8 lookups, about 4,800 cells a lane.
+     - bench ``test=headers``, check of four lanes with random slots

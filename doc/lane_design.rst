@@ -131,7 +131,7 @@ Verdict and command client (lane_cmd)
 -------------------------------------
 
 Lookups are read only. A lookup request queue of eight feeds the output
-register; at most four lookups are loaded and not yet used by a verdict, and
+register; at most eight lookups are loaded and not yet used by a verdict, and
 the four-entry response FIFO behind the response register can therefore
 never overflow although ``lk_rsp_valid`` has no ready. The response is
 captured straight from the port into the response register. A PDU whose type
@@ -217,34 +217,49 @@ Rules decided here, where the interface specification leaves room:
 Delay line (lane_dly)
 ---------------------
 
-Every issued beat is written into one of 20 entries, each behind its own
+Every issued beat is written into one of 28 entries, each behind its own
 clock gate. A beat leaves once its PDU has been decided; the last beat also
 waits for the final verdict and, when the PDU commits, for the commit's
 answer, which gives the poison. The depth follows from a stream of
 headers-only CapsuleResps: their last beat waits for the RETIRE answer,
 about 13 cycles after it was issued, and beats keep arriving one per cycle.
 Sixteen entries sustain one such PDU every two cycles with five-cycle lookups
-and commits; 20 entries and 11 PDUs keep the full rate with six-cycle
-round trips and give about 89% of it at seven cycles. A large PDO delays the
+and commits only. The line has 28 entries and takes 15 PDUs, because under
+bank contention single round trips reach about 14 cycles (below). A large PDO delays the
 decision until the pad check has passed the beat that holds PDO (beat 15 for
 PDO 255); the rate of a stream of PDUs with PDO near 255 has not been
 measured and is expected to be below the full rate.
 
 A stream of back-to-back CapsuleResps holds 14 beats in the line when
-lookups and commits take five cycles. Note that the line releases one beat a
-cycle, which for two-beat PDUs is exactly the rate at which they arrive. A
-PDU whose lookup or commit waits for a busy bank therefore leaves its delay
-behind it: the number of beats held is the longest round trip seen since the
-stream last paused, not the average. With random slots on four lanes the
-banks are busy 37.5% of the time and a round trip takes up to eight cycles
-more than five. In a run of the top-level testbench with a test of this case
-added (four lanes, 128 CapsuleResps each, random distinct slots, four rounds;
-the test is not kept in the repository) the slowest lane took 2.18 cycles per
-PDU, against 2.0 with the slots of the kept tests. A deeper line only moves the point at which it fills: 28 entries
-with 15 PDUs, 12 verdicts and 8 lookups still gave 2.01. The cause is the
-single beat per cycle at the exit, and the remedy is to release both beats of
-a two-beat PDU in one cycle (two read ports on the line, and an aligner and
-quarantine-buffer capture that take a pair), which is not done.
+lookups and commits take five cycles. With random slots on four lanes the
+banks are busy 37.5% of the time, and the lookup or the commit of one PDU can
+wait up to about 14 cycles for its bank. The source then offers a beat in
+every cycle, so a cycle in which ``rx_ready`` is low is lost for good. The
+rate is therefore set by how often one PDU's own round trip is longer than the
+in-flight limits cover, and not by how fast the line drains after it. Once
+the line is full, a PDU that is not itself late leaves at the rate at which
+it came in and needs no catch-up.
+
+We measured this with the headers run of the top-level testbench (its check
+of four lanes of CapsuleResps to random distinct slots, in Verilator with
+start-state seed 11 and stimulus seeds 1, 3, 5 and 9):
+
+============================================================ ==============
+lane RTL                                                     cycles per PDU
+============================================================ ==============
+20 beats, 11 PDUs, 8 verdicts, 4 lookups                     2.016 to 2.141
+the same, both beats of a two-beat PDU released in one cycle 2.047 to 2.188
+28 beats, 15 PDUs, 12 verdicts, 8 lookups (as built)         2.000
+============================================================ ==============
+
+Releasing a pair costs only about 120 cells, but it gives nothing. The
+larger limits need the request, record and skip FIFOs of ``lane_cmd`` at 12
+entries as well. They add about 4,800 cells to a lane (3,300 in
+``lane_cmd``, mostly the 14 entries of the commit table, and 1,550 in the
+line), and the synthesis estimate then misses ``lane_ready`` by about 20 ps.
+With any one of the four limits at a lower value than in the last row the run
+gives 2.016 to 2.047 on stimulus seed 1. The lane is built with the limits
+of the last row, and the pair release was left out.
 
 Realignment and output (lane_align, lane_tx)
 --------------------------------------------

@@ -174,17 +174,22 @@ The top's own count is 21,213 at ``EVQ_DEPTH`` 8, 21,672 at 16 and 23,105 at
 nearest its estimate, so ``EVQ_DEPTH`` is 8. No depth brings the top near
 17,000: the bank controllers (about 550 cells each) and the crossbar (about
 5,600) take most of it, as the review expected. In the lane, most of
-``lane_cmd`` is its per-PDU state (decision tokens and header records for up
-to eleven PDUs in flight), and the delay line holds 20 beats of about 140
-bits, because a headers-only PDU's beat waits for its RETIRE answer. The
-planned sizes are therefore corrected to the measured ones, 32,400 per lane
-and 21,200 for the top, about 151,000 in all. Neither level was padded or cut
-to reach a figure. Each level's synthesised netlist stays within the sign-off
+``lane_cmd`` is its per-PDU state (decision tokens, header records and the
+commit table for up to fifteen PDUs in flight), and the delay line holds 28
+beats of about 140 bits, because a headers-only PDU's beat waits for its
+RETIRE answer and, under bank contention, a round trip can take 14 cycles.
+These limits were raised after the first synthesis, which counted 20 beats
+and eleven PDUs, and they add about 4,800 cells to a lane. The planned
+sizes are therefore corrected to the measured ones, about 37,900 per lane
+and 21,200 for the top, about 173,000 in all. Neither level was padded or
+cut to reach a figure. Each level's synthesised netlist stays within the sign-off
 limit of 1.5 times its planned size (52,000 and 34,000 cells in the limits).
 
-At 56% utilisation the lane's synthesised area of 8,162 um2 (2,932 of it in
-macros) gives a core of 153.4 x 95.6 um. Four lanes with 8 um channels and a
-top column of about 100 um give a block of 262.3 x 415.3 um, a ratio of 1.58.
+At 56% utilisation the lane's synthesised area gives its core (153.4 x 95.6
+um from the first synthesis, 8,162 um2 of which 2,932 um2 are macros). Four
+lanes with 8 um channels and a top column of about 100 um gave a block of
+262.3 x 415.3 um, a ratio of 1.58; the outline is derived again from the
+final lane area at RTL freeze.
 
 Lane port budgets
 -----------------

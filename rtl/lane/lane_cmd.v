@@ -164,7 +164,7 @@ module lane_cmd #(
     // ------------------------------------------------------------------
     // lookup requests
 
-    reg  [2:0]  lookups_held;
+    reg  [3:0]  lookups_held;
     reg  [7:0]  cycle;
     reg         response_valid;
     reg  [41:0] response_word;
@@ -179,7 +179,7 @@ module lane_cmd #(
     wire        lookup_fire;
     wire        lookup_room;
     wire        lookup_consume;
-    wire [2:0]  lookups_next;
+    wire [3:0]  lookups_next;
     wire        stamp_empty;
     wire [7:0]  stamp_head;
     wire        word_empty;
@@ -198,8 +198,8 @@ module lane_cmd #(
 
     lane_fifo #(
         .WIDTH       (12),
-        .DEPTH       (8),
-        .INDEX_WIDTH (3)
+        .DEPTH       (12),
+        .INDEX_WIDTH (4)
     ) u_requests (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -226,11 +226,11 @@ module lane_cmd #(
     end
 
     // lookups loaded and not yet used by a verdict; bounds the responses held
-    assign lookups_next = lookups_held + {2'd0, request_load} - {2'd0, lookup_consume};
+    assign lookups_next = lookups_held + {3'd0, request_load} - {3'd0, lookup_consume};
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            lookups_held <= 3'd0;
+            lookups_held <= 4'd0;
         end else begin
             lookups_held <= lookups_next;
         end
@@ -256,7 +256,7 @@ module lane_cmd #(
     lane_fifo #(
         .WIDTH       (42),
         .DEPTH       (LOOKUP_MAX),
-        .INDEX_WIDTH (2)
+        .INDEX_WIDTH (3)
     ) u_words (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -280,7 +280,7 @@ module lane_cmd #(
     lane_fifo #(
         .WIDTH       (8),
         .DEPTH       (LOOKUP_MAX),
-        .INDEX_WIDTH (2)
+        .INDEX_WIDTH (3)
     ) u_stamps (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -317,8 +317,8 @@ module lane_cmd #(
 
     lane_fifo #(
         .WIDTH       (103),
-        .DEPTH       (8),
-        .INDEX_WIDTH (3)
+        .DEPTH       (12),
+        .INDEX_WIDTH (4)
     ) u_records (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -348,8 +348,8 @@ module lane_cmd #(
     // skip marks, from the header to the match stage
     lane_fifo #(
         .WIDTH       (1),
-        .DEPTH       (8),
-        .INDEX_WIDTH (3)
+        .DEPTH       (12),
+        .INDEX_WIDTH (4)
     ) u_skips (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -387,7 +387,7 @@ module lane_cmd #(
     reg  [10:0]        entry_slot   [0:ENTRIES-1];
     reg  [23:0]        entry_offset [0:ENTRIES-1];
     reg  [1:0]         entry_state  [0:ENTRIES-1];
-    reg  [2:0]         entry_count  [0:ENTRIES-1];
+    reg  [3:0]         entry_count  [0:ENTRIES-1];
     reg  [3:0]         entry_alloc;
     reg  [3:0]         entry_ack;
     reg  [3:0]         entry_free;
@@ -440,7 +440,7 @@ module lane_cmd #(
         for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : gen_match
             assign a_match[entry] = entry_valid[entry] && entry_latest[entry]
                                     && (entry_slot[entry] == a_slot)
-                                    && (!entry_acked[entry] || (entry_count[entry] != 3'd0));
+                                    && (!entry_acked[entry] || (entry_count[entry] != 4'd0));
         end
     endgenerate
 
@@ -786,7 +786,7 @@ module lane_cmd #(
                 if (final_now && b_commit && entry_valid[index] && (entry_slot[index] == b_cid[10:0])) begin
                     entry_latest[index] <= 1'b0;
                 end
-                if (lookup_consume && entry_acked[index] && (entry_count[index] != 3'd0)) begin
+                if (lookup_consume && entry_acked[index] && (entry_count[index] != 4'd0)) begin
                     entry_count[index] <= entry_count[index] - 1'b1;
                 end
             end
@@ -795,7 +795,7 @@ module lane_cmd #(
                 entry_count[entry_ack] <= lookups_next;
                 entry_ack              <= (entry_ack == ENTRY_END) ? 4'd0 : entry_ack + 1'b1;
             end
-            if (entry_valid[entry_free] && entry_acked[entry_free] && (entry_count[entry_free] == 3'd0)) begin
+            if (entry_valid[entry_free] && entry_acked[entry_free] && (entry_count[entry_free] == 4'd0)) begin
                 entry_valid[entry_free] <= 1'b0;
                 entry_free              <= (entry_free == ENTRY_END) ? 4'd0 : entry_free + 1'b1;
             end

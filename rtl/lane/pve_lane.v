@@ -79,10 +79,10 @@ module pve_lane #(
     output wire                   mg_rsp_error
 );
 
-    localparam DLY_DEPTH   = 20;
-    localparam PDU_MAX     = 11;
-    localparam VERDICT_MAX = 8;
-    localparam LOOKUP_MAX  = 4;
+    localparam DLY_DEPTH   = 28;
+    localparam PDU_MAX     = 15;
+    localparam VERDICT_MAX = 12;
+    localparam LOOKUP_MAX  = 8;
 
     // beat register
     wire         beat_valid;
