@@ -9,6 +9,7 @@ include tools/eqcheck.mk
 include tools/checks.mk
 include scripts/checks.mk
 include tb/bench.mk
+include model/murphi/model.mk
 
 .PHONY: help ci signoff lock
 

@@ -286,7 +286,9 @@ and finishes each before the next. A post to queue ``q`` with CID ``c``:
 1. If ``q`` is quarantined, the post is refused: POST_REFUSED, detail 1.
 2. If slot ``c[10:0]`` is active or failed, the post is refused:
    POST_REFUSED, detail 2.
-3. If the slot is retired, it is unlinked from its old queue's chain first.
+3. If the slot is retired, it is unlinked from its old queue's chain and set
+   free first. A retired slot is moved out of that state only by the chain
+   unit, since no lane commit applies to it.
 4. The slot is claimed and appended at the tail of ``q``'s chain.
 
 RETIRE only marks a context retired. The slot stays on its chain until it is
@@ -318,7 +320,10 @@ code name             source and detail
 ==== ================ ========================================================
 
 A lane's events leave in PDU order. The lane's event for a fatal PDU leaves
-before its sweep request, so it precedes that sweep's ABORT events. Events of
+before its sweep request, so it precedes that sweep's ABORT events. The sweep request leaves only
+after every earlier commit of the lane has been answered, so no commit of the
+lane ever meets an ABORT; a commit that does not apply comes only from a
+firmware write to the context. Events of
 different sources interleave in the event queue's round-robin order.
 
 A DDGST event on a C2HData with SUCCESS set tells the completion engine that
