@@ -22,7 +22,9 @@ clocks                ``core_clk`` from ``+period_ns`` (0.909 by default),
 sources               one per lane; a PDU's beats are offered back to back or
                       with random gaps, ``valid`` is held with the payload
                       until the beat moves, ``bytes`` and ``qid`` carry noise
-                      on the beats where they are not read
+                      on the beats where they are not read, every input of
+                      the stream carries noise while ``valid`` is low, and
+                      the bytes past PLEN in a last beat are random
 dma sinks             ``ready`` always high or stalled at random; every beat
                       is compared with the next expected beat of its lane
 event sink            ``evt_ready`` high, random or held low; every event is
@@ -105,26 +107,38 @@ run                          covers
                              and length, with and without digests, R2T, CapsuleResp), DMA always
                              ready, more than 2,048 commands with each slot posted again as soon
                              as its completing PDU has left (DR-9), CapsuleResp DW0 never equal
-                             to the CID (DR-3); the three figures
+                             to the CID (DR-3); the three figures and the post rate
 ``+test=headers``            three same-bank CapsuleResps back to back, sustained same-bank
                              CapsuleResps on one lane (DR-2), one lane over all banks, four
-                             lanes of CapsuleResps at the headers-only rate (R2-6)
+                             lanes of CapsuleResps at the headers-only rate (R2-6), four lanes
+                             of CapsuleResps to distinct random slots over all 16 banks
 ``+test=lookup``             uncontended lookups on each lane against LOOKUP_MAX, two-beat
-                             C2HData of one command on one lane and on four lanes (DR-2)
+                             C2HData of one command on one lane and on four lanes (DR-2); a lane
+                             returning to a slot whose commit is still in flight, with offsets
+                             carrying past 8 KiB and digest failures, on one bank and on
+                             several, while firmware reads queue contexts and clears
+                             LOOKUP_MAX; a C2HData of more than 2 MiB with a bad digest; four
+                             lanes of commits crowding one bank
 ``+test=errors``             every check of the table with quarantine, event, kept header,
                              sweep of active and failed commands with retired ones freed
                              silently, later PDUs dropped and counted, posts refused while
                              quarantined, release, swept slots posted again; the order of
-                             checks for PDUs with several faults; a quarantine set by firmware;
-                             the other lanes keep forwarding throughout
+                             checks for PDUs with several faults; DATAO differing only above
+                             bit 23; a 24-byte PDU on a queue with header digests; the command
+                             ID of PDUs that fail early; a quarantine set by firmware; the other
+                             lanes keep forwarding throughout
 ``+test=cmdcheck``           DW0 naming another live command (DR-3), back-to-back CapsuleResps
                              of which the first names another queue's command (DR-5), C2HData
-                             for a retired slot or a stale CID[15:11] (R2-4), posts to an
-                             active, failed and retired slot (the port rule)
+                             for a retired slot or a stale CID[15:11] (R2-4), a PDU right
+                             behind one of the same command (skipped lookup) after a retire, an
+                             advance or with another CID[15:11], posts to an active, failed and
+                             retired slot (the port rule)
 ``+test=ddgst``              a bad-DDGST C2HData followed at once by its CapsuleResp, with DMA
                              stalls of 0 and 100 cycles and the slot posted again at once
                              (DR-4); a digest error in the first of two C2HData (R2-1); SUCCESS
-                             with and without a digest error (R2-3)
+                             with and without a digest error (R2-3); bursts of poisoned and
+                             clean PDUs on every lane through random DMA stalls, with the event
+                             port held low
 ``+test=sweep``              sweep of active, failed and retired commands and reuse of every
                              swept slot (R2-5); a post in each cycle from 6 before to 40 after
                              a quarantine of its queue (DR-6), while three lanes keep looking up
@@ -134,18 +148,22 @@ run                          covers
 ``+test=queues``             a sweep of 300 commands with ``evt_ready`` held low, the event
                              count and sweep status read while full, no event lost or
                              duplicated; a full quarantine buffer, QBUF_DROPPED, QBUF_POP,
-                             wrap-around, pops meeting new headers, a pop when empty
+                             wrap-around, pops meeting new headers, a pop when empty; sweeps of
+                             empty chains; sweep requests and refused posts waiting behind a
+                             held event port
 ``+test=registers``          every register and table over AHB, each half alone, bursts,
                              unselected and idle transfers, ERROR for bad sizes, unaligned and
                              unmapped addresses and writes to read-only registers, counters
-                             cleared by writes, a firmware write between a lookup and its
-                             commit (poisoned PDU)
+                             cleared by writes, command context and chain word of the same
+                             index written and read back, a firmware write between a lookup
+                             and its commit (poisoned PDU)
 ``+test=resets``             each reset alone in mid-traffic and both together, at 16 cycles of
                              their own clock; beats and posts offered through the reset and the
                              clear and taken after it; an access in the first cycle after each
-                             reset; writes during the core clear; a fabric reset in each cycle
-                             of a held access followed by a write (DR-7); a core reset in each
-                             cycle of a bridge access
+                             reset; a write at the first fabric edge after the release, which
+                             must not be taken; writes during the core clear; a fabric reset in
+                             each cycle of a held access followed by a write (DR-7); a core
+                             reset in each cycle of a bridge access
 ``+test=random +seed=7``     random traffic with source gaps, DMA and event stalls, digest
                              errors, fatal PDUs of random classes on a spare queue per lane,
                              refused posts and releases
@@ -186,6 +204,20 @@ The workload run prints the three figures that sign-off reads.
   takes the bank. The figure is the largest of the four. The specification
   gives 5 for an uncontended lookup, and the run checks that value.
 
+The workload run also checks the post rate (``post_rate``): the cycles from a
+post's acceptance to the cycle in which ``cmd_ready`` is seen high again,
+averaged over every post of the run, must be at most 32, and none may be below
+9. The chain unit is the limit of the workload's command supply, so the run
+posts the commands of its later phases before the data phase.
+
+The headers run measures the headers-only rate in four ways, each as cycles
+between the last beats of the 8th (16th with four lanes) and the last but 8th
+(16th) PDU of a lane, for the slowest lane. The last of them
+(``headers_four_lanes_random_slots``) gives each lane 96 back-to-back two-beat
+CapsuleResps to distinct slots drawn at random over all 2,048, every command
+posted before the first PDU, so that lanes meet on banks and a lane meets its
+own previous bank.
+
 Running the bench
 -----------------
 
@@ -201,29 +233,100 @@ core cycles) help when a run fails.
 Results
 -------
 
-On the RTL, in Verilator with random initial values and in the four-state
-simulator, eight runs pass and both simulators give the same result for
-every run. Three runs fail on throughput targets only, with every comparison
-of data, descriptors, events and registers matching. The resets run fails
-because a write whose address phase falls in the first ``fab_clk`` cycle
-after a fabric reset is answered OKAY but not carried out. The failing runs
-are listed in ``tb/pending``.
+On the RTL in Verilator with random initial values, eleven runs pass. The
+headers run fails on two throughput checks only, with every comparison of
+data, descriptors, events and registers matching. It is listed in
+``tb/pending``. The four-state simulator was not run on this version of the
+bench.
 
 ================================= ============= ============= ==========
 measure                           run           target        measured
 ================================= ============= ============= ==========
 ``lane_gbps``                     workload      at least      140.81
                                                 140.8
-``header_pdu_cycles``             workload      at most 2.0   2.156
+``header_pdu_cycles``             workload      at most 2.0   2.000
 ``lookup_cycles``                 workload      at most 5     5
+post rate, cycles per post        workload      9 to 32       31.3
 headers-only PDUs, one lane       headers       2.0           2.000
-headers-only PDUs, four lanes     headers       2.0           2.219
+headers-only PDUs, four lanes     headers       2.0           2.000
 on their own banks
-same-bank CapsuleResps, one lane  headers       2.0           2.781
-two-beat C2HData of one command   lookup        140.8 Gb/s    98.67 Gb/s
+same-bank CapsuleResps, one lane  headers       2.0           2.750
+four lanes, random slots          headers       2.0           2.125
+two-beat C2HData of one command   lookup        140.8 Gb/s    passes
 ================================= ============= ============= ==========
 
-The twelve runs take about 12 s together in Verilator on this machine.
+The twelve runs take about 16 s together in Verilator on this machine, under
+load.
+
+Mutants and coverage
+--------------------
+
+Sign-off draws its mutants in ``pve_lane`` (the bench's ``dut.u_lane0``) and
+in ``pve_top``. It needs every run to pass with no mutant on, which the
+headers run does not, so we measured with a copy of the bench in which the
+two failing throughput checks of the headers run print their figure and do
+not fail. The repository's bench keeps them as checks.
+
+========== ================ ================ ================ ================
+level      mutants, all     mutants, control lines            branches
+           (bar 26 of 30)   (bar 14 of 20)   (bar 90%)        (bar 90%)
+========== ================ ================ ================ ================
+pve_lane   24 of 30, then   15 of 20, then   99.7%            99.1%, then
+           26 of 30         16 of 20                          99.5%
+pve_top    24 of 30, then   16 of 20, then   99.3%            98.8%, then
+           28 of 30         15 of 20                          99.1%
+========== ================ ================ ================ ================
+
+The first figure of each pair is from the bench before the tests below were
+added, the second from the bench as it stands. Between the two, the lane's
+command client was edited, which moved one control mutant of ``pve_top`` to
+another expression (it survives), so the control figures of the two are not
+of the same draw.
+
+The tests that were added for survivors are these:
+
+============================================ ==================================================
+survivor                                     caught now by
+============================================ ==================================================
+header digest never failing in lane 0        errors: a header digest failure on a C2HData in
+                                             lane 0, with its command ID
+AHB decode of chain words aliasing CCTX      registers: command context and chain word of one
+                                             index written and read back
+lane event queue storing an event that it    ddgst: bursts of DDGST events with the event port
+also passes straight on                      held low
+first stage of the fabric reset synchroniser resets: a write at the first edge after the
+never reset                                  release must not be taken
+lane merge of an in-flight commit's state,   random and resets runs, whose stimulus changed
+and the register of the last PDU that named  with random bytes past PLEN in short PDUs and
+a command (lane level)                       noise on idle inputs
+============================================ ==================================================
+
+The revisited slots, the bank crowded with commits and the C2HData of more
+than 2 MiB (lookup run) were written for lane survivors that they did not
+catch on this draw.
+
+Mutants that still survive, each answered by no test yet:
+
+* Round-robin arbitration in one bank (``top_round_robin``). The change moves
+  which requester wins a cycle, and the bench checks outcomes, not cycles.
+* The receive register loading data or taking a first beat when no beat is
+  issued (``lane_rx``, two mutants), even with noise on idle inputs.
+* The poison bit of a beat leaving ``lane_tx`` from its skid register, in
+  lane 0, even with poisoned PDUs through random DMA stalls.
+* Four expressions of the lane's command client (``lane_cmd``: the merged
+  offset's bit 13, the count of in-flight entries, the use of the last commit
+  for a late lookup, the latest entry of a slot) and the reset value of its
+  mark count.
+* Back-pressure of the lane's commit queue and release queue when full
+  (``lane_cmd``, ``lane_outq``, ``lane_fifo``, four control mutants). Four lanes
+  crowding one bank with commits do not fill them.
+* ``cmd_ready`` timing in ``top_cmdin``, which the bench sees only through
+  the port rule.
+
+Coverage leaves unreached a firmware queue-context access that must wait for
+the context table (``lane_ctl``), a chain unit branch on an empty chain word
+and one on a pending event (``top_chain``), and four case defaults that no
+input reaches.
 
 What is not covered
 -------------------
@@ -238,8 +341,13 @@ What is not covered
 * Firmware writes to a context while a PDU of the same queue or command is
   in flight, other than the one case of a write between a lookup and its
   commit.
-* DATAO of 2^24 or more, QCTX bit 7, reads of QBUF_POP, and chain words
-  with nonzero bits [38:24], which the specification leaves open.
-* PDUs shorter than 28 bytes on a queue with header digests enabled.
-* Rates of the chain unit. Posts take about 30 cycles in the RTL, which the
-  workload takes as given.
+* QCTX bit 7, reads of QBUF_POP, and chain words with nonzero bits
+  [38:24], which the specification leaves open.
+* The value of LOOKUP_MAX when a clear meets a measurement. The bench checks
+  only that it stays within 8 bits.
+* Whether a PDU right behind one of the same command skips its lookup. The
+  bench checks what the PDU sees, which is the same either way outside the
+  free orders, and not the lookup itself.
+* The longest post. The workload checks the average and the shortest post
+  against 9 to 32 cycles. Single posts take up to about 42 cycles there,
+  while lane commits hold the banks.

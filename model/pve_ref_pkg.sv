@@ -186,6 +186,7 @@ package pve_ref_pkg;
     bit           commit_disturbed; // firmware changes the context between lookup and commit
     int           pause_before_last;
     bit           junk_tail;        // drive random bytes past the end on the bus
+    byte unsigned tail[];           // those bytes, up to the end of the last beat
     string        note;
     int           tag;              // bench's own reference (command record)
     int           gap_before;       // idle cycles on the source before the first beat
@@ -210,6 +211,26 @@ package pve_ref_pkg;
     function void put(int index, bit [7:0] value);
       if (index >= 0 && index < b.size()) begin
         b[index] = value;
+      end
+    endfunction
+
+    // a byte as it stands on the bus, the last beat's bytes past PLEN included
+    function bit [7:0] bus_get(int index);
+      if (index >= b.size() && index - b.size() < tail.size()) begin
+        return tail[index - b.size()];
+      end
+      return get(index);
+    endfunction
+
+    function bit [31:0] bus_le32(int index);
+      return {bus_get(index + 3), bus_get(index + 2), bus_get(index + 1), bus_get(index)};
+    endfunction
+
+    function void fill_tail(pve_rng rng);
+      junk_tail = 1'b1;
+      tail = new[16 * beats() - b.size()];
+      foreach (tail[i]) begin
+        tail[i] = 8'(rng.next());
       end
     endfunction
 
@@ -620,7 +641,7 @@ package pve_ref_pkg;
       code = CODE_PASS;
       if (!qc[QC_ENABLE]) begin
         code = CODE_DISABLED;
-      end else if (qc[QC_HDGST] && pdu.le32(24) != pdu.crc(0, 24)) begin
+      end else if (qc[QC_HDGST] && pdu.bus_le32(24) != pdu.crc(0, 24)) begin
         code = CODE_HDGST;
       end else if (ptype == TYPE_TERMREQ) begin
         code = CODE_TERMREQ;
@@ -782,7 +803,7 @@ package pve_ref_pkg;
       end
       entry = (qbuf_head[lane] + qbuf_count[lane]) % 64;
       for (int word = 0; word < 7; word++) begin
-        qbuf_mem[lane][entry][word] = pdu.le32(4 * word);
+        qbuf_mem[lane][entry][word] = pdu.bus_le32(4 * word);
       end
       qbuf_mem[lane][entry][7] = verdict_word;
       qbuf_known[lane][entry] = 1;

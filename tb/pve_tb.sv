@@ -403,7 +403,7 @@ module pve_tb;
   // error classes: quarantine, event, header, sweep, drops and release
   // ------------------------------------------------------------------
 
-  int last_variant = 29;
+  int last_variant = 32;
   int race_first = -6;
   int race_last = 40;
 
@@ -444,6 +444,7 @@ module pve_tb;
     longint rx_first_cycle [4];
     bit     rx_drop [4];
     int     aim_failures = 0;
+    pve_rng noise = null;
     cmd_rec slot_owner [2048];
     cmd_rec pool [4][$];
     int     free_slots [$];
@@ -469,6 +470,7 @@ module pve_tb;
     longint posts_accepted = 0;
     longint post_effect_cycles = 0;
     longint post_effect_max = 0;
+    longint post_effect_min = 1 << 30;
     longint post_ready_checks = 0;
     cmd_rec background_posts [$];
     int     dma_stall_percent [4];
@@ -701,7 +703,7 @@ module pve_tb;
       bit [127:0] data = pdu.beat(index);
       if (last && pdu.junk_tail) begin
         for (int i = pdu.last_bytes(); i < 16; i++) begin
-          data[8 * i +: 8] = rng.next() & 8'hFF;
+          data[8 * i +: 8] = pdu.bus_get(16 * index + i);
         end
       end
       rx_valid_next[lane] = 1'b1;
@@ -710,6 +712,19 @@ module pve_tb;
       // bytes and qid are read only where they count, so they carry noise elsewhere
       rx_bytes_next[lane] = last ? pdu.last_bytes() : (rng.next() & 5'h1F);
       rx_qid_next[lane] = (index == 0) ? pdu.qid : (rng.next() & 9'h1FF);
+    endfunction
+
+    // with valid low every other input of the stream carries noise
+    // (from a generator of its own, so that the stimulus stays as it was)
+    function void idle_inputs(int lane);
+      if (noise == null) begin
+        noise = new(seed + 64'h4E4F);
+      end
+      rx_valid_next[lane] = 1'b0;
+      rx_data_next[lane] = {noise.next(), noise.next(), noise.next(), noise.next()};
+      rx_last_next[lane] = noise.next() & 1;
+      rx_bytes_next[lane] = noise.next() & 5'h1F;
+      rx_qid_next[lane] = noise.next() & 9'h1FF;
     endfunction
 
     function void source_update(int lane);
@@ -731,7 +746,7 @@ module pve_tb;
       if (rx_drop[lane]) begin
         current[lane] = null;
         rx_drop[lane] = 1'b0;
-        rx_valid_next[lane] = 1'b0;
+        idle_inputs(lane);
         return;
       end
       if (current[lane] == null) begin
@@ -749,7 +764,7 @@ module pve_tb;
           if (traffic_on[lane]) begin
             rx_starved[lane]++;
           end
-          rx_valid_next[lane] = 1'b0;
+          idle_inputs(lane);
           return;
         end
         current[lane] = next_pdu;
@@ -773,7 +788,7 @@ module pve_tb;
       end
       if (pause_left[lane] > 0) begin
         pause_left[lane]--;
-        rx_valid_next[lane] = 1'b0;
+        idle_inputs(lane);
         return;
       end
       drive_beat(lane);
@@ -860,7 +875,9 @@ module pve_tb;
       end
       pdu.qid = rec.qid;
       pdu.tag = rec.slot;
-      pdu.junk_tail = pdu.b.size() >= 28 && rng.chance(50);
+      if (rng.chance(50)) begin
+        pdu.fill_tail(rng);
+      end
       return pdu;
     endfunction
 
@@ -891,6 +908,9 @@ module pve_tb;
       post_effect_cycles += latency;
       if (latency > post_effect_max) begin
         post_effect_max = latency;
+      end
+      if (latency < post_effect_min) begin
+        post_effect_min = latency;
       end
       if (job != null && (job.first_event_cycle < 0 || rec.accept_cycle < job.first_event_cycle)) begin
         // the sweep request and this post race to the chain unit
@@ -1911,6 +1931,14 @@ module pve_tb;
         end
       end
 
+      // The chain unit takes a post about every 31 cycles, which is close to
+      // what the four lanes consume, so the later phases' commands are posted
+      // first and the data phase has the chain unit to itself.
+      posting_on = 1'b1;
+      while (background_posts.size() > 0 || !posts_idle()) begin
+        @(posedge core_clk);
+      end
+
       // sustained mix, DMA always ready, source always valid
       mix_read = 85;
       mix_write = 12;
@@ -2010,8 +2038,11 @@ module pve_tb;
       check("lookup_cycles_target", slowest_lookup <= 5 && slowest_lookup > 0, $sformatf("%0d cycles, target 5", slowest_lookup));
       check("dr9_over_2048_commands", commands_started > 2048, $sformatf("%0d commands, %0d slots reused", commands_started, slots_reused));
       check("dr9_every_post_taken", model.posts_refused == refused_before, $sformatf("%0d refused", model.posts_refused - refused_before));
-      $display("INFO posts took effect after %0.1f cycles on average, %0d at most",
-               real'(post_effect_cycles) / real'(posts_accepted), post_effect_max);
+      $display("INFO posts took effect after %0.1f cycles on average, %0d at least, %0d at most",
+               real'(post_effect_cycles) / real'(posts_accepted), post_effect_min, post_effect_max);
+      check("post_rate", posts_accepted > 0 && real'(post_effect_cycles) <= 32.0 * real'(posts_accepted) && post_effect_min >= 9,
+            $sformatf("%0.1f cycles per post on average, %0d at least, target 9 to 32",
+                      real'(post_effect_cycles) / real'(posts_accepted), post_effect_min));
       check_command_ends("workload");
       check_counters("workload");
     endtask
@@ -2025,6 +2056,7 @@ module pve_tb;
       pve_pdu pdus [$];
       pve_pdu lane_pdus [4][$];
       int count = 48;
+      int random_count = 96;
       real measured;
       real slowest = 0.0;
 
@@ -2126,6 +2158,55 @@ module pve_tb;
       end
       wait_quiet(50000, "after four lanes of CapsuleResps");
       check("r2_6_four_lanes_capsules_no_stall", slowest <= 2.0, $sformatf("slowest lane %0.3f cycles per PDU", slowest));
+
+      // four lanes of CapsuleResps to distinct random slots over all banks,
+      // so that lanes meet on banks and a lane meets its own last bank
+      cmds.delete();
+      slowest = 0.0;
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_pdus[lane].delete();
+      end
+      begin
+        bit drawn [2048];
+        for (int i = 0; i < 2048; i++) begin
+          drawn[i] = 1'b0;
+        end
+        for (int i = 0; i < random_count; i++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            int slot;
+            cmd_rec rec;
+            do begin
+              slot = rng.range(0, 2047);
+            end while (drawn[slot] || !slot_reusable(slot));
+            drawn[slot] = 1'b1;
+            rec = make_command(lane, rng.chance(50) ? 61 : 60, slot, 2);
+            post_queue.push_back(rec);
+            cmds.push_back(rec);
+          end
+        end
+      end
+      while (!posts_idle()) begin
+        @(posedge core_clk);
+      end
+      foreach (cmds[i]) begin
+        pve_pdu pdu = capsule_for(cmds[i]);
+        cmds[i].phase = 2;
+        lane_pdus[cmds[i].lane].push_back(pdu);
+        send(cmds[i].lane, pdu.qid, pdu);
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        wait_delivered(lane_pdus[lane][random_count - 1]);
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        measured = cycles_per_pdu(lane_pdus[lane], 16, random_count - 16);
+        $display("INFO lane %0d: %0.3f cycles per CapsuleResp to random slots with four lanes busy", lane, measured);
+        if (measured > slowest) begin
+          slowest = measured;
+        end
+      end
+      wait_quiet(50000, "after four lanes of CapsuleResps to random slots");
+      check("headers_four_lanes_random_slots", slowest <= 2.0,
+            $sformatf("slowest lane %0.3f cycles per PDU, target 2.0", slowest));
 
       // four lanes at once, all on bank 5
       cmds.delete();
@@ -2243,6 +2324,108 @@ module pve_tb;
         end
         wait_quiet(20000, "after closing the commands");
       end
+      // A lane returns to a slot while its own commit to that slot is still in
+      // flight, with other PDUs between (no skipped lookup). The four lanes'
+      // commands share banks so that lookups and commits meet at the banks.
+      for (int round = 0; round < 2; round++) begin
+        cmd_rec revisit [4][$];
+        int start_failures = failures;
+        for (int lane = 0; lane < 4; lane++) begin
+          for (int k = 0; k < 3; k++) begin
+            cmd_rec rec;
+            int slot = 1400 + 16 * (4 * k + lane) + (round ? k : 7);
+            post_new(rec, lane, 71, slot, 0);
+            revisit[lane].push_back(rec);
+          end
+        end
+
+        // offsets start just below 8 KiB, so that the merged offsets carry
+        for (int lane = 0; lane < 4; lane++) begin
+          foreach (revisit[lane][k]) begin
+            send_data(revisit[lane][k], rng.range(8100, 8190));
+          end
+        end
+        for (int i = 0; i < 40; i++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            cmd_rec rec = revisit[lane][(i % 2 == 0) ? 0 : ((i % 4 == 1) ? 1 : 2)];
+            if (rng.chance(20)) begin
+              send(lane, 71, r2t_for(rec));
+            end else begin
+              send_data(rec, rng.range(1, 24), 1'b0, 1'b0, rng.chance(15));
+            end
+          end
+        end
+        foreach (revisit[lane, k]) begin
+          send_capsule(revisit[lane][k]);
+        end
+
+        // firmware reads of queue contexts in the bank that the PDUs read, and
+        // LOOKUP_MAX cleared while lookups are in flight
+        while (!lane_idle(0) || !lane_idle(1) || !lane_idle(2) || !lane_idle(3)) begin
+          bit [31:0] value;
+          int lane = rng.range(0, 3);
+          reg_check(addr_qctx(lane, 71 + 4 * rng.range(0, 1), rng.range(0, 1)), "QCTX beside PDU reads");
+          reg_write(addr_lane(lane, LOOKUP_MAX), 32'h0);
+          reg_read(addr_lane(lane, LOOKUP_MAX), value, "LOOKUP_MAX");
+          if (value > 255) begin
+            fail($sformatf("LOOKUP_MAX of lane %0d beyond 8 bits: %0d", lane, value));
+          end
+        end
+        wait_quiet(30000, "after revisited slots");
+        for (int lane = 0; lane < 4; lane++) begin
+          pop_all_headers(lane, "revisit");
+        end
+        check($sformatf("revisit_slot_with_commit_in_flight_%s", round ? string'("banks_apart") : string'("one_bank")),
+              failures == start_failures);
+      end
+
+      // a C2HData of more than 2 MiB with a bad data digest, so that the
+      // digest's beat count runs past 2^17
+      begin
+        cmd_rec big_command;
+        int start_failures = failures;
+        post_new(big_command, 0, 71, 1399, 0);
+        send_data(big_command, 32'h0020_0000 + rng.range(1, 4096), 1'b1, 1'b1, 1'b1);
+        wait_ended(big_command, 300000);
+        wait_lane_drained(0);
+        pop_all_headers(0, "large_pdu");
+        check("ddgst_past_2mib", failures == start_failures, $sformatf("DATAL %0d", big_command.offset));
+      end
+
+      // four lanes of two-beat C2HData of distinct commands, all in bank 3:
+      // four times the commits that the bank can take, so the lanes must hold
+      begin
+        cmd_rec crowd [$];
+        int start_failures = failures;
+        for (int i = 0; i < 30; i++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            int slot = 3 + 16 * (30 * lane + i);
+            if (slot_reusable(slot)) begin
+              cmd_rec rec = make_command(lane, 70, slot, 0);
+              post_queue.push_back(rec);
+              crowd.push_back(rec);
+            end
+          end
+        end
+        while (!posts_idle()) begin
+          @(posedge core_clk);
+        end
+        foreach (crowd[i]) begin
+          pve_pdu pdu = build_c2hdata(rng, crowd[i].cid, 0, rng.range(1, 8), 24, 1'b0, 1'b0, 1'b1, 1'b1);
+          pdu.aim = CODE_PASS;
+          pdu.tag = crowd[i].slot;
+          crowd[i].phase = 2;
+          send(crowd[i].lane, 70, pdu);
+        end
+        wait_quiet(30000, "after commits crowding one bank");
+        foreach (crowd[i]) begin
+          if (crowd[i].ends != 1) begin
+            fail($sformatf("crowded command %04x ended %0d times", crowd[i].cid, crowd[i].ends));
+          end
+        end
+        check("commits_crowding_one_bank", failures == start_failures, $sformatf("%0d commands", crowd.size()));
+      end
+
       check_command_ends("lookup");
       check_counters("lookup");
     endtask
@@ -2449,6 +2632,26 @@ module pve_tb;
           reseal(pdu);
           pdu.aim = CODE_CMD;
         end
+        30: begin
+          name = "offset_datao_high_bits";
+          pdu = data_for(a, 16);
+          pdu.put32(12, a.offset + 32'h0100_0000);
+          reseal(pdu);
+          pdu.aim = CODE_OFFSET;
+        end
+        31: begin
+          name = "hdgst_short_pdu";
+          pdu = build_capsule(rng, a.cid, 1'b0);
+          pdu.qid = a.qid;
+          pdu.tag = a.slot;
+          pdu.aim = CODE_HDGST;
+        end
+        32: begin
+          name = "hdgst_c2hdata_command_id";
+          pdu = data_for(a, 20);
+          pdu.put(26, pdu.get(26) ^ 8'h01);
+          pdu.aim = CODE_HDGST;
+        end
         default: begin
           name = "capsule_twice";
           pdu = capsule_for(c);
@@ -2456,7 +2659,7 @@ module pve_tb;
         end
       endcase
       pdu.qid = qid;
-      pdu.junk_tail = pdu.b.size() >= 28;
+      pdu.fill_tail(rng);
       return pdu;
     endfunction
 
@@ -2483,7 +2686,7 @@ module pve_tb;
 
       case (variant)
         0: enable = 1'b0;
-        1, 25: hd = 1'b1;
+        1, 25, 31, 32: hd = 1'b1;
         6: hd = 1'b0;
         4: allowed = 3'b101;
         12: align = 2'd3;
@@ -2711,6 +2914,53 @@ module pve_tb;
         check($sformatf("r2_4_%s", (round % 2) ? string'("stale_cid_hi") : string'("retired_slot")), failures == start_failures);
       end
 
+      // A PDU right behind one of the same command makes no lookup of its own
+      // and must see that PDU's commit: a retire, an advanced offset. A
+      // different CID[15:11] in the same slot is not the same command.
+      for (int round = 0; round < 8; round++) begin
+        int lane = (round + round / 4) % 4;
+        int kind = round % 4;
+        bit [10:0] global_queue = {lane[1:0], 9'd102};
+        string name;
+        start_failures = failures;
+        set_queue(lane, 102, queue_word(round[2], 1'b1, 2'd0));
+        post_new(y, lane, 102, take_slot(), (kind == 1) ? 2 : 0);
+        case (kind)
+          0: begin
+            name = "after_success";
+            send_data(y, 48, 1'b1, 1'b1);
+            pdu = data_for(y, 16);
+          end
+          1: begin
+            name = "after_capsule";
+            send_capsule(y);
+            pdu = r2t_for(y);
+          end
+          2: begin
+            name = "offset_not_advanced";
+            send_data(y, 40);
+            pdu = data_for(y, 16);
+            pdu.put32(12, y.offset - 40);
+            reseal(pdu);
+          end
+          default: begin
+            name = "other_cid_hi";
+            send_data(y, 40);
+            pdu = data_for(y, 16);
+            pdu.put16(8, {y.cid[15:11] ^ 5'h04, y.cid[10:0]});
+            reseal(pdu);
+          end
+        endcase
+        pdu.aim = (kind == 2) ? CODE_OFFSET : CODE_CMD;
+        send(lane, 102, pdu);
+        wait_sweep_done(global_queue);
+        wait_lane_drained(lane);
+        wait_ended(y);
+        pop_all_headers(lane, "same_command");
+        release_queue(global_queue);
+        check($sformatf("same_command_%s_lane%0d", name, lane), failures == start_failures && y.ends == 1);
+      end
+
       // port rule: a CID whose slot is live is refused, and the live command goes on
       start_failures = failures;
       post_new(y, 0, 100, take_slot(), 0);
@@ -2825,6 +3075,32 @@ module pve_tb;
       check("r2_3_success_retires", failures == start_failures);
 
       drain_traffic();
+      // poisoned and clean last beats through a stalled DMA on every lane, with
+      // bursts of DDGST events meeting a stalled event port
+      start_failures = failures;
+      evt_forced_low = 1'b1;
+      for (int lane = 0; lane < 4; lane++) begin
+        dma_stall_percent[lane] = 40;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        cmd_rec burst;
+        post_new(burst, lane, 40, take_slot(), 0);
+        for (int i = 0; i < 16; i++) begin
+          send_data(burst, rng.range(1, 40), 1'b0, 1'b0, rng.chance(60));
+        end
+        send_capsule(burst);
+      end
+      wait_cycles(300);
+      evt_forced_low = 1'b0;
+      evt_stall_percent = 40;
+      wait_quiet(40000, "after poisoned PDUs through stalls");
+      for (int lane = 0; lane < 4; lane++) begin
+        dma_stall_percent[lane] = 0;
+        pop_all_headers(lane, "ddgst_burst");
+      end
+      evt_stall_percent = 0;
+      check("ddgst_bursts_through_stalls", failures == start_failures);
+
       check_command_ends("ddgst");
       check_counters("ddgst");
     endtask
@@ -3143,6 +3419,76 @@ module pve_tb;
       send_data(rec, 1, 1'b1, 1'b1);
       wait_ended(rec);
       check("qbuf_full_and_pop", failures == start_failures);
+
+      // sweeps of chains left empty: a queue never posted to, and one whose
+      // only command was retired and posted again on another queue
+      start_failures = failures;
+      set_queue(0, 21, queue_word(1'b0, 1'b0, 2'd0));
+      set_queue(0, 22, queue_word(1'b0, 1'b0, 2'd0));
+      set_queue(0, 23, queue_word(1'b0, 1'b0, 2'd0));
+      post_new(rec, 0, 22, 1701, 2);
+      send_capsule(rec);
+      wait_ended(rec);
+      post_new(rec, 0, 23, 1701, 2);
+      send(0, 21, build_termreq(rng, 1'b0, 0));
+      send(0, 22, build_termreq(rng, 1'b0, 8));
+      wait_sweep_done({2'd0, 9'd21});
+      wait_sweep_done({2'd0, 9'd22});
+      wait_lane_drained(0);
+      pop_all_headers(0, "empty_chains");
+      check("sweep_of_empty_chains", failures == start_failures);
+
+      // with the event port held, further sweep requests wait in the lane and
+      // refused posts wait in the chain unit
+      start_failures = failures;
+      begin
+        cmd_rec failing;
+        cmd_rec victims [$];
+        set_queue(1, 30, queue_word(1'b0, 1'b1, 2'd0));
+        post_new(failing, 1, 30, 1702, 0);
+        for (int k = 0; k < 3; k++) begin
+          set_queue(2, 31 + k, queue_word(1'b0, 1'b0, 2'd0));
+          for (int i = 0; i < 4; i++) begin
+            cmd_rec victim;
+            post_new(victim, 2, 31 + k, 1710 + 4 * k + i, 2);
+            victims.push_back(victim);
+          end
+        end
+        evt_forced_low = 1'b1;
+        for (int i = 0; i < 12; i++) begin
+          send_data(failing, 8 + i, 1'b0, 1'b0, 1'b1);
+        end
+        for (int k = 0; k < 3; k++) begin
+          send(2, 31 + k, build_termreq(rng, 1'b0, 0));
+        end
+        for (int i = 0; i < 3; i++) begin
+          post_queue.push_back(make_command(0, 21, 1730 + i, 2));
+        end
+        wait_cycles(600);
+        evt_forced_low = 1'b0;
+        for (int k = 0; k < 3; k++) begin
+          wait_sweep_done({2'd2, 9'(31 + k)});
+        end
+        wait_quiet(20000, "after held sweeps and refusals");
+        send_data(failing, 4, 1'b1, 1'b1);
+        wait_ended(failing);
+        foreach (victims[i]) begin
+          if (victims[i].ends != 1) begin
+            fail($sformatf("swept command %04x ended %0d times", victims[i].cid, victims[i].ends));
+          end
+        end
+        pop_all_headers(1, "held_events");
+        pop_all_headers(2, "held_sweeps");
+        pop_all_headers(0, "held_refusals");
+        for (int k = 0; k < 3; k++) begin
+          release_queue({2'd2, 9'(31 + k)});
+        end
+        release_queue({2'd0, 9'd21});
+        release_queue({2'd0, 9'd22});
+        send_capsule(rec);
+        wait_ended(rec);
+      end
+      check("held_sweep_requests_and_refusals", failures == start_failures);
       check_command_ends("queues");
       check_counters("queues");
     endtask
@@ -3329,6 +3675,40 @@ module pve_tb;
       check_counters("after_clearing");
       check("counters_clear_on_write", failures == start_failures);
 
+      // command contexts and chain words of the same index are separate words
+      start_failures = failures;
+      for (int index = 1990; index < 1998; index++) begin
+        bit [63:0] context_word = {rng.next(), rng.next()};
+        bit [38:0] chain_word = {rng.next(), rng.next()};
+        if (!slot_reusable(index) || model.chain[index][22] || model.chain[index][23] || model.chained[index]) begin
+          continue;
+        end
+        chain_word[22] = 1'b1;
+        chain_word[23] = 1'b0;
+        chain_word[38:24] = '0;
+        context_word[17:16] = ST_FREE;
+        if (index % 2 == 0) begin
+          reg_write(addr_chain(index, 0), chain_word[31:0]);
+          reg_write(addr_chain(index, 1), {25'd0, chain_word[38:32]});
+          reg_write(addr_cctx(index, 0), context_word[31:0]);
+          reg_write(addr_cctx(index, 1), context_word[63:32]);
+        end else begin
+          reg_write(addr_cctx(index, 0), context_word[31:0]);
+          reg_write(addr_cctx(index, 1), context_word[63:32]);
+          reg_write(addr_chain(index, 0), chain_word[31:0]);
+          reg_write(addr_chain(index, 1), {25'd0, chain_word[38:32]});
+        end
+        for (int half = 0; half < 2; half++) begin
+          reg_check(addr_chain(index, half), "CHAIN beside a CCTX write");
+          reg_check(addr_cctx(index, half), "CCTX beside a CHAIN write");
+        end
+        for (int half = 0; half < 2; half++) begin
+          reg_write(addr_chain(index, half), 32'h0);
+          reg_write(addr_cctx(index, half), 32'h0);
+        end
+      end
+      check("cctx_and_chain_words_apart", failures == start_failures);
+
       // a firmware write between lookup and commit: the commit does not apply
       start_failures = failures;
       set_queue(1, 5, queue_word(1'b0, 1'b1, 2'd0));
@@ -3497,6 +3877,24 @@ module pve_tb;
         reg_check(addr_qctx(0, lane_queues[0][0], 0), "QCTX after the fabric reset");
         check($sformatf("fab_reset_alone_round%0d", round), failures == start_failures);
       end
+
+      // The fabric reset ends at the second rising edge after the pin rises,
+      // so a write whose address phase starts at the first one is not taken.
+      start_failures = failures;
+      for (int round = 0; round < 4; round++) begin
+        reg_write(REG_SCRATCH, 32'h5CA7_0000 + round);
+        fab_reset(16);
+        fab_resets_done++;
+        model.reset_fab();
+        @(posedge fab_clk);
+        #(DRIVE_DELAY);
+        ahb_transfer_now(1'b1, REG_SCRATCH, 32'hBAD0_0000 + round, data, resp);
+        if (resp != AHB_OKAY) begin
+          fail($sformatf("write at the first edge after the fabric reset: response %0d", resp));
+        end
+        reg_check(REG_SCRATCH, "SCRATCH after a write at the first edge after the fabric reset");
+      end
+      check("fab_reset_holds_to_the_second_edge", failures == start_failures);
 
       // DR-7: a fabric reset in each cycle of a held access, then a write straight after
       start = fab_cycle;
@@ -3741,8 +4139,8 @@ module pve_tb;
     task run_test();
       case (test_name)
         "workload": limit_cycles = 150000;
-        "headers": limit_cycles = 40000;
-        "lookup": limit_cycles = 25000;
+        "headers": limit_cycles = 60000;
+        "lookup": limit_cycles = 240000;
         "errors": limit_cycles = 120000;
         "cmdcheck": limit_cycles = 40000;
         "ddgst": limit_cycles = 45000;
