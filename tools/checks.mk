@@ -1,4 +1,4 @@
-# Command lines of the project's own sign-off checks. The Liberty list comes from tools/eqcheck.mk.
+# Command lines of the project's own sign-off checks. The Liberty list comes from tools/equivalence.mk.
 
 # simulation models of the standard cells, from the slow corner's Liberty: OUTPUT
 CELL_MODELS_RUN = $(PIN) gatesyn models $(foreach lib,$(slow_cell_libraries),--lib $(lib)) -o

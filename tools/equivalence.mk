@@ -60,3 +60,8 @@ test-eqcheck-$(1): $$($(1)_DIR)/6_global_place.odb $$($(1)_DIR)/synth/synth.v
 .PHONY: eqcheck-$(1) test-eqcheck-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level))))
+
+# tool-neutral names for the rest of the project
+$(foreach level,$(LEVELS),$(eval equivalence-$(level): eqcheck-$(level)))
+$(foreach level,$(LEVELS),$(eval test-equivalence-$(level): test-eqcheck-$(level)))
+.PHONY: $(foreach level,$(LEVELS),equivalence-$(level) test-equivalence-$(level))
