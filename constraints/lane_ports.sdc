@@ -6,16 +6,22 @@ proc lane_ports {direction patterns} {
     get_ports -filter "direction == $direction" $patterns
 }
 
+# The streams pass from block ports straight into the lane. At the top their
+# budgets count from the top's registers, late on a tree of about 600 ps, and
+# the lane's registers on the same tree are early by the 5% OCV, with no
+# common-path credit at a port. The lane leaves 60 ps of its share for that.
+set tree_ocv 60
+
 # receive stream, west edge
-set_input_delay {*}$core -max 400 [lane_ports input rx_*]
+set_input_delay {*}$core -max [expr {400 + $tree_ocv}] [lane_ports input rx_*]
 set_input_delay {*}$core -min 0 [lane_ports input rx_*]
-set_output_delay {*}$core -max 400 [lane_ports output rx_*]
+set_output_delay {*}$core -max [expr {400 + $tree_ocv}] [lane_ports output rx_*]
 set_output_delay {*}$core -min 0 [lane_ports output rx_*]
 
 # validated stream, east edge, across the top column to the block's east edge
-set_input_delay {*}$core -max 500 [lane_ports input dma_*]
+set_input_delay {*}$core -max [expr {500 + $tree_ocv}] [lane_ports input dma_*]
 set_input_delay {*}$core -min 0 [lane_ports input dma_*]
-set_output_delay {*}$core -max 500 [lane_ports output dma_*]
+set_output_delay {*}$core -max [expr {500 + $tree_ocv}] [lane_ports output dma_*]
 set_output_delay {*}$core -min 0 [lane_ports output dma_*]
 
 # command lookup and commit, registered in the crossbar

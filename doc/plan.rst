@@ -209,9 +209,9 @@ The rx pins are on the lane's west edge and face the top's input buffers
 across a 4 um strip. The block gives the TCP engine 360 ps, so an rx input
 reaches the lane pin 360 ps after the clock plus one port buffer and 4 um of
 wire. At the slow corner a BUFx2 to BUFx4 with its load takes about 25 ps, and
-the wire adds almost nothing. We round the top's share up to 40 ps, so the lane
-takes 400 ps on its rx inputs. ``rx_ready`` crosses the same strip outwards and
-gets 400 ps as an output delay.
+the wire adds almost nothing. We round the top's share up to 40 ps, which
+would give the lane 400 ps on its rx inputs. ``rx_ready`` crosses the same
+strip outwards.
 
 Validated stream
 ~~~~~~~~~~~~~~~~
@@ -221,8 +221,18 @@ runs over the top column on M6 (about 80 um) and meets its output buffer at the
 block's east edge, where the block gives the placement DMA 410 ps. About 90 um
 of M6 has an RC delay under 10 ps, a repeater and the port buffer about 25 ps
 each at the slow corner, and we keep the rest as margin for a second repeater,
-so the top's share is 90 ps. The lane takes 500 ps as the output delay of its
-dma outputs and the input delay of ``dma_ready``.
+so the top's share is 90 ps, which would give the lane 500 ps as the output
+delay of its dma outputs and the input delay of ``dma_ready``.
+
+Both streams run from a block port through one or two top cells into a
+lane, so their paths start on the top's clock tree and end on the lane's. At
+the top the budget counts from the mean arrival at the top's registers, late
+on a tree of about 580 ps, while the lane's registers are early by the 5%
+on-chip variation, and a port earns no common-path credit. That costs about
+60 ps that neither share held: the first routed top missed by 44 to 60 ps on
+``rx*_valid`` and ``dma*_ready`` while the lane met its own budgets. The lane
+therefore keeps 60 ps more of its share on both streams, 460 ps on rx and
+560 ps on dma, and the routed top then met with 7.5 ps to spare.
 
 Registered ports
 ~~~~~~~~~~~~~~~~
@@ -273,14 +283,14 @@ Summary
      - from
    * - ``rx_*``
      - west
-     - 400
-     - 400
-     - block 360 plus the input buffer strip
+     - 460
+     - 460
+     - block 360, the input buffer strip and 60 ps of tree variation
    * - ``dma_*``
      - east
-     - 500
-     - 500
-     - block 410 plus the crossing of the top column
+     - 560
+     - 560
+     - block 410, the crossing of the top column and 60 ps of tree variation
    * - ``lk_*``, ``cm_*``
      - east
      - 584

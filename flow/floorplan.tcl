@@ -54,6 +54,33 @@ proc snap_y {y} {
     expr {$core_y0 + floor(($y - $core_y0) / $row_height + 1e-6) * $row_height}
 }
 
+# A macro's pins on a horizontal layer must lie on that layer's tracks, or the
+# router finds no way into them. This moves a macro's y (R0 or MY) down or up to
+# the nearest place where they do.
+proc track_y {master y direction} {
+    global block dbu
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getDirection] ne "HORIZONTAL"} continue
+                set offset [expr {([$box yMin] + [$box yMax]) / 2}]
+                set want [expr {round($y * $dbu) + $offset}]
+                set best ""
+                foreach track [[$block findTrackGrid $layer] getGridY] {
+                    if {($direction eq "down" && $track <= $want) || ($direction eq "up" && $track >= $want)} {
+                        if {$best eq "" || abs($track - $want) < abs($best - $want)} { set best $track }
+                    }
+                }
+                if {$best eq ""} { error "track_y: no [$layer getName] track $direction from $y um" }
+                return [expr {($best - $offset) / double($dbu)}]
+            }
+        }
+    }
+    return $y
+}
+
 source flow/$level.macros.tcl
 
 # halos as hard placement blockages

@@ -42,7 +42,7 @@ pve_lane_BLACK_BOXES =
 pve_top_BLACK_BOXES = pve_lane
 # views of the hardened lane that the top is laid out with
 pve_lane_BLOCK_VIEWS =
-pve_top_BLOCK_VIEWS = $(BUILD)/pve_lane/views/pve_lane.lef
+pve_top_BLOCK_VIEWS = $(addprefix $(BUILD)/pve_lane/views/,pve_lane.lef pve_lane_slow.lib pve_lane_typical.lib pve_lane_fast.lib)
 
 # a level's RTL can be pointed elsewhere, as for a trial of the scripts: make pve_lane_RTL=...
 define level_rules
@@ -79,10 +79,10 @@ script_of = $(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1))
 
 define stage_rules
 $$($(1)_DIR)/$(2).odb: $$(call hashes,flow/$(call script_of,$(2)).tcl \
-		$(FLOW_COMMON) flow/$(1).settings.tcl $$(wildcard constraints/*.sdc) $(3) $(4))
+		$(FLOW_COMMON) flow/$(1).settings.tcl $$(wildcard constraints/*.sdc) $$($(1)_BLOCK_VIEWS) $(3) $(4))
 	@mkdir -p $$($(1)_DIR)/logs $$($(1)_DIR)/reports
 	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_DIR) SDC=constraints/$(1).func.sdc \
-		NETLIST=$$($(1)_DIR)/synth/synth.v $(if $(3),IN_DB=$(3)) \
+		NETLIST=$$($(1)_DIR)/synth/synth.v $(if $(3),IN_DB=$(3)) $(5) \
 		$$(PNR_RUN) flow/$(call script_of,$(2)).tcl \
 		-log $$($(1)_DIR)/logs/$(2).log > /dev/null 2>&1 \
 		|| { tail -40 $$($(1)_DIR)/logs/$(2).log; exit 1; }
@@ -105,18 +105,11 @@ ci-$(1): $$($(1)_DIR)/6_global_place.odb
 check-floorplan-$(1): $$($(1)_DIR)/7_place_repair.odb
 	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_DIR) SDC=constraints/$(1).func.sdc \
 		IN_DB=$$< $$(PNR_RUN) scripts/check_floorplan.tcl
-# views for the level above, from the placed database for now
-$$($(1)_DIR)/views/$(1).lef: $$(call hashes,flow/views.tcl $(FLOW_COMMON) $$($(1)_DIR)/7_place_repair.odb)
-	@mkdir -p $$($(1)_DIR)/views
-	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_DIR) SDC=constraints/$(1).func.sdc \
-		IN_DB=$$($(1)_DIR)/7_place_repair.odb $$(PNR_RUN) flow/views.tcl -log $$($(1)_DIR)/logs/views.log > /dev/null 2>&1 \
-		|| { tail -20 $$($(1)_DIR)/logs/views.log; exit 1; }
-views-$(1): $$($(1)_DIR)/views/$(1).lef
 congestion-$(1): $$($(1)_DIR)/7_place_repair.odb
 	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_DIR) SDC=constraints/$(1).func.sdc \
 		IN_DB=$$< $$(PNR_RUN) flow/congestion.tcl > $$($(1)_DIR)/logs/congestion.log 2>&1
 	@grep -A12 "Final congestion" $$($(1)_DIR)/logs/congestion.log
-picture-$(1): $$($(1)_DIR)/7_place_repair.odb
+picture-place-$(1): $$($(1)_DIR)/7_place_repair.odb
 	@mkdir -p $$($(1)_DIR)/pictures
 	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_DIR) IN_DEF=$$($(1)_DIR)/7_place_repair.def \
 		IMAGE=$$($(1)_DIR)/pictures/7_place_repair.png $$(IMAGE_RUN) flow/picture.tcl > $$($(1)_DIR)/logs/picture.log 2>&1
@@ -130,6 +123,87 @@ test-check-floorplan-$(1): $$($(1)_DIR)/7_place_repair.odb
 	    grep FAULT $$($(1)_DIR)/logs/test_check_floorplan.log | head -5; \
 	    echo "test-check-floorplan-$(1): the check failed on the bad input, as it must"; \
 	fi
-.PHONY: views-$(1) congestion-$(1) picture-$(1) floorplan-$(1) place-$(1) ci-$(1) check-floorplan-$(1) test-check-floorplan-$(1)
+.PHONY: congestion-$(1) picture-place-$(1) floorplan-$(1) place-$(1) ci-$(1) check-floorplan-$(1) test-check-floorplan-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_layout,$(level))))
+
+# Clock tree to GDS. From the tree on, both corners are loaded for repair, and
+# the SDC is read with the tree built.
+ROUTED_ENV = CORNERS="slow fast" CLOCK_TREE_BUILT=1
+MERGE_GDS = $(PIN) $(PYTHON_EXE) flow/merge_gds.py
+MODES = func shift
+CORNER_NAMES = slow typical fast
+
+define level_routing
+$$(eval $$(call stage_rules,$(1),8_cts,$$($(1)_DIR)/7_place_repair.odb,,CORNERS="slow fast"))
+$$(eval $$(call stage_rules,$(1),9_global_route,$$($(1)_DIR)/8_cts.odb,,$(ROUTED_ENV)))
+$$(eval $$(call stage_rules,$(1),10_detail_route,$$($(1)_DIR)/9_global_route.odb,,$(ROUTED_ENV)))
+$$(eval $$(call stage_rules,$(1),11_finish,$$($(1)_DIR)/10_detail_route.odb,,$(ROUTED_ENV)))
+$$(eval $$(call stage_rules,$(1),12_eco,$$($(1)_DIR)/11_finish.odb,,$(ROUTED_ENV)))
+
+cts-$(1): $$($(1)_DIR)/8_cts.odb
+	@cat $$($(1)_DIR)/reports/cts_timing_summary.rpt
+route-$(1): $$($(1)_DIR)/10_detail_route.odb
+	@cat $$($(1)_DIR)/reports/detail_route_timing_summary.rpt
+finish-$(1): $$($(1)_DIR)/11_finish.odb
+	@cat $$($(1)_DIR)/reports/finish_timing_summary.rpt
+eco-$(1): $$($(1)_DIR)/12_eco.odb
+	@cat $$($(1)_DIR)/reports/eco_timing_summary.rpt
+
+# abstract and one timing view a corner, each corner in a session of its own
+$$($(1)_DIR)/views/$(1).lef: $$(call hashes,flow/views.tcl $(FLOW_COMMON) constraints/$(1).model.sdc $$($(1)_DIR)/11_finish.odb)
+	@mkdir -p $$($(1)_DIR)/views
+	for corner in $(CORNER_NAMES); do \
+	    LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_DIR) SDC=constraints/$(1).model.sdc \
+		CORNERS=$$$$corner CLOCK_TREE_BUILT=1 IN_DB=$$($(1)_DIR)/11_finish.odb \
+		$$(PNR_RUN) flow/views.tcl -log $$($(1)_DIR)/logs/views_$$$$corner.log > /dev/null 2>&1 \
+		|| { tail -20 $$($(1)_DIR)/logs/views_$$$$corner.log; exit 1; }; \
+	done
+$$(addprefix $$($(1)_DIR)/views/$(1)_,$$(addsuffix .lib,$(CORNER_NAMES))): $$($(1)_DIR)/views/$(1).lef ;
+views-$(1): $$($(1)_DIR)/views/$(1).lef
+
+# GDS of the level, with the GDS of its hardened blocks merged in
+$$($(1)_DIR)/$(1).gds: $$(call hashes,tools/write_gds.tcl flow/merge_gds.py $(FLOW_COMMON) $$($(1)_DIR)/11_finish.odb \
+		$$(foreach block,$$($(1)_BLACK_BOXES),$(BUILD)/$$(block)/$$(block).gds))
+	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_DIR) SDC=constraints/$(1).func.sdc \
+		IN_DB=$$($(1)_DIR)/11_finish.odb OUT_GDS=$$($(1)_DIR)/$(1)_own.gds \
+		$$(PNR_RUN) tools/write_gds.tcl -log $$($(1)_DIR)/logs/gds.log > /dev/null 2>&1 \
+		|| { tail -20 $$($(1)_DIR)/logs/gds.log; exit 1; }
+	$$(MERGE_GDS) $$($(1)_DIR)/$(1)_own.gds $$@ $$(foreach block,$$($(1)_BLACK_BOXES),$(BUILD)/$$(block)/$$(block).gds) \
+		> $$($(1)_DIR)/logs/merge_gds.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/merge_gds.log; exit 1; }
+gds-$(1): $$($(1)_DIR)/$(1).gds
+
+# layout picture after routing
+$$($(1)_DIR)/pictures/$(1).png: $$(call hashes,flow/picture.tcl $$($(1)_DIR)/11_finish.odb)
+	@mkdir -p $$($(1)_DIR)/pictures
+	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_DIR) IN_DEF=$$($(1)_DIR)/11_finish.def \
+		IMAGE=$$@ $$(IMAGE_RUN) flow/picture.tcl > $$($(1)_DIR)/logs/picture.log 2>&1 \
+		|| { tail -20 $$($(1)_DIR)/logs/picture.log; exit 1; }
+picture-$(1): $$($(1)_DIR)/pictures/$(1).png
+
+# constraints of each mode, written flat against the final clock tree
+$(BUILD)/handoff/$(1)/$(1).%.sdc: $$(call hashes,flow/write_sdc.tcl $(FLOW_COMMON) constraints/$(1).%.sdc $$($(1)_DIR)/11_finish.odb)
+	@mkdir -p $$(dir $$@)
+	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_DIR) SDC=constraints/$(1).$$*.sdc \
+		CLOCK_TREE_BUILT=1 IN_DB=$$($(1)_DIR)/11_finish.odb OUT_SDC=$$@ \
+		$$(PNR_RUN) flow/write_sdc.tcl -log $$($(1)_DIR)/logs/sdc_$$*.log > /dev/null 2>&1 \
+		|| { tail -20 $$($(1)_DIR)/logs/sdc_$$*.log; exit 1; }
+
+handoff-$(1): $$($(1)_DIR)/$(1).gds $$($(1)_DIR)/views/$(1).lef $$($(1)_DIR)/pictures/$(1).png \
+		$$(foreach mode,$(MODES),$(BUILD)/handoff/$(1)/$(1).$$(mode).sdc)
+	@mkdir -p $(BUILD)/handoff/$(1)
+	cp $$($(1)_DIR)/$(1).gds $$($(1)_DIR)/views/$(1).lef $$($(1)_DIR)/pictures/$(1).png $(BUILD)/handoff/$(1)/
+	cp $$($(1)_DIR)/11_finish.v $(BUILD)/handoff/$(1)/$(1).v
+	for corner in $(CORNER_NAMES); do \
+	    cp $$($(1)_DIR)/views/$(1)_$$$$corner.lib $(BUILD)/handoff/$(1)/; \
+	    cp $$($(1)_DIR)/11_finish_$$$$corner.spef $(BUILD)/handoff/$(1)/$(1)_$$$$corner.spef; \
+	done
+
+.PHONY: cts-$(1) route-$(1) finish-$(1) eco-$(1) views-$(1) gds-$(1) picture-$(1) handoff-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_routing,$(level))))
+
+# hand-off views of every level
+handoff: $(addprefix handoff-,$(LEVELS))
+	@ls -l $(addprefix $(BUILD)/handoff/,$(LEVELS))
+.PHONY: handoff

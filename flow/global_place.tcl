@@ -8,7 +8,7 @@ gate_constrained_endpoints
 gate_macros
 gate_supplies
 
-global_placement -timing_driven -density $place_density -skip_io
+global_placement -timing_driven -density $place_density {*}$place_options
 
 write_db $results/6_global_place.odb
 write_def $results/6_global_place.def

@@ -15,19 +15,34 @@ foreach block $hard_blocks {
     read_lef $results/../$block/views/$block.lef
 }
 
-# slow corner
+# Timing corners: the slow one alone unless the stage names others. With one
+# corner the libraries are read without a corner name, so that a view written
+# from the session holds that corner alone.
+set corners slow
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+}
+set corner_tags {slow SS typical TT fast FF}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
 set lib_dir $platform/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+foreach corner $corners {
+    set tag [dict get $corner_tags $corner]
+    set options [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {RVT LVT SLVT} {
+        read_liberty {*}$options $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        foreach group {AO INVBUF OA SIMPLE} {
+            read_liberty {*}$options [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]
+        }
     }
-}
-foreach macro $macros {
-    read_liberty $lib_dir/$macro.lib
-}
-foreach block $hard_blocks {
-    read_liberty $results/../$block/views/${block}_slow.lib
+    # the SRAMs have a typical view only, read for every corner and derated in the SDC
+    foreach macro $macros {
+        read_liberty {*}$options $lib_dir/$macro.lib
+    }
+    foreach block $hard_blocks {
+        read_liberty {*}$options $results/../$block/views/${block}_$corner.lib
+    }
 }
 
 if {[info exists ::env(IN_DB)]} {
@@ -37,8 +52,17 @@ if {[info exists ::env(IN_DB)]} {
     link_design $level
 }
 
+# After the tree the SDC counts port budgets from the registers' mean clock arrival.
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
+# The platform gives M8 and M9 no resistance, which stops extraction and drop
+# analysis on a mesh there; the values are those of the extraction rules.
+foreach {layer resistance} $upper_layer_resistance {
+    set_layer_rc -layer $layer -resistance $resistance
+}
 
 if {[info exists ::env(PNR_TOOL_SETTINGS)]} {
     source $::env(PNR_TOOL_SETTINGS)

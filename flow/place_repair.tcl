@@ -5,6 +5,19 @@ set_wire_rc -clock -layer M5
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# Each port keeps its own buffer: later repair would otherwise take it out or
+# hang logic beside it on the port's net. Ports under case analysis get none
+# here, and scan_en gets its tree after the clock tree.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set cells [lmap iterm [$net getITerms] {[$iterm getInst] getMaster}]
+    if {[llength $cells] == 1 && [string match BUF* [[lindex $cells 0] getName]]} {
+        $net setDoNotTouch 1
+    }
+}
 repair_design
 detailed_placement
 check_placement -verbose

@@ -21,6 +21,7 @@ proc place_on_edge {inst x edge orientation} {
     set master [$inst getMaster]
     set height [expr {[$master getHeight] / double($dbu)}]
     set y [expr {$edge eq "north" ? [snap_y [expr {$core_y1 - $height}]] : $core_y0}]
+    set y [track_y $master $y [expr {$edge eq "north" ? "down" : "up"}]]
     place_macro -macro_name [$inst getName] -location [list [snap_x $x] $y] -orientation $orientation -exact
     set box [$inst getBBox]
     return [expr {[$box xMax] / double($dbu)}]
@@ -29,11 +30,11 @@ proc place_on_edge {inst x edge orientation} {
 # pair of queue context banks: R0 on the west, MY on the east
 set x [expr {$core_x0 + $west_logic}]
 set x [place_on_edge [dict get $banks 0] $x north R0]
-set x [place_on_edge [dict get $banks 1] $x north MY]
+set x [place_on_edge [dict get $banks 1] [expr {$x + $pair_gap}] north MY]
 
 set x [expr {$x + 2 * $macro_halo}]
 set x [place_on_edge [dict get $banks 2] $x south R0]
-set x [place_on_edge [dict get $banks 3] $x south MY]
+set x [place_on_edge [dict get $banks 3] [expr {$x + $pair_gap}] south MY]
 
 set x [expr {$x + 2 * $macro_halo}]
 set x [place_on_edge [lindex $quarantine 0] $x north R0]

@@ -13,6 +13,9 @@ set macro_halo 4.5
 set block_halos {}
 set west_logic 12.0
 set macro_orientations {R0 MY}
+# Back-to-back banks stand apart, so that the M4 supply bars along one bank's
+# edge keep their spacing to the other's obstruction.
+set pair_gap 0.2
 
 # pins: receive stream on the west edge in bit order, the rest on the east edge
 set west_pins {rx_valid rx_ready rx_last rx_bytes* rx_qid* rx_data*}
@@ -44,3 +47,24 @@ set scan_column_width 6.0
 
 # placement
 set place_density 0.62
+set place_options {}
+
+# clock tree
+set clock_wire_layer M5
+set sram_clock_pin clk
+set clock_max_skew 30
+set clock_max_slew 60
+# buffers of the tree: the tool's choice
+set clock_buffers {}
+
+# repair, in ps: the SRAMs' 50 ps hold and the 10 ps uncertainty come from
+# Liberty and the SDC, and the margin covers flat timing across the levels
+set setup_margin 0
+set hold_margin 10
+
+# fill
+# fillers of every Vt, so that each gap can take its neighbours' implant
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+# layers above the lane's own, which get no resistance from the platform
+set upper_layer_resistance {}

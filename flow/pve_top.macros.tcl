@@ -34,6 +34,7 @@ lassign [size_of [dict get $lanes 0]] lane_width lane_height
 set x [snap_x [expr {$core_x0 + $west_strip}]]
 for {set lane 0} {$lane < 4} {incr lane} {
     set y [snap_y [expr {$core_y1 - ($lane + 1) * $lane_height - $lane * $lane_channel}]]
+    set y [track_y [[dict get $lanes $lane] getMaster] $y [expr {$lane == 3 ? "up" : "down"}]]
     place_macro -macro_name [[dict get $lanes $lane] getName] -location [list $x $y] -orientation R0 -exact
 }
 set column_x0 [expr {$x + $lane_width + $lane_channel}]
@@ -45,6 +46,7 @@ set west_x [snap_x [expr {$column_x0 + $macro_halo}]]
 set east_x [snap_x [expr {$west_x + $bank_width + $bank_spine}]]
 for {set row 0} {$row < 8} {incr row} {
     set y [snap_y [expr {$core_y1 - ($row + 0.5) * $pitch - $bank_height / 2}]]
+    set y [track_y [[dict get $banks $row] getMaster] $y down]
     place_macro -macro_name [[dict get $banks $row] getName] -location [list $west_x $y] -orientation MY -exact
     place_macro -macro_name [[dict get $banks [expr {$row + 8}]] getName] -location [list $east_x $y] -orientation R0 -exact
 }
@@ -53,6 +55,7 @@ for {set row 0} {$row < 8} {incr row} {
 lassign [size_of $chain_table] strip_width strip_height
 set x [snap_x [expr {$east_x + $bank_width + 2 * $macro_halo + $chain_room}]]
 set y [snap_y [expr {($core_y0 + $core_y1 - $strip_height) / 2}]]
+set y [track_y [$chain_table getMaster] $y down]
 place_macro -macro_name [$chain_table getName] -location [list $x $y] -orientation R0 -exact
 if {$x + $strip_width + $macro_halo > $core_x1 + 0.001} {
     error "top floorplan: the chain table ends past the core's east edge"

@@ -59,4 +59,30 @@ set scan_chain_map {core_clk {16 17 18} fab_clk {19}}
 set scan_column_width 6.0
 
 # placement
-set place_density 0.62
+set place_density 0.5
+# The crossbar at mid height packs its cells so that detailed routing left
+# 2,300 violations there: the placer spreads cells where routes crowd.
+set place_options {-routability_driven}
+
+# clock tree
+set clock_wire_layer M5
+set sram_clock_pin clk
+set clock_max_skew 30
+set clock_max_slew 60
+# Strong buffers only: the trunk runs the column's 415 um, and weak ones on it
+# made a top register tree of 650 ps, far behind the lanes' own registers.
+set clock_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+
+# repair, in ps: the SRAMs' 50 ps hold and the 10 ps uncertainty come from
+# Liberty and the SDC, and the hold margin covers flat timing across the levels.
+# The feedthroughs from block ports into the lanes close within a few ps, and
+# sign-off read them 6 ps below the layout's own timing.
+set setup_margin 10
+set hold_margin 10
+
+# fill
+# fillers of every Vt, so that each gap can take its neighbours' implant
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+# M8 and M9 resistance per um, from the extraction rules
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}

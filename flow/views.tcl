@@ -1,7 +1,16 @@
-# Abstract and slow-corner timing model of a hardened level, for the level above.
-# Taken from the placed database until the routed one exists, so they are estimates.
+# Abstract and timing view of a hardened level at one corner, from its final
+# database, for the level above. A session holds one corner only, or every view
+# would take the slow corner's clock to output.
 source flow/load.tcl
 file mkdir $results/views
-estimate_parasitics -placement
-write_abstract_lef -bloat_occupied_layers $results/views/$level.lef
-write_timing_model -library_name ${level}_slow $results/views/${level}_slow.lib
+set corner [lindex $corners 0]
+
+# The SDC leaves the port drivers out, which the level above gives itself.
+# Scan enable is left free, so that the view keeps the arcs of both modes.
+unset_case_analysis [get_ports scan_en]
+read_spef $results/11_finish_$corner.spef
+
+write_timing_model -library_name ${level}_$corner $results/views/${level}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $results/views/$level.lef
+}

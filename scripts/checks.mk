@@ -1,6 +1,6 @@
 # The project's own checks for make signoff: scan shift, unknowns after reset, the
 # targets that sign-off does not judge, and withdrawn macros. Include after
-# flow/flow.mk, tools/checks.mk and tools/eqcheck.mk. Each check writes a short
+# flow/flow.mk, tools/checks.mk and tools/equivalence.mk. Each check writes a short
 # report under $(CHECKS_DIR), and each test-* target shows its check failing on
 # a bad input made under build/.
 

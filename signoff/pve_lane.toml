@@ -3,7 +3,8 @@ design = "designs/pve_lane.json"
 
 [files]
 synth = "build/pve_lane/synth/synth.v"
-def = "build/pve_lane/7_place_repair.def"
+def = "build/pve_lane/11_finish.def"
+gds = "build/pve_lane/pve_lane.gds"
 
 [[mode]]
 name = "func"
@@ -26,6 +27,17 @@ model = ["rtl/models/fakeram7_64x256.v"]
 name = "fakeram7_2048x39"
 model = ["rtl/models/fakeram7_2048x39.v"]
 
+# inputs that the lane does not need
+[[allow]]
+what = "unread_input"
+names = ["lk_rsp_ctx[42]", "lk_rsp_ctx[43]", "lk_rsp_ctx[44]", "lk_rsp_ctx[45]", "lk_rsp_ctx[46]", "lk_rsp_ctx[47]", "lk_rsp_ctx[48]", "lk_rsp_ctx[49]", "lk_rsp_ctx[50]", "lk_rsp_ctx[51]", "lk_rsp_ctx[52]", "lk_rsp_ctx[53]", "lk_rsp_ctx[54]", "lk_rsp_ctx[55]", "lk_rsp_ctx[56]", "lk_rsp_ctx[57]", "lk_rsp_ctx[58]", "lk_rsp_ctx[59]", "lk_rsp_ctx[60]", "lk_rsp_ctx[61]", "lk_rsp_ctx[62]", "lk_rsp_ctx[63]"]
+reason = "bits 63 to 42 of a command context are the chain links, which only the chain unit uses"
+
+[[allow]]
+what = "unread_input"
+names = ["rx_bytes"]
+reason = "the TCP engine frames each PDU by its PLEN, so the lane takes every byte boundary from PLEN, PDO and DATAL"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -41,14 +53,14 @@ load_ff = 5
 [[timing.port]]
 name = "rx_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+input_ns = [0.0, 0.460]
+output_ns = [0.0, 0.460]
 
 [[timing.port]]
 name = "dma_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
 
 [[timing.port]]
 name = "lk_*"

@@ -3,7 +3,8 @@ design = "designs/pve_top.json"
 
 [files]
 synth = "build/pve_top/synth/synth.v"
-def = "build/pve_top/7_place_repair.def"
+def = "build/pve_top/11_finish.def"
+gds = "build/pve_top/pve_top.gds"
 
 [[mode]]
 name = "func"
@@ -28,6 +29,7 @@ model = ["rtl/models/fakeram7_2048x39.v"]
 [[macro]]
 name = "pve_lane"
 lef = "build/pve_lane/views/pve_lane.lef"
+gds = "build/pve_lane/pve_lane.gds"
 lib = { slow = "build/pve_lane/views/pve_lane_slow.lib", typical = "build/pve_lane/views/pve_lane_typical.lib", fast = "build/pve_lane/views/pve_lane_fast.lib" }
 
 [[inserted]]

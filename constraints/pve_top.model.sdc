@@ -1,0 +1,3 @@
+# pve_top timing model: functional mode without port drivers
+set port_drivers 0
+source constraints/pve_top.func.sdc

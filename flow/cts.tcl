@@ -1,0 +1,141 @@
+# Clock tree, then setup and hold repair at the slow and fast corners
+source flow/load.tcl
+source flow/checks.tcl
+set block [ord::get_db_block]
+
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+estimate_parasitics -placement
+
+# The tree builder gives SRAM clock pins a tree of their own, clocked well
+# before the registers that feed them. They wait off the tree, and each gets a
+# leaf buffer of its own once it stands (below).
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macros} continue
+    set pin [$inst findITerm $sram_clock_pin]
+    dict set sram_clocks $inst [$pin getNet]
+    $pin disconnect
+}
+
+set tree_options {}
+if {[llength $clock_buffers]} {
+    lappend tree_options -buf_list $clock_buffers -root_buf [lindex $clock_buffers end]
+}
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$tree_options
+report_cts -out_file $results/reports/cts.rpt
+
+# leaf nets below a clock net that reach register clock pins uninverted,
+# through the tree's buffers and inverters only, never through a clock gate
+proc register_leaves {root} {
+    set leaves {}
+    set queue [list $root 0]
+    while {[llength $queue]} {
+        set queue [lassign $queue net inverted]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            set name [$master getName]
+            if {[regexp {^(SDFH|DFF)} $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+                incr registers
+            } elseif {[regexp {^(BUF|HB|INV|CKINV)} $name]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet] [expr {$inverted ^ [regexp {INV} $name]}]
+                    }
+                }
+            }
+        }
+        if {$registers && !$inverted} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Each SRAM is clocked by a copy of the leaf buffer whose registers lie nearest
+# to its clock pin, fed from the same net and placed beside the pin, so that it
+# sees the registers' arrival without their leaf's load and wire.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set report [open $results/reports/sram_clocks.rpt w]
+dict for {inst root} $sram_clocks {
+    set pin [$inst findITerm $sram_clock_pin]
+    lassign [centre [$pin getBBox]] pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach leaf [register_leaves $root] {
+        foreach iterm [$leaf getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [centre [[$iterm getInst] getBBox]] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} { error "cts: no register leaf below [$root getName] for [$inst getName]" }
+
+    set leaf_buffer ""
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
+    }
+    set feed ""
+    foreach iterm [$leaf_buffer getITerms] {
+        if {[$iterm isInputSignal]} { set feed [$iterm getNet] }
+    }
+    set name "[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]clock"
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $feed }
+        if {[$iterm isOutputSignal]} { $iterm connect $net }
+    }
+    $pin connect $net
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    puts $report "[$inst getName]: [$buffer getName] ([[$leaf_buffer getMaster] getName]) beside the pin, a copy of [$leaf_buffer getName], whose nearest register is [format %.1f [expr {$best_distance / double($dbu)}]] um away"
+}
+close $report
+puts [exec cat $results/reports/sram_clocks.rpt]
+detailed_placement
+
+# New cells take their supplies.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# The SDC is read again with the tree built, so that port budgets count from
+# the registers' mean arrival. Scan enable is freed in the layout, so that hold
+# is repaired on the shift paths too; sign-off holds it per mode.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+
+set stage cts_before_repair
+source flow/report_timing.tcl
+
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_design
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+gate_supplies 1
+
+estimate_parasitics -placement
+set stage cts
+source flow/report_timing.tcl
+report_clock_skew -digits 1 > $results/reports/cts_skew.rpt
+
+write_db $results/8_cts.odb
+write_def $results/8_cts.def
