@@ -42,3 +42,8 @@ ci-early: $(pve_lane_DIR)/6_global_place.odb $(pve_top_DIR)/synth/synth.v views-
 	signoff run signoff/pve_top.toml --early $(pve_top_DIR)/synth/synth.v -j 4
 
 .PHONY: ci-signoff ci-floorplan ci-early
+
+# README picture: the routed block, scaled down (generated, committed)
+readme-picture: picture-pve_top
+	convert $(pve_top_DIR)/pictures/pve_top.png -resize 480x doc/pve_top.png
+.PHONY: readme-picture

@@ -76,3 +76,36 @@ page.
      -
      -
      -
+   * - r04
+     - bb3bcf6
+     - pve_lane
+     - GDS
+     - +16.3
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 48,254
+     - -
+   * - r05
+     - bb3bcf6
+     - pve_top
+     - GDS
+     - +7.5
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 45,103
+     - -
+   * - s01
+     - bb3bcf6
+     - pve_lane
+     - sign-off, FAIL (22 passed)
+     - +16.5
+     - 0
+     - +8.2
+     - -
+     - 0
+     - 48,002
+     - 8,118
