@@ -236,7 +236,7 @@ Results
 On the RTL in Verilator with random initial values, eleven runs pass. The
 headers run fails on two throughput checks only, with every comparison of
 data, descriptors, events and registers matching. It is listed in
-``tb/pending``. The four-state simulator was not run on this version of the
+``signoff/pending``. The four-state simulator was not run on this version of the
 bench.
 
 ================================= ============= ============= ==========

@@ -32,6 +32,12 @@ lef = "build/pve_lane/views/pve_lane.lef"
 gds = "build/pve_lane/pve_lane.gds"
 lib = { slow = "build/pve_lane/views/pve_lane_slow.lib", typical = "build/pve_lane/views/pve_lane_typical.lib", fast = "build/pve_lane/views/pve_lane_fast.lib" }
 
+# an input that the slave does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave takes SEQ and NONSEQ transfers alike, so only bit 1 of HTRANS tells a transfer from IDLE and BUSY"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
