@@ -6,14 +6,19 @@
 
 CHECKS_DIR ?= $(BUILD)/checks
 # the stage whose database and netlist sign-off reads
-CHECK_STAGE ?= 7_place_repair
+CHECK_STAGE ?= 11_finish
 
-CELL_MODEL_FILES = $(CHECKS_DIR)/models/cells.v tb/cells/ICGx1_ASAP7_75t_R.v $(sort $(wildcard rtl/models/*.v))
+CELL_MODEL_FILES = $(CHECKS_DIR)/models/cells.v $(CHECKS_DIR)/models/icg.v tb/cells/ICGx1_ASAP7_75t_R.v $(sort $(wildcard rtl/models/*.v))
 
 .PHONY: signoff-checks test-signoff-checks withdrawn
 
-signoff-checks: $(foreach level,$(LEVELS),scan-$(level) xcheck-$(level) targets-$(level)) withdrawn
-test-signoff-checks: $(foreach level,$(LEVELS),test-scan-$(level)) test-xcheck-pve_lane $(foreach level,$(LEVELS),test-targets-$(level))
+signoff-checks: $(foreach level,$(LEVELS),scan-$(level) xcheck-$(level) targets-$(level)) withdrawn flat-timing
+test-signoff-checks: $(foreach level,$(LEVELS),test-scan-$(level)) test-xcheck-pve_lane $(foreach level,$(LEVELS),test-targets-$(level)) test-flat-timing
+
+# every clock gate the layout may size to
+$(CHECKS_DIR)/models/icg.v: scripts/icg_models.tcl
+	@mkdir -p $(dir $@)
+	tclsh scripts/icg_models.tcl $@
 
 $(CHECKS_DIR)/models/cells.v: $(PLATFORM_DIR)/.done
 	@mkdir -p $(dir $@)
@@ -41,7 +46,7 @@ $(1)_SCAN_BLOCKS = $(foreach box,$($(1)_BLACK_BOXES),$(box)=$(CHECKS_DIR)/scan/$
 $(1)_SCAN_NETLISTS = $(foreach box,$($(1)_BLACK_BOXES),$$($(box)_DIR)/$(CHECK_STAGE).v) $$($(1)_DIR)/$(CHECK_STAGE).v
 $(1)_SCAN_STUBS = $(foreach box,$($(1)_BLACK_BOXES),$(CHECKS_DIR)/scan/$(box)/physical_cells.v)
 
-scan-$(1): $$($(1)_DIR)/$(CHECK_STAGE).odb $(CHECKS_DIR)/models/cells.v $(foreach box,$($(1)_BLACK_BOXES),scan-$(box))
+scan-$(1): $$($(1)_DIR)/$(CHECK_STAGE).odb $(CHECKS_DIR)/models/cells.v $(CHECKS_DIR)/models/icg.v $(foreach box,$($(1)_BLACK_BOXES),scan-$(box))
 	@rm -rf $$($(1)_SCAN_DIR) && mkdir -p $$($(1)_SCAN_DIR)
 	tclsh scripts/scan_shift.tcl $(1) $$($(1)_DIR)/$(CHECK_STAGE).v $$($(1)_SCAN_DIR) $$($(1)_SCAN_BLOCKS)
 	@printf '%s\n' $(CELL_MODEL_FILES) $$($(1)_SCAN_STUBS) $$($(1)_SCAN_DIR)/physical_cells.v \
@@ -49,7 +54,7 @@ scan-$(1): $$($(1)_DIR)/$(CHECK_STAGE).odb $(CHECKS_DIR)/models/cells.v $(foreac
 	@$(call check_sim,scan-$(1),$$($(1)_SCAN_DIR),scan_shift_tb,SCAN SHIFT PASS,$(CHECKS_DIR)/scan-$(1).txt,$$($(1)_SCAN_DIR)/chains.txt)
 
 # the shift must break where one flop's scan enable is tied low
-test-scan-$(1): $$($(1)_DIR)/$(CHECK_STAGE).odb $(CHECKS_DIR)/models/cells.v $(foreach box,$($(1)_BLACK_BOXES),scan-$(box))
+test-scan-$(1): $$($(1)_DIR)/$(CHECK_STAGE).odb $(CHECKS_DIR)/models/cells.v $(CHECKS_DIR)/models/icg.v $(foreach box,$($(1)_BLACK_BOXES),scan-$(box))
 	@rm -rf $$($(1)_SCAN_DIR)_bad && mkdir -p $$($(1)_SCAN_DIR)_bad
 	tclsh scripts/mutate.tcl scan_enable $$($(1)_DIR)/$(CHECK_STAGE).v $$($(1)_SCAN_DIR)_bad/netlist_bad.v
 	tclsh scripts/scan_shift.tcl $(1) $$($(1)_SCAN_DIR)_bad/netlist_bad.v $$($(1)_SCAN_DIR)_bad $$($(1)_SCAN_BLOCKS)
@@ -131,3 +136,42 @@ withdrawn:
 	@start=$$(date +%s); scripts/check_withdrawn.sh > $(CHECKS_DIR)/withdrawn.txt 2>&1; status=$$?; \
 	echo "$$(( $$(date +%s) - start )) s" >> $(CHECKS_DIR)/withdrawn.txt; \
 	tail -n 3 $(CHECKS_DIR)/withdrawn.txt; exit $$status
+
+# Flat timing of pve_top with the lanes' netlist and SPEF under each instance:
+# setup at the slow corner and hold at the fast one, each mode and corner a
+# session of its own. PERIOD_CUT (ps) shortens core_clk for the check's test.
+FLAT_TIMING_DIR = $(CHECKS_DIR)/flat_timing
+FLAT_TIMING_SESSIONS = func_slow shift_slow func_fast shift_fast
+FLAT_TIMING_INPUTS = $(foreach level,$(LEVELS),$($(level)_DIR)/11_finish.v \
+	$(foreach corner,slow fast,$($(level)_DIR)/11_finish_$(corner).spef)) $(wildcard constraints/*.sdc)
+
+# $(1) session list, $(2) folder, $(3) report, $(4) environment
+define flat_timing_run
+( status=0; mkdir -p $(2); rm -f $(3); \
+  for session in $(1); do \
+      mode=$${session%_*}; corner=$${session#*_}; \
+      PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) MODE=$$mode CORNER=$$corner OUT_DIR=$(2) $(4) \
+	  $(PNR_RUN) scripts/flat_timing.tcl -log $(2)/$$session.log > /dev/null 2>&1 || status=1; \
+      grep -q -x "flat_timing $$mode $$corner: PASS" $(2)/$$session.txt 2>/dev/null || status=1; \
+      [ -s $(2)/$$session.txt ] || echo "flat_timing $$mode $$corner: FAIL, no report ($(2)/$$session.log)" > $(2)/$$session.txt; \
+  done; \
+  { grep -h '^func \|^shift ' $(foreach session,$(1),$(2)/$(session).txt); echo; \
+    cat $(foreach session,$(1),$(2)/$(session).txt); \
+    for session in $(1); do [ -f $(2)/$${session}_paths.txt ] && { echo; echo "== $$session"; cat $(2)/$${session}_paths.txt; }; done; \
+    echo; echo "flat_timing: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; } > $(3); \
+  sed -n '/^$$/q;p' $(3); grep ': FAIL\|^flat_timing:' $(3); exit $$status )
+endef
+
+flat-timing: $(FLAT_TIMING_INPUTS)
+	@$(call flat_timing_run,$(FLAT_TIMING_SESSIONS),$(FLAT_TIMING_DIR),$(CHECKS_DIR)/flat_timing.txt,)
+
+# core_clk 100 ps short must fail setup at the slow corner
+test-flat-timing: $(FLAT_TIMING_INPUTS)
+	@if $(call flat_timing_run,func_slow,$(FLAT_TIMING_DIR)_bad,$(CHECKS_DIR)/test-flat-timing.txt,PERIOD_CUT=100) \
+		> $(FLAT_TIMING_DIR)_bad.log 2>&1; then \
+	    cat $(FLAT_TIMING_DIR)_bad.log; echo "test-flat-timing: the check passed a bad input"; exit 1; \
+	else \
+	    cat $(FLAT_TIMING_DIR)_bad.log; \
+	    echo "test-flat-timing: the check failed on the bad input, as it must"; \
+	fi
+.PHONY: flat-timing test-flat-timing
