@@ -11,7 +11,7 @@ include scripts/checks.mk
 include tb/bench.mk
 include model/murphi/model.mk
 
-.PHONY: help ci signoff lock
+.PHONY: help ci signoff lock signoff-levels
 
 help:
 	@echo "make bench      testbench runs on the RTL"
@@ -47,3 +47,13 @@ ci-early: $(pve_lane_DIR)/6_global_place.odb $(pve_top_DIR)/synth/synth.v views-
 readme-picture: picture-pve_top
 	convert $(pve_top_DIR)/pictures/pve_top.png -resize 480x doc/pve_top.png
 .PHONY: readme-picture
+
+# every level from the sources to GDS, the ECO stage included, then the
+# sign-off of the lane, of the top, and the project's own checks; the
+# commands run even when an earlier one fails, and make fails if any did
+signoff: handoff eco-pve_lane eco-pve_top
+	status=0; \
+	signoff run signoff/pve_lane.toml -j 8 || status=1; \
+	signoff run signoff/pve_top.toml -j 8 || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	exit $$status
