@@ -32,6 +32,38 @@ lef = "build/pve_lane/views/pve_lane.lef"
 gds = "build/pve_lane/pve_lane.gds"
 lib = { slow = "build/pve_lane/views/pve_lane_slow.lib", typical = "build/pve_lane/views/pve_lane_typical.lib", fast = "build/pve_lane/views/pve_lane_fast.lib" }
 
+# clock-domain crossings of the AHB bridge and the reset synchronisers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request", "u_bridge.acknowledge", "u_bridge.busy", "u_bridge.core_ready"]
+reason = "the bridge's four-phase request, acknowledge and busy levels and the core-ready status, each through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_rst.u_core_sync.stage1", "u_rst.u_core_sync.stage2"]
+reason = "the core reset pin, asserted asynchronously and released by its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["fab_rst_n"]
+to = ["u_rst.u_fab_sync.stage1", "u_rst.u_fab_sync.stage2"]
+reason = "the fabric reset pin, asserted asynchronously and released by its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.held_write", "u_ahb.held_address", "u_ahb.held_data"]
+to = ["u_bridge.write", "u_bridge.address", "u_bridge.data"]
+reason = "held by the fabric side from request to acknowledge; the core side takes them only once its synchronised request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.answer_error", "u_bridge.answer_data"]
+to = ["u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.state", "u_ahb.ahb_hrdata"]
+reason = "the core side's answer, held until the request falls; the fabric side takes it only once its synchronised acknowledge has risen"
+
 # an input that the slave does not need
 [[allow]]
 what = "unread_input"
