@@ -109,3 +109,14 @@ page.
      - 0
      - 48,002
      - 8,118
+   * - s02
+     - bb3bcf6
+     - pve_top
+     - sign-off, FAIL (21 passed)
+     - +14.4
+     - 0
+     - +9.0
+     - -
+     - 0
+     - 43,909
+     - -
