@@ -246,11 +246,11 @@ module lane_dcrc (
     end
 
     // 128-bit step
-    genvar lead;
+    genvar leading;
     generate
-        for (lead = 0; lead < 16; lead = lead + 1) begin : gen_start
-            localparam [31:0] START = start_state(lead);
-            assign start_table[32*lead +: 32] = START;
+        for (leading = 0; leading < 16; leading = leading + 1) begin : gen_start
+            localparam [31:0] START = start_state(leading);
+            assign start_table[32*leading +: 32] = START;
         end
     endgenerate
 
