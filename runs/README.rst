@@ -120,3 +120,25 @@ page.
      - 0
      - 43,909
      - -
+   * - s03
+     - 57b6f20
+     - pve_lane
+     - sign-off, OPEN (23 passed)
+     - +16.5
+     - 0
+     - +8.2
+     - -
+     - 0
+     - 48,002
+     - 8,118
+   * - s04
+     - 57b6f20
+     - pve_top
+     - sign-off, OPEN (24 passed; IR not valid)
+     - +14.4
+     - 0
+     - +9.0
+     - -
+     - 0
+     - 43,909
+     - -

@@ -11,10 +11,12 @@ and a top (`pve_top`) that owns the 2,048 shared command contexts.
 
 ![pve_top after routing](doc/pve_top.png)
 
-**Status: not signed off.** Both levels are routed to GDS and have had one
-whole run of the sign-off command, `signoff`, which is the project's
-sign-off. Timing, DRC, LVS, routing and equivalence pass at both levels. The
-open items are listed in `signoff/pending`:
+**Status: not signed off.** Both levels are routed to GDS and have had
+whole runs of the sign-off command, `signoff`, which is the project's
+sign-off. The lane's latest run (s03) reads SIGNOFF OPEN: 23 checks pass and
+all that fails is on the open list. Timing, DRC, LVS, routing, crossings and
+equivalence pass at both levels. The open items are listed in
+`signoff/pending`:
 
 - Same-bank CapsuleResps of different slots on one lane take 2.375 cycles a
   PDU in the bench (3.000 sustained) against 2.0. Each one costs its
@@ -25,13 +27,12 @@ open items are listed in `signoff/pending`:
   share. The worst points are in the lanes.
 - Flat timing across the hierarchy misses at the top's ports by 5.5 ps of
   setup and 3.1 ps of hold.
-- The crossings of the AHB bridge are being listed, and no run has been
-  recorded in `runs/signoff.csv` yet.
+- The top's sign-off stays open while the lane's own run is not a PASS.
 
 ## Targets and results
 
-Figures come from the sign-off runs s01 (lane) and s02 (top), made on the
-layouts of commit `bb3bcf6`. The bench figures come from the workload run.
+Figures come from the sign-off runs s01 and s03 (lane) and s02 (top), made on
+the layouts of commit `bb3bcf6` with the configurations of commit `57b6f20`. The bench figures come from the workload run.
 Every run is recorded in `runs/`.
 
 | target | specification | measured | run |
