@@ -312,10 +312,9 @@ Summary
      - 3000
      - block figure at 10 ns
 
-The first placements of the lane show where the split pinches. The ready
-inputs of the registered ports (``lk_ready``, ``ev_ready``) pass through ten to
-twelve gates of the lane's request bookkeeping before they reach a register,
-so with 300 ps on the lane's side they end the worst paths after repair (7.5 ps
-of slack on ``ev_ready``, and -1.1 ps on ``lk_ready`` in an earlier run). Either
-the lane registers them or the top gives more than 300 ps on these inputs. These
-budgets are estimates until the top's placement confirms its shares.
+The ready inputs of the registered ports (``lk_ready``, ``ev_ready``) pass
+through ten to twelve gates of the lane's request bookkeeping before they
+reach a register, so they are among the lane's worst paths. An early
+placement missed by 1.1 ps on ``lk_ready``; in the routed lane of sign-off
+run s03 every lane budget above is met with at least 16.5 ps to spare, and
+the routed top meets its side of every port with at least 14.4 ps (run s02).

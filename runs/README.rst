@@ -142,3 +142,14 @@ page.
      - 0
      - 43,909
      - -
+   * - f01
+     - bb3bcf6
+     - pve_top, flat
+     - flat timing on the layouts of s02 and s03
+     - +11.3
+     - 0
+     - +8.0
+     - -
+     - -
+     - -
+     - -

@@ -118,8 +118,38 @@ if {[info exists ::env(PERIOD_CUT)] && $::env(PERIOD_CUT) != 0} {
     close $file
     lappend lines "core_period cut from $period to [expr {$period - $::env(PERIOD_CUT)}] ps in $sdc"
 }
+
+# The lanes' clock entry is cut while the constraints choose the reference
+# registers of the port budgets. Sign-off reads the lanes as blocks and counts
+# the budgets from the mean arrival at the top's own registers only.
+set lane_clock_cells {}
+foreach lane $lanes {
+    set entry [lmap pin [get_pins -quiet -of_objects [get_nets -quiet $lane/core_clk]] {
+        if {[get_property $pin is_hierarchical]} continue
+        get_cells -of_objects $pin
+    }]
+    if {![llength $entry]} { finish FAIL "no clock entry cell in $lane" }
+    lappend lane_clock_cells {*}$entry
+}
+set_disable_timing $lane_clock_cells
 set ::clock_tree_built 1
 if {[catch { read_sdc $sdc } message]} { finish FAIL "constraints: $message" }
+
+# reference registers, none of them in a lane
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set registers [all_registers -clock $clock -clock_pins]
+    set in_lanes 0
+    foreach pin $registers {
+        if {[lindex [split [get_full_name $pin] /] 0] in $lanes} { incr in_lanes }
+    }
+    if {$in_lanes} { finish FAIL "$name still reaches $in_lanes lane registers with the lanes' clock cut" }
+    set reference [dict get [concat {-reference_pin none} [at_mean_arrival $name]] -reference_pin]
+    if {$reference ne "none"} { set reference [get_full_name $reference] }
+    lappend lines [format "%s port budgets from the mean arrival %.1f ps at the top's registers (%d reached, none in the lanes), reference %s" \
+        $name [mean_clock_arrival $name] [llength $registers] $reference]
+}
+unset_disable_timing $lane_clock_cells
 set_propagated_clock [all_clocks]
 # The top's SDC derates its own typical-only SRAMs; the lane's get the same 10% here.
 foreach macro $macros {

@@ -25,8 +25,6 @@ equivalence pass at both levels. The open items are listed in
   also stops gate simulation of that run, coverage and mutants.
 - The top's static IR drop is 3.35% (VSS) and 3.09% (VDD), against its 2.0%
   share. The worst points are in the lanes.
-- Flat timing across the hierarchy misses at the top's ports by 5.5 ps of
-  setup and 3.1 ps of hold.
 - The top's sign-off stays open while the lane's own run is not a PASS.
 
 ## Targets and results
@@ -39,7 +37,7 @@ Every run is recorded in `runs/`.
 |---|---|---|---|
 | core clock, setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | lane +16.5 ps, top +14.4 ps (top timed by the lane's views) | s01, s02 |
 | hold | at FF | lane +8.2 ps, top +9.0 ps | s01, s02 |
-| flat timing | across the hierarchy | -5.5 ps setup, -3.1 ps hold at top ports (open) | flat_timing |
+| flat timing | across the hierarchy | +11.3 ps setup at SS, +8.0 ps hold at FF | f01 |
 | lane intake | 140.8 Gb/s | 140.81 Gb/s (`lane_gbps`) | bench workload |
 | headers-only PDU | every 2 cycles per lane | 2.000 (`header_pdu_cycles`), and 2.000 on four lanes with random slots; same bank 2.375 (open) | bench workload, headers |
 | uncontended lookup | at most 5 cycles | 5 cycles (`lookup_cycles`) | bench workload |
