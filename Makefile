@@ -51,7 +51,7 @@ readme-picture: picture-pve_top
 # every level from the sources to GDS, the ECO stage included, then the
 # sign-off of the lane, of the top, and the project's own checks; the
 # commands run even when an earlier one fails, and make fails if any did
-signoff: handoff eco-pve_lane eco-pve_top
+signoff: handoff eco-pve_lane eco-pve_top power-sources
 	status=0; \
 	signoff run signoff/pve_lane.toml -j 8 || status=1; \
 	signoff run signoff/pve_top.toml -j 8 || status=1; \

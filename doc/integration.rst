@@ -61,6 +61,13 @@ clock, reset and scan pins are on the north edge over the top column. The
 block routes on M1 to M7. M8 and M9 carry its power mesh, which the chip
 feeds from its bumps above the block.
 
+The static drop of 2.0% a rail that the block's analysis meets assumes that
+the chip's bumps stand over the block on a 43.2 um grid with VDD and VSS
+alternating as a checkerboard, each on a 21.6 um pad on the block's M9
+straps, with the array centred on the block (the plan's feed points give the
+places). A coarser array or smaller pads give a larger drop, and the chip's
+own drop above M9 comes on top of the block's 3% a rail.
+
 Hand-off views
 --------------
 

@@ -152,6 +152,120 @@ their drops add: 1.0% inside a lane and 2.0% at the top. For the drop
 analysis each macro of 128 words or fewer counts 1.0 mW, each 64x256 1.5 mW
 and the 2048x39 3 mW, all active.
 
+The chip feeds the block from a bump array over it. The bumps stand on a
+square grid of 43.2 um, and VDD and VSS alternate on it as on a checkerboard,
+so each rail has one bump in every 3,732 um2 and its nearest bumps of the
+same rail are 61.1 um away along the diagonals. Each bump lands on a pad of
+21.6 um on M9. Over the 274.9 x 441.2 um die that gives six columns and ten
+rows, 30 pads for each rail.
+
+The pitch is that of a fine-pitch bump array (micro bumps are made at 40 to
+55 um). A coarse flip-chip array of about 150 um would need a thick metal
+above M9 to spread the current, and the kit has none, since M9 has the
+same 0.40 ohm per square as M7 in the drop analysis. The pad is half the bump
+pitch, the usual bump diameter at a given pitch. The pitch is also eight
+pitches of the M9 strap pairs, so every pad covers the same straps.
+
+Power grid
+~~~~~~~~~~
+
+Each layer above M6 carries VDD and VSS straps in pairs. The M8 and M9 mesh
+covers the whole block, and its M9 straps are the block's supply pins.
+
+========= ========== =========== ================ ==================================
+layer     direction  width (um)  pitch a net (um) where
+========= ========== =========== ================ ==================================
+M1, M2    rails      0.018       0.54             rows of the top column
+M5        vertical   0.12        5.4              top column
+M6        horizontal 0.288       5.4              top column
+M7        vertical   0.544       10.8             top column and channels
+M7        vertical   0.544       5.4              over the lanes, down to their M6 pins
+M8        horizontal 1.6         5.4              whole block
+M9        vertical   1.6         5.4              whole block, supply pins
+========= ========== =========== ================ ==================================
+
+The pair spacing is 0.192 um on M7 and 1.0 um on M8 and M9. M6 to M7 vias
+use a cut pitch of 0.34 x 0.08 um and M8 to M9 vias 0.114 um, because the
+default arrays break the spacing rules of the kit's deck.
+
+The top's drop analysis sees each lane as its abstract and draws each lane
+pin's share of the lane's 41 mW at the middle of the pin. All four lanes'
+current therefore enters the top grid on one vertical line over the lanes'
+middle (x = 88.07 um), 19 points a lane for each rail. We centre one VSS and
+VDD pair of the lane M7 straps and one pair of M9 straps on that line, and
+the other straps follow at their pitch. The grid script finds the lanes by
+query and computes both offsets from the lane's width and place.
+
+We keep M7 over the lanes at 5.4 um, half the column's pitch, which leaves
+about three quarters of M7's tracks over the lanes free. The top's signals
+crossed the lanes on M7 for only 0.4 mm in the first routed top (r05),
+against 76.5 mm on M7 over the column. A pitch of 2.7 um over the lanes
+dropped 0.17% less on VDD, but it took a quarter of M7's routing resources,
+and its route missed setup at the dma2 and dma3 outputs by 22.6 ps in the
+flow's own timing after repair.
+
+Feed points
+~~~~~~~~~~~
+
+Sign-off feeds each rail at points on its M9 straps, not over the whole
+pins. ``scripts/power_sources.tcl`` reads the database of the power grid
+stage, centres the bump array on the die, keeps the pads that lie wholly
+inside it, and moves the columns by less than half a strap pitch (0.756 um
+here) onto the middle of a VSS and VDD pair of M9 straps. Each pad then
+covers four M9 straps of its own net, at 1.3, 4.1, 6.7 and 9.5 um on either
+side of its centre, and the script puts five points on each of them, 4.32 um
+apart within the pad. That makes 20 points a pad and 600 a rail. The script
+writes the ``[power]`` sources of the sign-off configuration, which are
+committed with it and written again whenever the die or the M9 straps move.
+
+Drop
+~~~~
+
+The limit is 2.0% a rail at the top, which leaves 1.0% to the lane.
+
+========================================= ============ ============
+grid and feed                             VDD          VSS
+========================================= ============ ============
+old grid, fed over the M9 pins (s02)      3.09%        3.35%
+old grid, fed at the bumps, 20 um pads    6.13%        5.98%
+new grid, fed at the bumps                1.54%        1.42%
+========================================= ============ ============
+
+The old grid's figures are from the routed top of r05 and the new grid's
+from its own route (run i01), each with the lanes at the 41.1 mW of their
+own run (s03) and the top at 246 mW.
+
+The worst points are the lane nodes on the middle line, in ``u_lane3`` for
+VDD and ``u_lane1`` for VSS. The worst cells of the top column, the bank
+SRAMs, drop about 1.0%. With the lane's own 0.68%, a lane cell sees about
+2.2% of the 3% per rail.
+
+The table below splits the drop at the worst lane node along its path. We
+made each part ideal in turn, from M9 down, and took the difference, with
+sign-off's resistances and powers on the placement of the first routed top.
+On the new grid that placement gives the same 10.8 mV as the grid's own
+route.
+
+==================================== ================== ==================
+part of the path                     old grid, VSS,     new grid, VDD,
+                                     M9 pins (mV)       bumps (mV)
+==================================== ================== ==================
+M9, from the bumps                   0.0                2.9
+M8 to M9 vias                        0.3                0.3
+M8                                   3.3                2.1
+M7 to M8 vias                        0.5                0.2
+M7                                   6.7                1.1
+M6 to M7 vias onto the lane pins     2.0                2.8
+lane pin, middle to nearest via      10.7               1.4
+total                                23.5               10.8
+==================================== ================== ==================
+
+In the old grid the lane pins and the M7 straps near the lanes' middle took
+three quarters of the drop. Note that the lane pin's part depends on how far
+the pin's middle is from the nearest M7 via, which is why a pair sits on the
+middle. If the lane's abstract were fed along the whole pin, as the lane is
+in its own run, that part would move to the lane's own share.
+
 Sizes
 -----
 

@@ -207,3 +207,14 @@ $(foreach level,$(LEVELS),$(eval $(call level_routing,$(level))))
 handoff: $(addprefix handoff-,$(LEVELS))
 	@ls -l $(addprefix $(BUILD)/handoff/,$(LEVELS))
 .PHONY: handoff
+
+# Feed points of the top's supply nets under the chip's bump array, written
+# into the sign-off configuration from the grid stage's database. The file is
+# committed; this writes it again for the die and M9 straps just built.
+power-sources: $(pve_top_DIR)/4_pdn.odb
+	LEVEL=pve_top PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(pve_top_DIR) SDC=constraints/pve_top.func.sdc \
+		IN_DB=$< OUT=signoff/pve_top.sources.toml \
+		$(PNR_RUN) scripts/power_sources.tcl -log $(pve_top_DIR)/logs/power_sources.log > /dev/null 2>&1 \
+		|| { tail -20 $(pve_top_DIR)/logs/power_sources.log; exit 1; }
+	@head -3 signoff/pve_top.sources.toml
+.PHONY: power-sources

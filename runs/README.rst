@@ -153,3 +153,14 @@ page.
      - -
      - -
      - -
+   * - i01
+     - 4cf28be
+     - pve_top
+     - sign-off --only power, ir, grid, routing, drc, slack on the new grid's route
+     - +1.4
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - -
+     - -

@@ -1,4 +1,4 @@
-include = "signoff/pve_top.limits.toml"
+include = ["signoff/pve_top.limits.toml", "signoff/pve_top.sources.toml"]
 design = "designs/pve_top.json"
 
 [files]
