@@ -186,3 +186,93 @@ Later changes
      - The lane's in-flight limits are raised to 28 beats, 15 PDUs, 12
        verdicts and 8 lookups, about 4,800 cells a lane.
      - bench ``test=headers``, check of four lanes with random slots
+   * - R3-2
+     - One lane's headers-only CapsuleResps for slots of one bank (0x010,
+       0x020, 0x030 and on, the case of DR-2) need a lookup and a RETIRE
+       each. With DR-2's two-cycle change that is three bank cycles per
+       two-cycle PDU: 2.375 cycles per PDU over the bench's window, 3.0
+       sustained. The macros have no write mask, so a change can't skip its
+       read by writing only its own bits.
+     - serious
+     - Direct commits: a lane commit carries the lane's view of the word
+       and the bank's change count of that view, and the bank writes it
+       without a read while the count is current and the view is younger
+       than 64 cycles (top design, change count). A lookup and a direct
+       RETIRE then take the bank's two cycles.
+     - bench ``test=headers`` (2.000 cycles per PDU), ``make bench`` with
+       the direct-write checker; model ``cmd_pipeline``
+
+Review of the direct commits
+----------------------------
+
+The direct commits of R3-2 change the architecture, so they had the same
+review before they were built: concrete cases worked by hand through the
+proposal, against the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D-1
+     - A LINK_NEXT of slot 0x013 is loaded at edge g and writes at g+2. A
+       direct ADVANCE of 0x013 waiting since g wins the bank in the write
+       cycle, still sees the old count, and at g+3 writes the old next link
+       back. A later sweep of the queue never reaches the new tail. The
+       same race drops firmware writes and unlink edits.
+     - serious
+     - The crossbar compares a commit's count with the count as it will
+       stand at the grant edge, which includes a change in its write cycle.
+       A lookup's count is taken in its read cycle.
+     - ``make bench`` with the direct-write checker: with the count taken
+       from the register alone, the workload run fails (bank 12, slot
+       0x00c) and the checker reports it
+   * - D-2
+     - After one link edit of a streaming command's slot, every later
+       commit of the stream finds a word that differs in its next link from
+       the lane's view. If such commits raised the count, bank counts would
+       rise every second cycle and every other lane's view of that bank
+       would go stale.
+     - minor
+     - Lane commits never raise the count. A view that takes a mispredicted
+       commit's result also takes that commit's older count, so it is
+       stale already, and the count only needs the chain unit's and the
+       bridge's changes. A stream of one command (no lookups) keeps the
+       direct path for 32 to 63 cycles after its lookup and then commits by
+       read-modify-write, two bank cycles a two-beat PDU, which keeps the
+       lane's rate while nothing else needs the bank.
+     - model ``cmd_pipeline``; bench ``test=headers`` (one-command streams
+       of the direct-commit stimulus)
+   * - D-3
+     - A merged view takes an in-flight entry's count but was aged from the
+       PDU's own, younger, lookup. After 256 counted changes the old count
+       reads current again, and a direct commit writes a predicted offset
+       over a firmware write.
+     - minor
+     - A view's age is the age of the view whose count it carries. Entries,
+       the view of the PDU before and the verdict just before store count
+       and age together.
+     - bench ``test=headers`` (a C2HData held about 5,650 cycles while 256
+       changes are counted); model ``cmd_pipeline``
+   * - D-4
+     - A direct write that computes its offset in the bank puts a select on
+       the offset adder's path to the SRAM's data pins, which had 15.9 ps of
+       slack.
+     - minor
+     - The crossbar computes the direct offset and state from the commit's
+       input register beside the arbitration. The bank's write takes them
+       through its last multiplexer, and the adder stays on the
+       read-modify-write path.
+     - sign-off timing of the routed top
+   * - D-5
+     - The direct-write checker needs names inside the bank controller,
+       which the flat netlist does not keep, and sign-off's bench may not
+       look inside the design.
+     - minor
+     - The checker runs in ``make bench`` and ``make bench-four-state`` on
+       the RTL only. The sign-off bench and the netlist runs do not have it.
+     - listed as a gap in the verification plan

@@ -251,7 +251,8 @@ bits      field   meaning
 Links are meaningful only between a chain's head and tail, which the chain
 table gives.
 
-Every change to a context is an atomic read-modify-write in its bank:
+Every change to a context is atomic in its bank, with the outcome of a
+read-modify-write on the word as it stands:
 
 ================= ============== ===============================================
 operation         from           applies when, and what it does
@@ -273,6 +274,17 @@ firmware          bridge         writes one 32-bit half of the word
 
 The commit operation codes on ``cm_op`` are 0 ADVANCE, 1 FAIL, 2 RETIRE,
 3 ADVANCE_RETIRE and 4 FAIL_RETIRE. A commit returns applied or not applied.
+
+A lane commit is written without a read (a direct commit) when the lane's
+view of the word is known to be exact, and then it always applies. Each bank
+keeps an 8-bit change count that rises with every CLAIM, LINK, ABORT and
+firmware write to the bank, applied or not. A lookup returns the count with
+the word, and the lane sends with each commit the word it expects to find and
+the count of that view. The bank writes the commit directly when the count is
+still current and the view is younger than 64 cycles, and otherwise reads,
+checks and writes as the table says. The outcome is the same either way, so
+nothing at the block's ports or registers shows which path a commit took.
+The memory plan gives the bank schedule.
 
 Chains, posts and the sweep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

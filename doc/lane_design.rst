@@ -147,8 +147,9 @@ PDU that names a command, together with whether that PDU's looked-up word had
 the right queue and CID[15:11]. This is what a lookup merged with our commits
 in flight would give, except for changes by firmware or the chain unit in
 between, whose order against a lookup is free anyway. Two-beat C2HData PDUs of
-one command therefore cost their bank only the ADVANCE, two cycles a PDU, and
-run at the full rate. We compare only with the last PDU that named a command,
+one command therefore cost their bank only the ADVANCE, one cycle a PDU on the
+direct path and two once the view has aged (see Direct commits), and run at
+the full rate. We compare only with the last PDU that named a command,
 so PDUs of two commands interleaved on one lane still look up each time. A
 4-bit count of headers and of PDUs leaving the delay line tells when that PDU
 has left.
@@ -177,7 +178,8 @@ lookup.
 
 A commit is not loaded into the port register in a cycle in which one of our
 lookups to the same bank is loaded, and waits one cycle instead. Otherwise a
-commit can take the bank for its two cycles just ahead of our own lookup. With
+commit can take the bank just ahead of our own lookup, for two cycles when it
+goes by read-modify-write. With
 slots that repeat their banks every few PDUs (four lanes of back-to-back
 CapsuleResps, each lane on four banks) that locks in for every lookup, the
 lookup port of the crossbar falls behind, and the lane settled at 2.2 cycles
@@ -190,6 +192,67 @@ fewer than the PDUs in flight (10), which is the most that can be needed, so
 it never holds up a final verdict for good. A DDGST error turns ADVANCE into
 FAIL (or ADVANCE_RETIRE into FAIL_RETIRE), and the entry then shows the
 command as failed, which sets flag [2] of later PDUs of the command.
+
+Direct commits
+~~~~~~~~~~~~~~
+
+Every commit carries the context word that we expect the bank to hold, its
+assumed word, so that the bank can write the new word without reading it
+first. The assumed word is the view that the decision stage checked: the queue
+{lane, qid} and CID[15:11] that the PDU names, the offset and state that the
+CMD and OFFSET checks saw, and the next and prev links of our own lookup word,
+or of the PDU before for a PDU that made no lookup. The top decides whether
+the commit goes direct or by read-modify-write, and the answer is the same
+applied flag either way.
+
+================ ===== =====================================================
+port             width meaning
+================ ===== =====================================================
+``cm_direct``    1     the view is young enough for the direct path
+``cm_count``     8     change count of the bank read that the view rests on
+``cm_links``     22    assumed next and prev links (context bits [63:42])
+``cm_offset``    24    assumed expected offset
+``cm_state``     2     assumed state, always active or failed
+``lk_rsp_count`` 8     change count at the SRAM read of a lookup, with
+                       ``lk_rsp_ctx``
+================ ===== =====================================================
+
+Each view carries a change count and an age, which travel with its offset and
+state. A view taken from our own lookup takes the count that came with the
+word, a view merged from a commit in flight takes that entry's count, and a
+view taken from the PDU before takes that PDU's count. The age counts ticks
+of the lane's cycle counter, one every 32 cycles, from the cycle in which the
+lookup response reached the response register, and stops at 2. It is kept
+beside every stored view (the response FIFO, the decision stage, the commit
+table and the registers of the PDU before) and ticks there. A commit asks for
+the direct path when its view's age is below 2 at the final verdict, so the
+view is less than 64 cycles old.
+
+The age keeps the count from coming round between the bank read and the
+grant. A bank's count rises at most once every two cycles, so 256 increments
+take at least 510 cycles. From the bank read to the final verdict is at most
+65 cycles. After it, the commit waits behind at most six earlier commits of
+ours (three in the commit FIFO, the port register and the crossbar's two input
+registers), and each is granted within 20 cycles of reaching the head (nine
+other requesters at two cycles each). A lookup of ours to the same bank holds
+the port register back one cycle at a time, and we load at most one lookup
+per PDU, which takes two cycles, so the holds at most double that wait, plus
+about 30 cycles for lookups already queued. The whole stays below about 430
+cycles. Note that the age is judged at the final verdict and not when the
+commit leaves the lane, so the time in our own commit FIFO is part of the sum.
+
+For example, a stream of headers-only CapsuleResps to slots of one bank has
+its lookup answer a few cycles before the final verdict, so every RETIRE goes
+direct and the bank spends two cycles a PDU (the lookup and the RETIRE). A
+PDU that makes no lookup inherits the age of the PDU before, so a run of
+C2HData PDUs of one command goes direct for 32 to 63 cycles after its lookup
+and then commits by read-modify-write, two bank cycles a PDU, which still
+keeps up with one lane.
+
+The direct path adds about 2,600 cells to ``lane_cmd``, mostly the wider
+commit FIFO (109 bits an entry) and response FIFO (72 bits). The lane comes to
+40,549 cells against 38,202 before, by ``make synth-pve_lane`` on the RTL
+before and after the change.
 
 A fatal PDU's quarantine mark is kept until the engine in ``lane_qctx`` has
 issued its write and every PDU issued up to that edge has been matched; any

@@ -97,12 +97,23 @@ edge place                                        register
 
 Edge 3 to edge 4 is the tightest cycle: 240 ps of SRAM, up to about 180 um of
 wire to the crossbar and the 16-way select, about 555 ps of the 909. A change
-(commit, claim, link edit, abort, firmware write) reads at edge 3, modifies
-the word in the same cycle and writes it at edge 4. That path runs from the
-SRAM's output through the bank controller's modify logic back to its own
-input, about 615 ps. The bank is therefore busy for one cycle on a lookup and
-for two on a change, and a request that follows a change reads the written
-word. A commit's answer (applied or not) returns on the lookup's schedule.
+(claim, link edit, abort, firmware write, or a commit that can't be written
+directly) reads at edge 3, modifies the word in the same cycle and writes it
+at edge 4. That path runs from the SRAM's output through the bank
+controller's modify logic back to its own input, about 615 ps. A lane commit
+whose change count is current is written at edge 3 from the command register
+without a read, because the lane sent the word it expects and the new offset
+and state are computed in the crossbar from the commit's input register. The
+bank is therefore busy for one cycle on a lookup or a direct commit and for
+two on any other change, and a request that follows a change reads the
+written word. A commit's answer (applied or not) returns on the lookup's
+schedule.
+
+The direct commit is what lets one lane keep one headers-only CapsuleResp
+every two cycles when all of them name slots of one bank: a lookup and a
+direct RETIRE take the bank's two cycles. With a read-modify-write RETIRE the
+same stream needed three bank cycles per PDU and ran at 2.375 cycles per PDU
+over the bench's window (3.0 sustained).
 
 Uncontended means that no other request takes the bank in the cycles that
 this one needs. Under contention each bank serves its requesters in round

@@ -35,14 +35,16 @@ register until a bank grants it, and every request gets its response a fixed
 two cycles after the grant, so the requests of one requester complete in
 order.
 
-===== ======================= ========================================= ===================
+===== ======================= ========================================= ============================
 index requester               request                                   response
-===== ======================= ========================================= ===================
-0-3   lane 0-3 lookup port    slot                                      64-bit word
-4-7   lane 0-3 commit port    op, slot, cid_hi, {lane, qid}, length     applied
+===== ======================= ========================================= ============================
+0-3   lane 0-3 lookup port    slot                                      64-bit word, change count
+4-7   lane 0-3 commit port    op, slot, cid_hi, {lane, qid}, length,    applied
+                              direct, change count, assumed links,
+                              offset and state
 8     chain unit              op, slot, queue, cid_hi, link             word without offset, applied
 9     management bridge       op, slot, 32-bit half                     64-bit word
-===== ======================= ========================================= ===================
+===== ======================= ========================================= ============================
 
 The lane ports use a two-entry input register, so ``lk_ready`` and
 ``cm_ready`` come straight from a flip-flop and a lane can still send one
@@ -56,6 +58,15 @@ in it (``slot[3:0]``), provided the bank can take a command at the next edge.
 The arbiter is round robin: the first request above the last winner wins, so
 no requester waits more than nine grants of its bank. A requester asks one
 bank at a time, so the OR of its grants over all banks pops its input register.
+
+A commit that asks for the direct path gets it when the change count it
+carries equals the count that its bank will have at the grant edge. For each
+commit port the crossbar works out, from the port's input register and beside
+the arbitration, the word that a direct commit leaves (the offset plus the
+length, except for RETIRE, and the new state), and compares the port's count
+with the grant count of every bank. The winner's result goes into the bank's
+command register like any other field of the request, so the decision adds
+nothing after the one-hot select.
 
 The uncontended lookup, counted in edges of ``core_clk``:
 
@@ -80,12 +91,15 @@ Bank controller
 
 A bank controller (``top_bank``) has a command register and a response tag.
 The command register holds the op, the word (``slot[10:4]``), the operands and
-the one-hot requester. A lookup (op READ) holds it for one cycle. A change
-holds it for a second cycle, the write phase, in which the SRAM output of the
-read is modified and written back to the same word. The SRAM address, enable
-and write enable come straight from the command register.
+the one-hot requester, and for a lane commit the word that a direct commit
+writes (the lane's links, the new offset and state from the crossbar) and
+whether it goes direct. A lookup (op READ) and a
+direct commit hold it for one cycle. Any other change holds it for a second
+cycle, the write phase, in which the SRAM output of the read is modified and
+written back to the same word. The SRAM address, enable and write enable, and
+the data of a direct write, come straight from the command register.
 
-A change granted at edge 2:
+A read-modify-write granted at edge 2:
 
 ==== ================================================================================
 edge bank
@@ -98,11 +112,15 @@ edge bank
 5    a command loaded at edge 4 reads the written word
 ==== ================================================================================
 
-So a bank serves one lookup every cycle and one change every second cycle, and
-a later request to the word always reads the written value. For example, a
-commit to slot 0x010 granted at edge 2 and a lookup of slot 0x020 (the same
-bank) that reached its input register at edge 2 are served at edges 2 and 4:
-the lookup takes six cycles instead of five.
+A direct commit granted at edge 2 writes its word at edge 3, where the bank
+may take the next command, and its applied flag reaches the crossbar's
+response register at edge 4, as a read-modify-write's does. So a bank serves a
+lookup or a direct commit every cycle and a read-modify-write every second
+cycle, and a later request to the word always reads the written value. For
+example, a commit to slot 0x010 granted at edge 2 and a lookup of slot 0x020
+(the same bank) that reached its input register at edge 2 are served at edges
+2 and 3 when the commit goes direct, and at edges 2 and 4, so that the lookup
+takes six cycles instead of five, when it goes by read-modify-write.
 
 The operations, all checked on the word as read:
 
@@ -122,9 +140,40 @@ ABORT           chain unit   queue matches and active or failed, or retired: sta
 WRITE_LOW/HIGH  bridge       always: one 32-bit half
 =============== ============ ========================================================
 
+A direct commit is not checked against the word in the SRAM. It writes its
+word and answers applied, because its lane sends a commit only when its own
+view passes the commit's checks, and a current change count makes that view
+the word in the SRAM.
+
 The offset adder is the longest path of the write phase. Its sum meets the
 rest of the new word only in the last multiplexer before ``wd_in``, and all
 other selects are ready earlier.
+
+Change count
+~~~~~~~~~~~~
+
+Every bank keeps an 8-bit change count, cleared by the core reset, which
+wraps. It rises by one at the end of the write cycle of every change by the
+chain unit or the bridge (CLAIM, LINK_NEXT, LINK_PREV, ABORT, WRITE_LOW,
+WRITE_HIGH), whether it applies or not. Lane commits never raise it. A lane's
+view is exact while no such change has reached the word since the lookup
+that the view started from, because every lane commit that lands in between
+is merged into the view in the lane. A commit that finds another word than
+its lane expected can only follow such a change, and every view that takes
+that commit's prediction also takes its older count, so it is already stale.
+
+A lookup's answer carries the count of its SRAM cycle to the lane. Only a
+change in its write cycle moves the count at the end of a cycle, and a
+lookup's read cycle is never one, so the crossbar selects the count register
+itself in the response cycle. The crossbar compares a commit's count with
+``grant_count``, the count as it will stand at the next edge: one more than
+the register while a change of the chain unit or the bridge is in its write
+cycle. A commit granted in that cycle is loaded at the edge that writes the
+change, so it must see the raised count, or its direct write would undo the
+change in the next cycle.
+
+For the testbench's own checker the bank names ``direct_write``, which is 1
+exactly in the cycle in which a direct commit writes the SRAM.
 
 After a core reset every bank writes zeros to its 128 words, all banks in
 parallel, in 128 cycles; no grant is given during the clear.
@@ -354,3 +403,35 @@ through the offset adder to ``wd_in``), the arbitration from the crossbar's
 input registers into the bank command registers and the round-robin pointers,
 and the 32-bit counters of the top registers. These are estimates from
 synthesis and must be confirmed after placement.
+
+Direct commits cost the top about 8,600 cells, by ``make synth-pve_top`` with
+``EVQ_DEPTH`` 8 on the RTL before and after the change. Each bank controller
+grows from about 550 to about 970 cells: the direct word (48 bits), the
+direct flag and the change count in flip-flops with their load multiplexers,
+and the count's adder. The crossbar gains the wider commit input registers,
+the four direct-word adders, 64 eight-bit count comparisons and the select of
+the direct word into every bank. A first version also compared every lane
+read-modify-write's read word with the lane's expected word and raised the
+count on a difference; it cost another 4,300 cells and is not needed, for the
+reason given under the change count.
+
+=============== ====== ======
+unit            before after
+=============== ====== ======
+``top_cctx``    8,794  15,483
+``top_xbar``    5,589  7,285
+``top_evq``     1,198  1,201
+``top_bridge``  1,000  1,005
+``top_chain``   949    945
+``top_ahb``     415    403
+``top_cmdin``   77     78
+``top_rst``     15     15
+top level       3,148  3,330
+total           21,181 29,741
+registers       3,640  5,072
+=============== ====== ======
+
+The synthesis estimate of the layout still has the write phase of a bank as
+the closest path of the top, with 6 ps to spare. The direct decision joins the
+arbitration into the bank command registers, which stays among the closest
+paths and must be confirmed after placement.

@@ -12,7 +12,8 @@ Structure
 ---------
 
 The bench has one instance of the block, ``dut``, with no parameter override,
-and looks only at its ports.
+and looks only at its ports. The one exception is the direct-write checker
+below, which ``make bench`` binds into the bank controllers.
 
 ===================== ==========================================================
 part                  what it does
@@ -93,6 +94,62 @@ are compared only between its chain's head and tail, head and tail of a chain
 word only while the chain is not empty, and bit 7 of a queue context not at
 all.
 
+Direct-write checker
+--------------------
+
+A direct commit writes a context word without reading it, from the word that
+its lane expects in the bank. If that expectation is wrong, the write undoes
+another change of the word (a firmware write, a link edit, an abort), and the
+ports may show it much later or never, because links are compared only inside
+a chain. So ``make bench`` binds a checker, ``pve_direct_check``, into every
+bank controller (``top_bank``). It keeps its own copy of the bank's 128 words from
+the SRAM wrapper's port (``ce``, ``we``, ``addr`` and ``wdata``, a write
+replacing the word). In every cycle out of reset in which ``direct_write`` is
+1, it takes its copy of the word at ``addr``, before that edge's write, and
+checks that the commit held in the bank (``op``, ``operand``, ``queue``,
+``cid_hi``) would have applied to it and that the written word is exactly
+what a read-modify-write of it would have written. A difference, a commit
+that would not have applied, a direct write without an SRAM write, an
+unknown strobe or a word never written since the start is an ``$error`` with
+the bank, the word and slot, both values and the time, and the run fails.
+
+The checkers also count the run's direct writes and the lane commits that the
+banks grant, and every run prints them before its last line, for example::
+
+    BENCH direct commits 1322, read-modify-write commits 340
+
+Read-modify-write commits are the granted lane commits that made no direct
+write. In a run with no core reset after the first, the granted commits must
+equal the commits sent by the PDUs that the model forwards
+(``commits_at_the_banks``).
+
+The checker and its bind statement stand in ``tb/pve_direct_check.sv``, which
+only the bench's own file list (``tb/pve_tb.f``) names. Sign-off requires a
+bench that looks at the block's ports alone and reports a bind into the design
+as a fault, so its configuration lists ``tb/pve_tb.sv`` without this file and
+its runs, on the RTL and on netlists, check no direct write. Such a run says
+so in an ``INFO`` line and counts nothing. ``make bench`` and ``make
+bench-four-state`` pass ``+direct_checker``, and a run with that plusarg fails
+if the checker is not bound to all 16 banks. Two defines of the bench change
+the checker, and neither is set in a normal run:
+
+======================================= ==============================================
+define                                  effect
+======================================= ==============================================
+``PVE_DIRECT_CHECK_CORRUPT``            the copy of slot 0x010 (bank 0, word 1) is
+                                        wrong in bit 20 after every write of that word
+``PVE_NO_DIRECT_CHECK``                 no checker, for RTL without the direct path;
+                                        every run then fails ``direct_write_checker``
+======================================= ==============================================
+
+The failing input is shown with the first define, in a build folder of its
+own, since make does not rebuild the bench when only the defines change. The
+headers run's first case retires slot 0x010 by a direct commit, and the run
+must stop there::
+
+    make bench BUILD=build/bench_corrupt BENCH_JOBS=2 \
+        BENCH_DEFINES=+define+PVE_DIRECT_CHECK_CORRUPT BENCH_RUNS=test=headers
+
 Runs
 ----
 
@@ -111,7 +168,8 @@ run                          covers
 ``+test=headers``            three same-bank CapsuleResps back to back, sustained same-bank
                              CapsuleResps on one lane (DR-2), one lane over all banks, four
                              lanes of CapsuleResps at the headers-only rate (R2-6), four lanes
-                             of CapsuleResps to distinct random slots over all 16 banks
+                             of CapsuleResps to distinct random slots over all 16 banks; then
+                             the direct-commit stimulus below
 ``+test=lookup``             uncontended lookups on each lane against LOOKUP_MAX, two-beat
                              C2HData of one command on one lane and on four lanes (DR-2); a lane
                              returning to a slot whose commit is still in flight, with offsets
@@ -168,6 +226,56 @@ run                          covers
                              errors, fatal PDUs of random classes on a spare queue per lane,
                              refused posts and releases
 ============================ ===================================================================
+
+The direct-commit stimulus also runs alone as ``+test=direct``, which is not
+one of the sign-off entries, since the bench may have at most twelve.
+
+Direct-commit stimulus
+----------------------
+
+The headers run ends with streams into one bank (bank 9) while the bank's
+words change under them, so that both commit paths and every rule of the
+change count are used. Each phase's direct and read-modify-write commits are
+printed as ``INFO direct`` lines. The phases are these:
+
+===================================== ==========================================================
+phase                                 what changes the bank meanwhile
+===================================== ==========================================================
+64 same-bank CapsuleResps on lane 0,  eight posts to the bank, half of them to the stream's own
+a quarter behind an R2T of the same   queue, whose tail link is then edited
+command (DR-2)
+48 same-bank CapsuleResps             the sweep of a lane 1 queue whose twelve commands
+                                      (active, failed and retired) are in the bank
+48 same-bank CapsuleResps             firmware writes to free words of the bank
+18 C2HData whose last beat waits      between the PDU's lookup and its commit: a post that links
+24 to 44 cycles                       a new tail behind it, new links written by firmware into
+                                      a command alone on its chain, or a post of its retired
+                                      neighbour that unlinks that neighbour
+40 same-bank headers-only commands,   a DMA stall of 150 cycles with posts to the bank during it
+every second one an R2T and
+CapsuleResp pair
+24 two-beat C2HData of one command    a DMA stall of 150 cycles with posts to the bank
+one C2HData whose last beat is held   new links for its command, then free words written until
+about 5,600 cycles                    the bank has counted 256 changes, so only the view's age
+                                      keeps the commit off the direct path
+64 two-beat C2HData of one command    nothing, then again with posts and firmware writes; then
+                                      four lanes each on its own command of the bank
+40 C2HData of two commands taking     firmware writes new links into both, so each lookup merges
+turns                                 the other command's commit in flight with a changed word
+===================================== ==========================================================
+
+Links are written only into commands alone on their chain, where links mean
+nothing, and into the high half with the offset's top bits as they stand.
+Offsets stay below 16 KiB, so a commit never changes the high half. Every
+change is therefore in a field that the commits in flight do not touch, and
+the outcome does not depend on which the bank serves first. The checks are
+``direct_posts_during_same_bank_stream``, ``direct_sweep_during_same_bank_stream``,
+``direct_firmware_during_same_bank_stream``, ``direct_changes_between_lookup_and_commit``
+(at least three of each six changes completed before the PDU's last beat),
+``direct_same_bank_stream_through_dma_stall``, ``direct_one_command_through_dma_stall``,
+``direct_count_wrap_in_an_old_view``, ``direct_c2hdata_of_one_command``,
+``direct_alternating_commands_with_link_writes`` and ``direct_both_commit_paths``.
+Each also requires that the scoreboard saw no mismatch in its phase.
 
 Every run starts with both resets at their minimum length and checks that
 the first access after the fabric reset is taken, that core-side accesses
@@ -233,11 +341,12 @@ core cycles) help when a run fails.
 Results
 -------
 
-On the RTL in Verilator with random initial values, eleven runs pass. The
-headers run fails on two throughput checks only, with every comparison of
-data, descriptors, events and registers matching. It is listed in
-``signoff/pending``. The four-state simulator was not run on this version of the
-bench.
+With direct commits in the RTL, all twelve runs of ``make bench`` pass in
+Verilator with random initial values, and all twelve pass in the four-state
+simulator (``make bench-four-state``), both with the direct-write checker
+bound. The runs of sign-off's own bench, which has no checker, pass as well.
+The headers run used to fail on its same-bank case, which now measures 2.000
+cycles per PDU.
 
 ================================= ============= ============= ==========
 measure                           run           target        measured
@@ -246,17 +355,76 @@ measure                           run           target        measured
                                                 140.8
 ``header_pdu_cycles``             workload      at most 2.0   2.000
 ``lookup_cycles``                 workload      at most 5     5
-post rate, cycles per post        workload      9 to 32       31.3
+post rate, cycles per post        workload      9 to 32       31.2
 headers-only PDUs, one lane       headers       2.0           2.000
 headers-only PDUs, four lanes     headers       2.0           2.000
 on their own banks
-same-bank CapsuleResps, one lane  headers       2.0           2.750
-four lanes, random slots          headers       2.0           2.125
-two-beat C2HData of one command   lookup        140.8 Gb/s    passes
+same-bank CapsuleResps, one lane  headers       2.0           2.000
+four lanes, random slots          headers       2.0           2.000
+two-beat C2HData of one command   lookup        140.8 Gb/s    140.81
 ================================= ============= ============= ==========
 
-The twelve runs take about 16 s together in Verilator on this machine, under
-load.
+Each run's commits, as its ``BENCH direct commits`` line gives them in
+Verilator:
+
+==================== ========= ==================
+run                  direct    read-modify-write
+==================== ========= ==================
+workload             2,940     2,221
+headers              1,322     340
+lookup               423       399
+errors               1,867     2,133
+cmdcheck             581       612
+ddgst                542       529
+sweep                20        0
+chains               2,100     0
+queues               46        65
+registers            2         1
+resets               396       363
+random, seed 7       594       235
+==================== ========= ==================
+
+In every run but resets, which resets the core in mid-traffic, the commits
+granted by the banks equal the commits that the model expects. The
+direct-commit stimulus of the headers run printed these figures, which it
+does not check:
+
+=========================================================== ===================
+case                                                        measured
+=========================================================== ===================
+same-bank headers-only PDUs beside posts to the bank        2.625 cycles per PDU
+same-bank headers-only PDUs beside a sweep of the bank      2.438 cycles per PDU
+same-bank headers-only PDUs beside firmware writes          2.000 cycles per PDU
+two-beat C2HData of one command, the bank to itself         140.81 Gb/s, 20
+                                                            direct and 44
+                                                            read-modify-write
+two-beat C2HData of one command beside posts and firmware   128.74 Gb/s
+writes
+=========================================================== ===================
+
+A post or a sweep that changes the bank makes every view in flight stale, so
+those commits take two bank cycles and the stream falls behind while the
+change lasts. A stream of one command makes only its first lookup, so its
+views age together: after about 40 cycles its commits all take the slow path,
+and the bank is then busy in every cycle. That keeps the line rate on a bank
+of its own, but any other request to the bank slows the stream, as before the
+direct path.
+
+The same-bank CapsuleResps of the failing-input demonstration stop the run at
+2,371.126 ns, in bank 0 word 1 (slot 0x010), where the copy holds
+0x000080000011d83c and the commit assumed 0x000080000001d83c. Verilator stops
+the run there, and the four-state simulator reports the same error and ends
+the run with ``BENCH FAIL``.
+
+The other two new checks were also seen to fail once, on copies outside the
+repository. ``commits_at_the_banks`` failed in the sweep run (20 commits
+granted, 21 expected) with a model that counted one commit twice, and a sweep
+run with ``+direct_checker`` failed on a file list without the checker. The
+window check of the direct-commit stimulus failed while its pauses were being
+set, with none of four unlinks completed before the last beat.
+
+The twelve runs take about 20 s together in Verilator on this machine, under
+load, and about 45 s in the four-state simulator.
 
 Mutants and coverage
 --------------------
@@ -277,8 +445,10 @@ pve_top    24 of 30, then   16 of 20, then   99.3%            98.8%, then
            28 of 30         15 of 20                          99.1%
 ========== ================ ================ ================ ================
 
-The first figure of each pair is from the bench before the tests below were
-added, the second from the bench as it stands. Between the two, the lane's
+These figures were measured on the bench and RTL before direct commits and
+were not measured again. The first figure of each pair is from the bench
+before the tests below were added, the second from the bench as it stood
+then, without the direct-commit stimulus. Between the two, the lane's
 command client was edited, which moved one control mutant of ``pve_top`` to
 another expression (it survives), so the control figures of the two are not
 of the same draw.
@@ -351,3 +521,17 @@ What is not covered
 * The longest post. The workload checks the average and the shortest post
   against 9 to 32 cycles. Single posts take up to about 42 cycles there,
   while lane commits hold the banks.
+* Direct writes in sign-off's runs. Its bench does not list the checker, and
+  a flat netlist has no ``top_bank``, so there only the outputs are compared.
+* A direct commit that should have been a read-modify-write but finds the
+  word unchanged writes the right word, so the checker cannot see it. The
+  checker sees only wrong data, not a wrong choice of path.
+* The change count itself. The held view reaches a wrapped count only if the
+  bank counts exactly the 256 firmware writes of that phase, one change each,
+  while the last beat is held. The bench cannot read the count, so if another
+  change reached the bank then, the case would still pass without having
+  tested the wrap.
+* The rates of the direct-commit stimulus beside posts, sweeps and firmware
+  writes to the same bank, which are printed and not checked. The workload
+  and headers runs measure the rate targets, and no target says what a change
+  of the same bank may cost.

@@ -515,6 +515,7 @@ package pve_ref_pkg;
     bit [31:0] sweeps;
     bit [31:0] scratch;
     int        evq_depth;
+    longint    commits;
 
     pve_beat_fifo  dma_expect [4];
     pve_event_fifo lane_expect [4];
@@ -564,6 +565,7 @@ package pve_ref_pkg;
       posts_refused = 0;
       aborts = 0;
       sweeps = 0;
+      commits = 0;
       post_expect.items.delete();
       sweep_jobs.delete();
       ambiguous.delete();
@@ -693,6 +695,9 @@ package pve_ref_pkg;
           end
         end else if (ptype == TYPE_CAPSULE) begin
           verdict.op = OP_RETIRE;
+        end
+        if (verdict.op != OP_NONE) begin
+          commits++;
         end
         verdict.applied = (verdict.op != OP_NONE) && !pdu.commit_disturbed;
         if (verdict.applied) begin

@@ -5,6 +5,8 @@ BENCH_FILES := tb/pve_tb.f
 BENCH_SOURCES := $(shell sed -e 's/\#.*//' $(BENCH_FILES))
 BENCH_PERIOD ?= 0.909
 BENCH_JOBS ?= 4
+# extra simulator defines, such as +define+PVE_DIRECT_CHECK_CORRUPT
+BENCH_DEFINES ?=
 
 # one entry a run, as the sign-off configuration lists them
 BENCH_RUNS ?= \
@@ -33,18 +35,20 @@ $(BENCH_BINARY): $(BENCH_FILES) $(BENCH_SOURCES)
 	@[ -z "$(BENCH_UNLISTED)" ] || { echo "not in $(BENCH_FILES): $(BENCH_UNLISTED)"; exit 1; }
 	@mkdir -p $(BENCH_BUILD)/verilator
 	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --x-assign unique --x-initial unique \
-		-j $(BENCH_JOBS) --top-module pve_tb -f $(BENCH_FILES) \
+		-j $(BENCH_JOBS) --top-module pve_tb $(BENCH_DEFINES) -f $(BENCH_FILES) \
 		--Mdir $(BENCH_BUILD)/verilator/obj -o $(abspath $(BENCH_BINARY)) > $(BENCH_BUILD)/verilator/build.log 2>&1 \
 		|| { tail -20 $(BENCH_BUILD)/verilator/build.log; exit 1; }
 
 # every run from a random start state; the last line of each run must be BENCH PASS
+# Runs here pass +direct_checker, because this file list binds the direct-write
+# checker and a run without it must fail.
 bench: $(BENCH_BINARY)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 		plusargs=$$(echo "+$$run" | sed 's/,/ +/g'); \
 		log=$(BENCH_BUILD)/verilator/$$(echo $$run | tr '=,' '_-').log; \
 		start=$$(date +%s%N); \
-		$(BENCH_BINARY) $$plusargs +verilator+rand+reset+2 +verilator+seed+11 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		$(BENCH_BINARY) $$plusargs +direct_checker +verilator+rand+reset+2 +verilator+seed+11 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 		milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 		last=$$(grep -v '^- ' $$log | tail -n 1); \
 		printf '%-24s %6d ms  %s\n' "$$run" "$$milliseconds" "$$last"; \
@@ -62,7 +66,7 @@ bench-four-state:
 		plusargs=$$(echo "+$$run" | sed 's/,/ +/g'); \
 		log=$(BENCH_BUILD)/four_state/$$(echo $$run | tr '=,' '_-').log; \
 		start=$$(date +%s%N); \
-		$(call SIM_RUN,$(BENCH_FILES),pve_tb,1) $$plusargs +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		$(call SIM_RUN,$(BENCH_FILES),pve_tb,1) $$plusargs +direct_checker +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 		milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 		last=$$(grep -v '^- \|warning' $$log | tail -n 1); \
 		printf '%-24s %6d ms  %s\n' "$$run" "$$milliseconds" "$$last"; \

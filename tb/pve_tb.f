@@ -38,3 +38,4 @@ rtl/top/top_xbar.v
 tb/cells/ICGx1_ASAP7_75t_R.v
 model/pve_ref_pkg.sv
 tb/pve_tb.sv
+tb/pve_direct_check.sv

@@ -2,6 +2,15 @@
 /* verilator lint_off WIDTHEXPAND */
 /* verilator lint_off WIDTHTRUNC */
 /* verilator lint_off ZERODLY */
+
+// counts of the direct-write checkers, one per bank controller
+package pve_direct_pkg;
+  int     checkers = 0;
+  int     mismatches = 0;
+  longint direct_commits = 0;
+  longint lane_commits = 0;
+endpackage
+
 module pve_tb;
   import pve_ref_pkg::*;
 
@@ -309,6 +318,9 @@ module pve_tb;
   localparam int CLEAR_MIN_CYCLES = 2048;
   localparam int CLEAR_MAX_CYCLES = 2300;
 
+  // bank of the direct-commit stimulus
+  localparam int DIRECT_BANK = 9;
+
   int     fab_reset_edges = 0;
   bit     fab_in_reset = 1'b0;
 
@@ -339,6 +351,7 @@ module pve_tb;
     bit        unchecked;
     bit        ambiguous;
     longint    accept_cycle;
+    longint    effect_cycle;
   endclass
 
   // ------------------------------------------------------------------
@@ -506,6 +519,11 @@ module pve_tb;
     logic core_reset_values [$];
     int   fab_reset_issued = 0;
     logic fab_reset_values [$];
+    bit     direct_reserved [2048];
+    int     direct_next_word = 0;
+    int     scribble_slots [$];
+    longint direct_mark = 0;
+    longint commit_mark = 0;
 
     // Inputs of the design are driven only by module-level processes. The
     // steps set these members and return them, and the per-cycle process
@@ -905,6 +923,7 @@ module pve_tb;
       int result;
       pve_sweep job = model.find_open_job(rec.global_queue);
       longint latency = cycle - rec.accept_cycle;
+      rec.effect_cycle = cycle;
       post_effect_cycles += latency;
       if (latency > post_effect_max) begin
         post_effect_max = latency;
@@ -4133,13 +4152,561 @@ module pve_tb;
     endtask
 
     // ----------------------------------------------------------------
+    // direct: one bank's streams while its words change under them
+    // ----------------------------------------------------------------
+
+    // next slot of the direct bank that a test may post to
+    function int direct_slot();
+      for (int tries = 0; tries < 128; tries++) begin
+        int slot = DIRECT_BANK + 16 * direct_next_word;
+        direct_next_word = (direct_next_word + 1) % 128;
+        if (slot_reusable(slot) && !direct_reserved[slot]) begin
+          return slot;
+        end
+      end
+      fail("bench: no slot of the direct bank left");
+      return DIRECT_BANK;
+    endfunction
+
+    function cmd_rec direct_command(int lane, int qid, int kind = 2);
+      cmd_rec rec = make_command(lane, qid, direct_slot(), kind);
+      rec.r2t_left = (kind == 1) ? 1 : 0;
+      return rec;
+    endfunction
+
+    task post_all(cmd_rec cmds [$]);
+      foreach (cmds[i]) begin
+        post_queue.push_back(cmds[i]);
+      end
+      while (!posts_idle()) begin
+        @(posedge core_clk);
+      end
+      foreach (cmds[i]) begin
+        if (cmds[i].phase != 1) begin
+          fail($sformatf("direct: post of %04x not taken", cmds[i].cid));
+        end
+      end
+    endtask
+
+    // CapsuleResps of the commands in order, each kind-1 command's behind its R2T
+    task send_headers(int lane, cmd_rec cmds [$], ref pve_pdu pdus [$]);
+      foreach (cmds[i]) begin
+        pve_pdu pdu;
+        if (cmds[i].kind == 1) begin
+          pdu = r2t_for(cmds[i]);
+          pdus.push_back(pdu);
+          send(lane, cmds[i].qid, pdu);
+        end
+        pdu = capsule_for(cmds[i]);
+        cmds[i].phase = 2;
+        pdus.push_back(pdu);
+        send(lane, cmds[i].qid, pdu);
+      end
+    endtask
+
+    // a two-beat C2HData on a queue without digests
+    function pve_pdu short_data(cmd_rec rec);
+      int length = rng.range(1, 8);
+      pve_pdu pdu = build_c2hdata(rng, rec.cid, rec.offset, length, 24, 1'b0, 1'b0, 1'b0, 1'b0);
+      pdu.aim = CODE_PASS;
+      pdu.qid = rec.qid;
+      pdu.tag = rec.slot;
+      rec.offset += length;
+      return pdu;
+    endfunction
+
+    // a free word of the bank gets random contents, state free
+    task scribble();
+      int slot;
+      int half = rng.range(0, 1);
+      bit [31:0] value = rng.next();
+      if (scribble_slots.size() == 0) begin
+        fail("bench: no free word of the direct bank to write");
+        wait_cycles(20);
+        return;
+      end
+      slot = scribble_slots[rng.range(0, scribble_slots.size() - 1)];
+      if (half == 0) begin
+        value[17:16] = ST_FREE;
+      end
+      reg_write(addr_cctx(slot, half), value);
+    endtask
+
+    // new links in the high half of a command alone on its chain, where links
+    // mean nothing, with the offset's top bits as they stand
+    task relink(cmd_rec rec);
+      bit [31:0] value = {22'(rng.next()), model.cctx[rec.slot][41:32]};
+      if (model.chain[rec.global_queue][10:0] != rec.slot || model.chain[rec.global_queue][21:11] != rec.slot) begin
+        fail($sformatf("bench: command %04x is not alone on its chain", rec.cid));
+      end
+      reg_write(addr_cctx(rec.slot, 1), value);
+    endtask
+
+    function void direct_phase(string name);
+      longint direct = pve_direct_pkg::direct_commits - direct_mark;
+      longint commits = pve_direct_pkg::lane_commits - commit_mark;
+      if (pve_direct_pkg::checkers == 0) begin
+        $display("INFO direct, %s: commit paths not counted, no direct-write checker bound", name);
+        return;
+      end
+      $display("INFO direct, %s: %0d direct, %0d read-modify-write commits", name, direct, commits - direct);
+      direct_mark = pve_direct_pkg::direct_commits;
+      commit_mark = pve_direct_pkg::lane_commits;
+    endfunction
+
+    task test_direct();
+      cmd_rec stream [$];
+      cmd_rec extra [$];
+      cmd_rec singles [$];
+      cmd_rec held [$];
+      pve_pdu pdus [$];
+      pve_pdu last;
+      int start_failures;
+      int landed;
+      longint direct_start = pve_direct_pkg::direct_commits;
+      longint commits_start = pve_direct_pkg::lane_commits;
+
+      set_queue(0, 90, queue_word(1'b0, 1'b0, 2'd0));
+      set_queue(0, 91, queue_word(1'b1, 1'b1, 2'd1));
+      for (int k = 0; k < 4; k++) begin
+        set_queue(0, 92 + k, queue_word(1'b0, 1'b0, 2'd0));
+      end
+      set_queue(0, 96, queue_word(1'b0, 1'b1, 2'd0));
+      set_queue(0, 98, queue_word(1'b1, 1'b0, 2'd0));
+      set_queue(1, 99, queue_word(1'b0, 1'b1, 2'd0));
+      set_queue(3, 98, queue_word(1'b0, 1'b0, 2'd0));
+      for (int lane = 1; lane < 4; lane++) begin
+        set_queue(lane, 90, queue_word(1'b0, 1'b0, 2'd0));
+      end
+
+      // free words of the bank that firmware writes and no post takes
+      scribble_slots.delete();
+      for (int word = 127; word >= 0 && scribble_slots.size() < 8; word--) begin
+        int slot = DIRECT_BANK + 16 * word;
+        if (model.slot_state(slot) == ST_FREE && !model.chained[slot] && slot_reusable(slot)) begin
+          scribble_slots.push_back(slot);
+          direct_reserved[slot] = 1'b1;
+        end
+      end
+      direct_mark = pve_direct_pkg::direct_commits;
+      commit_mark = pve_direct_pkg::lane_commits;
+
+      // same-bank CapsuleResps on one lane while posts to the bank land,
+      // half of them on the stream's own queue, whose tail is in the stream
+      start_failures = failures;
+      for (int i = 0; i < 64; i++) begin
+        stream.push_back(direct_command(0, 90 + i % 2, (i % 4 == 3) ? 1 : 2));
+      end
+      post_all(stream);
+      for (int i = 0; i < 8; i++) begin
+        extra.push_back(direct_command((i % 2) ? 2 : 0, 90));
+      end
+      send_headers(0, stream, pdus);
+      last = pdus[pdus.size() - 1];
+      while (!pdus[4].presented) begin
+        @(posedge core_clk);
+      end
+      foreach (extra[i]) begin
+        post_queue.push_back(extra[i]);
+      end
+      wait_delivered(last);
+      while (!posts_idle()) begin
+        @(posedge core_clk);
+      end
+      landed = 0;
+      foreach (extra[i]) begin
+        if (extra[i].phase == 1 && extra[i].effect_cycle < last.delivered_cycle) begin
+          landed++;
+        end
+      end
+      wait_quiet(20000, "after same-bank CapsuleResps with posts");
+      check("direct_posts_during_same_bank_stream", failures == start_failures && landed >= 2,
+            $sformatf("%0d of %0d posts took effect during %0d PDUs", landed, extra.size(), pdus.size()));
+      $display("INFO direct: same-bank headers-only PDUs beside posts at %0.3f cycles per PDU", cycles_per_pdu(pdus, 8, pdus.size() - 8));
+      direct_phase("same-bank CapsuleResps with posts to the bank");
+      foreach (extra[i]) begin
+        send_capsule(extra[i]);
+      end
+      wait_quiet(20000, "after the posted commands");
+      direct_phase("the posted commands retired");
+
+      // the same while the sweep of another lane's queue aborts commands of the bank
+      start_failures = failures;
+      begin
+        cmd_rec victims [$];
+        pve_sweep job;
+        longint first_abort = -1;
+        for (int i = 0; i < 12; i++) begin
+          victims.push_back(direct_command(1, 99, (i % 3 == 1) ? 2 : 0));
+        end
+        post_all(victims);
+        for (int i = 0; i < 12; i += 3) begin
+          send_data(victims[i], 32, 1'b0, 1'b0, 1'b1);
+          send_capsule(victims[i + 1]);
+        end
+        wait_lane_drained(1);
+        pop_all_headers(1, "direct_sweep_failed");
+        stream.delete();
+        pdus.delete();
+        for (int i = 0; i < 48; i++) begin
+          stream.push_back(direct_command(0, 90 + i % 2, (i % 3 == 2) ? 1 : 2));
+        end
+        post_all(stream);
+        send_headers(0, stream, pdus);
+        last = pdus[pdus.size() - 1];
+        while (!pdus[6].presented) begin
+          @(posedge core_clk);
+        end
+        send(1, 99, build_termreq(rng, 1'b0, 0));
+        forever begin
+          job = model.find_open_job({2'd1, 9'd99});
+          if (job != null) begin
+            break;
+          end
+          if (last.delivered) begin
+            break;
+          end
+          @(posedge core_clk);
+        end
+        wait_delivered(last);
+        wait_sweep_done({2'd1, 9'd99});
+        wait_quiet(20000, "after the sweep beside a same-bank stream");
+        if (job != null) begin
+          first_abort = job.first_event_cycle;
+        end
+        check("direct_sweep_during_same_bank_stream",
+              failures == start_failures && first_abort >= 0 && first_abort < last.delivered_cycle,
+              $sformatf("first ABORT at cycle %0d, last stream PDU at %0d", first_abort, last.delivered_cycle));
+        pop_all_headers(1, "direct_sweep");
+        release_queue({2'd1, 9'd99});
+      end
+      $display("INFO direct: same-bank headers-only PDUs beside a sweep at %0.3f cycles per PDU", cycles_per_pdu(pdus, 8, pdus.size() - 8));
+      direct_phase("same-bank CapsuleResps beside a sweep of the bank");
+
+      // the same while firmware writes free words of the bank
+      start_failures = failures;
+      landed = 0;
+      stream.delete();
+      pdus.delete();
+      for (int i = 0; i < 48; i++) begin
+        stream.push_back(direct_command(0, 90 + i % 2, (i % 4 == 1) ? 1 : 2));
+      end
+      post_all(stream);
+      send_headers(0, stream, pdus);
+      last = pdus[pdus.size() - 1];
+      while (!last.delivered) begin
+        scribble();
+        landed++;
+      end
+      wait_quiet(20000, "after firmware writes beside a same-bank stream");
+      check("direct_firmware_during_same_bank_stream", failures == start_failures && landed >= 3,
+            $sformatf("%0d writes during %0d PDUs", landed, pdus.size()));
+      $display("INFO direct: same-bank headers-only PDUs beside firmware writes at %0.3f cycles per PDU", cycles_per_pdu(pdus, 8, pdus.size() - 8));
+      direct_phase("same-bank CapsuleResps beside firmware writes");
+
+      // A C2HData whose last beat waits while its word is changed between its
+      // lookup and its commit: a post links a new tail behind it, firmware
+      // gives it new links, or a post of a retired neighbour unlinks that
+      // neighbour from it.
+      start_failures = failures;
+      begin
+        int in_window [3];
+        int pause [3] = '{32, 28, 44};
+        cmd_rec tail;
+        for (int k = 0; k < 4; k++) begin
+          singles.push_back(direct_command(0, 92 + k, 0));
+        end
+        tail = direct_command(0, 96, 0);
+        singles.push_back(tail);
+        post_all(singles);
+        void'(singles.pop_back());
+        held.push_back(tail);
+        for (int kind = 0; kind < 3; kind++) begin
+          in_window[kind] = 0;
+        end
+        for (int round = 0; round < 18; round++) begin
+          int kind = round % 3;
+          cmd_rec target;
+          cmd_rec posted = null;
+          pve_pdu pdu;
+          int length = rng.range(48, 80);
+          longint done_cycle;
+          longint start_cycle;
+          if (kind == 0) begin
+            target = tail;
+            posted = direct_command(0, 96, 0);
+          end else if (kind == 1) begin
+            target = singles[(round / 3) % 4];
+          end else begin
+            cmd_rec trio [$];
+            for (int i = 0; i < 3; i++) begin
+              trio.push_back(direct_command(0, 98, (i == 1) ? 2 : 0));
+            end
+            post_all(trio);
+            send_capsule(trio[1]);
+            wait_ended(trio[1]);
+            target = trio[0];
+            held.push_back(trio[0]);
+            held.push_back(trio[2]);
+            posted = make_command(3, 98, trio[1].slot, 2);
+          end
+          pdu = data_for(target, length);
+          pdu.pause_before_last = pause[kind];
+          target.offset += length;
+          send(0, target.qid, pdu);
+          while (!pdu.presented) begin
+            @(posedge core_clk);
+          end
+          start_cycle = cycle;
+          if (posted != null) begin
+            post(posted);
+            done_cycle = posted.effect_cycle;
+            if (kind == 0) begin
+              tail = posted;
+              held.push_back(posted);
+            end else begin
+              held.push_back(posted);
+            end
+          end else begin
+            relink(target);
+            done_cycle = cycle;
+          end
+          wait_delivered(pdu);
+          wait_lane_drained(0);
+          if (done_cycle < pdu.delivered_cycle) begin
+            in_window[kind]++;
+          end
+          if (verbose > 0) begin
+            $display("INFO direct: change of kind %0d done %0d cycles after the first beat, last beat at %0d",
+                     kind, done_cycle - start_cycle, pdu.delivered_cycle - start_cycle);
+          end
+        end
+        wait_quiet(20000, "after changes between lookup and commit");
+        $display("INFO direct: changes between lookup and commit: %0d of 6 tail links, %0d of 6 firmware link writes, %0d of 6 unlinks",
+                 in_window[0], in_window[1], in_window[2]);
+        check("direct_changes_between_lookup_and_commit",
+              failures == start_failures && in_window[0] >= 3 && in_window[1] >= 3 && in_window[2] >= 3,
+              $sformatf("%0d, %0d and %0d of 6 landed before the last beat", in_window[0], in_window[1], in_window[2]));
+      end
+      direct_phase("words changed between lookup and commit");
+
+      // same-bank headers-only PDUs, R2T and CapsuleResp pairs among them,
+      // through a 150-cycle DMA stall with posts to the bank during it
+      start_failures = failures;
+      stream.delete();
+      pdus.delete();
+      extra.delete();
+      for (int i = 0; i < 40; i++) begin
+        stream.push_back(direct_command(0, 90 + i % 2, (i % 2) ? 1 : 2));
+      end
+      post_all(stream);
+      for (int i = 0; i < 3; i++) begin
+        extra.push_back(direct_command(2, 90));
+      end
+      send_headers(0, stream, pdus);
+      last = pdus[pdus.size() - 1];
+      while (!pdus[16].presented) begin
+        @(posedge core_clk);
+      end
+      wait_cycles(2);
+      dma_forced_low[0] = 1'b1;
+      foreach (extra[i]) begin
+        post_queue.push_back(extra[i]);
+      end
+      wait_cycles(150);
+      dma_forced_low[0] = 1'b0;
+      wait_delivered(last);
+      wait_quiet(20000, "after a same-bank stream through a DMA stall");
+      check("direct_same_bank_stream_through_dma_stall", failures == start_failures);
+      direct_phase("same-bank headers-only PDUs through a 150-cycle DMA stall");
+      foreach (extra[i]) begin
+        send_capsule(extra[i]);
+      end
+      wait_quiet(20000, "after the posted commands");
+
+      // two-beat C2HData of one command through a 150-cycle DMA stall
+      start_failures = failures;
+      pdus.delete();
+      extra.delete();
+      for (int i = 0; i < 2; i++) begin
+        extra.push_back(direct_command(2, 90));
+      end
+      for (int i = 0; i < 24; i++) begin
+        pdus.push_back(short_data(singles[0]));
+        send(0, singles[0].qid, pdus[i]);
+      end
+      last = pdus[23];
+      while (!pdus[12].presented) begin
+        @(posedge core_clk);
+      end
+      wait_cycles(2);
+      dma_forced_low[0] = 1'b1;
+      foreach (extra[i]) begin
+        post_queue.push_back(extra[i]);
+      end
+      wait_cycles(150);
+      dma_forced_low[0] = 1'b0;
+      wait_delivered(last);
+      wait_quiet(20000, "after C2HData of one command through a DMA stall");
+      check("direct_one_command_through_dma_stall", failures == start_failures);
+      direct_phase("two-beat C2HData of one command through a 150-cycle DMA stall");
+      foreach (extra[i]) begin
+        send_capsule(extra[i]);
+      end
+      wait_quiet(20000, "after the posted commands");
+
+      // A C2HData whose last beat is held while firmware gives its command new
+      // links and then writes free words of the bank until the bank has
+      // counted 256 changes, so that the count of the PDU's view reads the
+      // same again and only the view's age keeps the commit off the direct path.
+      start_failures = failures;
+      begin
+        cmd_rec target = singles[0];
+        pve_pdu pdu = data_for(target, 64);
+        longint held_from;
+        pdu.pause_before_last = 1000000;
+        target.offset += 64;
+        send(0, target.qid, pdu);
+        while (!pdu.presented || pause_left[0] == 0) begin
+          @(posedge core_clk);
+        end
+        held_from = cycle;
+        wait_cycles(16);
+        relink(target);
+        for (int i = 0; i < 255; i++) begin
+          scribble();
+        end
+        pause_left[0] = 1;
+        wait_delivered(pdu);
+        $display("INFO direct: last beat held %0d cycles around 256 writes to the bank", pdu.delivered_cycle - held_from);
+        wait_quiet(20000, "after a held C2HData");
+        check("direct_count_wrap_in_an_old_view", failures == start_failures && pdu.delivered_cycle - held_from > 512,
+              $sformatf("view held %0d cycles", pdu.delivered_cycle - held_from));
+      end
+      direct_phase("a view held past 256 bank changes");
+
+      // two-beat C2HData of one command, lane 0 alone, first with the bank to
+      // itself, then with posts and firmware writes to the bank, then four
+      // lanes each on its own command of the bank
+      start_failures = failures;
+      begin
+        cmd_rec lone;
+        cmd_rec crowd [4];
+        real gbps;
+        pdus.delete();
+        post_new(lone, 0, 90, direct_slot(), 0);
+        for (int i = 0; i < 64; i++) begin
+          pdus.push_back(short_data(lone));
+          send(0, 90, pdus[i]);
+        end
+        wait_delivered(pdus[63]);
+        gbps = 2.0 * 128.0 / (cycles_per_pdu(pdus, 8, 56) * core_period_ns);
+        $display("INFO direct: two-beat C2HData of one command, the bank to itself, at %0.2f Gb/s", gbps);
+        wait_quiet(20000, "after C2HData of one command");
+        direct_phase("two-beat C2HData of one command, one lane, the bank to itself");
+        send_capsule(lone);
+        wait_quiet(20000, "after closing the command");
+
+        pdus.delete();
+        extra.delete();
+        post_new(lone, 0, 90, direct_slot(), 0);
+        for (int i = 0; i < 2; i++) begin
+          extra.push_back(direct_command(2, 90));
+        end
+        for (int i = 0; i < 64; i++) begin
+          pdus.push_back(short_data(lone));
+          send(0, 90, pdus[i]);
+        end
+        last = pdus[63];
+        while (!pdus[16].presented) begin
+          @(posedge core_clk);
+        end
+        foreach (extra[i]) begin
+          post_queue.push_back(extra[i]);
+        end
+        while (!last.delivered) begin
+          scribble();
+        end
+        gbps = 2.0 * 128.0 / (cycles_per_pdu(pdus, 8, 56) * core_period_ns);
+        $display("INFO direct: two-beat C2HData of one command beside posts and firmware writes at %0.2f Gb/s", gbps);
+        wait_quiet(20000, "after C2HData of one command");
+        direct_phase("two-beat C2HData of one command, one lane, beside posts and firmware writes");
+        send_capsule(lone);
+        foreach (extra[i]) begin
+          send_capsule(extra[i]);
+        end
+        wait_quiet(20000, "after closing the commands");
+
+        for (int lane = 0; lane < 4; lane++) begin
+          post_new(crowd[lane], lane, 90, direct_slot(), 0);
+        end
+        for (int i = 0; i < 32; i++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            send(lane, 90, short_data(crowd[lane]));
+          end
+        end
+        wait_quiet(20000, "after four lanes of C2HData on one bank");
+        direct_phase("two-beat C2HData of one command per lane, four lanes on the bank");
+        for (int lane = 0; lane < 4; lane++) begin
+          send_capsule(crowd[lane]);
+        end
+        wait_quiet(20000, "after closing the commands");
+        check("direct_c2hdata_of_one_command", failures == start_failures);
+      end
+
+      // Two commands alone on their chains take turns, so each lookup merges
+      // the other PDU's commit in flight, while firmware rewrites their links.
+      start_failures = failures;
+      begin
+        pdus.delete();
+        for (int i = 0; i < 40; i++) begin
+          pdus.push_back(short_data(singles[1 + i % 2]));
+          send(0, singles[1 + i % 2].qid, pdus[i]);
+        end
+        last = pdus[39];
+        landed = 0;
+        while (!last.delivered) begin
+          relink(singles[1 + landed % 2]);
+          landed++;
+        end
+        wait_quiet(20000, "after alternating commands with firmware link writes");
+        check("direct_alternating_commands_with_link_writes", failures == start_failures && landed >= 3,
+              $sformatf("%0d link writes during %0d PDUs", landed, pdus.size()));
+      end
+      direct_phase("two commands taking turns beside firmware link writes");
+
+      // every command of the test ends
+      foreach (singles[i]) begin
+        send_capsule(singles[i]);
+      end
+      foreach (held[i]) begin
+        if (held[i].phase == 1) begin
+          send_capsule(held[i]);
+        end
+      end
+      wait_quiet(20000, "at the end of the direct test");
+      foreach (scribble_slots[i]) begin
+        direct_reserved[scribble_slots[i]] = 1'b0;
+      end
+      if (pve_direct_pkg::checkers > 0) begin
+        longint direct = pve_direct_pkg::direct_commits - direct_start;
+        longint commits = pve_direct_pkg::lane_commits - commits_start;
+        check("direct_both_commit_paths", direct > 0 && commits - direct > 0,
+              $sformatf("%0d direct, %0d read-modify-write commits in the direct test", direct, commits - direct));
+      end
+      check_command_ends("direct");
+      check_counters("direct");
+    endtask
+
+    // ----------------------------------------------------------------
     // dispatch and end of run
     // ----------------------------------------------------------------
 
     task run_test();
       case (test_name)
         "workload": limit_cycles = 150000;
-        "headers": limit_cycles = 60000;
+        "headers": limit_cycles = 120000;
+        "direct": limit_cycles = 80000;
         "lookup": limit_cycles = 240000;
         "errors": limit_cycles = 120000;
         "cmdcheck": limit_cycles = 40000;
@@ -4160,7 +4727,11 @@ module pve_tb;
       start_run_early_checks();
       case (test_name)
         "workload": test_workload();
-        "headers": test_headers();
+        "headers": begin
+          test_headers();
+          test_direct();
+        end
+        "direct": test_direct();
         "lookup": test_lookup();
         "errors": test_errors();
         "cmdcheck": test_cmdcheck();
@@ -4219,10 +4790,43 @@ module pve_tb;
             $sformatf("%0d cycles after the release", core_ready_cycle - core_release_cycle));
     endtask
 
+    // which commit path the run took, and every commit seen at a bank
+    function void report_commit_paths();
+`ifdef PVE_NO_DIRECT_CHECK
+      check("direct_write_checker", 1'b0, "switched off by PVE_NO_DIRECT_CHECK");
+`else
+      longint direct = pve_direct_pkg::direct_commits;
+      longint commits = pve_direct_pkg::lane_commits;
+      if (pve_direct_pkg::checkers == 0) begin
+        if ($test$plusargs("direct_checker")) begin
+          fail("the direct-write checker is expected but bound to no bank controller");
+        end
+        $display("INFO direct-write checker not bound (not in this bench's file list, or no top_bank in the design), so direct writes are not checked in this run");
+        $display("BENCH direct commits not counted, read-modify-write commits not counted");
+        return;
+      end
+      if (pve_direct_pkg::checkers != 16) begin
+        fail($sformatf("direct-write checker bound to %0d bank controllers, not 16", pve_direct_pkg::checkers));
+      end
+      if (pve_direct_pkg::mismatches > 0) begin
+        failures += pve_direct_pkg::mismatches;
+        $display("CHECK direct_writes_match FAIL %0d direct writes did not match the bank's word", pve_direct_pkg::mismatches);
+      end
+      if (core_resets_done == 1) begin
+        check("commits_at_the_banks", commits == model.commits,
+              $sformatf("%0d lane commits granted by the banks, %0d sent by the model's PDUs", commits, model.commits));
+      end else begin
+        $display("INFO commits at the banks not compared with the model: the run resets the core in mid-traffic");
+      end
+      $display("BENCH direct commits %0d, read-modify-write commits %0d", direct, commits - direct);
+`endif
+    endfunction
+
     task finish_run();
       if (aim_failures > 0) begin
         $display("CHECK generator_aims FAIL %0d PDUs", aim_failures);
       end
+      report_commit_paths();
       $display("SUMMARY test=%s cycles=%0d checks_passed=%0d failures=%0d events=%0d posts=%0d",
                test_name, cycle, checks_passed, failures, events_seen, posts_accepted);
       $display("FIGURE cycles %0d", cycle);

@@ -1,14 +1,13 @@
 // Command-context client and verdict pipeline. Lookups leave as soon as a
-// PDU's header is in and only read. Verdicts are taken one PDU at a time in
-// PDU order: the match stage looks the slot up among the lane's own commits
-// still in flight, the decision stage finishes the checks and releases the
-// PDU's beats, and once the data digest is in, the final verdict sends the
-// commit, the event and, for a fatal PDU, the quarantine mark and the sweep
-// request. The next PDU's match stage runs in the cycle of that final verdict
-// at the earliest, so it always sees every earlier commit. A PDU that names
-// the same slot, queue and CID[15:11] as the PDU before it that named a
-// command, while that PDU is still in the lane, makes no lookup and takes the
-// context as that PDU leaves it.
+// PDU's header is in and only read; a PDU that names the same command as the
+// PDU before it, while that PDU is still in the lane, makes none and takes the
+// context as that PDU leaves it. Verdicts are taken one PDU at a time in PDU
+// order: the match stage merges the looked-up word with our commits still in
+// flight, the decision stage finishes the checks and releases the PDU's beats,
+// and the final verdict sends the commit, the event and, for a fatal PDU, the
+// quarantine mark and the sweep request. Every view of a context carries the
+// change count of the bank read it rests on and the age of that read, and a
+// commit asks for the direct path while its view is young.
 module lane_cmd #(
     parameter PDU_MAX     = 9,
     parameter LOOKUP_MAX  = 4
@@ -43,6 +42,7 @@ module lane_cmd #(
     output reg  [10:0]  lk_slot,
     input  wire         lk_rsp_valid,
     input  wire [63:0]  lk_rsp_ctx,
+    input  wire [7:0]   lk_rsp_count,
 
     // commit port
     output wire         cm_valid,
@@ -52,6 +52,11 @@ module lane_cmd #(
     output wire [4:0]   cm_cid_hi,
     output wire [8:0]   cm_qid,
     output wire [23:0]  cm_length,
+    output wire         cm_direct,
+    output wire [7:0]   cm_count,
+    output wire [21:0]  cm_links,
+    output wire [23:0]  cm_offset,
+    output wire [1:0]   cm_state,
     input  wire         cm_rsp_valid,
     input  wire         cm_rsp_applied,
 
@@ -111,6 +116,26 @@ module lane_cmd #(
         lane <= lane_id;
     end
 
+    // View ages count ticks of 32 cycles from the arrival of the lookup
+    // response that a view rests on, up to 2. A view is young, and its
+    // commit asks for the direct path, below age 2, so for at most 63 cycles.
+    wire age_tick;
+
+    function [1:0] older;
+        input [1:0] age;
+        input       tick;
+        begin
+            older = (tick && !age[1]) ? age + 2'd1 : age;
+        end
+    endfunction
+
+    localparam integer WORD_LAST = LOOKUP_MAX - 1;
+    localparam [2:0]   WORD_END  = WORD_LAST[2:0];
+
+    reg [1:0] word_age [0:LOOKUP_MAX-1];
+    reg [2:0] word_write;
+    reg [2:0] word_read;
+
     // ------------------------------------------------------------------
     // lookups taken from the PDU before
 
@@ -167,7 +192,8 @@ module lane_cmd #(
     reg  [3:0]  lookups_held;
     reg  [7:0]  cycle;
     reg         response_valid;
-    reg  [41:0] response_word;
+    reg  [63:0] response_word;
+    reg  [7:0]  response_change_count;
 
     wire        request_empty;
     wire [11:0] request_head;
@@ -183,9 +209,11 @@ module lane_cmd #(
     wire        stamp_empty;
     wire [7:0]  stamp_head;
     wire        word_empty;
-    wire [41:0] word_head;
+    wire [71:0] word_head;
     wire        word_available;
-    wire [41:0] word_source;
+    wire [63:0] word_source;
+    wire [7:0]  word_source_change_count;
+    wire [1:0]  word_source_age;
     wire        word_direct;
 
     assign source_valid  = !request_empty || lookup_push;
@@ -246,27 +274,56 @@ module lane_cmd #(
     end
 
     always @(posedge clk) begin
-        response_word <= lk_rsp_ctx[41:0];
+        response_word         <= lk_rsp_ctx;
+        response_change_count <= lk_rsp_count;
     end
 
-    assign word_available = response_valid || !word_empty;
-    assign word_source    = word_empty ? response_word : word_head;
-    assign word_direct    = response_valid && word_empty && lookup_consume;
+    assign word_available           = response_valid || !word_empty;
+    assign word_source              = word_empty ? response_word : word_head[63:0];
+    assign word_source_change_count = word_empty ? response_change_count : word_head[71:64];
+    assign word_source_age          = word_empty ? 2'd0 : word_age[word_read];
+    assign word_direct              = response_valid && word_empty && lookup_consume;
 
     lane_fifo #(
-        .WIDTH       (42),
+        .WIDTH       (72),
         .DEPTH       (LOOKUP_MAX),
         .INDEX_WIDTH (3)
     ) u_words (
         .clk       (clk),
         .rst_n     (rst_n),
         .push      (response_valid && !word_direct),
-        .push_data (response_word),
+        .push_data ({response_change_count, response_word}),
         .pop       (lookup_consume && !word_empty),
         .head      (word_head),
         .empty     (word_empty),
         .full      ()
     );
+
+    // ages of the waiting words, beside the FIFO and with its pointers
+    integer waiting;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            word_write <= 3'd0;
+            word_read  <= 3'd0;
+        end else begin
+            if (response_valid && !word_direct) begin
+                word_write <= (word_write == WORD_END) ? 3'd0 : word_write + 3'd1;
+            end
+            if (lookup_consume && !word_empty) begin
+                word_read <= (word_read == WORD_END) ? 3'd0 : word_read + 3'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (waiting = 0; waiting < LOOKUP_MAX; waiting = waiting + 1) begin
+            if (response_valid && !word_direct && (word_write == waiting[2:0])) begin
+                word_age[waiting] <= older(2'd0, age_tick);
+            end else begin
+                word_age[waiting] <= older(word_age[waiting], age_tick);
+            end
+        end
+    end
 
     // round trip, from the cycle the request is taken to the response register
     always @(posedge clk) begin
@@ -276,6 +333,8 @@ module lane_cmd #(
             cycle <= cycle + 1'b1;
         end
     end
+
+    assign age_tick = (cycle[4:0] == 5'd31);
 
     lane_fifo #(
         .WIDTH       (8),
@@ -388,6 +447,8 @@ module lane_cmd #(
     reg  [23:0]        entry_offset [0:ENTRIES-1];
     reg  [1:0]         entry_state  [0:ENTRIES-1];
     reg  [3:0]         entry_count  [0:ENTRIES-1];
+    reg  [7:0]         entry_change_count [0:ENTRIES-1];
+    reg  [1:0]         entry_age    [0:ENTRIES-1];
     reg  [3:0]         entry_alloc;
     reg  [3:0]         entry_ack;
     reg  [3:0]         entry_free;
@@ -420,6 +481,8 @@ module lane_cmd #(
     wire        a_found;
     reg  [23:0] a_offset;
     reg  [1:0]  a_state;
+    reg  [7:0]  a_change_count;
+    reg  [1:0]  a_age;
     wire        a_mark_hit;
 
     assign a_type   = record_head[11:4];
@@ -448,11 +511,15 @@ module lane_cmd #(
 
     integer select;
     always @(*) begin
-        a_offset = 24'd0;
-        a_state  = 2'd0;
+        a_offset       = 24'd0;
+        a_state        = 2'd0;
+        a_change_count = 8'd0;
+        a_age          = 2'd0;
         for (select = 0; select < ENTRIES; select = select + 1) begin
-            a_offset = a_offset | (entry_offset[select] & {24{a_match[select]}});
-            a_state  = a_state | (entry_state[select] & {2{a_match[select]}});
+            a_offset       = a_offset | (entry_offset[select] & {24{a_match[select]}});
+            a_state        = a_state | (entry_state[select] & {2{a_match[select]}});
+            a_change_count = a_change_count | (entry_change_count[select] & {8{a_match[select]}});
+            a_age          = a_age | (entry_age[select] & {2{a_match[select]}});
         end
     end
 
@@ -474,11 +541,17 @@ module lane_cmd #(
     reg          b_late;
     reg          b_skip;
     reg          b_word_key_ok;
+    reg  [21:0]  b_links;
+    reg  [7:0]   b_change_count;
+    reg  [1:0]   b_age;
 
     // context as the last PDU that named a command left it
     reg  [23:0]  view_offset;
     reg  [1:0]   view_state;
     reg          view_key_ok;
+    reg  [21:0]  view_links;
+    reg  [7:0]   view_change_count;
+    reg  [1:0]   view_age;
 
     // the verdict just before, for a match stage that ran beside it
     reg          last_commit;
@@ -487,6 +560,8 @@ module lane_cmd #(
     reg  [1:0]   last_state;
     reg          last_fatal;
     reg  [8:0]   last_qid;
+    reg  [7:0]   last_change_count;
+    reg  [1:0]   last_age;
 
     wire [3:0]   b_code_header;
     wire [7:0]   b_type;
@@ -505,6 +580,10 @@ module lane_cmd #(
     wire         b_use_last;
     wire [23:0]  b_offset;
     wire [1:0]   b_state;
+    wire [21:0]  b_view_links;
+    wire [7:0]   b_view_change_count;
+    wire [1:0]   b_view_age;
+    wire         b_direct;
     wire         b_key_ok;
     wire         b_command_bad;
     wire         b_offset_bad;
@@ -544,6 +623,13 @@ module lane_cmd #(
     assign b_state    = b_skip ? view_state :
                         b_use_last ? last_state : b_found ? b_entry_state : b_word[17:16];
     assign b_key_ok   = b_skip ? view_key_ok : b_word_key_ok;
+
+    // The links come from our own lookup, or from the PDU before for a PDU
+    // that made none; the change count and age come with offset and state.
+    assign b_view_links        = b_skip ? view_links : b_links;
+    assign b_view_change_count = b_skip ? view_change_count : b_use_last ? last_change_count : b_change_count;
+    assign b_view_age          = b_skip ? view_age : b_use_last ? last_age : b_age;
+    assign b_direct            = !b_view_age[1];
 
     assign b_command_bad = b_needed && (!b_key_ok || !((b_state == 2'd1) || (b_state == 2'd2)));
     assign b_offset_bad  = b_is_data && (b_datao_high || (b_datao != b_offset));
@@ -626,6 +712,16 @@ module lane_cmd #(
             b_late         <= final_now;
             b_skip         <= a_needed && skip_head;
             b_word_key_ok  <= a_key_ok;
+            b_links        <= word_source[63:42];
+            b_change_count <= a_found ? a_change_count : word_source_change_count;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (a_ready) begin
+            b_age <= older(a_found ? a_age : word_source_age, age_tick);
+        end else begin
+            b_age <= older(b_age, age_tick);
         end
     end
 
@@ -642,18 +738,37 @@ module lane_cmd #(
     // a PDU without a commit leaves the context as it found it
     always @(posedge clk) begin
         if (final_now && b_needed) begin
-            view_offset <= b_commit ? b_new_offset : b_offset;
-            view_state  <= b_commit ? b_new_state : b_state;
-            view_key_ok <= b_key_ok;
+            view_offset       <= b_commit ? b_new_offset : b_offset;
+            view_state        <= b_commit ? b_new_state : b_state;
+            view_key_ok       <= b_key_ok;
+            view_links        <= b_view_links;
+            view_change_count <= b_view_change_count;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (final_now && b_needed) begin
+            view_age <= older(b_view_age, age_tick);
+        end else begin
+            view_age <= older(view_age, age_tick);
         end
     end
 
     always @(posedge clk) begin
         if (final_now) begin
-            last_slot   <= b_cid[10:0];
-            last_offset <= b_new_offset;
-            last_state  <= b_new_state;
-            last_qid    <= b_qid;
+            last_slot         <= b_cid[10:0];
+            last_offset       <= b_new_offset;
+            last_state        <= b_new_state;
+            last_qid          <= b_qid;
+            last_change_count <= b_view_change_count;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (final_now) begin
+            last_age <= older(b_view_age, age_tick);
+        end else begin
+            last_age <= older(last_age, age_tick);
         end
     end
 
@@ -716,8 +831,8 @@ module lane_cmd #(
     // ------------------------------------------------------------------
     // commits
 
-    wire [51:0] commit_data;
-    wire [51:0] commit_next;
+    wire [108:0] commit_data;
+    wire [108:0] commit_next;
     wire        commit_hold;
     reg  [4:0]  commits_made;
 
@@ -728,15 +843,18 @@ module lane_cmd #(
     assign commit_hold = request_load && (source_slot[3:0] == commit_next[41:38]);
     reg  [4:0]  commits_acked;
 
+    // The commit carries the word it assumes: links, offset and state of the
+    // view, with the queue and CID[15:11] that it names.
     lane_outq #(
-        .WIDTH       (52),
+        .WIDTH       (109),
         .DEPTH       (4),
         .INDEX_WIDTH (2)
     ) u_commits (
         .clk       (clk),
         .rst_n     (rst_n),
         .push      (final_now && b_commit),
-        .push_data ({b_op, b_cid[10:0], b_cid[15:11], b_qid, (b_is_data ? b_datal : 24'd0)}),
+        .push_data ({b_direct, b_view_change_count, b_view_links, b_offset, b_state,
+                     b_op, b_cid[10:0], b_cid[15:11], b_qid, (b_is_data ? b_datal : 24'd0)}),
         .full      (commit_full),
         .out_valid (cm_valid),
         .out_data  (commit_data),
@@ -750,6 +868,11 @@ module lane_cmd #(
     assign cm_cid_hi = commit_data[37:33];
     assign cm_qid    = commit_data[32:24];
     assign cm_length = commit_data[23:0];
+    assign cm_state  = commit_data[53:52];
+    assign cm_offset = commit_data[77:54];
+    assign cm_links  = commit_data[99:78];
+    assign cm_count  = commit_data[107:100];
+    assign cm_direct = commit_data[108];
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -810,9 +933,21 @@ module lane_cmd #(
 
     always @(posedge clk) begin
         if (final_now && b_commit) begin
-            entry_slot[entry_alloc]   <= b_cid[10:0];
-            entry_offset[entry_alloc] <= b_new_offset;
-            entry_state[entry_alloc]  <= b_new_state;
+            entry_slot[entry_alloc]         <= b_cid[10:0];
+            entry_offset[entry_alloc]       <= b_new_offset;
+            entry_state[entry_alloc]        <= b_new_state;
+            entry_change_count[entry_alloc] <= b_view_change_count;
+        end
+    end
+
+    integer aging;
+    always @(posedge clk) begin
+        for (aging = 0; aging < ENTRIES; aging = aging + 1) begin
+            if (final_now && b_commit && (entry_alloc == aging[3:0])) begin
+                entry_age[aging] <= older(b_view_age, age_tick);
+            end else begin
+                entry_age[aging] <= older(entry_age[aging], age_tick);
+            end
         end
     end
 

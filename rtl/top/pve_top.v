@@ -147,6 +147,7 @@ module pve_top #(
     wire [4*11-1:0] lk_slot;
     wire [3:0]      lk_rsp_valid;
     wire [4*64-1:0] lk_rsp_ctx;
+    wire [4*8-1:0]  lk_rsp_count;
 
     wire [3:0]      cm_valid;
     wire [3:0]      cm_ready;
@@ -155,6 +156,11 @@ module pve_top #(
     wire [4*5-1:0]  cm_cid_hi;
     wire [4*9-1:0]  cm_qid;
     wire [4*24-1:0] cm_length;
+    wire [3:0]      cm_direct;
+    wire [4*8-1:0]  cm_count;
+    wire [4*22-1:0] cm_links;
+    wire [4*24-1:0] cm_offset;
+    wire [4*2-1:0]  cm_state;
     wire [3:0]      cm_rsp_valid;
     wire [3:0]      cm_rsp_applied;
 
@@ -215,6 +221,7 @@ module pve_top #(
         .lk_slot        (lk_slot[0 +: 11]),
         .lk_rsp_valid   (lk_rsp_valid[0]),
         .lk_rsp_ctx     (lk_rsp_ctx[0 +: 64]),
+        .lk_rsp_count   (lk_rsp_count[0 +: 8]),
         .cm_valid       (cm_valid[0]),
         .cm_ready       (cm_ready[0]),
         .cm_op          (cm_op[0 +: 3]),
@@ -222,6 +229,11 @@ module pve_top #(
         .cm_cid_hi      (cm_cid_hi[0 +: 5]),
         .cm_qid         (cm_qid[0 +: 9]),
         .cm_length      (cm_length[0 +: 24]),
+        .cm_direct      (cm_direct[0]),
+        .cm_count       (cm_count[0 +: 8]),
+        .cm_links       (cm_links[0 +: 22]),
+        .cm_offset      (cm_offset[0 +: 24]),
+        .cm_state       (cm_state[0 +: 2]),
         .cm_rsp_valid   (cm_rsp_valid[0]),
         .cm_rsp_applied (cm_rsp_applied[0]),
         .sw_valid       (sw_valid[0]),
@@ -274,6 +286,7 @@ module pve_top #(
         .lk_slot        (lk_slot[11 +: 11]),
         .lk_rsp_valid   (lk_rsp_valid[1]),
         .lk_rsp_ctx     (lk_rsp_ctx[64 +: 64]),
+        .lk_rsp_count   (lk_rsp_count[8 +: 8]),
         .cm_valid       (cm_valid[1]),
         .cm_ready       (cm_ready[1]),
         .cm_op          (cm_op[3 +: 3]),
@@ -281,6 +294,11 @@ module pve_top #(
         .cm_cid_hi      (cm_cid_hi[5 +: 5]),
         .cm_qid         (cm_qid[9 +: 9]),
         .cm_length      (cm_length[24 +: 24]),
+        .cm_direct      (cm_direct[1]),
+        .cm_count       (cm_count[8 +: 8]),
+        .cm_links       (cm_links[22 +: 22]),
+        .cm_offset      (cm_offset[24 +: 24]),
+        .cm_state       (cm_state[2 +: 2]),
         .cm_rsp_valid   (cm_rsp_valid[1]),
         .cm_rsp_applied (cm_rsp_applied[1]),
         .sw_valid       (sw_valid[1]),
@@ -333,6 +351,7 @@ module pve_top #(
         .lk_slot        (lk_slot[22 +: 11]),
         .lk_rsp_valid   (lk_rsp_valid[2]),
         .lk_rsp_ctx     (lk_rsp_ctx[128 +: 64]),
+        .lk_rsp_count   (lk_rsp_count[16 +: 8]),
         .cm_valid       (cm_valid[2]),
         .cm_ready       (cm_ready[2]),
         .cm_op          (cm_op[6 +: 3]),
@@ -340,6 +359,11 @@ module pve_top #(
         .cm_cid_hi      (cm_cid_hi[10 +: 5]),
         .cm_qid         (cm_qid[18 +: 9]),
         .cm_length      (cm_length[48 +: 24]),
+        .cm_direct      (cm_direct[2]),
+        .cm_count       (cm_count[16 +: 8]),
+        .cm_links       (cm_links[44 +: 22]),
+        .cm_offset      (cm_offset[48 +: 24]),
+        .cm_state       (cm_state[4 +: 2]),
         .cm_rsp_valid   (cm_rsp_valid[2]),
         .cm_rsp_applied (cm_rsp_applied[2]),
         .sw_valid       (sw_valid[2]),
@@ -392,6 +416,7 @@ module pve_top #(
         .lk_slot        (lk_slot[33 +: 11]),
         .lk_rsp_valid   (lk_rsp_valid[3]),
         .lk_rsp_ctx     (lk_rsp_ctx[192 +: 64]),
+        .lk_rsp_count   (lk_rsp_count[24 +: 8]),
         .cm_valid       (cm_valid[3]),
         .cm_ready       (cm_ready[3]),
         .cm_op          (cm_op[9 +: 3]),
@@ -399,6 +424,11 @@ module pve_top #(
         .cm_cid_hi      (cm_cid_hi[15 +: 5]),
         .cm_qid         (cm_qid[27 +: 9]),
         .cm_length      (cm_length[72 +: 24]),
+        .cm_direct      (cm_direct[3]),
+        .cm_count       (cm_count[24 +: 8]),
+        .cm_links       (cm_links[66 +: 22]),
+        .cm_offset      (cm_offset[72 +: 24]),
+        .cm_state       (cm_state[6 +: 2]),
         .cm_rsp_valid   (cm_rsp_valid[3]),
         .cm_rsp_applied (cm_rsp_applied[3]),
         .sw_valid       (sw_valid[3]),
@@ -449,8 +479,14 @@ module pve_top #(
     wire [16*32-1:0] bank_operand;
     wire [16*10-1:0] bank_requester;
     wire [15:0]      bank_free;
+    wire [15:0]      bank_direct;
+    wire [16*22-1:0] bank_links;
+    wire [16*24-1:0] bank_direct_offset;
+    wire [16*2-1:0]  bank_direct_state;
+    wire [16*8-1:0]  bank_grant_count;
     wire [16*10-1:0] bank_response_requester;
     wire [16*64-1:0] bank_response_word;
+    wire [16*8-1:0]  bank_response_count;
     wire [15:0]      bank_response_applied;
     wire             cctx_clear_done;
 
@@ -462,6 +498,7 @@ module pve_top #(
         .lk_slot                 (lk_slot),
         .lk_rsp_valid            (lk_rsp_valid),
         .lk_rsp_ctx              (lk_rsp_ctx),
+        .lk_rsp_count            (lk_rsp_count),
         .cm_valid                (cm_valid),
         .cm_ready                (cm_ready),
         .cm_op                   (cm_op),
@@ -469,6 +506,11 @@ module pve_top #(
         .cm_cid_hi               (cm_cid_hi),
         .cm_qid                  (cm_qid),
         .cm_length               (cm_length),
+        .cm_direct               (cm_direct),
+        .cm_count                (cm_count),
+        .cm_links                (cm_links),
+        .cm_offset               (cm_offset),
+        .cm_state                (cm_state),
         .cm_rsp_valid            (cm_rsp_valid),
         .cm_rsp_applied          (cm_rsp_applied),
         .chain_load              (chain_load),
@@ -494,26 +536,38 @@ module pve_top #(
         .bank_operand            (bank_operand),
         .bank_requester          (bank_requester),
         .bank_free               (bank_free),
+        .bank_direct             (bank_direct),
+        .bank_links              (bank_links),
+        .bank_direct_offset      (bank_direct_offset),
+        .bank_direct_state       (bank_direct_state),
+        .bank_grant_count        (bank_grant_count),
         .bank_response_requester (bank_response_requester),
         .bank_response_word      (bank_response_word),
+        .bank_response_count     (bank_response_count),
         .bank_response_applied   (bank_response_applied)
     );
 
     top_cctx u_cctx (
-        .clk                (core_clk),
-        .rst_n              (cctx_reset_n),
-        .clear_done         (cctx_clear_done),
-        .command_valid      (bank_valid),
-        .command_op         (bank_op),
-        .command_word       (bank_word),
-        .command_queue      (bank_queue),
-        .command_cid_hi     (bank_cid_hi),
-        .command_operand    (bank_operand),
-        .command_requester  (bank_requester),
-        .bank_free          (bank_free),
-        .response_requester (bank_response_requester),
-        .response_word      (bank_response_word),
-        .response_applied   (bank_response_applied)
+        .clk                   (core_clk),
+        .rst_n                 (cctx_reset_n),
+        .clear_done            (cctx_clear_done),
+        .command_valid         (bank_valid),
+        .command_op            (bank_op),
+        .command_word          (bank_word),
+        .command_queue         (bank_queue),
+        .command_cid_hi        (bank_cid_hi),
+        .command_operand       (bank_operand),
+        .command_requester     (bank_requester),
+        .bank_free             (bank_free),
+        .command_direct        (bank_direct),
+        .command_links         (bank_links),
+        .command_direct_offset (bank_direct_offset),
+        .command_direct_state  (bank_direct_state),
+        .grant_count           (bank_grant_count),
+        .response_requester    (bank_response_requester),
+        .response_word         (bank_response_word),
+        .response_count        (bank_response_count),
+        .response_applied      (bank_response_applied)
     );
 
     // chain unit with the sweep

@@ -1,9 +1,10 @@
-// Controller of one command-context bank. A granted command is held in the
-// command register for the SRAM read; a change then stays one more cycle, in
-// which the read word is modified and written back, so the bank takes a
-// lookup every cycle and a change every second cycle. The read word and the
-// outcome go to the crossbar in the cycle after the read, tagged with the
-// requester in the response register.
+// Controller of one command-context bank. A granted command holds the bank
+// for one SRAM cycle, in which a lookup reads and a direct commit writes the
+// word that its lane computed from its own view of the context. Any other
+// change reads first and writes the modified word in a second cycle. An 8-bit
+// change count rises with every change that does not come from a lane, and
+// the crossbar lets a commit take the direct path only while the count that
+// its view carries is current.
 module top_bank (
     input  wire        clk,
     input  wire        rst_n,
@@ -22,9 +23,19 @@ module top_bank (
     input  wire [9:0]  command_requester,
     output wire        free,
 
-    // response, one cycle after the read
+    // lane commit: the word a direct commit writes
+    input  wire        command_direct,
+    input  wire [21:0] command_links,
+    input  wire [23:0] command_direct_offset,
+    input  wire [1:0]  command_direct_state,
+
+    // change count for a grant at the next edge
+    output wire [7:0]  grant_count,
+
+    // response, one cycle after the SRAM cycle
     output reg  [9:0]  response_requester,
     output wire [63:0] response_word,
+    output wire [7:0]  response_count,
     output wire        response_applied
 );
 
@@ -47,15 +58,21 @@ module top_bank (
     // command register
     reg        command_held;
     reg        write_phase;
+    reg        read_modify_write;
     reg [3:0]  op;
     reg [6:0]  word;
     reg [10:0] queue;
     reg [4:0]  cid_hi;
     reg [31:0] operand;
     reg [9:0]  requester;
-    reg        change;
+    reg        direct;
+    reg [21:0] links;
+    reg [23:0] direct_offset;
+    reg [1:0]  direct_state;
+    reg        direct_write;
+    reg [7:0]  change_count;
 
-    assign free = ~(command_held & change & ~write_phase) & ~clearing;
+    assign free = ~(command_held & read_modify_write & ~write_phase) & ~clearing;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -64,7 +81,7 @@ module top_bank (
         end else if (command_valid) begin
             command_held <= 1'b1;
             write_phase <= 1'b0;
-        end else if (command_held & change & ~write_phase) begin
+        end else if (command_held & read_modify_write & ~write_phase) begin
             write_phase <= 1'b1;
         end else begin
             command_held <= 1'b0;
@@ -75,16 +92,35 @@ module top_bank (
     always @(posedge clk) begin
         if (command_valid) begin
             op <= command_op;
-            change <= (command_op != OP_READ);
+            read_modify_write <= (command_op != OP_READ) & ~command_direct;
             word <= command_word;
             queue <= command_queue;
             cid_hi <= command_cid_hi;
             operand <= command_operand;
             requester <= command_requester;
+            direct <= command_direct;
+            links <= command_links;
+            direct_offset <= command_direct_offset;
+            direct_state <= command_direct_state;
         end
     end
 
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            direct_write <= 1'b0;
+        end else begin
+            direct_write <= command_valid & command_direct;
+        end
+    end
+
+    // the word as a direct commit leaves it
+    wire [63:0] direct_word;
+
+    assign direct_word = {links, direct_offset, direct_state, cid_hi, queue};
+
     // response register: who gets the word read in this cycle
+    reg direct_answer;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             response_requester <= 10'd0;
@@ -93,6 +129,12 @@ module top_bank (
         end else begin
             response_requester <= 10'd0;
         end
+    end
+
+    // A direct commit always applies: its lane sends it only when its view
+    // passes the commit's checks, and a current count makes that view exact.
+    always @(posedge clk) begin
+        direct_answer <= command_held & ~write_phase & direct;
     end
 
     // modify
@@ -164,15 +206,40 @@ module top_bank (
         end
     end
 
-    assign response_applied = applied;
+    assign response_applied = direct_answer | applied;
+
+    // Change count: the chain unit's and the bridge's changes, applied or
+    // not. A lane's commit never raises it, because a view that a mispredicted
+    // commit went into carries that commit's older count.
+    wire outside_change;
+
+    assign outside_change = write_phase & ~op[3];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            change_count <= 8'd0;
+        end else if (outside_change) begin
+            change_count <= change_count + 8'd1;
+        end
+    end
+
+    // A commit granted in a change's write cycle is loaded at the edge that
+    // writes the change, so it must already see the raised count.
+    assign grant_count = change_count + {7'd0, outside_change};
+
+    // Only the command held in the SRAM cycle can move the count at its end,
+    // and a lookup never does, so the count in the response cycle is the
+    // count of the lookup's read.
+    assign response_count = change_count;
 
     // The offset sum is the latest signal of the write; it meets the rest of
-    // the word only in the last multiplexer before the SRAM.
+    // the word only in the last multiplexer before the SRAM. A direct write
+    // takes its word from the command register.
     wire        take_sum;
     wire [63:0] write_word;
 
-    assign take_sum = ~clearing & op[3] & (op != OP_RETIRE) & queue_match & cid_match & live;
-    assign write_word = clearing ? 64'd0 : new_word;
+    assign take_sum = write_phase & op[3] & (op != OP_RETIRE) & queue_match & cid_match & live;
+    assign write_word = write_phase ? new_word : clearing ? 64'd0 : direct_word;
 
     // SRAM port: the clear writes zeros to every word after reset
     wire        sram_enable;
@@ -181,7 +248,7 @@ module top_bank (
     wire [63:0] sram_data;
 
     assign sram_enable = clearing | command_held;
-    assign sram_write = clearing | write_phase;
+    assign sram_write = clearing | write_phase | direct_write;
     assign sram_address = clearing ? clear_word : word;
     assign sram_data = {write_word[63:42], take_sum ? offset_sum : write_word[41:18], write_word[17:0]};
 

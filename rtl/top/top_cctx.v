@@ -15,8 +15,15 @@ module top_cctx (
     input  wire [16*10-1:0] command_requester,
     output wire [15:0]      bank_free,
 
+    input  wire [15:0]      command_direct,
+    input  wire [16*22-1:0] command_links,
+    input  wire [16*24-1:0] command_direct_offset,
+    input  wire [16*2-1:0]  command_direct_state,
+    output wire [16*8-1:0]  grant_count,
+
     output wire [16*10-1:0] response_requester,
     output wire [16*64-1:0] response_word,
+    output wire [16*8-1:0]  response_count,
     output wire [15:0]      response_applied
 );
 
@@ -42,21 +49,27 @@ module top_cctx (
     generate
         for (bank = 0; bank < 16; bank = bank + 1) begin : g_bank
             top_bank u_bank (
-                .clk                (clk),
-                .rst_n              (rst_n),
-                .clearing           (clearing),
-                .clear_word         (clear_word),
-                .command_valid      (command_valid[bank]),
-                .command_op         (command_op[bank*4 +: 4]),
-                .command_word       (command_word[bank*7 +: 7]),
-                .command_queue      (command_queue[bank*11 +: 11]),
-                .command_cid_hi     (command_cid_hi[bank*5 +: 5]),
-                .command_operand    (command_operand[bank*32 +: 32]),
-                .command_requester  (command_requester[bank*10 +: 10]),
-                .free               (bank_free[bank]),
-                .response_requester (response_requester[bank*10 +: 10]),
-                .response_word      (response_word[bank*64 +: 64]),
-                .response_applied   (response_applied[bank])
+                .clk                   (clk),
+                .rst_n                 (rst_n),
+                .clearing              (clearing),
+                .clear_word            (clear_word),
+                .command_valid         (command_valid[bank]),
+                .command_op            (command_op[bank*4 +: 4]),
+                .command_word          (command_word[bank*7 +: 7]),
+                .command_queue         (command_queue[bank*11 +: 11]),
+                .command_cid_hi        (command_cid_hi[bank*5 +: 5]),
+                .command_operand       (command_operand[bank*32 +: 32]),
+                .command_requester     (command_requester[bank*10 +: 10]),
+                .free                  (bank_free[bank]),
+                .command_direct        (command_direct[bank]),
+                .command_links         (command_links[bank*22 +: 22]),
+                .command_direct_offset (command_direct_offset[bank*24 +: 24]),
+                .command_direct_state  (command_direct_state[bank*2 +: 2]),
+                .grant_count           (grant_count[bank*8 +: 8]),
+                .response_requester    (response_requester[bank*10 +: 10]),
+                .response_word         (response_word[bank*64 +: 64]),
+                .response_count        (response_count[bank*8 +: 8]),
+                .response_applied      (response_applied[bank])
             );
         end
     endgenerate
