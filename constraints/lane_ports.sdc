@@ -30,6 +30,11 @@ set_input_delay {*}$core -min 0 [lane_ports input {lk_* cm_*}]
 set_output_delay {*}$core -max 584 [lane_ports output {lk_* cm_*}]
 set_output_delay {*}$core -min 0 [lane_ports output {lk_* cm_*}]
 
+# The two ready inputs come straight from the crossbar's input registers, so
+# the top's part is its clock to output and the wire from mid height (about
+# 200 ps). They pass through the lane's request bookkeeping, which keeps the rest.
+set_input_delay {*}$core -max 400 [get_ports {lk_ready cm_ready}]
+
 # sweep requests, events and management, registered in the top
 set_input_delay {*}$core -max 584 [lane_ports input {sw_* ev_* mg_*}]
 set_input_delay {*}$core -min 0 [lane_ports input {sw_* ev_* mg_*}]

@@ -30,11 +30,6 @@ model = ["rtl/models/fakeram7_2048x39.v"]
 # inputs that the lane does not need
 [[allow]]
 what = "unread_input"
-names = ["lk_rsp_ctx[42]", "lk_rsp_ctx[43]", "lk_rsp_ctx[44]", "lk_rsp_ctx[45]", "lk_rsp_ctx[46]", "lk_rsp_ctx[47]", "lk_rsp_ctx[48]", "lk_rsp_ctx[49]", "lk_rsp_ctx[50]", "lk_rsp_ctx[51]", "lk_rsp_ctx[52]", "lk_rsp_ctx[53]", "lk_rsp_ctx[54]", "lk_rsp_ctx[55]", "lk_rsp_ctx[56]", "lk_rsp_ctx[57]", "lk_rsp_ctx[58]", "lk_rsp_ctx[59]", "lk_rsp_ctx[60]", "lk_rsp_ctx[61]", "lk_rsp_ctx[62]", "lk_rsp_ctx[63]"]
-reason = "bits 63 to 42 of a command context are the chain links, which only the chain unit uses"
-
-[[allow]]
-what = "unread_input"
 names = ["rx_bytes"]
 reason = "the TCP engine frames each PDU by its PLEN, so the lane takes every byte boundary from PLEN, PDO and DATAL"
 
@@ -65,14 +60,32 @@ output_ns = [0.0, 0.560]
 [[timing.port]]
 name = "lk_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.584]
 output_ns = [0.0, 0.584]
+
+[[timing.port]]
+name = "lk_rsp*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.584]
+
+[[timing.port]]
+name = "lk_ready"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = "cm_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.584]
 output_ns = [0.0, 0.584]
+
+[[timing.port]]
+name = "cm_rsp*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.584]
+
+[[timing.port]]
+name = "cm_ready"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = "sw_*"
