@@ -7,3 +7,8 @@ set_opt_config -keep_reset_gates 1
 # Cell area is cheap in the lanes (56% utilisation at the floorplan), so repair
 # may spend more of it per picosecond than the default allows.
 set_opt_config -area_per_period 20
+
+# Hold repair pads only the ends that miss the hold margin. By default it also
+# keeps slack in hand at ends that meet it: at the top that put four hold
+# buffers on dma outputs with 30 ps of hold slack and broke their setup.
+set hold_repair_options {-hold_missed_only}
