@@ -64,6 +64,8 @@ foreach {layer resistance} $upper_layer_resistance {
     set_layer_rc -layer $layer -resistance $resistance
 }
 
+# options of hold repair that the tool's settings may add
+set hold_repair_options {}
 if {[info exists ::env(PNR_TOOL_SETTINGS)]} {
     source $::env(PNR_TOOL_SETTINGS)
 }
