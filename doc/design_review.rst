@@ -245,8 +245,9 @@ proposal, against the requirements and the plan.
        direct path for 32 to 63 cycles after its lookup and then commits by
        read-modify-write, two bank cycles a two-beat PDU, which keeps the
        lane's rate while nothing else needs the bank.
-     - model ``cmd_pipeline``; bench ``test=headers`` (one-command streams
-       of the direct-commit stimulus)
+     - model ``cmd_pipeline``, which passes with lane commits never raising
+       the count; bench ``test=headers`` (one-command streams of the
+       direct-commit stimulus)
    * - D-3
      - A merged view takes an in-flight entry's count but was aged from the
        PDU's own, younger, lookup. After 256 counted changes the old count
@@ -257,7 +258,8 @@ proposal, against the requirements and the plan.
        the view of the PDU before and the verdict just before store count
        and age together.
      - bench ``test=headers`` (a C2HData held about 5,650 cycles while 256
-       changes are counted); model ``cmd_pipeline``
+       changes are counted). The model has no age; its variant
+       ``count_wraps`` shows what a wrap does without one
    * - D-4
      - A direct write that computes its offset in the bank puts a select on
        the offset adder's path to the SRAM's data pins, which had 15.9 ps of

@@ -296,14 +296,46 @@ These limits were raised after the first synthesis, which counted 20 beats
 and eleven PDUs, and they add about 4,800 cells to a lane. The planned
 sizes are therefore corrected to the measured ones, about 37,900 per lane
 and 21,200 for the top, about 173,000 in all. Neither level was padded or
-cut to reach a figure. Each level's synthesised netlist stays within the sign-off
-limit of 1.5 times its planned size (52,000 and 34,000 cells in the limits).
+cut to reach a figure.
 
-At 56% utilisation the lane's synthesised area gives its core (153.4 x 95.6
-um from the first synthesis, 8,162 um2 of which 2,932 um2 are macros). Four
-lanes with 8 um channels and a top column of about 100 um gave a block of
-262.3 x 415.3 um, a ratio of 1.58; the outline is derived again from the
-final lane area at RTL freeze.
+The direct commits (design review R3-2) added about 2,350 cells to each lane
+and 8,600 to the top. At RTL freeze synthesis counts 40,549 cells per lane
+and 29,741 of the top's own, 191,937 in all, with 37 macros. Each level's
+synthesised netlist stays within the sign-off limit of 1.5 times the figure
+in its limits (78,000 for the lane, 51,000 for the top).
+
+Block outline
+~~~~~~~~~~~~~
+
+The outline was fixed at RTL freeze, from the frozen RTL's synthesis. Both
+levels take it from the layout settings since then, and the floorplan still
+reports what the derivation below would give, so that a later netlist that
+needs more room shows.
+
+The lane's synthesised cells and macros cover 9,738.7 um2. At 56%
+utilisation that is a core of 17,391 um2. We shape it at 0.62 (height over
+width), which makes the stacked block about 1 : 1.6, and round it up to whole
+sites and an even number of rows: 167.508 x 104.220 um. With a 1.08 um margin
+on each side the lane is 169.668 x 106.380 um.
+
+The top column holds two stacks of 128x64 banks (16.72 um wide each) with
+their 4.5 um halos on both sides, the 14 um spine of bank controllers between
+them, 8 um for the chain unit and the 20.33 um wide 2048x39 strip, 93.77 um in
+all. The block's core is then:
+
+================ ===================================================== ==========
+dimension        sum                                                   um
+================ ===================================================== ==========
+width            4 (input strip) + 169.668 (lane) + 8 (channel)        276.480
+                 + 93.77 (column) + 1 (macro snapping), on the sites
+height           4 x 106.380 (lanes) + 3 x 8 (channels), on even rows  449.820
+================ ===================================================== ==========
+
+With the 1.08 um margin the die is 278.640 x 451.980 um, 1 : 1.62, and
+125,941 um2. We propose that figure, 125,941 um2, as the goal that the
+limits carry on ``die_area_um2``. The channels stay at 8 um (12 at most), and
+the lanes fill the block's height exactly, so the top column sets the width
+alone.
 
 Lane port budgets
 -----------------
@@ -410,6 +442,11 @@ Summary
      - 584
      - 584
      - registered both sides, lane keeps 300
+   * - ``lk_ready``, ``cm_ready``
+     - east
+     - 400
+     -
+     - registers of the crossbar, about 200 ps to the lane
    * - ``sw_*``, ``ev_*``, ``mg_*``, ``lane_ready``
      - east
      - 584
@@ -428,7 +465,11 @@ Summary
 
 The ready inputs of the registered ports (``lk_ready``, ``ev_ready``) pass
 through ten to twelve gates of the lane's request bookkeeping before they
-reach a register, so they are among the lane's worst paths. An early
-placement missed by 1.1 ps on ``lk_ready``; in the routed lane of sign-off
-run s03 every lane budget above is met with at least 16.5 ps to spare, and
-the routed top meets its side of every port with at least 14.4 ps (run s02).
+reach a register, so they are among the lane's worst paths. With the direct
+commits the commit queue's load enable hangs on ``lk_ready`` and the routed
+lane missed by 25.7 ps there. ``lk_ready`` and ``cm_ready`` come straight
+from the crossbar's input registers, so the top's part is its clock to output
+and at most about 180 um of wire from mid height, about 200 ps, and their
+budget at the lane is 400 ps. The top is timed through the lane's own timing
+view, which holds the lane's real delay behind these pins, so the split only
+steers the lane's own repair.

@@ -25,10 +25,23 @@ if {[info procs level_outline] ne ""} {
     set core_width [expr {ceil($width / $site_width - 1e-6) * $site_width}]
     set core_height [expr {2 * ceil($height / $row_height / 2 - 1e-6) * $row_height}]
 }
-puts "outline: [format %.1f $area] um2 of cells and macros, core [format %.3f $core_width] x [format %.3f $core_height] um"
+puts "outline: [format %.1f $area] um2 of cells and macros, derived core [format %.3f $core_width] x [format %.3f $core_height] um"
 file mkdir $results/reports
 set out [open $results/reports/floorplan_outline.txt w]
 puts $out "synthesized_area_um2 [format %.3f $area]"
+puts $out "derived_core_width_um [format %.3f $core_width]"
+puts $out "derived_core_height_um [format %.3f $core_height]"
+
+# The outline was fixed at RTL freeze. A netlist that would now derive a
+# larger core is reported, and placed in the frozen one.
+if {[info exists frozen_core]} {
+    lassign $frozen_core frozen_width frozen_height
+    if {$core_width > $frozen_width + 1e-6 || $core_height > $frozen_height + 1e-6} {
+        puts "outline: the netlist would derive a larger core than the frozen $frozen_width x $frozen_height um"
+    }
+    set core_width $frozen_width
+    set core_height $frozen_height
+}
 puts $out "core_width_um [format %.3f $core_width]"
 puts $out "core_height_um [format %.3f $core_height]"
 close $out

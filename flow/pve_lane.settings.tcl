@@ -9,6 +9,8 @@ set utilisation 0.56
 # height over width, so that four lanes and the top column make a 1.6 : 1 block
 set aspect 0.62
 set core_margin 1.08
+# core outline fixed at RTL freeze (derived in the plan), width and height in um
+set frozen_core {167.508 104.220}
 set macro_halo 4.5
 set block_halos {}
 set west_logic 12.0

@@ -8,6 +8,8 @@ set hard_blocks {pve_lane}
 set utilisation 0.56
 set aspect 1.6
 set core_margin 1.08
+# core outline fixed at RTL freeze (derived in the plan), width and height in um
+set frozen_core {276.480 449.820}
 set macro_halo 4.5
 # lanes abut their strip and channels; their own core margin keeps cells off
 set block_halos {pve_lane 0}
