@@ -4,21 +4,24 @@ Model check of the command contexts
 The command contexts are the one piece of shared state whose ordering rules
 decide whether a command ends exactly once. Four lanes look them up early and
 commit to them late, the chain unit claims, links and aborts them, and the
-bank controllers serialise all of it with a two-cycle read-modify-write. We
-model-checked these rules before the RTL was written, with two small Murphi
-models run by rumur:
+bank controllers serialise all of it. A change of the chain unit or firmware
+is a two-cycle read-modify-write. A lane commit is written in one cycle
+without a read (a direct commit) when the bank can tell that the lane's view
+of the word is still exact, and is a read-modify-write otherwise. We
+model-checked these rules with two small Murphi models run by rumur:
 
 - ``model/murphi/cmd_messages.m`` is the message level. Every lookup, commit,
   claim, link edit and abort is one atomic bank access, and every component
   acts in any order. It checks the chains, the posts and the sweep.
 - ``model/murphi/cmd_pipeline.m`` is the same protocol cycle by cycle: the
   lane's speculative lookups and in-order commits with the merge of its own
-  commits in flight, bank arbitration with the two-cycle change, the chain
-  unit and the sweep.
+  commits in flight, lookups skipped behind a PDU of the same command, bank
+  arbitration, direct commits and the banks' change counts, the chain unit,
+  the sweep and one firmware write.
 
-Both are run by ``make model``, which is not part of CI. ``make
-model-variants`` breaks one rule at a time and expects each model to give a
-counterexample.
+``make model`` runs the message model and the pipeline model in two
+configurations, and is not part of CI. ``make model-variants`` breaks one
+rule at a time and expects each model to give a counterexample.
 
 What is checked
 ---------------
@@ -37,7 +40,9 @@ ownership  with the chain unit idle, every active, failed or retired slot
 data       a data commit always finds the expected offset equal to its PDU's
            DATAO, every commit that a lane sends applies, and (pipeline) the
            merged view of a lookup equals the word that the lane's earlier
-           commits will leave, in validity, offset and state
+           commits will leave, in validity, offset and state; on every
+           direct write the word that the lane assumed equals the bank's
+           word in every field, and passes the commit's condition
 order      each posted command ends exactly once, retired by its lane or
            aborted by the sweep with exactly one ABORT event; SWEEP_DONE
            comes after the ABORT events and leaves no command of its queue
@@ -50,7 +55,7 @@ deadlock   the environment may stop in any state, and the block must then
 
 A PDU that the controller sent correctly must never be judged fatal, and a
 PDU with a header digest error, a repeated DATAO or a retired command must
-be. Cover statements make sure that each case the review asked about is
+be. Cover statements make sure that each case the reviews asked about is
 reached (the results below list them).
 
 The environment follows the contracts of the interface specification. The
@@ -73,6 +78,10 @@ without a data digest error, C2HData with SUCCESS and a digest error
 command of the other queue. Firmware releases a queue after its SWEEP_DONE.
 Slots and queues are scalarsets, so rumur reduces by symmetry.
 
+Every bank access is atomic in this model, so it has no direct commits. A
+direct commit has the outcome of a read-modify-write whenever the pipeline
+model's direct-write check holds.
+
 The model leaves out the following, each because it multiplied the states and
 the case is covered elsewhere:
 
@@ -94,91 +103,215 @@ Pipeline model
 --------------
 
 Two lanes, one queue each, two slots in two banks (bank = slot[0]), a window
-of two PDUs per lane, data offsets 0 to 2 (two data PDUs per command) and an
-event queue of one entry. One step is one clock cycle:
+of two PDUs per lane and an event queue of one entry. One step is one clock
+cycle:
 
 1. Answers granted in the last cycle come back, lookups before acknowledges.
    A returning lookup takes the offset and state from the newest earlier
-   entry of its slot, else from the word it read.
+   entry of its slot, else from the word it read. A PDU that skipped its
+   lookup takes the view of the PDU before as soon as that one has its own.
 2. Each bank that is not busy grants one waiting requester: a lane's lookup
-   port (one cycle), its commit port (two cycles) or the chain unit (one cycle
-   for a read, two for a change). Requests of one port are served in order.
+   port (one cycle), its commit port (one cycle direct, two otherwise), the
+   chain unit (one cycle for a read, two for a change) or the bridge (two).
+   Requests of one port are served in order.
 3. The oldest resolved PDU of each lane takes its turn: commit, drop, or
    quarantine with an error event and a sweep request that leaves once every
    earlier commit of the lane has answered.
 4. The event queue takes one event, the chain unit takes a post or sweep in
-   arrival order, and the environment does at most one thing: a PDU arrives,
-   a post arrives, or the completion engine takes an event.
+   arrival order, and the environment does at most one thing: a PDU arrives
+   (with a lookup, or skipping it behind a PDU of the same command), a post
+   arrives, the completion engine takes an event, or firmware writes a
+   context.
 
-Lane 0 receives every kind of PDU: C2HData with and without a data digest
-error, CapsuleResp, R2T, a header digest error, a C2HData repeating the last
-DATAO, and a CapsuleResp repeated after its command was retired. Lane 1
-receives CapsuleResps and header digest errors, so that it competes for the
-banks and quarantines its queue.
+Direct commits
+~~~~~~~~~~~~~~
 
-The model leaves out the following:
+Each bank keeps a change count, and a lookup takes the count with the word in
+the cycle of its read. The lane's view carries a count as follows:
 
-- a third slot. With three slots the run had not finished after 25 minutes
-  (82 million states), and with both slots in one bank it passed 29 million
-  states in ten minutes. So two slots of one bank never contend, and the
-  unlink from the middle of a chain is checked only by the message model.
+- a view from the PDU's own lookup takes that lookup's count;
+- a view merged with an earlier entry of the slot takes the entry's count;
+- a PDU that skipped its lookup takes the count of the PDU before.
+
+Queue and links come from the PDU's own lookup, or from the PDU before when
+the lookup was skipped, and offset and state from the merge as before. Every
+commit carries the word it assumes, built from its view. The bank writes the
+commit in one cycle on the assumed word when the lane asks for the direct path
+and the view's count is the bank's, and otherwise reads, modifies and writes
+the word as it stands. The count rises in every CLAIM, LINK_NEXT, LINK_PREV
+and ABORT, applied or not, and in every firmware write. Lane commits never
+raise it, as in the RTL. The proposal also raised it in a read-modify-write
+commit whose read word differs from its assumed word; the findings below show
+why that rule can go, and the model no longer has it. A direct commit whose
+assumed word fails the commit's condition is an assertion failure, since the
+lane checks the same fields before it commits.
+
+The model keeps, for each view, only whether its bank's count has risen since
+the view's read. That is what the bank compares as long as the count does not
+wrap. Wrapping is left to the age limit, which is derived below and not
+modelled, and the variant ``count_wraps`` shows what a wrap does. A lane
+commit may ask for the direct path or not at any age, which includes every
+age rule.
+
+Firmware writes the half of a context that holds the offset once per run, to
+a command of queue 0 while lane 0 holds a PDU of that slot. The write holds
+its bank two cycles, raises the count and moves the offset to another value.
+From then on the offset checks of that command and the check of its views
+are not made, because the controller's DATAO no longer follows the context.
+The direct-write check still is.
+
+The assumed word is compared field by field (queue, state, offset, next and
+prev; the model has one CID per slot and no CID[15:11]). A field that the
+model leaves undefined compares equal only to an undefined one, and the model
+undefines a field only in a change that raises the count. For the same reason
+it keeps the link that points out of a chain after an unlink: nothing writes
+that word, and a later direct write carries the old bits back.
+
+Configurations
+~~~~~~~~~~~~~~
+
+With direct commits and fatal PDUs together, the pipeline model was stopped
+at five minutes on 3 threads with 8.9 million states (with firmware writes
+allowed at any time), and with direct commits and two data PDUs per command
+at 8.1 million.
+So ``make model`` runs it in two configurations, the second derived from the
+first by three constants:
+
+================== ===================== ============================= ============
+run                direct commits        PDU kinds (lane 0; lane 1)    data PDUs
+                                                                       per command
+================== ===================== ============================= ============
+cmd_pipeline       asked for or not,     C2HData with and without a    one
+                   one firmware write    data digest error,
+                                         CapsuleResp, R2T;
+                                         CapsuleResp
+cmd_pipeline_slow  never, no firmware    the same, and a header        two
+                                         digest error, a repeated
+                                         DATAO and a late
+                                         CapsuleResp; CapsuleResp
+                                         and header digest error
+================== ===================== ============================= ============
+
+The direct configuration leaves out fatal PDUs. A fatal PDU stops every later
+commit of its queue, and the sweep waits for the earlier ones, so no direct
+commit can meet a sweep. Firmware can still make a data PDU fatal there (an
+OFFSET error), and the sweep then runs. The slow configuration keeps no links
+in its views, and covers of the path that the other configuration does not
+take hold trivially in each.
+
+Age limit
+~~~~~~~~~
+
+The count must not come round to a view's value while the view can still be
+used. In the RTL the count has 8 bits and rises at most once every two cycles
+in a bank, because each change that raises it holds the bank for a read and a
+write, and lane commits never raise it (see the findings below). A wrap
+therefore takes at least 512 cycles. A commit asks for the direct path only
+while its view is younger than 64 cycles when it enters the lane's commit
+queue, counted from the arrival of the anchoring lookup response, which is two
+cycles after the read. It then waits behind at most four earlier commits of
+the lane (three in the queue and one in the port register), and each commit
+waits at most 22 cycles for its bank: 18 for the nine other requesters of the
+bank at two cycles each, one for a change already in its write cycle, one in
+which the lane holds it back for its own lookup of the same bank, and two to
+the bank's command register. From the read to the direct write that is at
+most 2 + 63 + 110 = 175 cycles, about a third of 512. The age must travel
+with the count: a merged view takes the entry's age, and a skipped lookup the
+age of the PDU before.
+
+What the model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- a third slot. Before it had direct commits, the model with three slots had
+  not finished after 25 minutes (82 million states, 4 threads), and with both
+  slots in one bank it passed 29 million states in ten minutes. So two slots of one bank never contend, the unlink
+  from the middle of a chain is checked only by the message model, and a
+  bank's count covers one word. A change of another word in the bank only
+  makes more views stale.
 - the real latencies. A request can be granted one cycle after it leaves and
   its answer returns one cycle after the grant, where the plan has five
-  cycles. Lookup data and commit acknowledges return with equal latency.
+  cycles. Lookup data and commit acknowledges return with equal latency. A
+  change is written and counted at its grant, so a commit granted in a
+  change's write cycle cannot occur here.
 - round robin. Any waiting requester may win a bank, which includes every
   round-robin order; the chain unit is first into the event queue.
+- the count's width and the age limit (above).
 - two PDUs arriving in one cycle, or a PDU and a post together.
 - the data digest verdict arriving after the lookup of the next PDU returns
   (see the decisions below).
-- several queues on one lane, firmware release, and firmware accesses.
+- several queues on one lane, firmware release, more than one firmware
+  write, and firmware writes of other fields and of chain words.
+- in the direct configuration, fatal PDUs and a second data PDU per command;
+  in the slow configuration, direct commits and firmware.
 
 Results
 -------
 
-Both models pass. The figures below were made on this machine (15 cores)
-with rumur 2025.02.02 and gcc 12.4, on 4 threads, by
-``make -f model/murphi/model.mk BUILD=build model``, the target that ``make
-model`` runs. Generating and compiling both verifiers takes about 25 s more.
+All three runs pass. The figures below were made on this machine (15 cores)
+with rumur 2025.02.02 and gcc 12.4, on 3 threads pinned to three cores, by
+``make model model-variants MODEL_THREADS=3``.
+Generating and compiling the three verifiers takes about 40 s more, and the
+whole command took 10 minutes.
 
-============== ========== ============ ======= ============================
-model          states     rules fired  time    deadlock
-============== ========== ============ ======= ============================
-cmd_messages   8,505,220  31,150,710   49 s    none
-cmd_pipeline   3,995,709   6,730,375   105 s   none
-============== ========== ============ ======= ============================
+================== ========== ============ ======= ============================
+model              states     rules fired  time    deadlock
+================== ========== ============ ======= ============================
+cmd_messages       8,505,220  31,150,710   60 s    none
+cmd_pipeline       5,347,542  10,001,864   196 s   none
+cmd_pipeline_slow  4,699,661   8,326,409   131 s   none
+================== ========== ============ ======= ============================
 
-Every cover is hit:
+Every cover is hit (a cover of the other configuration's path holds trivially):
 
-============== =============================================================
-model          covers
-============== =============================================================
-cmd_messages   retired slot claimed again; retired slot unlinked from the
-               middle of a chain; sweep frees a retired slot; post to a
-               quarantined queue refused; queue released after its sweep;
-               sweep waits on a full event queue; two sweep requests wait
-cmd_pipeline   lookup merged with a commit in flight; CapsuleResp right
-               behind a data digest error of its command; lookup merged with
-               an R2T; post taken after the lane quarantined its queue; post
-               taken ahead of a waiting sweep of its queue; post refused after
-               the sweep was taken; valid CapsuleResp behind a fatal PDU is
-               dropped; correct data after a data digest error is taken;
-               lookup and commit of one lane wait for one bank; chain unit and
-               a lane wait for one bank; sweep waits on a full event queue
-============== =============================================================
+=================== ============================================================
+model               covers
+=================== ============================================================
+cmd_messages        retired slot claimed again; retired slot unlinked from the
+                    middle of a chain; sweep frees a retired slot; post to a
+                    quarantined queue refused; queue released after its sweep;
+                    sweep waits on a full event queue; two sweep requests wait
+cmd_pipeline        direct commit; slow commit of a view whose count is
+                    current; direct commit refused for an older count; slow
+                    commit finds another word than its lane assumed; merged
+                    view keeps an older change count than its own lookup;
+                    view taken from the PDU before; commit of a command whose
+                    offset firmware moved; lookup merged with a commit in
+                    flight; CapsuleResp right behind a data digest error of
+                    its command; lookup merged with an R2T; lookup and commit
+                    of one lane wait for one bank; chain unit and a lane wait
+                    for one bank
+cmd_pipeline_slow   lookup merged with a commit in flight; CapsuleResp right
+                    behind a data digest error of its command; lookup merged
+                    with an R2T; view taken from the PDU before; post taken
+                    after the lane quarantined its queue; post taken ahead of
+                    a waiting sweep of its queue; post refused after the sweep
+                    was taken; valid CapsuleResp behind a fatal PDU is
+                    dropped; correct data after a data digest error is taken;
+                    lookup and commit of one lane wait for one bank; chain
+                    unit and a lane wait for one bank; sweep waits on a full
+                    event queue
+=================== ============================================================
 
 ``make model-variants`` breaks one rule in a copy under ``build/model`` and
-expects its counterexample (all five fail as expected, about 70 s in all):
+expects its counterexample. All ten fail as expected, in about 3.5 minutes in
+all. The states explored up to the error differ from run to run on several
+threads. Those below are from the run named above, and the traces in the
+findings are from an earlier run of the same variants.
 
-=========================== ============== ===================================== ============
-variant                     model          counterexample                        states
-=========================== ============== ===================================== ============
-CLAIM only on a free slot   cmd_messages   CLAIM of a slot in use                1,372
-post ignores quarantine     cmd_messages   no open command on a swept queue      12,659
-no merge of commits         cmd_pipeline   lookup sees the wrong expected offset 12,023
-sweep before commits answer cmd_pipeline   commit of a valid lookup did not      680,865
-                                           apply
-CLAIM only on a free slot   cmd_pipeline   CLAIM of a slot in use                10,599
-=========================== ============== ===================================== ============
+============================ ================= ====================================== =======
+variant                      model             counterexample                         states
+============================ ================= ====================================== =======
+CLAIM only on a free slot    cmd_messages      CLAIM of a slot in use                 6,302
+post ignores quarantine      cmd_messages      no open command on a swept queue       6,886
+no merge of commits          cmd_pipeline_slow lookup sees the wrong expected offset  4,324
+sweep before commits answer  cmd_pipeline_slow commit of a valid lookup did not apply 590,692
+CLAIM only on a free slot    cmd_pipeline_slow CLAIM of a slot in use                 21,945
+LINK_NEXT raises no count    cmd_pipeline      direct write over a changed word       16,634
+firmware raises no count     cmd_pipeline      direct write over a changed word       8,327
+merge takes own count        cmd_pipeline      direct write over a changed word       55,088
+skipped lookup count current cmd_pipeline      direct write over a changed word       12,866
+one-bit count, no age limit  cmd_pipeline      direct write over a changed word       130,944
+============================ ================= ====================================== =======
 
 What the checks found
 ---------------------
@@ -245,13 +378,90 @@ A late CapsuleResp is fatal through the merge
 
 The wait for earlier lookups is only a margin
   An entry lives until its commit has answered and every lookup issued
-  before that answer has returned. We ran the pipeline model once without
-  the second half (3,419,483 states, no failed check). Lookup data and commit
-  answers return with the same latency there, so a lookup that read the old
-  word always returns before the answer. One difference is the late
-  CapsuleResp above, which is then taken as the new command's, and the R2T
-  cover is no longer hit. The wait is needed if the answer path is ever made
-  shorter than the read-data path, so we keep it.
+  before that answer has returned. We ran the pipeline model, before it had
+  direct commits and skipped lookups, once without the second half (3,419,483
+  states, no failed check). Lookup data and commit answers return with the
+  same latency there, so a lookup that read the old word always returns
+  before the answer. One difference is the late CapsuleResp above, which is
+  then taken as the new command's, and the R2T cover is no longer hit. The
+  wait is needed if the answer path is ever made shorter than the read-data
+  path, so we keep it.
+
+No direct write finds a changed word
+  In every interleaving of the direct configuration, each direct commit's
+  assumed word equals the bank's word and passes the commit's condition. Each
+  of the following rules is needed for that, as its variant shows:
+
+  - The assumed word must hold the links, and the chain unit's link edits
+    must raise the count. A RETIRE that assumed the tail's empty next link
+    writes it back over an append::
+
+      post     q1 slot 0, q1 slot 1      CLAIM 0; CLAIM 1 (prev 0); LINK_NEXT 0 waits
+      lane 1   CapsuleResp slot 0        lookup reads slot 0, next undefined
+      bank 0   LINK_NEXT slot 0 := 1     count does not rise (the broken rule)
+      bank 0   RETIRE slot 0, direct     writes next undefined: the link to slot 1 is lost
+
+  - Firmware writes must raise the count::
+
+      lane 0   C2HData slot 1 DATAO 0    lookup reads offset 0
+      firmware offset of slot 1 := 1     count does not rise (the broken rule)
+      bank 1   ADVANCE slot 1, direct    assumed offset 0, the bank holds 1
+
+  - A merged view must take the entry's count, not its own lookup's::
+
+      lane 0   R2T slot 1                lookup reads offset 0
+      firmware offset of slot 1 := 1     count rises, the R2T's view is behind
+      lane 0   C2HData slot 1 DATAO 0    lookup reads offset 1 and the new count;
+                                         merged: offset 0 from the R2T, own count
+      bank 1   ADVANCE slot 1, direct    assumed offset 0, the bank holds 1
+
+    With the entry's count the ADVANCE is a read-modify-write and applies to
+    the firmware's offset. The order of the firmware write against the
+    C2HData is free, so the PDU itself is judged as before.
+
+  - A PDU that skipped its lookup must take the count of the PDU before. The
+    same trace with the C2HData skipping its lookup behind the R2T fails in
+    the same way when it is given a current count.
+
+  - The count must not wrap under a view in use. With a count of one bit and
+    no age limit (variant ``count_wraps``), two changes of the chain unit or
+    firmware in the bank between a view's read and its direct commit bring
+    the count back to the view's value, and the direct write lands on a
+    changed word.
+
+A lane commit need not raise the count
+  The proposal also raised the count in a read-modify-write commit that finds
+  another word than it assumed. The direct configuration gives the same
+  5,347,542 states with that rise as without it, with no failed check and
+  every cover hit, so in the model the rise never changes any view: every
+  view it reaches is behind already. The model and the RTL now leave it out. The reason is general. A commit finds another word only if
+  the word changed after its view's read, which raised the count after that
+  read, and every view that rests on the commit's assumed word carries that
+  view's count or an older one. In a bank of 128 words the rise would only
+  make the views of the other words stale, and after one link edit of a
+  streaming command every commit of the stream would raise it. The bank
+  therefore raises the count only for changes of the chain unit and the
+  bridge, and needs no comparison with the read word.
+
+A direct commit needs no check in the bank
+  The assertion that a direct commit's assumed word passes the commit's
+  condition (queue, state active or failed) never failed. A lane commits only
+  a view that passed the same checks, so the bank can apply a direct commit
+  without looking at its fields.
+
+A run of one command keeps its first anchor (found by reasoning, not modelled)
+  A view is anchored only by a lookup. A PDU that skips its lookup, or whose
+  lookup is merged with an entry, keeps the anchor's count and age, so a run of
+  same-command C2HData keeps the count and age of its first lookup for as long
+  as it lasts. Once that anchor is 33 to 63 cycles old, or once any change of
+  the chain unit or firmware reaches its bank (a post to any slot of the bank),
+  every further commit of the run is a read-modify-write, two bank cycles for
+  each two-beat PDU, until the run ends. That still keeps the lane's rate
+  while nothing else needs the bank. A way to keep the direct path, which
+  we have not modelled: the answer to a commit that found exactly its assumed
+  word carries the bank's count, and the lane gives that count and age 0 to
+  the commit's entry and to the view of the PDU before, which then rest on
+  the word the commit wrote.
 
 What had to be decided
 ----------------------
@@ -284,13 +494,33 @@ These choices are in the models and must be in the RTL:
   a variant for this.
 - ABORT changes only the state, and returns the whole old word, so the
   sweep reads the next link from the ABORT's answer.
+- The assumed word is the whole context word, links included, and a direct
+  commit writes all of it. Every change that can alter any field of a word
+  (CLAIM, LINK_NEXT, LINK_PREV, ABORT, firmware writes) raises its bank's
+  count, applied or not.
+- Count and age travel with the offset and state that they describe: a merged
+  view takes the entry's, a skipped lookup the PDU before's. Links and key come
+  from the PDU's own lookup, or from the PDU before.
+- A lookup's count is the count in the cycle of its read. A commit is compared
+  with the count as it stands at its grant, including every change granted
+  before it. The model writes and counts a change at its grant, so it cannot
+  show the race of a commit granted in a change's write cycle; the bench's
+  direct-write checker covers that.
+- The lane decides whether to ask for the direct path when the commit enters
+  its commit queue, so the wait in that queue counts against the age margin
+  (above).
+- A skipped lookup may happen whenever the PDU before is still in the window.
+  The model leaves that timing open, so a PDU of the same command may also
+  make its own lookup.
 
 Bench cases
 -----------
 
 Each counterexample and interleaving above should be run by the top-level
 testbench. The scoreboard checks, in every case, that each command ends
-exactly once and that no event names a command that never existed.
+exactly once and that no event names a command that never existed. Where a
+case involves a direct commit, the bench's direct-write checker must stay
+silent.
 
 ``repost_retired``
   Post A on queue 0, retire it by a CapsuleResp, and post the same CID at
@@ -358,3 +588,25 @@ exactly once and that no event names a command that never existed.
 ``release_and_reuse``
   After SWEEP_DONE firmware releases the queue. Posts to it are then
   accepted, including CIDs whose slots the sweep freed, and their PDUs pass.
+
+``append_behind_retire``
+  Command A is the tail of queue q. A CapsuleResp of A arrives while a post
+  appends B to q, timed so that the RETIRE is granted in each of the cycles
+  around the LINK_NEXT of A. A's next link still names B when the chain is
+  read back, and a sweep of q aborts B.
+
+``firmware_under_commit``
+  Firmware writes the offset half of command A while a C2HData of A is
+  between its lookup and its commit, in a sweep of delays. The commit applies
+  to the offset that firmware wrote (read back through the registers).
+
+``firmware_under_merge``
+  An R2T of A, a firmware write of A's offset, then a C2HData of A with the
+  old DATAO, once with its own lookup and once right behind the R2T (no
+  lookup). The C2HData's commit applies to the firmware's offset.
+
+``one_command_run``
+  A run of a few hundred two-beat C2HData of one command, with posts to other
+  slots of its bank meanwhile. The lane keeps one PDU every two cycles, and
+  the run's commits go to the read-modify-write path after the first post or
+  after at most 63 cycles (the limitation above).

@@ -1,15 +1,23 @@
 -- Command lookup and commit pipeline, banks and chain unit, cycle by cycle
 
 const
+  -- Lanes ask for direct commits and firmware writes one context, and no PDU
+  -- is fatal by itself. make model also runs a slow configuration, derived
+  -- from this file, in which every commit is a read-modify-write, fatal PDUs
+  -- arrive on both lanes and commands take two data PDUs.
+  DIRECT_COMMITS: true;
+  FATAL_PDUS: false;
+
   LANES: 2;
   SLOTS: 2;
   BANKS: 2;
   WINDOW: 2;
-  OFFSETS: 3;
+  OFFSETS: 2;
   EVQ_DEPTH: 1;
-  REQUESTERS: 5;
+  REQUESTERS: 6;
   UNIT: 4;
-  NOBODY: 5;
+  FIRMWARE: 5;
+  NOBODY: 6;
 
 type
   lane_t: 0..LANES-1;
@@ -43,7 +51,7 @@ type
 
   kind_t: enum { DATA, DATA_DDGST, RESP, R2T, HDGST, OFFSET_STALE, LATE };
 
-  pdu_phase_t: enum { LOOKUP_WAIT, LOOKUP_RETURN, RESOLVED, COMMIT_WAIT, COMMIT_RETURN, HELD };
+  pdu_phase_t: enum { LOOKUP_WAIT, LOOKUP_RETURN, FOLLOW, RESOLVED, COMMIT_WAIT, COMMIT_RETURN, HELD };
 
   pdu_t: record
     kind: kind_t;
@@ -54,6 +62,10 @@ type
     valid: boolean;
     offset: offset_t;
     state: state_t;
+    -- links of the assumed word, and its count as far as the bank compares it
+    next: slot_t;
+    prev: slot_t;
+    behind: boolean;
     fatal: boolean;
     commits: boolean;
     hold: hold_t;
@@ -106,6 +118,7 @@ var
   evq_count: evq_count_t;
   environment_on: boolean;
   banks_done: boolean;
+  firmware_slot: slot_t;
 
   -- host and controller
   host_free: array [slot_t] of boolean;
@@ -117,6 +130,10 @@ var
   live_queue: array [slot_t] of queue_t;
   abort_due: array [slot_t] of boolean;
   swept: array [queue_t] of boolean;
+
+  -- firmware changes one command's offset once per run
+  firmware_used: boolean;
+  tampered: array [slot_t] of boolean;
 
 function in_use(s: state_t): boolean;
 begin
@@ -142,6 +159,57 @@ begin
   else
   endswitch;
   return s;
+end;
+
+-- The offset wraps, as the context's 24 bits do. Only an offset that
+-- firmware moved reaches the top of the model's range.
+function advanced(o: offset_t): offset_t;
+begin
+  return (o + 1) % OFFSETS;
+end;
+
+function commit_word(k: kind_t; w: word_t): word_t;
+var
+  n: word_t;
+begin
+  n := w;
+  if is_data(k) then
+    n.offset := advanced(w.offset);
+  endif;
+  n.state := commit_state(k, w.state);
+  return n;
+end;
+
+-- Undefined fields compare equal only to undefined ones. The model undefines
+-- a field of a context only in a change that raises the bank's count.
+function same_slot(a: slot_t; b: slot_t): boolean;
+begin
+  if isundefined(a) | isundefined(b) then
+    return isundefined(a) & isundefined(b);
+  endif;
+  return a = b;
+end;
+
+function same_queue(a: queue_t; b: queue_t): boolean;
+begin
+  if isundefined(a) | isundefined(b) then
+    return isundefined(a) & isundefined(b);
+  endif;
+  return a = b;
+end;
+
+function same_offset(a: offset_t; b: offset_t): boolean;
+begin
+  if isundefined(a) | isundefined(b) then
+    return isundefined(a) & isundefined(b);
+  endif;
+  return a = b;
+end;
+
+function same_word(a: word_t; b: word_t): boolean;
+begin
+  return a.state = b.state & same_queue(a.queue, b.queue) & same_offset(a.offset, b.offset)
+         & same_slot(a.next, b.next) & same_slot(a.prev, b.prev);
 end;
 
 procedure free_word(s: slot_t);
@@ -200,6 +268,9 @@ begin
   if r = UNIT then
     return !isundefined(unit.op) & !unit.granted & bank_of(unit.op_slot) = b;
   endif;
+  if r = FIRMWARE then
+    return !isundefined(firmware_slot) & bank_of(firmware_slot) = b;
+  endif;
   if r = NOBODY then
     return false;
   endif;
@@ -221,62 +292,137 @@ begin
   if busy[b] then
     return r = NOBODY;
   endif;
-  if exists x: 0..REQUESTERS-1 do wants_bank(x, b) endexists then
-    return r != NOBODY & wants_bank(r, b);
+  if r != NOBODY then
+    return wants_bank(r, b);
   endif;
-  return r = NOBODY;
+  return !exists x: 0..REQUESTERS-1 do wants_bank(x, b) endexists;
 end;
 
--- the lane's view of the command: newest earlier entry of the slot, else the word read
+-- The bank's change count rises, and every view of a word in the bank now
+-- carries an older count than the bank. The model keeps only that fact per
+-- view, which is the count of a bank that never wraps.
+procedure count_rises(b: bank_t);
+begin
+  if !DIRECT_COMMITS then
+    return;
+  endif;
+  for x: lane_t do
+    for j: window_t do
+      if occupied(x, j) then
+        alias v: lane[x].pdu[j] do
+          if bank_of(v.slot) = b & !isundefined(v.behind) then
+            v.behind := true;
+          endif;
+        end;
+      endif;
+    endfor;
+  endfor;
+end;
+
+-- the PDU's view is settled
+function has_view(l: lane_t; i: window_t): boolean;
+begin
+  return lane[l].pdu[i].phase != LOOKUP_WAIT & lane[l].pdu[i].phase != LOOKUP_RETURN
+         & lane[l].pdu[i].phase != FOLLOW;
+end;
+
+-- The lane's view of the command: newest earlier entry of the slot, else the
+-- word read. A PDU that follows the PDU before it has no word of its own and
+-- takes that PDU's view, key and links included.
 procedure resolve(l: lane_t; i: window_t);
 var
-  found: boolean;
+  keyed: boolean;
   w: word_t;
 begin
   alias p: lane[l].pdu[i] do
-    w := p.read;
-    p.state := w.state;
-    if isundefined(w.offset) then
-      undefine p.offset;
+    if p.phase = FOLLOW then
+      keyed := lane[l].pdu[i - 1].valid;
     else
-      p.offset := w.offset;
+      w := p.read;
+      keyed := !isundefined(w.queue);
+      if keyed then
+        keyed := w.queue = l;
+      endif;
+      p.state := w.state;
+      if isundefined(w.offset) then
+        undefine p.offset;
+      else
+        p.offset := w.offset;
+      endif;
+      if isundefined(w.next) then
+        undefine p.next;
+      else
+        p.next := w.next;
+      endif;
+      if isundefined(w.prev) then
+        undefine p.prev;
+      else
+        p.prev := w.prev;
+      endif;
     endif;
-    found := false;
+
     for j: window_t do
       if j < i & lane[l].pdu[j].slot = p.slot then
-        found := true;
-        if lane[l].pdu[j].commits & lane[l].pdu[j].phase != HELD then
-          cover "lookup merged with a commit in flight" true;
-        endif;
-        if lane[l].pdu[j].kind = DATA_DDGST & lane[l].pdu[j].commits & p.kind = RESP then
-          cover "CapsuleResp right behind a data digest error of its command" true;
-        endif;
-        if lane[l].pdu[j].kind = R2T then
-          cover "lookup merged with an R2T" true;
-        endif;
-        if lane[l].pdu[j].commits then
-          p.state := commit_state(lane[l].pdu[j].kind, lane[l].pdu[j].state);
-          if is_data(lane[l].pdu[j].kind) then
-            p.offset := lane[l].pdu[j].offset + 1;
-          else
-            p.offset := lane[l].pdu[j].offset;
+        alias e: lane[l].pdu[j] do
+          if e.commits & e.phase != HELD then
+            cover "lookup merged with a commit in flight" true;
           endif;
-        else
-          p.state := lane[l].pdu[j].state;
-          if isundefined(lane[l].pdu[j].offset) then
-            undefine p.offset;
-          else
-            p.offset := lane[l].pdu[j].offset;
+          if e.kind = DATA_DDGST & e.commits & p.kind = RESP then
+            cover "CapsuleResp right behind a data digest error of its command" true;
           endif;
-        endif;
+          if e.kind = R2T then
+            cover "lookup merged with an R2T" true;
+          endif;
+          cover "merged view keeps an older change count than its own lookup"
+            !DIRECT_COMMITS | (p.phase != FOLLOW & e.valid & e.behind & !p.behind);
+
+          if e.commits then
+            p.state := commit_state(e.kind, e.state);
+            if is_data(e.kind) then
+              p.offset := advanced(e.offset);
+            else
+              p.offset := e.offset;
+            endif;
+          else
+            p.state := e.state;
+            if isundefined(e.offset) then
+              undefine p.offset;
+            else
+              p.offset := e.offset;
+            endif;
+          endif;
+
+          -- the count always comes with the offset and state it describes
+          if isundefined(e.behind) then
+            undefine p.behind;
+          else
+            p.behind := e.behind;
+          endif;
+          if p.phase = FOLLOW then
+            if isundefined(e.next) then
+              undefine p.next;
+            else
+              p.next := e.next;
+            endif;
+            if isundefined(e.prev) then
+              undefine p.prev;
+            else
+              p.prev := e.prev;
+            endif;
+          endif;
+        end;
       endif;
     endfor;
-    p.valid := in_use(p.state);
-    if p.valid then
-      p.valid := w.queue = l;
+
+    if p.phase = FOLLOW then
+      cover "view taken from the PDU before" true;
     endif;
+    p.valid := keyed & in_use(p.state);
     if !p.valid then
       undefine p.offset;
+      undefine p.next;
+      undefine p.prev;
+      undefine p.behind;
     endif;
 
     p.fatal := !p.valid | p.kind = HDGST;
@@ -295,8 +441,9 @@ var
   w: word_t;
   valid: boolean;
 begin
-  -- A late PDU may name a CID that is being posted again, so its view is not checked.
-  if lane[l].quarantined | lane[l].pdu[i].kind = LATE then
+  -- A late PDU may name a CID that is being posted again, and firmware may
+  -- have moved the offset, so neither view is checked.
+  if lane[l].quarantined | lane[l].pdu[i].kind = LATE | tampered[lane[l].pdu[i].slot] then
     return;
   endif;
   for j: window_t do
@@ -311,7 +458,7 @@ begin
        & (lane[l].pdu[j].phase = RESOLVED | lane[l].pdu[j].phase = COMMIT_WAIT) then
       w.state := commit_state(lane[l].pdu[j].kind, w.state);
       if is_data(lane[l].pdu[j].kind) then
-        w.offset := w.offset + 1;
+        w.offset := advanced(w.offset);
       endif;
     endif;
   endfor;
@@ -327,19 +474,49 @@ begin
   endif;
 end;
 
--- a lane's commit reaches its bank
-procedure apply_commit(l: lane_t; i: window_t);
+-- A lane's commit reaches its bank. It is direct when the lane asked for it
+-- and the view's count equals the bank's, else a read-modify-write.
+procedure apply_commit(l: lane_t; i: window_t; direct: boolean);
 var
   s: slot_t;
+  assumed: word_t;
+  found: word_t;
 begin
   alias p: lane[l].pdu[i] do
     s := p.slot;
-    assert in_use(ctx[s].state) & ctx[s].queue = l "commit of a valid lookup did not apply";
-    if is_data(p.kind) then
-      assert ctx[s].offset = p.datao "data commit at another offset than its PDU's";
-      ctx[s].offset := ctx[s].offset + 1;
+    undefine assumed;
+    assumed.queue := l;
+    assumed.state := p.state;
+    assumed.offset := p.offset;
+    if !isundefined(p.next) then
+      assumed.next := p.next;
     endif;
-    ctx[s].state := commit_state(p.kind, ctx[s].state);
+    if !isundefined(p.prev) then
+      assumed.prev := p.prev;
+    endif;
+
+    -- covers of the direct path hold trivially in the slow configuration
+    cover "direct commit" !DIRECT_COMMITS | (direct & !p.behind);
+    cover "slow commit of a view whose count is current" !DIRECT_COMMITS | (!direct & !p.behind);
+    cover "direct commit refused for an older count" !DIRECT_COMMITS | (direct & p.behind);
+    cover "commit of a command whose offset firmware moved" !DIRECT_COMMITS | tampered[s];
+
+    if direct & !p.behind then
+      assert same_word(assumed, ctx[s]) "direct write over a changed word";
+      assert in_use(assumed.state) & assumed.queue = l "direct commit whose assumed word fails its condition";
+      ctx[s] := commit_word(p.kind, assumed);
+    else
+      found := ctx[s];
+      assert in_use(found.state) & found.queue = l "commit of a valid lookup did not apply";
+      if is_data(p.kind) then
+        assert found.offset = p.datao | tampered[s] "data commit at another offset than its PDU's";
+      endif;
+      ctx[s] := commit_word(p.kind, found);
+      busy[bank_of(s)] := true;
+      cover "slow commit finds another word than its lane assumed"
+        !DIRECT_COMMITS | !same_word(found, assumed);
+    endif;
+
     if ctx[s].state = RETIRED then
       assert live[s] "command ends twice";
       live[s] := false;
@@ -378,6 +555,7 @@ begin
     live_queue[s] := unit.queue;
     target_open[s] := true;
     target_sent[s] := 0;
+    tampered[s] := false;
 
   case LINK_NEXT:
     assert w.state != FREE "link edit of a free slot";
@@ -406,7 +584,25 @@ begin
 
   if unit.op != READ then
     busy[bank_of(s)] := true;
+    count_rises(bank_of(s));
   endif;
+end;
+
+-- a firmware write of the half that holds the offset reaches its bank
+procedure apply_firmware();
+var
+  s: slot_t;
+begin
+  s := firmware_slot;
+  if isundefined(ctx[s].offset) then
+    ctx[s].offset := 0;
+  else
+    ctx[s].offset := advanced(ctx[s].offset);
+  endif;
+  tampered[s] := true;
+  undefine firmware_slot;
+  busy[bank_of(s)] := true;
+  count_rises(bank_of(s));
 end;
 
 -- chain unit steps
@@ -454,14 +650,13 @@ begin
   unit.slot := post.slot;
   undefine post;
   post_first := false;
-  if lane[unit.queue].quarantined & !chain[unit.queue].quarantined then
-    cover "post taken after the lane quarantined its queue" true;
-  endif;
-  if exists f: fifo_index_t do f < sweep_count & sweep_fifo[f] = unit.queue endexists then
-    cover "post taken ahead of a waiting sweep of its queue" true;
-  endif;
+  -- covers of fatal PDUs and sweeps hold trivially where no PDU is fatal
+  cover "post taken after the lane quarantined its queue"
+    !FATAL_PDUS | (lane[unit.queue].quarantined & !chain[unit.queue].quarantined);
+  cover "post taken ahead of a waiting sweep of its queue"
+    !FATAL_PDUS | exists f: fifo_index_t do f < sweep_count & sweep_fifo[f] = unit.queue endexists;
+  cover "post refused after the sweep was taken" !FATAL_PDUS | chain[unit.queue].quarantined;
   if chain[unit.queue].quarantined then
-    cover "post refused after the sweep was taken" true;
     unit_event(E_POST_REFUSED, true);
   else
     unit_send(READ, unit.slot);
@@ -485,6 +680,20 @@ begin
     unit_abort(chain[unit.queue].head);
   else
     unit_event(E_SWEEP_DONE, true);
+  endif;
+end;
+
+-- The new head's prev or the new tail's next now points out of the chain.
+-- Nothing writes it, and a direct write carries its old bits back, so the
+-- model forgets it only where no view keeps links.
+procedure forget_link(s: slot_t; next: boolean);
+begin
+  if !DIRECT_COMMITS then
+    if next then
+      undefine ctx[s].next;
+    else
+      undefine ctx[s].prev;
+    endif;
   endif;
 end;
 
@@ -514,11 +723,11 @@ begin
         unit_claim();
       elsif chain[old].head = unit.slot then
         chain[old].head := w.next;
-        undefine ctx[w.next].prev;
+        forget_link(w.next, false);
         unit_claim();
       elsif chain[old].tail = unit.slot then
         chain[old].tail := w.prev;
-        undefine ctx[w.prev].next;
+        forget_link(w.prev, true);
         unit_claim();
       else
         unit_send(LINK_NEXT, w.prev);
@@ -621,7 +830,7 @@ begin
       if lane[l].pdu[j].phase = RESOLVED then
         found := true;
         i := j;
-      elsif lane[l].pdu[j].phase = LOOKUP_WAIT | lane[l].pdu[j].phase = LOOKUP_RETURN then
+      elsif !has_view(l, j) then
         return;
       endif;
     endif;
@@ -631,10 +840,9 @@ begin
   endif;
 
   alias p: lane[l].pdu[i] do
+    cover "valid CapsuleResp behind a fatal PDU is dropped"
+      !FATAL_PDUS | (lane[l].quarantined & p.kind = RESP & p.valid);
     if lane[l].quarantined then
-      if p.kind = RESP & p.valid then
-        cover "valid CapsuleResp behind a fatal PDU is dropped" true;
-      endif;
       p.commits := false;
       p.hold := lookups_in_flight(l);
       p.phase := HELD;
@@ -642,15 +850,17 @@ begin
     endif;
 
     switch p.kind
-    case HDGST, OFFSET_STALE:
+    case HDGST:
       assert p.fatal "bad PDU passed";
+    case OFFSET_STALE:
+      assert p.fatal | tampered[p.slot] "bad PDU passed";
     case LATE:
       -- a CID posted again before the lookup is the new command's
       if !p.fatal then
         target_open[p.slot] := false;
       endif;
     else
-      assert !p.fatal "good PDU judged fatal";
+      assert !p.fatal | tampered[p.slot] "good PDU judged fatal";
     endswitch;
 
     if p.fatal then
@@ -663,9 +873,9 @@ begin
       p.hold := lookups_in_flight(l);
       p.phase := HELD;
     elsif p.commits then
-      if p.kind = DATA & p.state = FAILED then
-        cover "correct data after a data digest error is taken" true;
-      endif;
+      -- holds trivially where a command takes a single data PDU
+      cover "correct data after a data digest error is taken"
+        OFFSETS = 2 | (p.kind = DATA & p.state = FAILED);
       if p.kind = DATA_DDGST & lane[l].event then
         return;
       endif;
@@ -701,6 +911,34 @@ begin
   endfor;
 end;
 
+-- newest PDU in a lane's window, or WINDOW if it is empty
+function newest(l: lane_t): 0..WINDOW;
+var
+  n: 0..WINDOW;
+begin
+  n := WINDOW;
+  for i: window_t do
+    if occupied(l, i) then
+      n := i;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- The PDU before is still in the lane and names the same command, so the
+-- new PDU may skip its lookup. Whether the PDU before is still in the lane
+-- depends on timing that the model leaves open, so skipping is a choice.
+function may_follow(l: lane_t; s: slot_t): boolean;
+var
+  n: 0..WINDOW;
+begin
+  n := newest(l);
+  if n = WINDOW then
+    return false;
+  endif;
+  return lane[l].pdu[n].slot = s;
+end;
+
 -- controller side: what may arrive on lane l for slot s
 function may_arrive(l: lane_t; s: slot_t; k: kind_t): boolean;
 begin
@@ -709,6 +947,9 @@ begin
   endif;
   -- lane 1 only makes traffic: CapsuleResps and fatal headers
   if l != 0 & !(k = RESP | k = HDGST) then
+    return false;
+  endif;
+  if !FATAL_PDUS & (k = HDGST | k = OFFSET_STALE | k = LATE) then
     return false;
   endif;
 
@@ -727,7 +968,7 @@ begin
   return false;
 end;
 
-procedure arrive(l: lane_t; s: slot_t; k: kind_t);
+procedure arrive(l: lane_t; s: slot_t; k: kind_t; follow: boolean);
 var
   n: window_t;
 begin
@@ -753,13 +994,25 @@ begin
     if k = RESP then
       target_open[s] := false;
     endif;
-    p.phase := LOOKUP_WAIT;
+    if follow then
+      p.phase := FOLLOW;
+    else
+      p.phase := LOOKUP_WAIT;
+    endif;
   end;
+
+  if follow then
+    if has_view(l, n - 1) then
+      resolve(l, n);
+      check_view(l, n);
+    endif;
+  endif;
 end;
 
 function idle(): boolean;
 begin
   return unit.step = S_IDLE & sweep_count = 0 & evq_count = 0 & isundefined(post.slot)
+         & isundefined(firmware_slot)
          & forall l: lane_t do
              !lane[l].event & !lane[l].sweep & forall i: window_t do !occupied(l, i) endforall
            endforall;
@@ -775,6 +1028,7 @@ begin
     live[s] := false;
     undefine live_queue[s];
     abort_due[s] := false;
+    tampered[s] := false;
   endfor;
   for b: bank_t do
     busy[b] := false;
@@ -799,6 +1053,8 @@ begin
   evq_count := 0;
   environment_on := true;
   banks_done := false;
+  undefine firmware_slot;
+  firmware_used := false;
 end;
 
 -- anything for the banks to do in this cycle
@@ -807,7 +1063,7 @@ begin
   if exists b: bank_t do busy[b] endexists then
     return true;
   endif;
-  if !isundefined(unit.op) then
+  if !isundefined(unit.op) | !isundefined(firmware_slot) then
     return true;
   endif;
   return exists x: lane_t do
@@ -821,7 +1077,7 @@ end;
 
 -- First half of a clock cycle: answers granted in the last cycle come back,
 -- lookups before acknowledges, then each free bank serves one requester.
-procedure banks(grant0: requester_t; grant1: requester_t);
+procedure banks(grant0: requester_t; grant1: requester_t; direct0: boolean; direct1: boolean);
 var
   g: requester_t;
   i: 0..WINDOW;
@@ -840,6 +1096,11 @@ begin
               endif;
             endif;
           endfor;
+        elsif lane[x].pdu[j].phase = FOLLOW then
+          if has_view(x, j - 1) then
+            resolve(x, j);
+            check_view(x, j);
+          endif;
         endif;
       endif;
     endfor;
@@ -872,6 +1133,8 @@ begin
     endif;
     if g = UNIT then
       apply_unit();
+    elsif g = FIRMWARE then
+      apply_firmware();
     elsif g != NOBODY then
       m := g / 2;
       if wants_bank(2 * m, b) & wants_bank(2 * m + 1, b) then
@@ -883,97 +1146,162 @@ begin
       if g % 2 = 0 then
         i := port_head(m, LOOKUP_WAIT);
         lane[m].pdu[i].read := ctx[lane[m].pdu[i].slot];
-        undefine lane[m].pdu[i].read.next;
-        undefine lane[m].pdu[i].read.prev;
+        if DIRECT_COMMITS then
+          lane[m].pdu[i].behind := false;
+        else
+          undefine lane[m].pdu[i].read.next;
+          undefine lane[m].pdu[i].read.prev;
+        endif;
         lane[m].pdu[i].phase := LOOKUP_RETURN;
       else
         i := port_head(m, COMMIT_WAIT);
-        apply_commit(m, i);
-        busy[b] := true;
+        if b = 0 then
+          apply_commit(m, i, direct0);
+        else
+          apply_commit(m, i, direct1);
+        endif;
       endif;
     endif;
   endfor;
 end;
 
-ruleset grant0: requester_t; grant1: requester_t do
+-- A lane asks for the direct path while its view is young enough. The age
+-- rule only keeps the count from wrapping, which the model's count never
+-- does, so a lane commit may ask for it or not at any age.
+function commit_port(r: requester_t): boolean;
+begin
+  return r < UNIT & r % 2 = 1;
+end;
+
+ruleset grant0: requester_t; grant1: requester_t; direct0: boolean; direct1: boolean do
   rule "banks"
-    !banks_done & grant_ok(0, grant0) & grant_ok(1, grant1) & bank_work()
+    !banks_done & (direct0 -> DIRECT_COMMITS & commit_port(grant0))
+    & (direct1 -> DIRECT_COMMITS & commit_port(grant1))
+    & grant_ok(0, grant0) & grant_ok(1, grant1) & bank_work()
   ==>
   begin
-    banks(grant0, grant1);
+    banks(grant0, grant1, direct0, direct1);
     banks_done := true;
   end;
 end;
 
 -- Second half: lanes, chain unit, event queue and the environment. The
--- environment does at most one thing per cycle: a PDU arrives on a lane, a
--- post arrives, or the completion engine takes an event. Once it has stopped,
--- events are taken whenever there is one.
+-- environment does at most one thing per cycle: a PDU arrives on a lane, with
+-- a lookup or behind the PDU before, a post arrives, the completion engine
+-- takes an event, or firmware writes a context. Once it has stopped, events
+-- are taken whenever there is one.
 
-ruleset action: 0..3; l: lane_t; s: slot_t; k: kind_t do
-  rule "cycle"
-    (action = 0 -> (l = 0 & s = 0 & k = DATA))
-    & (action = 1 -> (environment_on & may_arrive(l, s, k)))
-    & (action = 2 -> (environment_on & k = DATA & isundefined(post.slot) & host_free[s]))
-    & (action = 3 -> (environment_on & l = 0 & s = 0 & k = DATA & evq_count > 0))
+procedure cycle(action: 0..5; l: lane_t; s: slot_t; k: kind_t);
+begin
+  -- lanes: turns, sweep requests after every earlier commit has answered
+  for x: lane_t do
+    lane_turn(x);
+    if lane[x].sweep & !lane[x].event & !commits_in_flight(x)
+       & !exists f: fifo_index_t do f < sweep_count & sweep_fifo[f] = x endexists then
+      sweep_fifo[sweep_count] := x;
+      sweep_count := sweep_count + 1;
+      lane[x].sweep := false;
+    endif;
+  endfor;
+
+  -- event queue: the chain unit first, then the lanes
+  cover "sweep waits on a full event queue"
+    !FATAL_PDUS | (unit.step = S_EVENT & unit.event = E_ABORT & evq_count = EVQ_DEPTH);
+  if unit.step = S_EVENT & evq_count < EVQ_DEPTH then
+    unit_push_event();
+  endif;
+  for x: lane_t do
+    if lane[x].event & evq_count < EVQ_DEPTH then
+      evq_count := evq_count + 1;
+      lane[x].event := false;
+    endif;
+  endfor;
+
+  -- chain unit takes a job, in arrival order
+  if unit.step = S_IDLE then
+    if !isundefined(post.slot) & (post_first | sweep_count = 0) then
+      unit_take_post();
+    elsif sweep_count > 0 then
+      unit_take_sweep();
+    endif;
+  endif;
+
+  -- environment
+  switch action
+  case 1:
+    arrive(l, s, k, false);
+  case 4:
+    arrive(l, s, k, true);
+  case 5:
+    firmware_slot := s;
+    firmware_used := true;
+  case 2:
+    host_free[s] := false;
+    post.queue := l;
+    post.slot := s;
+    post_first := sweep_count = 0;
+  case 3:
+    evq_count := evq_count - 1;
+  else
+  endswitch;
+  if !environment_on & evq_count > 0 then
+    evq_count := evq_count - 1;
+  endif;
+
+  for x: lane_t do
+    lane_compact(x);
+  endfor;
+  banks_done := false;
+end;
+
+rule "cycle"
+  banks_done | !bank_work()
+==>
+begin
+  cycle(0, 0, 0, DATA);
+end;
+
+ruleset l: lane_t; s: slot_t; k: kind_t do
+  rule "PDU arrives"
+    environment_on & may_arrive(l, s, k) & (banks_done | !bank_work())
+  ==>
+  begin
+    cycle(1, l, s, k);
+  end;
+
+  rule "PDU arrives behind the PDU before"
+    environment_on & may_follow(l, s) & may_arrive(l, s, k) & (banks_done | !bank_work())
+  ==>
+  begin
+    cycle(4, l, s, k);
+  end;
+end;
+
+ruleset l: lane_t; s: slot_t do
+  rule "post arrives"
+    environment_on & isundefined(post.slot) & host_free[s] & (banks_done | !bank_work())
+  ==>
+  begin
+    cycle(2, l, s, DATA);
+  end;
+end;
+
+rule "completion engine takes an event"
+  environment_on & evq_count > 0 & (banks_done | !bank_work())
+==>
+begin
+  cycle(3, 0, 0, DATA);
+end;
+
+ruleset s: slot_t do
+  rule "firmware writes a context"
+    DIRECT_COMMITS & environment_on & !firmware_used & isundefined(firmware_slot)
+    & in_use(ctx[s].state) & ctx[s].queue = 0
+    & exists j: window_t do occupied(0, j) & lane[0].pdu[j].slot = s endexists
     & (banks_done | !bank_work())
   ==>
   begin
-    -- lanes: turns, sweep requests after every earlier commit has answered
-    for x: lane_t do
-      lane_turn(x);
-      if lane[x].sweep & !lane[x].event & !commits_in_flight(x)
-         & !exists f: fifo_index_t do f < sweep_count & sweep_fifo[f] = x endexists then
-        sweep_fifo[sweep_count] := x;
-        sweep_count := sweep_count + 1;
-        lane[x].sweep := false;
-      endif;
-    endfor;
-
-    -- event queue: the chain unit first, then the lanes
-    if unit.step = S_EVENT & unit.event = E_ABORT & evq_count = EVQ_DEPTH then
-      cover "sweep waits on a full event queue" true;
-    endif;
-    if unit.step = S_EVENT & evq_count < EVQ_DEPTH then
-      unit_push_event();
-    endif;
-    for x: lane_t do
-      if lane[x].event & evq_count < EVQ_DEPTH then
-        evq_count := evq_count + 1;
-        lane[x].event := false;
-      endif;
-    endfor;
-
-    -- chain unit takes a job, in arrival order
-    if unit.step = S_IDLE then
-      if !isundefined(post.slot) & (post_first | sweep_count = 0) then
-        unit_take_post();
-      elsif sweep_count > 0 then
-        unit_take_sweep();
-      endif;
-    endif;
-
-    -- environment
-    switch action
-    case 1:
-      arrive(l, s, k);
-    case 2:
-      host_free[s] := false;
-      post.queue := l;
-      post.slot := s;
-      post_first := sweep_count = 0;
-    case 3:
-      evq_count := evq_count - 1;
-    else
-    endswitch;
-    if !environment_on & evq_count > 0 then
-      evq_count := evq_count - 1;
-    endif;
-
-    for x: lane_t do
-      lane_compact(x);
-    endfor;
-    banks_done := false;
+    cycle(5, 0, s, DATA);
   end;
 end;
 
