@@ -28,7 +28,7 @@ lock:
 SIGNOFF_CI = $(BUILD)/signoff_ci
 CI_CHECKS ?= lock,design,bench
 
-ci: ci-signoff ci-pve_lane ci-floorplan equivalence-pve_lane equivalence-pve_top ci-early check-withdrawn test-withdrawn
+ci: ci-signoff bench ci-pve_lane ci-floorplan equivalence-pve_lane equivalence-pve_top ci-early check-withdrawn test-withdrawn
 
 ci-signoff:
 	signoff run signoff/pve_lane.toml --only $(CI_CHECKS) -j 4 --out $(SIGNOFF_CI)/pve_lane

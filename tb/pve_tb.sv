@@ -2343,6 +2343,22 @@ module pve_tb;
         end
         wait_quiet(20000, "after closing the commands");
       end
+      // One command's C2HData across 8 KiB, back to back, so that the offset
+      // that a PDU with no lookup takes from the PDU before carries into bit 13
+      begin
+        cmd_rec across;
+        int start_failures = failures;
+        post_new(across, 1, 70, 1130, 0);
+        send_data(across, 8190);
+        for (int i = 0; i < 6; i++) begin
+          send_data(across, 3 + i);
+        end
+        send_capsule(across);
+        wait_ended(across, 100000);
+        wait_lane_drained(1);
+        check("one_command_run_across_8kib", failures == start_failures, $sformatf("offset %0d", across.offset));
+      end
+
       // A lane returns to a slot while its own commit to that slot is still in
       // flight, with other PDUs between (no skipped lookup). The four lanes'
       // commands share banks so that lookups and commits meet at the banks.
