@@ -21,7 +21,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 global_route -start_incremental
 # Only what misses is mended, so that the round stays small.
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin 0 {*}$hold_repair_options
 set unchanged {}
 dict for {name master} $masters {
     set inst [$block findInst $name]
