@@ -22,17 +22,18 @@ help:
 lock:
 	signoff lock
 
-# checks of every landing: sources and bench at both levels, the lane
-# through global placement with its gates, equivalence of that netlist,
-# the constraints of both levels, and the floorplan and scan targets
+# checks of every landing: sources, bench, coverage and mutants at both
+# levels (coverage since RTL freeze), the bench with the direct-write checker,
+# the lane through global placement with its gates, equivalence of that
+# netlist, the constraints of both levels, and the floorplan and scan targets
 SIGNOFF_CI = $(BUILD)/signoff_ci
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: ci-signoff bench ci-pve_lane ci-floorplan equivalence-pve_lane equivalence-pve_top ci-early check-withdrawn test-withdrawn
 
 ci-signoff:
-	signoff run signoff/pve_lane.toml --only $(CI_CHECKS) -j 4 --out $(SIGNOFF_CI)/pve_lane
-	signoff run signoff/pve_top.toml --only $(CI_CHECKS) -j 4 --out $(SIGNOFF_CI)/pve_top
+	signoff run signoff/pve_lane.toml --only $(CI_CHECKS) -j 8 --out $(SIGNOFF_CI)/pve_lane
+	signoff run signoff/pve_top.toml --only $(CI_CHECKS) -j 8 --out $(SIGNOFF_CI)/pve_top
 
 # the floorplan and scan targets hold on the legal placement
 ci-floorplan: check-floorplan-pve_lane
