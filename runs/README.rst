@@ -164,3 +164,69 @@ page.
      - 0
      - -
      - -
+   * - r06
+     - cb674f0
+     - pve_lane
+     - layout to GDS, direct commits, frozen outline
+     - +9.7
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 51,181
+     - 8,589
+   * - r06
+     - cb674f0
+     - pve_top
+     - layout to GDS, direct commits, frozen outline
+     - +8.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 60,033
+     - 7,176
+   * - s05
+     - cb674f0
+     - pve_lane
+     - sign-off, FAIL (26 passed; mutants 25 of 30)
+     - +12.5
+     - 0
+     - +5.6
+     - -
+     - 0
+     - 51,181
+     - 8,589
+   * - s06
+     - cb674f0
+     - pve_top
+     - sign-off, FAIL (28 passed; record on a stale open row, levels open)
+     - +16.0
+     - 0
+     - +8.4
+     - -
+     - 0
+     - 60,033
+     - 7,176
+   * - s07
+     - cb674f0
+     - pve_lane
+     - sign-off, PASS (27 passed)
+     - +12.5
+     - 0
+     - +5.6
+     - -
+     - 0
+     - 51,181
+     - 8,589
+   * - s08
+     - cb674f0
+     - pve_top
+     - sign-off, PASS (29 passed)
+     - +16.0
+     - 0
+     - +8.4
+     - -
+     - 0
+     - 60,033
+     - 7,176

@@ -11,46 +11,70 @@ and a top (`pve_top`) that owns the 2,048 shared command contexts.
 
 ![pve_top after routing](doc/pve_top.png)
 
-**Status: not signed off.** Both levels are routed to GDS and have had
-whole runs of the sign-off command, `signoff`, which is the project's
-sign-off. The lane's latest run (s03) reads SIGNOFF OPEN: 23 checks pass and
-all that fails is on the open list. Timing, DRC, LVS, routing, crossings and
-equivalence pass at both levels. The open items are listed in
-`signoff/pending`:
+**Status: SIGNOFF PASS at both levels.** The RTL is frozen, and the block
+outline with it. Both levels were built to GDS by `make` on the frozen RTL
+and run whole by the sign-off command, `signoff`, which is the project's
+sign-off: the lane's run (s07) and then the top's (s08) read SIGNOFF PASS,
+the top's `levels` check included. The project's own checks (scan shift
+through every chain, four-state reset, flat timing across the hierarchy, the
+targets that the command does not measure and the withdrawn macro) pass on
+the same layouts, and `signoff/pending` is empty. `make signoff`, which does
+all of this from a clean checkout in one command, has not yet been run as one
+command on this RTL: its steps were run one by one on the layouts that make
+built.
 
-- Same-bank CapsuleResps of different slots on one lane take 2.375 cycles a
-  PDU in the bench (3.000 sustained) against 2.0. Each one costs its
-  single-port bank a lookup and a two-cycle change, so the plan's banking
-  cannot meet the rate when one bank is kept busy. That failing bench run
-  also stops gate simulation of that run, coverage and mutants.
-- The top's static IR drop is 3.35% (VSS) and 3.09% (VDD), against its 2.0%
-  share. The worst points are in the lanes.
-- The top's sign-off stays open while the lane's own run is not a PASS.
+The RTL froze after one architecture change: direct commits, which let a
+lane commit write its command context without a read while its view of the
+word is current. They were reviewed, model-checked and tested before the
+layouts were redone (design review R3-2 and D-1 to D-5), and they bring
+same-bank headers-only CapsuleResps to one PDU every two cycles.
+
+The proposed block outline, derived in the plan from the lane's area at 56%
+utilisation, the top column and the 8 um channels, is a die of 278.64 x
+451.98 um (1 : 1.62), 125,941 um2, which the limits can carry as the goal on
+`die_area_um2`.
+
+Still open or only estimated:
+
+- `make signoff` as one command from a clean checkout (above).
+- The outline's goal is proposed here and not yet in the limits.
+- Timing, power and IR figures that touch the SRAMs rest on their typical-only
+  views with a 10% derate, so they are estimates.
+- The bench's direct-write checker runs on the RTL only (`make bench`, CI);
+  the sign-off bench looks at the ports alone and the netlist runs do without it.
+- A run of one command's C2HData keeps the direct path for 32 to 63 cycles
+  after its lookup and then commits by read-modify-write, which still holds
+  the lane's rate while nothing else needs the bank.
+- Eight mutants of the lane's draws and six of the top's survive within the
+  bars, with no test that catches them yet (listed in the runs' reports).
 
 ## Targets and results
 
-Figures come from the sign-off runs s01 and s03 (lane) and s02 (top), made on
-the layouts of commit `bb3bcf6` with the configurations of commit `57b6f20`. The bench figures come from the workload run.
-Every run is recorded in `runs/`.
+Figures come from the sign-off runs s07 (lane) and s08 (top), made on the
+layouts of commit `cb674f0` with the configurations of commit `c787dde`, and
+from the project's own checks on the same layouts. The bench figures come
+from the workload run. Every run is recorded in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | lane +16.5 ps, top +14.4 ps (top timed by the lane's views) | s01, s02 |
-| hold | at FF | lane +8.2 ps, top +9.0 ps | s01, s02 |
-| flat timing | across the hierarchy | +11.3 ps setup at SS, +8.0 ps hold at FF | f01 |
+| core clock, setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | lane +12.5 ps, top +16.0 ps (top timed by the lane's views) | s07, s08 |
+| hold | at FF (and SS) | lane +5.6 ps, top +8.4 ps | s07, s08 |
+| flat timing | across the hierarchy | +10.8 ps setup at SS, +5.2 ps hold at FF | own check |
 | lane intake | 140.8 Gb/s | 140.81 Gb/s (`lane_gbps`) | bench workload |
-| headers-only PDU | every 2 cycles per lane | 2.000 (`header_pdu_cycles`), and 2.000 on four lanes with random slots; same bank 2.375 (open) | bench workload, headers |
+| headers-only PDU | every 2 cycles per lane | 2.000 (`header_pdu_cycles`), same bank included | bench workload, headers |
 | uncontended lookup | at most 5 cycles | 5 cycles (`lookup_cycles`) | bench workload |
-| cells, lane | 26,000 planned | 38,197 at synthesis, 48,002 placed | s01 |
-| cells, top own | 17,000 planned | 21,135 at synthesis, 43,909 placed | s02 |
-| block | about 121,000 cells, 37 macros | 173,923 cells, 37 macros, no 256x64 | s02 |
+| coverage | 90% of lines and branches | lane 99.7% / 99.6%, top 99.3% / 99.1% | s07, s08 |
+| mutants | 26 of 30, 14 of 20 in control | lane 26 of 30, 16 of 20; top 28 of 30, 16 of 20 | s07, s08 |
+| cells, lane | 26,000 planned | 40,961 at synthesis, 51,181 placed | s07 |
+| cells, top own | 17,000 planned | 29,775 at synthesis, 60,033 placed | s08 |
+| block | about 121,000 cells, 37 macros | 193,593 cells at synthesis, 37 macros, no 256x64 | s08 |
 | `EVQ_DEPTH` | 8 to 32, nearest the estimate | 8 | r01 |
-| lane utilisation | 56% | core sized at 56% of the synthesised area; 67.3% after the tree and repair | s01 |
-| outline | portrait, about 1 : 1.6 | 274.9 x 441.2 um, 1 : 1.61 | s02 |
-| channels | at most 12 um | 8.06 um | own check |
-| SLVT share | at most 28% per level | lane 10.2%, top 21.8% | r04, r05 |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.68%, top 3.35% (open) | s01, s02 |
-| DRC, LVS, routing | clean | 0 violations at both levels | s01, s02 |
+| lane utilisation | 56% | core sized at 56% of the frozen netlist; 66.8% after the tree and repair | own check |
+| outline | portrait, about 1 : 1.6 | 278.64 x 451.98 um, 1 : 1.62 | s08 |
+| channels | at most 12 um | 8.10 um | own check |
+| SLVT share | at most 28% per level | lane 5.3%, top 27.4% | own check |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.48%, top 1.52% (fed from a 43.2 um bump array) | s07, s08 |
+| DRC, LVS, routing | clean | 0 violations at both levels | s07, s08 |
 
 ## Using it
 
@@ -61,8 +85,8 @@ listed in `tools/README.rst`. Everything builds into `build/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sources and bench at both levels, the lane through placement with its gates, equivalence, constraints, floorplan and withdrawn-macro checks |
-| `make bench` | the twelve bench runs on the RTL |
+| `make ci` | the test command: sources, bench, coverage and mutants at both levels, the bench with its direct-write checker, the lane through placement with its gates, equivalence, constraints, floorplan and withdrawn-macro checks |
+| `make bench` | the twelve bench runs on the RTL, with the direct-write checker |
 | `make model` | the protocol model check (outside CI) |
 | `make handoff` | both levels to GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off of both levels and the project's own checks |
