@@ -230,3 +230,14 @@ page.
      - 0
      - 60,033
      - 7,176
+   * - s09
+     - db28bca
+     - both
+     - make signoff from a clean checkout: lane PASS (28), top PASS (30), own checks PASS
+     - +16.0
+     - 0
+     - +8.4
+     - -
+     - 0
+     - 60,033
+     - 7,176

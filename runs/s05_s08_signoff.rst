@@ -56,3 +56,9 @@ condition, the input register's load enable, bit 17 of the data digest's
 last-beat compare and a condition of the lookup counts in the commit table),
 and four of its control draw. They stay within the bars and have no test
 yet.
+
+s09: ``make signoff`` in a clean clone of commit ``db28bca`` rebuilt both
+levels to GDS, ECO stage and hand-off included, and ran the command on each
+level and then the project's own checks. Both levels read SIGNOFF PASS (lane
+28 checks, top 30, ``record`` within 2% of the recorded figures), every own
+check passed, and no tracked file changed (the feed points came out the same).

@@ -18,10 +18,10 @@ sign-off: the lane's run (s07) and then the top's (s08) read SIGNOFF PASS,
 the top's `levels` check included. The project's own checks (scan shift
 through every chain, four-state reset, flat timing across the hierarchy, the
 targets that the command does not measure and the withdrawn macro) pass on
-the same layouts, and `signoff/pending` is empty. `make signoff`, which does
-all of this from a clean checkout in one command, has not yet been run as one
-command on this RTL: its steps were run one by one on the layouts that make
-built.
+the same layouts, and `signoff/pending` is empty. `make signoff` from a
+clean checkout of commit `db28bca` then rebuilt both levels and gave the same
+verdicts (SIGNOFF PASS, lane 28 and top 30 checks, `record` included) with
+every own check passing.
 
 The RTL froze after one architecture change: direct commits, which let a
 lane commit write its command context without a read while its view of the
@@ -36,7 +36,6 @@ utilisation, the top column and the 8 um channels, is a die of 278.64 x
 
 Still open or only estimated:
 
-- `make signoff` as one command from a clean checkout (above).
 - The outline's goal is proposed here and not yet in the limits.
 - Timing, power and IR figures that touch the SRAMs rest on their typical-only
   views with a 10% derate, so they are estimates.
