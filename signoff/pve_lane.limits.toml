@@ -27,3 +27,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.010, 0.025]
+
+[[goal]]
+figure = "die_area_um2"            # lane outline fixed at RTL freeze: 169.668 x 106.380 um
+max = 18050

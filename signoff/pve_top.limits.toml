@@ -92,3 +92,7 @@ max = 2.0
 [[goal]]
 figure = "bench_lookup_cycles"     # longest uncontended command lookup
 max = 5
+
+[[goal]]
+figure = "die_area_um2"            # block outline fixed at RTL freeze: 278.64 x 451.98 um, 1 : 1.62
+max = 125941
