@@ -105,10 +105,12 @@ ci-$(1): $$($(1)_DIR)/6_global_place.odb
 check-floorplan-$(1): $$($(1)_DIR)/7_place_repair.odb
 	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_DIR) SDC=constraints/$(1).func.sdc \
 		IN_DB=$$< $$(PNR_RUN) scripts/check_floorplan.tcl
-congestion-$(1): $$($(1)_DIR)/7_place_repair.odb
+# the first global-route pass on the database that the route stage reads
+congestion-$(1): $$($(1)_DIR)/8_cts.odb
 	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_DIR) SDC=constraints/$(1).func.sdc \
 		IN_DB=$$< $$(PNR_RUN) flow/congestion.tcl > $$($(1)_DIR)/logs/congestion.log 2>&1
 	@grep -A12 "Final congestion" $$($(1)_DIR)/logs/congestion.log
+	@sed -n '/^congestion map/,$$$$p' $$($(1)_DIR)/logs/congestion.log
 picture-place-$(1): $$($(1)_DIR)/7_place_repair.odb
 	@mkdir -p $$($(1)_DIR)/pictures
 	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_DIR) IN_DEF=$$($(1)_DIR)/7_place_repair.def \
@@ -162,6 +164,17 @@ $$($(1)_DIR)/views/$(1).lef: $$(call hashes,flow/views.tcl $(FLOW_COMMON) constr
 $$(addprefix $$($(1)_DIR)/views/$(1)_,$$(addsuffix .lib,$(CORNER_NAMES))): $$($(1)_DIR)/views/$(1).lef ;
 views-$(1): $$($(1)_DIR)/views/$(1).lef
 
+# the same from the global placement, for early checks above this level
+$$($(1)_DIR)/placed_views/$(1).lef: $$(call hashes,flow/placed_views.tcl $(FLOW_COMMON) constraints/$(1).model.sdc $$($(1)_DIR)/6_global_place.odb)
+	@mkdir -p $$($(1)_DIR)/placed_views $$($(1)_DIR)/logs
+	for corner in $(CORNER_NAMES); do \
+	    LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_DIR) SDC=constraints/$(1).model.sdc \
+		CORNERS=$$$$corner IN_DB=$$($(1)_DIR)/6_global_place.odb \
+		$$(PNR_RUN) flow/placed_views.tcl -log $$($(1)_DIR)/logs/placed_views_$$$$corner.log > /dev/null 2>&1 \
+		|| { tail -20 $$($(1)_DIR)/logs/placed_views_$$$$corner.log; exit 1; }; \
+	done
+placed-views-$(1): $$($(1)_DIR)/placed_views/$(1).lef
+
 # GDS of the level, with the GDS of its hardened blocks merged in
 $$($(1)_DIR)/$(1).gds: $$(call hashes,tools/write_gds.tcl flow/merge_gds.py $(FLOW_COMMON) $$($(1)_DIR)/11_finish.odb \
 		$$(foreach block,$$($(1)_BLACK_BOXES),$(BUILD)/$$(block)/$$(block).gds))
@@ -181,6 +194,13 @@ $$($(1)_DIR)/pictures/$(1).png: $$(call hashes,flow/picture.tcl $$($(1)_DIR)/11_
 		|| { tail -20 $$($(1)_DIR)/logs/picture.log; exit 1; }
 picture-$(1): $$($(1)_DIR)/pictures/$(1).png
 
+# routed cells by class, against the synthesized netlist
+cell-classes-$(1): $$($(1)_DIR)/11_finish.odb
+	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_DIR) SDC=constraints/$(1).func.sdc \
+		IN_DB=$$< NETLIST=$$($(1)_DIR)/synth/synth.v $$(PNR_RUN) flow/cell_classes.tcl \
+		-log $$($(1)_DIR)/logs/cell_classes.log > /dev/null 2>&1 || { tail -20 $$($(1)_DIR)/logs/cell_classes.log; exit 1; }
+	@sed -n '/^class/,$$$$p' $$($(1)_DIR)/logs/cell_classes.log | tee $$($(1)_DIR)/reports/cell_classes.rpt
+
 # constraints of each mode, written flat against the final clock tree
 $(BUILD)/handoff/$(1)/$(1).%.sdc: $$(call hashes,flow/write_sdc.tcl $(FLOW_COMMON) constraints/$(1).%.sdc $$($(1)_DIR)/11_finish.odb)
 	@mkdir -p $$(dir $$@)
@@ -199,7 +219,7 @@ handoff-$(1): $$($(1)_DIR)/$(1).gds $$($(1)_DIR)/views/$(1).lef $$($(1)_DIR)/pic
 	    cp $$($(1)_DIR)/11_finish_$$$$corner.spef $(BUILD)/handoff/$(1)/$(1)_$$$$corner.spef; \
 	done
 
-.PHONY: cts-$(1) route-$(1) finish-$(1) eco-$(1) views-$(1) gds-$(1) picture-$(1) handoff-$(1)
+.PHONY: cts-$(1) route-$(1) finish-$(1) eco-$(1) views-$(1) placed-views-$(1) gds-$(1) picture-$(1) cell-classes-$(1) handoff-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_routing,$(level))))
 
@@ -218,3 +238,4 @@ power-sources: $(pve_top_DIR)/4_pdn.odb
 		|| { tail -20 $(pve_top_DIR)/logs/power_sources.log; exit 1; }
 	@head -3 signoff/pve_top.sources.toml
 .PHONY: power-sources
+include flow/read_paths.mk

@@ -16,6 +16,30 @@ source flow/report_timing.tcl
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Setup repair takes SLVT first, also where a larger or better placed LVT cell
+# would do. Where a level's settings ask for it, SLVT cells with slack to spare
+# go back to LVT, and setup is repaired again without SLVT.
+if {[info exists slvt_recovery_slack]} {
+    set recovered 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_SL$} $master -> stem]} continue
+        set slack 1e9
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set pin_slack [get_property [sta::find_pin [$iterm getName]] slack_max]
+            if {$pin_slack ne "" && $pin_slack < $slack} { set slack $pin_slack }
+        }
+        if {$slack > $slvt_recovery_slack && [[ord::get_db] findMaster ${stem}_L] ne "NULL"} {
+            replace_cell [$inst getName] ${stem}_L
+            incr recovered
+        }
+    }
+    puts "SLVT cells back to LVT: $recovered"
+    set_dont_use *_ASAP7_75t_SL
+    repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/reports/global_route_congestion.rpt

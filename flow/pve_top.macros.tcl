@@ -39,6 +39,18 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 set column_x0 [expr {$x + $lane_width + $lane_channel}]
 
+# The channels between lanes take no logic. Left open, the placer spread the
+# crossbar up to 95 um west into the middle channel, and the first global-route
+# pass overflowed where those wires met the lane pins at the channels' mouths.
+# The blockages are soft, so that the rows keep their taps and repair may still
+# buffer there.
+for {set lane 0} {$lane < 3} {incr lane} {
+    set north [[dict get $lanes $lane] getBBox]
+    set south [[dict get $lanes [expr {$lane + 1}]] getBBox]
+    set channel [odb::dbBlockage_create $block [$north xMin] [$south yMax] [$north xMax] [$north yMin]]
+    $channel setSoft
+}
+
 # bank stacks, banks 0 to 7 west and 8 to 15 east, north to south
 lassign [size_of [dict get $banks 0]] bank_width bank_height
 set pitch [expr {($core_y1 - $core_y0) / 8.0}]

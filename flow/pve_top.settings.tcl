@@ -81,6 +81,9 @@ set clock_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 # sign-off read them 6 ps below the layout's own timing.
 set setup_margin 10
 set hold_margin 10
+# SLVT cells with more setup slack than this (ps) after repair at global route
+# go back to LVT
+set slvt_recovery_slack 30
 
 # fill
 # fillers of every Vt, so that each gap can take its neighbours' implant
