@@ -44,10 +44,13 @@ ci-early: $(pve_lane_DIR)/6_global_place.odb $(pve_top_DIR)/synth/synth.v views-
 
 .PHONY: ci-signoff ci-floorplan ci-early
 
-# README picture: the routed block, scaled down (generated, committed)
-readme-picture: picture-pve_top
-	convert $(pve_top_DIR)/pictures/pve_top.png -resize 480x doc/pve_top.png
-.PHONY: readme-picture
+# pictures of both routed levels for the documents, and a small one of the
+# block for the README (generated, committed)
+doc-pictures: picture-pve_top picture-pve_lane
+	convert $(pve_top_DIR)/pictures/pve_top.png -resize 900x doc/pve_top.png
+	convert $(pve_lane_DIR)/pictures/pve_lane.png -resize 900x doc/pve_lane.png
+	convert $(pve_top_DIR)/pictures/pve_top.png -resize 280x doc/pve_top_small.png
+.PHONY: doc-pictures
 
 # every level from the sources to GDS, the ECO stage included, then the
 # sign-off of the lane, of the top, and the project's own checks; the

@@ -9,7 +9,7 @@ outstanding commands. It is built in ASAP7 at 1.1 GHz on the SRAM release
 that withdraws the 256x64 macro: four identical lane partitions (`pve_lane`)
 and a top (`pve_top`) that owns the 2,048 shared command contexts.
 
-![pve_top after routing](doc/pve_top.png)
+![pve_top after routing](doc/pve_top_small.png)
 
 **Status: SIGNOFF PASS at both levels.** The RTL is frozen, and the block
 outline with it. Both levels were built to GDS by `make` on the frozen RTL
