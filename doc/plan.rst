@@ -304,6 +304,31 @@ and 29,741 of the top's own, 191,937 in all, with 37 macros. Each level's
 synthesised netlist stays within the sign-off limit of 1.5 times the figure
 in its limits (78,000 for the lane, 51,000 for the top).
 
+The counts above are of the synthesised netlist, the figure that the plan's
+estimates and the limits name. Layout adds cells of its own, and the table
+below counts the routed cells of each level by what made them (``make
+cell-classes-LEVEL``, run record r07). Taps, end caps and fill are left out
+of the standard cells, as in the run table.
+
+================================== ============ ============
+routed cells                       lane         top, own
+================================== ============ ============
+from synthesis (logic, flops,      39,429       27,837
+gates)
+clock tree buffers                 616          223
+port buffers                       672          1,465
+setup and slew repair buffers      3,654        24,003
+logic rebuilt by timing repair     1,703        4,225
+hold buffers                       5,106        1,635
+tie cells                          1            24
+standard cells                     51,181       59,412
+well taps and end caps             2,325        13,337
+================================== ============ ============
+
+At the top, repair on the long wires of the column and over the bank stacks
+doubles the count. In the lane, most hold buffers pad scan shift paths
+between neighbouring flops, not the SRAM inputs (run record r07).
+
 Block outline
 ~~~~~~~~~~~~~
 
