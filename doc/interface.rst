@@ -57,6 +57,8 @@ port                dir   width meaning
 =================== ===== ===== =================================================
 
 Descriptor fields (slot to flags) are 0 on beats other than the first.
+While ``dmaN_valid`` is low, the other ``dmaN_`` outputs carry no meaning
+and may hold any value.
 
 A forwarded C2HData leaves as ``ceil(DATAL/16)`` beats. Output beat ``j``
 holds data bytes ``16*j`` to ``16*j+15``, where data byte 0 is PDU byte PDO.

@@ -170,16 +170,19 @@ run                          covers
                              lanes of CapsuleResps at the headers-only rate (R2-6), four lanes
                              of CapsuleResps to distinct random slots over all 16 banks; then
                              the direct-commit stimulus below
-``+test=lookup``             uncontended lookups on each lane against LOOKUP_MAX, two-beat
-                             C2HData of one command on one lane and on four lanes (DR-2); a lane
-                             returning to a slot whose commit is still in flight, with offsets
-                             carrying past 8 KiB and digest failures, on one bank and on
-                             several, while firmware reads queue contexts and clears
-                             LOOKUP_MAX; a C2HData of more than 2 MiB with a bad digest; four
-                             lanes of commits crowding one bank
+``+test=lookup``             uncontended lookups on each lane against LOOKUP_MAX; round robin
+                             at each of the 16 banks (below); two-beat C2HData of one command
+                             on one lane and on four lanes (DR-2); a lane returning to a slot
+                             whose commit is still in flight, with offsets carrying past 8 KiB
+                             and digest failures, on one bank and on several, while firmware
+                             reads queue contexts and clears LOOKUP_MAX, and again in C2HData
+                             whose PDO lies 160 to 255 bytes into the PDU; a C2HData of more
+                             than 2 MiB with a good digest, then one with a bad digest at the
+                             offset past 2 MiB; four lanes of commits crowding one bank
 ``+test=errors``             every check of the table with quarantine, event, kept header,
                              sweep of active and failed commands with retired ones freed
-                             silently, later PDUs dropped and counted, posts refused while
+                             silently, later PDUs dropped and counted (the second of them a
+                             C2HData whose PDO lies 192 to 240 bytes in), posts refused while
                              quarantined, release, swept slots posted again; the order of
                              checks for PDUs with several faults; DATAO differing only above
                              bit 23; a 24-byte PDU on a queue with header digests; the command
@@ -189,8 +192,10 @@ run                          covers
                              of which the first names another queue's command (DR-5), C2HData
                              for a retired slot or a stale CID[15:11] (R2-4), a PDU right
                              behind one of the same command (skipped lookup) after a retire, an
-                             advance or with another CID[15:11], posts to an active, failed and
-                             retired slot (the port rule)
+                             advance or with another CID[15:11]; a PDU of another slot with
+                             the queue and CID[15:11] of the PDU right before it, its source
+                             pausing after the first beat, which must not take that PDU's view;
+                             posts to an active, failed and retired slot (the port rule)
 ``+test=ddgst``              a bad-DDGST C2HData followed at once by its CapsuleResp, with DMA
                              stalls of 0 and 100 cycles and the slot posted again at once
                              (DR-4); a digest error in the first of two C2HData (R2-1); SUCCESS
@@ -226,6 +231,20 @@ run                          covers
                              errors, fatal PDUs of random classes on a spare queue per lane,
                              refused posts and releases
 ============================ ===================================================================
+
+Every injected data digest error flips one bit of one byte drawn over the
+PDU's data and its DDGST, so that the error can sit in any beat of the PDU and
+at any bit of the beat. CRC32C finds every single-bit error, so the model
+gives each such PDU the code DDGST.
+
+The lookup run also checks the order in which a bank serves lookups that
+meet, which LOOKUP_MAX shows. For each bank and each lane, that lane looks up
+alone, and then the other three lanes each offer an R2T in the same cycle, so
+that their lookups reach the bank together. Exactly one of the three must read
+5, the lane served first. Under round robin the lane served first is the one
+that follows the lane that went alone, so the four rounds of a bank must give
+four different first lanes (``round_robin_bankN``). A fixed priority gives the
+same lane three times. The check assumes no order of the requesters.
 
 The direct-commit stimulus also runs alone as ``+test=direct``, which is not
 one of the sign-off entries, since the bench may have at most twelve.
@@ -370,18 +389,18 @@ Verilator:
 ==================== ========= ==================
 run                  direct    read-modify-write
 ==================== ========= ==================
-workload             2,940     2,221
-headers              1,322     340
-lookup               423       399
-errors               1,867     2,133
-cmdcheck             581       612
-ddgst                542       529
+workload             2,953     2,208
+headers              1,324     338
+lookup               578       396
+errors               2,017     2,413
+cmdcheck             695       704
+ddgst                546       525
 sweep                20        0
 chains               2,100     0
 queues               46        65
 registers            2         1
-resets               396       363
-random, seed 7       594       235
+resets               398       361
+random, seed 7       634       223
 ==================== ========= ==================
 
 In every run but resets, which resets the core in mid-traffic, the commits
@@ -430,82 +449,142 @@ Mutants and coverage
 --------------------
 
 Sign-off draws its mutants in ``pve_lane`` (the bench's ``dut.u_lane0``) and
-in ``pve_top``. It needs every run to pass with no mutant on, which the
-headers run does not, so we measured with a copy of the bench in which the
-two failing throughput checks of the headers run print their figure and do
-not fail. The repository's bench keeps them as checks.
+in ``pve_top``, 30 over all modules and 20 more in control logic, and counts
+a mutant as caught when a run fails or hangs. The first figure of each pair
+below is from the whole sign-off runs s07 (lane) and s08 (top), the second
+from the command's bench, coverage and mutant checks on the present bench,
+with the same draw.
 
 ========== ================ ================ ================ ================
 level      mutants, all     mutants, control lines            branches
            (bar 26 of 30)   (bar 14 of 20)   (bar 90%)        (bar 90%)
 ========== ================ ================ ================ ================
-pve_lane   24 of 30, then   15 of 20, then   99.7%            99.1%, then
-           26 of 30         16 of 20                          99.5%
-pve_top    24 of 30, then   16 of 20, then   99.3%            98.8%, then
-           28 of 30         15 of 20                          99.1%
+pve_lane   26, then 29      16, then 16      99.7%, then      99.6%, then
+           of 30            of 20            99.7%            99.1%
+pve_top    28, then 29      16, then 17      99.3%, then      99.1%, then
+           of 30            of 20            99.3%            98.9%
 ========== ================ ================ ================ ================
 
-These figures were measured on the bench and RTL before direct commits and
-were not measured again. The first figure of each pair is from the bench
-before the tests below were added, the second from the bench as it stood
-then, without the direct-commit stimulus. Between the two, the lane's
-command client was edited, which moved one control mutant of ``pve_top`` to
-another expression (it survives), so the control figures of the two are not
-of the same draw.
+Both branch figures fell by two branches that the runs of s07 and s08
+reached by chance and the present runs miss: a clear of LOOKUP_MAX in the
+cycle in which a lookup ends (``lane_ctl``), and a write to a queue context
+that waits while a PDU reads the same bank (``lane_qctx``). We take the cause
+to be that the new digest errors and PDUs draw the random stream
+differently, and no test aims at either.
 
-The tests that were added for survivors are these:
+Each kind of fault below was once left by a surviving mutant, and the
+command's mutant check counted that mutant as caught by the run named beside
+it once the test was in. The last six were also put by hand into a copy of
+the RTL, where the named test failed, while it passes on the RTL:
 
-============================================ ==================================================
-survivor                                     caught now by
-============================================ ==================================================
-header digest never failing in lane 0        errors: a header digest failure on a C2HData in
-                                             lane 0, with its command ID
-AHB decode of chain words aliasing CCTX      registers: command context and chain word of one
-                                             index written and read back
-lane event queue storing an event that it    ddgst: bursts of DDGST events with the event port
-also passes straight on                      held low
-first stage of the fabric reset synchroniser resets: a write at the first edge after the
-never reset                                  release must not be taken
-lane merge of an in-flight commit's state,   random and resets runs, whose stimulus changed
-and the register of the last PDU that named  with random bytes past PLEN in short PDUs and
-a command (lane level)                       noise on idle inputs
-============================================ ==================================================
+================================================ ==================================================
+fault                                            caught by
+================================================ ==================================================
+header digest never failing in lane 0            errors: a header digest failure on a C2HData in
+                                                 lane 0, with its command ID
+AHB decode of chain words aliasing CCTX          registers: command context and chain word of one
+                                                 index written and read back
+lane event queue storing an event that it        ddgst: bursts of DDGST events with the event port
+also passes straight on                          held low
+first stage of the fabric reset synchroniser     resets: a write at the first edge after the
+never reset                                      release must not be taken
+lane merge of an in-flight commit's state, and   random and resets runs, whose stimulus changed
+the register of the last PDU that named a        with random bytes past PLEN in short PDUs and
+command (lane level)                             noise on idle inputs
+bit 13 of the offset that a PDU with no lookup   lookup: one command's C2HData back to back across
+takes from the PDU before                        8 KiB
+bit 17 of the data digest's last-beat index      lookup: a C2HData of more than 2 MiB with a good
+                                                 digest (the run used to send it with a bad one,
+                                                 which the wrong beat count leaves bad)
+the slot of the last PDU that named a command    cmdcheck: a PDU of another slot with the same
+taken in cycles without a header, so that a      queue and CID[15:11], with a pause after its
+PDU skips its lookup on another command's view   first beat
+a commit in flight dropped from the lane's       lookup: revisited slots in C2HData with a far PDO,
+table before every lookup that read the old      whose match waits for the pad check
+word is matched
+the quarantine mark of lane 3 counted down in    errors: a C2HData with a far PDO right behind each
+every cycle, not at each verdict                 fatal PDU, which must be dropped
+a bank's round robin restarting from the first   lookup: round robin at each bank
+requester after an idle cycle
+================================================ ==================================================
 
-The revisited slots, the bank crowded with commits and the C2HData of more
-than 2 MiB (lookup run) were written for lane survivors that they did not
-catch on this draw.
+Mutant survivors
+~~~~~~~~~~~~~~~~
 
-Mutants that still survive, each answered by no test yet:
+These survivors of s07 and s08 have no test. For three of them no behaviour
+at the ports can differ:
 
-* Round-robin arbitration in one bank (``top_round_robin``). The change moves
-  which requester wins a cycle, and the bench checks outcomes, not cycles.
-* The receive register loading data or taking a first beat when no beat is
-  issued (``lane_rx``, two mutants), even with noise on idle inputs.
-* The poison bit of a beat leaving ``lane_tx`` from its skid register, in
-  lane 0, even with poisoned PDUs through random DMA stalls.
-* Four expressions of the lane's command client (``lane_cmd``: the merged
-  offset's bit 13, the count of in-flight entries, the use of the last commit
-  for a late lookup, the latest entry of a slot) and the reset value of its
-  mark count.
-* Back-pressure of the lane's commit queue and release queue when full
-  (``lane_cmd``, ``lane_outq``, ``lane_fifo``, four control mutants). Four lanes
-  crowding one bank with commits do not fill them.
-* ``cmd_ready`` timing in ``top_cmdin``, which the bench sees only through
-  the port rule.
+* The receive register of ``lane_rx`` loading in every cycle, not only when
+  a beat is issued. Its readers (header capture, data digest and delay line)
+  take it only in a cycle with ``beat_valid`` high, and ``beat_valid`` is
+  high exactly when a beat was issued in the cycle before, when both load the
+  same beat. The register differs only while ``beat_valid`` is low, and
+  nothing reads it then.
+* The release queue of ``lane_cmd`` never reporting full. A token is written
+  for a PDU that has been issued and has not left, and read when it leaves,
+  and while a PDU waits for its token the queue holds fewer tokens than PDUs
+  in flight. The receive side stops issuing at 15 PDUs in flight and the queue
+  has 15 entries, so it is never full when a token is written.
+* The post register of ``top_cmdin`` held for one more cycle after the chain
+  unit takes the post (``~post_take`` inverted). ``cmd_ready`` is high only
+  when the chain unit will be idle with no job waiting, so a post is always
+  taken in its first cycle and the register's hold never acts. The fault only
+  keeps ``post_valid`` high in the next cycle, in which the chain unit is busy
+  with that post and ignores it, and ``cmd_ready`` is low then anyway.
+
+Two change only which path a commit takes, which the specification says no
+port shows:
+
+* The age of the last verdict's view stuck old (``lane_cmd``). A PDU uses
+  that view only when its match ran beside the verdict before it and names
+  the same slot without having skipped its lookup. A PDU right behind one of
+  the same command skips its lookup, so such a PDU can commit only after
+  firmware changed the word in between, and then its change count is stale
+  and the commit reads the word anyway.
+* The age of a looked-up word that waits for its verdict not restarted when
+  the word is written (``lane_cmd``, lane 3). A waiting word can only seem
+  older than it is, so some direct commits become read-modify-writes with
+  the same outcome. The same-bank headers-only streams, whose rate needs
+  direct commits, take their words straight from the response register, and
+  no target covers the streams whose words wait.
+
+Three change only timing, in cases for which the specification gives no
+rate or latency (the first item holds two of them):
+
+* The direct entry of ``lane_outq`` turned off in front of the commit port,
+  so that every commit leaves a cycle later, and the hold for the lane's own
+  lookup ignored when the queue refills the register. The second lets a
+  queued commit take a bank just ahead of the lane's own lookup, which makes
+  that lookup longer. The specification bounds only an uncontended lookup.
+* Every beat, not only a first beat, waiting for the PDU credits of
+  ``lane_rx`` (lane 2). ``rx2_ready`` then falls in some cycles while 15 PDUs
+  or 12 verdicts are pending, which happens only while the DMA or a bank
+  holds the lane back. Every beat still arrives.
+
+One changes an output where the specification leaves it open:
+
+* ``dma0_poison`` cleared when the output register of ``lane_tx`` empties,
+  where the RTL keeps the last beat's value. It changes the port only while
+  ``dma0_valid`` is low, where a stream's payload has no meaning. The bench
+  judges the payload only with ``valid`` high, and a check that asked for
+  poison 0 while ``valid`` is low would fail the RTL.
 
 Coverage leaves unreached a firmware queue-context access that must wait for
-the context table (``lane_ctl``), a chain unit branch on an empty chain word
-and one on a pending event (``top_chain``), and four case defaults that no
-input reaches.
+the context table (``lane_ctl``), the two branches above, a chain unit branch
+on an empty chain word and one on a pending event (``top_chain``), and four
+case defaults that no input reaches.
 
 What is not covered
 -------------------
 
 * Scan shift and ``test_mode``. They are held at 0 here, and the shift
   simulation is a separate script.
-* Timing of the event queue's round robin, of the crossbar's arbitration and
-  of commits against lookups. The bench checks the outcome of each, not the
-  cycle in which it happens.
+* Timing of the event queue's round robin, of the crossbar's arbitration
+  (other than the order of lanes' lookups meeting at a bank, which LOOKUP_MAX
+  shows) and of commits against lookups. The bench checks the outcome of
+  each, not the cycle in which it happens.
+* The payload of a dma stream while its ``valid`` is low, which the
+  specification leaves open.
 * A post racing a sweep of the same queue is checked only for consistency,
   since either outcome is allowed, and only for free slots.
 * Firmware writes to a context while a PDU of the same queue or command is

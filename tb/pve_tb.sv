@@ -873,9 +873,7 @@ module pve_tb;
         pdu = build_c2hdata(rng, rec.cid, rec.offset, length, choose_pdo(rec.lane, rec.qid, hd), hd, dd, last, success);
         rec.offset += length;
         if (dd && ddgst_error_percent > 0 && rng.chance(ddgst_error_percent)) begin
-          int position = pdu.get(3) + length;
-          pdu.put(position, pdu.get(position) ^ 8'h5A);
-          pdu.aim = CODE_DDGST;
+          corrupt_ddgst(pdu);
         end else begin
           pdu.aim = CODE_PASS;
         end
@@ -1763,8 +1761,11 @@ module pve_tb;
       return pdu;
     endfunction
 
+    // one bit flipped anywhere in the data or the digest, so that every beat
+    // of the PDU and every bit of a beat can carry the error
     function void corrupt_ddgst(pve_pdu pdu);
-      int position = pdu.b.size() - 4 + (rng.next() % 4);
+      int first = pdu.get(3);
+      int position = first + rng.range(0, pdu.le32(16) + 3);
       pdu.put(position, pdu.get(position) ^ (8'h01 << (rng.next() % 8)));
       pdu.aim = CODE_DDGST;
     endfunction
@@ -2296,6 +2297,67 @@ module pve_tb;
         wait_lane_drained(lane);
       end
 
+      // Round robin at each bank. One lane looks up alone, then the other
+      // three lanes' lookups reach the bank in the same cycle. The lane served
+      // first (LOOKUP_MAX 5) follows the lane that went alone, so it must be
+      // another lane for each of the four.
+      for (int bank = 0; bank < 16; bank++) begin
+        cmd_rec turn [4];
+        int served_first [4];
+        bit distinct = 1'b1;
+        for (int lane = 0; lane < 4; lane++) begin
+          post_new(turn[lane], lane, 70, 1664 + 16 * lane + bank, 1);
+        end
+        for (int alone = 0; alone < 4; alone++) begin
+          int fastest = 0;
+          served_first[alone] = -1;
+          for (int lane = 0; lane < 4; lane++) begin
+            if (lane != alone) begin
+              reg_write(addr_lane(lane, LOOKUP_MAX), 32'h0);
+            end
+          end
+          send(alone, 70, r2t_for(turn[alone]));
+          wait_lane_drained(alone);
+          wait_cycles(8);
+          for (int lane = 0; lane < 4; lane++) begin
+            if (lane != alone) begin
+              send(lane, 70, r2t_for(turn[lane]));
+            end
+          end
+          for (int lane = 0; lane < 4; lane++) begin
+            wait_lane_drained(lane);
+          end
+          for (int lane = 0; lane < 4; lane++) begin
+            bit [31:0] value;
+            if (lane == alone) begin
+              continue;
+            end
+            reg_read(addr_lane(lane, LOOKUP_MAX), value, "LOOKUP_MAX");
+            if (value == 5) begin
+              fastest++;
+              served_first[alone] = lane;
+            end
+          end
+          if (fastest != 1) begin
+            fail($sformatf("bank %0d after lane %0d alone: %0d of three colliding lookups read LOOKUP_MAX 5", bank, alone, fastest));
+          end
+        end
+        for (int alone = 0; alone < 4; alone++) begin
+          for (int other = 0; other < alone; other++) begin
+            if (served_first[alone] == served_first[other]) begin
+              distinct = 1'b0;
+            end
+          end
+        end
+        check($sformatf("round_robin_bank%0d", bank), distinct,
+              $sformatf("served first after lanes 0 to 3 alone: %0d %0d %0d %0d",
+                        served_first[0], served_first[1], served_first[2], served_first[3]));
+        for (int lane = 0; lane < 4; lane++) begin
+          send_capsule(turn[lane]);
+        end
+        wait_quiet(20000, "after round robin");
+      end
+
       // two-beat C2HData of one command, lane 0 alone, then all lanes
       for (int round = 0; round < 2; round++) begin
         slowest = 1.0e9;
@@ -2414,17 +2476,48 @@ module pve_tb;
               failures == start_failures);
       end
 
-      // a C2HData of more than 2 MiB with a bad data digest, so that the
-      // digest's beat count runs past 2^17
+      // A lane returns to a slot with its commit in flight, in a C2HData whose
+      // PDO lies far into the PDU, so that the match waits for the pad check
+      // well after the commit has been answered
+      begin
+        int start_failures = failures;
+        for (int lane = 0; lane < 4; lane++) begin
+          cmd_rec near;
+          cmd_rec between;
+          post_new(near, lane, 70, 1600 + 2 * lane, 0);
+          post_new(between, lane, 70, 1601 + 2 * lane, 0);
+          for (int i = 0; i < 6; i++) begin
+            pve_pdu pdu;
+            send_data(near, rng.range(1, 8));
+            send_data(between, rng.range(1, 8));
+            pdu = build_c2hdata(rng, near.cid, near.offset, rng.range(1, 16), rng.range(160, 255),
+                                1'b0, 1'b0, 1'b0, 1'b0);
+            pdu.aim = CODE_PASS;
+            pdu.tag = near.slot;
+            near.offset += pdu.le32(16);
+            send(lane, 70, pdu);
+          end
+          send_capsule(near);
+          send_capsule(between);
+        end
+        wait_quiet(30000, "after far PDOs");
+        check("revisit_slot_far_pdo", failures == start_failures);
+      end
+
+      // A C2HData of more than 2 MiB, so that the digest's beat count runs
+      // past 2^17. Its digest is good, since a wrong beat count would turn a
+      // good digest into a bad one but leave a bad one bad. A short PDU with a
+      // bad digest then fails the command at the offset past 2 MiB.
       begin
         cmd_rec big_command;
         int start_failures = failures;
         post_new(big_command, 0, 71, 1399, 0);
-        send_data(big_command, 32'h0020_0000 + rng.range(1, 4096), 1'b1, 1'b1, 1'b1);
+        send_data(big_command, 32'h0020_0000 + rng.range(1, 4096));
+        send_data(big_command, rng.range(1, 200), 1'b1, 1'b1, 1'b1);
         wait_ended(big_command, 300000);
         wait_lane_drained(0);
         pop_all_headers(0, "large_pdu");
-        check("ddgst_past_2mib", failures == start_failures, $sformatf("DATAL %0d", big_command.offset));
+        check("ddgst_past_2mib", failures == start_failures, $sformatf("offset %0d", big_command.offset));
       end
 
       // four lanes of two-beat C2HData of distinct commands, all in bank 3:
@@ -2749,12 +2842,15 @@ module pve_tb;
       sweep_start = cycle;
       send(lane, qid, bad);
 
-      // later PDUs of the queue are dropped
+      // later PDUs of the queue are dropped, the second with its PDO far into
+      // the PDU, so that its verdict waits for the pad check until well after
+      // the quarantine has landed
       after = capsule_for(a);
       after.aim = 100;
       send(lane, qid, after);
-      after = data_for(a, 24);
+      after = build_c2hdata(rng, a.cid, a.offset, rng.range(1, 64), 16 * rng.range(12, 15), hd, dd, 1'b0, 1'b0);
       after.aim = 100;
+      after.tag = a.slot;
       send(lane, qid, after);
       wait_delivered(after);
       if (bad.aim != CODE_DDGST) begin
@@ -2994,6 +3090,43 @@ module pve_tb;
         pop_all_headers(lane, "same_command");
         release_queue(global_queue);
         check($sformatf("same_command_%s_lane%0d", name, lane), failures == start_failures && y.ends == 1);
+      end
+
+      // A PDU of another slot with the queue and CID[15:11] of the PDU right
+      // before it names another command and must not take that PDU's view,
+      // also when its source pauses after the first beat
+      for (int round = 0; round < 8; round++) begin
+        int lane = round % 4;
+        bit retire_first = round[2];
+        cmd_rec w;
+        start_failures = failures;
+        set_queue(lane, 103, queue_word(1'b0, 1'b1, 2'd0));
+        y = make_command(lane, 103, take_slot(), 0);
+        w = make_command(lane, 103, take_slot(), 0);
+        w.cid[15:11] = y.cid[15:11];
+        post(y);
+        post(w);
+        if (retire_first) begin
+          send_capsule(y);
+          pdu = r2t_for(w);
+        end else begin
+          send_data(y, rng.range(20, 60));
+          pdu = build_c2hdata(rng, w.cid, w.offset, rng.range(1, 4), 24, 1'b0, 1'b1, 1'b0, 1'b0);
+          pdu.aim = CODE_PASS;
+          pdu.tag = w.slot;
+          w.offset += pdu.le32(16);
+        end
+        pdu.pause_before_last = rng.range(1, 3);
+        send(lane, 103, pdu);
+        if (!retire_first) begin
+          send_capsule(y);
+        end
+        send_capsule(w);
+        wait_ended(y);
+        wait_ended(w);
+        wait_lane_drained(lane);
+        check($sformatf("other_slot_same_key_%s_lane%0d", retire_first ? string'("after_capsule") : string'("after_data"), lane),
+              failures == start_failures && y.ends == 1 && w.ends == 1);
       end
 
       // port rule: a CID whose slot is live is refused, and the live command goes on
@@ -4723,7 +4856,7 @@ module pve_tb;
         "workload": limit_cycles = 150000;
         "headers": limit_cycles = 120000;
         "direct": limit_cycles = 80000;
-        "lookup": limit_cycles = 240000;
+        "lookup": limit_cycles = 300000;
         "errors": limit_cycles = 120000;
         "cmdcheck": limit_cycles = 40000;
         "ddgst": limit_cycles = 45000;
