@@ -201,32 +201,11 @@ cell-classes-$(1): $$($(1)_DIR)/11_finish.odb
 		-log $$($(1)_DIR)/logs/cell_classes.log > /dev/null 2>&1 || { tail -20 $$($(1)_DIR)/logs/cell_classes.log; exit 1; }
 	@sed -n '/^class/,$$$$p' $$($(1)_DIR)/logs/cell_classes.log | tee $$($(1)_DIR)/reports/cell_classes.rpt
 
-# constraints of each mode, written flat against the final clock tree
-$(BUILD)/handoff/$(1)/$(1).%.sdc: $$(call hashes,flow/write_sdc.tcl $(FLOW_COMMON) constraints/$(1).%.sdc $$($(1)_DIR)/11_finish.odb)
-	@mkdir -p $$(dir $$@)
-	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_DIR) SDC=constraints/$(1).$$*.sdc \
-		CLOCK_TREE_BUILT=1 IN_DB=$$($(1)_DIR)/11_finish.odb OUT_SDC=$$@ \
-		$$(PNR_RUN) flow/write_sdc.tcl -log $$($(1)_DIR)/logs/sdc_$$*.log > /dev/null 2>&1 \
-		|| { tail -20 $$($(1)_DIR)/logs/sdc_$$*.log; exit 1; }
-
-handoff-$(1): $$($(1)_DIR)/$(1).gds $$($(1)_DIR)/views/$(1).lef $$($(1)_DIR)/pictures/$(1).png \
-		$$(foreach mode,$(MODES),$(BUILD)/handoff/$(1)/$(1).$$(mode).sdc)
-	@mkdir -p $(BUILD)/handoff/$(1)
-	cp $$($(1)_DIR)/$(1).gds $$($(1)_DIR)/views/$(1).lef $$($(1)_DIR)/pictures/$(1).png $(BUILD)/handoff/$(1)/
-	cp $$($(1)_DIR)/11_finish.v $(BUILD)/handoff/$(1)/$(1).v
-	for corner in $(CORNER_NAMES); do \
-	    cp $$($(1)_DIR)/views/$(1)_$$$$corner.lib $(BUILD)/handoff/$(1)/; \
-	    cp $$($(1)_DIR)/11_finish_$$$$corner.spef $(BUILD)/handoff/$(1)/$(1)_$$$$corner.spef; \
-	done
-
-.PHONY: cts-$(1) route-$(1) finish-$(1) eco-$(1) views-$(1) placed-views-$(1) gds-$(1) picture-$(1) cell-classes-$(1) handoff-$(1)
+.PHONY: cts-$(1) route-$(1) finish-$(1) eco-$(1) views-$(1) placed-views-$(1) gds-$(1) picture-$(1) cell-classes-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_routing,$(level))))
 
-# hand-off views of every level
-handoff: $(addprefix handoff-,$(LEVELS))
-	@ls -l $(addprefix $(BUILD)/handoff/,$(LEVELS))
-.PHONY: handoff
+include flow/handoff.mk
 
 # Feed points of the top's supply nets under the chip's bump array, written
 # into the sign-off configuration from the grid stage's database. The file is
