@@ -1,24 +1,218 @@
 Integration notes
 =================
 
-These notes are for the chip team that places two ASTRAGAL-PVE blocks, one
-per 400GbE port, and connects them to the receive TCP engine, the placement
-DMA, the transmit and completion engines and the fabric. The ports and
-registers themselves are specified in the interface specification.
+ASTRAGAL-PVE is one hard block of 278.64 x 451.98 um that the chip places
+twice, once per 400GbE port. Each copy sits between the receive TCP engine on
+its west side and the placement DMA on its east side, with the transmit and
+completion engines and the fabric to the north. Its ports and registers are
+specified in *Interface of ASTRAGAL-PVE*. These notes give what the chip team
+needs to place, power, clock and test it, and the contracts that the
+neighbours must keep.
 
-Clocks and resets
------------------
+Figures below come from the sign-off runs s07 (lane) and s08 (top) and from
+the routed layouts of r06 that they signed off. Each table names its run.
 
-``core_clk`` must run at 1.1 GHz and ``fab_clk`` at up to 500 MHz, with no
-phase relation between them. Each reset must be held low for at least 16
-cycles of its own clock with that clock running. The resets may be asserted
-in either order and at any time. After a core reset the block clears its
-tables for about 2,060 core cycles and accepts no stream beat, post or
-core-side register access until then. Firmware should poll STATUS[0] before
-its first core-side access.
+Outline and pins
+----------------
 
-The scan ports take both clocks at 10 ns from their own ports, with
-``scan_en`` and ``test_mode`` high. In functional mode both are tied low.
+The outline is a rectangle with its origin at the south-west corner, placed
+in R0 so that each interface faces its neighbour. Inside, the four lanes are
+stacked from north (lane 0) to south (lane 3) along the west side, and the
+shared top column runs the full height along the east side. Each lane's
+streams are level with the lane.
+
+Every signal pin is 0.024 x 0.084 um, and the pins of a group stand on every
+second track, 0.096 um apart, in bit order from north to south (west and east
+edges) or from west to east (north edge).
+
+========================== ====== ====== ===== ===================================
+pins                       edge   layer  count span (um along the edge)
+========================== ====== ====== ===== ===================================
+``rx0_*``                  west   M4     145   y 390.78 to 404.60
+``rx1_*``                  west   M4     145   y 276.30 to 290.12
+``rx2_*``                  west   M4     145   y 161.82 to 175.64
+``rx3_*``                  west   M4     145   y 47.68 to 61.50
+``dma0_*``                 east   M4     193   y 388.48 to 406.91
+``dma1_*``                 east   M4     193   y 274.00 to 292.43
+``dma2_*``                 east   M4     193   y 159.52 to 177.95
+``dma3_*``                 east   M4     193   y 45.37 to 63.80
+clocks, resets, test, scan north  M5     46    x 216.11 to 220.43
+``cmd_*``                  north  M5     29    x 220.52 to 223.21
+``evt_*``                  north  M5     41    x 223.31 to 227.15
+``ahb_*``                  north  M5     106   x 227.24 to 237.32
+``VDD``, ``VSS``           top    M9     51    straps of 1.6 um over the full
+                                         each  height, 5.4 um apart a net
+========================== ====== ====== ===== ===================================
+
+Spans are from the routed layout of r06. The north pins run in this order:
+``core_clk``, ``core_rst_n``, ``fab_clk``, ``fab_rst_n``, ``test_mode``,
+``scan_en``, ``scan_in``, ``scan_out``, then the command, event and AHB
+groups.
+
+Layers
+------
+
+The block takes every layer from M1 to M9 over its whole outline, so the
+chip routes no signal across it and takes its wires round the block. Only the
+supply bumps land on it, on the M9 straps.
+
+========== ======================================================================
+layers     use inside the block
+========== ======================================================================
+M1 to M7   cells, macros, supply rails and signals. Signals route on M2 to M6
+           inside the lanes and on M2 to M7 in the top, which crosses the
+           lanes on M7 only.
+M8, M9     the supply mesh over the whole block, VDD and VSS straps in pairs,
+           1.6 um wide at 5.4 um a net. The M9 straps are the supply pins.
+========== ======================================================================
+
+Power
+-----
+
+The chip feeds the block from a bump array over it, and the drop analysis
+of the block assumes exactly that array. The bumps stand on a square grid of
+43.2 um, VDD and VSS alternating as on a checkerboard, and each lands on a
+21.6 um pad on the block's M9 straps. Counted from the south-west corner of
+the block, the pad centres are at x = 30.564 + 43.2 i (i = 0 to 5) and
+y = 31.590 + 43.2 j (j = 0 to 9), with VDD where i + j is even. That is 30
+pads of each rail. The array is centred on the die and moved 0.756 um west,
+so that every pad covers four M9 straps of its own net (the design plan,
+section Feed points). A coarser array or smaller pads give a larger drop than
+the table shows.
+
+The specification allows a static drop of 3% per rail inside the block,
+shared as 1.0% inside a lane and 2.0% from the pads to the lane pins and the
+top's cells. The two levels are analysed apart, so the block's figure is
+taken as their sum, which adds two worst points that lie in different places.
+The top's worst points are on the lanes' middle line, where its analysis
+draws each lane's current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - VDD
+     - VSS
+     - run
+   * - static drop inside a lane
+     - 1.0%
+     - 0.48% (3.4 mV)
+     - 0.46% (3.2 mV)
+     - s07
+   * - static drop from the pads to the lane pins and the top's cells
+     - 2.0%
+     - 1.52% (10.7 mV)
+     - 1.50% (10.5 mV)
+     - s08
+   * - static drop of the block, the sum of the two
+     - 3.0%
+     - 2.01%
+     - 1.96%
+     - s07, s08
+   * - power of the block at TT on the bench workload, each lane's 42.3 mW
+       included
+     -
+     - 253.9 mW
+     -
+     - s08
+
+Percentages are of the 0.7 V nominal supply. The block therefore leaves
+about 1.0% of its 3% unused on each rail. The drop that the chip takes before
+the pads (package, bumps and anything above M9) is not part of these figures
+and comes on top of them. At the power in the table each rail carries about
+0.36 A, or 12 mA a pad on average.
+
+Clocks
+------
+
+``core_clk`` must run at 1.1 GHz (909 ps) and ``fab_clk`` at up to 500 MHz
+(2.0 ns), with no phase relation between them. In scan shift both run at
+10 ns, each from its own pin. Each clock enters at its pin on the north edge,
+and the block's own tree carries it from there. The lanes take ``core_clk``
+through the top's tree to the clock pin on each lane's east edge, and then
+through the lane's own tree.
+
+The block's port budgets count from the mean clock arrival at the block's
+registers, not from the clock pin. The chip's registers that talk to the
+block must therefore be clocked at the block's insertion delay, which the
+table gives, so that both ends of a port path see the same edge. For example,
+a register of the TCP engine clocked 40 ps after the block's mean arrival
+keeps only 320 ps of the receive stream's 360 ps for its clock to output and
+wire, and one clocked 40 ps before it needs 40 ps more hold delay, because
+the minimum budgets are 0.
+
+====================== ========================== ======== ===================== ==================== ========= ====
+clock and registers    entry pin                  sinks    insertion delay (ps)  skew (ps)            port      run
+                                                           SS / TT / FF          SS / TT / FF         skew (ps)
+====================== ========================== ======== ===================== ==================== ========= ====
+``core_clk``, top      ``core_clk``, north edge   4,944    637 / 481 / 388       21.0 / 17.7 / 17.1   9.5       s08
+``core_clk``, lane     lane ``core_clk``, east    12,687   333 / 234 / 179       20.7 / 19.0 / 18.2   13.7      s07
+                       edge of each lane, from    a lane
+                       that pin
+``fab_clk``            ``fab_clk``, north edge    128      203 / 146 / 113       5.5 / 5.1 / 4.6      3.1       s08
+====================== ========================== ======== ===================== ==================== ========= ====
+
+Insertion delay is the mean arrival at the registers, midway between the
+early and late arrival. Skew is the spread between the earliest and the
+latest register. Port skew is the largest distance of a register on a port
+path from the mean, at SS. The top's figures count its own registers only.
+The lanes' registers are reached through the top's tree to each lane's pin
+and then through the lane's own tree.
+
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` are asynchronous inputs, each synchronised
+inside the block. Each must be held low for at least 16 cycles of its own
+clock with that clock running. Either may be asserted alone or both
+together, and no order between them is required. The testbench checks each
+reset alone and both together at that length. What each reset clears, when
+the ports take transfers again and how an AHB access in flight ends are given
+in *Interface of ASTRAGAL-PVE*, section Resets.
+
+After a core reset the block clears its tables for about 2,060 core cycles
+and accepts no stream beat, post or core-side register access until then.
+Firmware polls STATUS[0] before its first core-side access.
+
+Scan
+----
+
+Scan is full and stitched by placement. Chain ``n`` runs from ``scan_in[n]``
+to ``scan_out[n]``, 20 chains in all, and never mixes clocks. Every register
+is on a chain except the twelve flops of the top's synchronisers (both stages
+of the two reset synchronisers and of the bridge's four level synchronisers).
+The scan flops have an inverting output, so a chain may return its input
+inverted, as the last column shows.
+
+========================= ============ ========== ====== =======
+chain (pin bit)           runs through clock      length inverts
+========================= ============ ========== ====== =======
+``4*L``                   lane ``L``   core_clk   3,171  yes
+``4*L+1`` to ``4*L+3``    lane ``L``   core_clk   3,172  no
+16                        top          core_clk   1,646  no
+17, 18                    top          core_clk   1,647  yes
+19                        top          fab_clk    120    no
+========================= ============ ========== ====== =======
+
+Lengths and inversions are traced from the routed netlist of r06 by the
+scan shift check that ran with s07 and s08, which shifted a random pattern
+through every chain of that netlist and compared it at the far end. The
+longest chain needs 3,172 shift cycles, 31.7 us at 10 ns.
+
+================== ============================= ==============================
+pin                scan shift                    functional
+================== ============================= ==============================
+``scan_en``        1                             0
+``test_mode``      1 (clock gates held open)     0
+``core_clk``       10 ns, own pin                909 ps
+``fab_clk``        10 ns, own pin                2.0 ns
+``core_rst_n``     high in the shift check       as the chip drives it
+``fab_rst_n``      high in the shift check       as the chip drives it
+================== ============================= ==============================
+
+The scan pins are timed at 3.0 ns in and out in shift. Capture cycles were
+not timed as a mode of their own and no pattern generation was run.
 
 Contracts with the neighbours
 -----------------------------
@@ -42,35 +236,114 @@ Transmit engine
 
 Completion engine
   Drains the event queue. ABORT events complete commands that a sweep
-  ended; a DDGST event with SUCCESS in its detail completes a command that
-  finished with a data digest error. A stalled event queue stalls the sweep
-  and, once the lanes' own event buffers are full, the lanes' intake.
+  ended, and a DDGST event with SUCCESS in its detail completes a command
+  that finished with a data digest error. A stalled event queue stalls the
+  sweep and, once the lanes' own event buffers are full, the lanes' intake.
 
 Firmware
   Enables queues through their queue contexts, reads and frees quarantined
   headers, and releases a quarantined queue after its SWEEP_DONE by clearing
   the quarantined bit in the lane's queue context and in the chain table.
 
-Physical
---------
+Estimates
+---------
 
-The block is a portrait rectangle of about 1 : 1.6. The lane input streams
-enter on the west edge in lane order from north to south, the dma streams
-leave on the east edge in the same order, and the command, event, AHB,
-clock, reset and scan pins are on the north edge over the top column. The
-block routes on M1 to M7. M8 and M9 carry its power mesh, which the chip
-feeds from its bumps above the block.
+The SRAM macros have a typical Liberty view only. They are timed at every
+corner from that view with a 10% derate in place of the 5% on-chip
+variation, and their power is what that view and the specification's figures
+for the drop analysis give. These figures therefore rest on typical-only
+views and are estimates:
 
-The static drop of 2.0% a rail that the block's analysis meets assumes that
-the chip's bumps stand over the block on a 43.2 um grid with VDD and VSS
-alternating as a checkerboard, each on a 21.6 um pad on the block's M9
-straps, with the array centred on the block (the plan's feed points give the
-places). A coarser array or smaller pads give a larger drop, and the chip's
-own drop above M9 comes on top of the block's 3% a rail.
+- setup and hold slack on every path that starts or ends at an SRAM, which
+  includes the block's closest SRAM path, the write phase of a command
+  context bank (the memory plan, section Command contexts),
+- the SRAM arcs inside the block's slow and fast timing views,
+- the block's power and the static drop in the power table,
+- the clock arrival at the SRAM clock pins, which the clock table leaves out.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, the LEF abstract, Liberty views for the slow
-and fast corners, the routed netlist, the SPEF and the SDC of each mode from
-the committed sources. The views are not committed.
+``make handoff`` writes the files below into ``build/handoff/pve_top/`` and
+``build/handoff/pve_lane/`` from each level's final routed database
+(``11_finish``), the layout that sign-off passed. The chip places
+``pve_top``. The lane's files serve a flat analysis of the block or a
+rebuild of the top, and are written in the same way. Each SDC and GDS comes
+with a short check report beside it (``.sdc.txt``, ``.gds.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 30 25
+
+   * - file
+     - what it is
+     - how it is made
+     - valid for
+   * - ``LEVEL.gds``
+     - Layout of the level, top cell ``pve_top`` (or ``pve_lane``). At the
+       top the four lane cells hold the lane's own layout. The SRAM cells
+       (``fakeram7_128x64``, ``fakeram7_2048x39``, ``fakeram7_64x256``) are
+       empty, because the kit ships no layout for these macros.
+     - The signed-off GDS of the level, copied and checked: one top cell of
+       the level's name, every cell but the SRAMs holds shapes.
+     - Placement and chip assembly in R0, with the SRAM layouts put in by
+       the chip from the memory vendor's files. DRC and LVS of the whole
+       chip need those layouts.
+   * - ``LEVEL.lef``
+     - Abstract. Signal pins with their shapes (top: 580 on M4 west, 772 on
+       M4 east, 222 on M5 north). VDD and VSS pins are the supply straps as
+       built. Every layer up to the level's top signal layer is blocked over
+       the whole die. Above it only the supply gaps are blocked.
+     - Written from the routed database by ``flow/abstract_lef.tcl``, in the
+       slow session of ``flow/handoff_views.tcl``.
+     - The top: the chip routes nothing over the block, since the block uses
+       M1 to M7 everywhere and M8 and M9 carry its mesh (pins on M8 and M9,
+       the chip lands its bumps on the M9 straps). The lane: blocked on M1
+       to M6 with its supply pins on M6, so the top may cross it on M7.
+       Placement in R0 only. The abstract has no antenna data.
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing model of the level, one cell, at SS, TT and FF. Functional
+       mode (``scan_en`` and ``test_mode`` low). Setup and hold of every used
+       input against ``core_clk`` or ``fab_clk``, clock to output of every
+       output, the clock tree latency and the clocks' minimum period and
+       pulse width. The area is the die's.
+     - ``write_timing_model`` on the routed layout with its SPEF, one corner
+       in a session of its own, from the level's model SDC, which is the
+       functional SDC without port drivers.
+     - A chip-level timing run that applies its usual 5% cell-delay derate
+       to the block as to any cell. The setup and hold values already hold
+       the block's own 5% and the SRAMs' 10% and take no further derate.
+       Inputs without an arc are unused (``rx*_bytes``, ``ahb_htrans[0]``)
+       or held by the mode. Shift mode has no model.
+   * - ``LEVEL.v``
+     - Gate netlist of the routed layout. Lanes and SRAMs appear as
+       instances of ``pve_lane`` and the ``fakeram7_*`` macros.
+     - Written from the routed database, without the tap and filler cells,
+       which have no Liberty view and no pins.
+     - Timing with the SPEF (linked and timed in OpenSTA). It differs from
+       the netlist that sign-off read only by the taps and fillers. No
+       simulation or equivalence run was made on this file. For LVS the
+       taps and fillers must be added back from the layout.
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - Parasitics of the routed layout, one file a corner.
+     - Copies of the layout's own extraction. ASAP7 has one set of
+       extraction rules, so the three files are the same.
+     - Timing of ``LEVEL.v``. A flat run of the block reads the lane's SPEF
+       with ``-path u_laneN`` for each copy.
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - Constraints of each mode, flat: clocks, case analysis, port budgets,
+       port drivers and loads, derates and the crossings' bounds.
+     - The mode's SDC read in a session of the routed layout once its
+       parasitics are in, then written out as plain SDC. Port budgets count
+       from one register's clock pin (``-reference_pin``), the register on
+       an ungated clock branch nearest the mean arrival. The file is read on
+       its own against ``LEVEL.v`` and the slow SPEF in a fresh OpenSTA
+       session, which must give no message and no unconstrained endpoint
+       beyond those that the mode's own SDC leaves in that tool.
+     - Timing of ``LEVEL.v`` with its SPEF, alone or inside the chip. It
+       names cells and pins of the netlist, so it does not apply to the
+       Liberty model.
+   * - ``LEVEL.png``
+     - Picture of the routed layout.
+     - Drawn from the routed DEF.
+     - Reference only.

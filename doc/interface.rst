@@ -385,13 +385,13 @@ write of any value clears them.
 Fabric side
 ~~~~~~~~~~~
 
-=========== ======= ===== ===================================================
+=========== ======= ====== ==================================================
 address     name    access meaning
-=========== ======= ===== ===================================================
-0x00000     ID      RO    0x50564531
-0x00004     STATUS  RO    [0] core side ready, as seen on fab_clk
-0x00008     SCRATCH RW    free for firmware; cleared by the fabric reset
-=========== ======= ===== ===================================================
+=========== ======= ====== ==================================================
+0x00000     ID      RO     0x50564531
+0x00004     STATUS  RO     [0] core side ready, as seen on fab_clk
+0x00008     SCRATCH RW     free for firmware; cleared by the fabric reset
+=========== ======= ====== ==================================================
 
 Core side
 ~~~~~~~~~

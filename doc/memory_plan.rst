@@ -10,15 +10,15 @@ banking and the read path of each, edge by edge.
 Tables
 ------
 
-================================ ======== ======================= ================================== =====
-table                            level    old banking             new banking                        count
-================================ ======== ======================= ================================== =====
+================================ ======== ======================= ==================================== =====
+table                            level    old banking             new banking                          count
+================================ ======== ======================= ==================================== =====
 queue contexts, 512 x 64         lane     2 x fakeram_256x64      4 x fakeram7_128x64, bank = qid[1:0] 16
-quarantine buffer, 64 x 256      lane     1 x fakeram7_64x256     unchanged                          4
-command contexts, 2048 x 64      top      8 x fakeram_256x64      16 x fakeram7_128x64,              16
+quarantine buffer, 64 x 256      lane     1 x fakeram7_64x256     unchanged                            4
+command contexts, 2048 x 64      top      8 x fakeram_256x64      16 x fakeram7_128x64,                16
                                                                   bank = slot[3:0], word = slot[10:4]
-chain heads and tails, 2048 x 39 top      1 x fakeram7_2048x39    unchanged                          1
-================================ ======== ======================= ================================== =====
+chain heads and tails, 2048 x 39 top      1 x fakeram7_2048x39    unchanged                            1
+================================ ======== ======================= ==================================== =====
 
 That is 5 macros in each lane and 17 at the top, 37 in all. Each stands
 behind a wrapper (``sram_128x64``, ``sram_64x256``, ``sram_2048x39``) whose
@@ -29,6 +29,18 @@ write replaces the word and the read returns the word before the write.
 
 The macros have a typical Liberty view only. We time them with a 10% derate,
 so their 218 ps read becomes 240 ps at sign-off.
+
+Each read path below carries the worst setup slack of each of its steps at
+SS (0.63 V, 100 C, 5% on-chip variation and 25 ps of uncertainty), measured
+on the routed layouts of r06, which s07 and s08 signed off.
+``make read-paths-pve_lane`` and ``make read-paths-pve_top`` time every step
+on the level's routed database, with the parasitics that the layout flow
+extracts for the slow corner, and write the worst path of each step, with its
+start and end, into the level's ``read_paths.rpt``. At the top the lanes are
+timed through their timing view. Sign-off extracts its own parasitics and
+reads the same steps a few picoseconds apart, for example +16.5 ps for the
+bank's write phase against +12.6 ps here. All these figures rest on the
+SRAMs' typical view and are estimates.
 
 Sizes of the macros, from their abstracts:
 
@@ -66,6 +78,15 @@ edge lane queue context read
 2    read data (240 ps) through the 4-way bank select into the context register
 ==== ============================================================================
 
+======================================= ========= ==================================================
+step                                    slack     worst path
+======================================= ========= ==================================================
+edge 0 to 1, bank register to SRAM      +529.2 ps ``u_qctx.bank_addr[1][4]`` to ``addr_in[4]`` of
+                                                  bank 1
+edge 1 to 2, SRAM to context register   +402.2 ps bank 1 ``rd_out[2]`` to ``u_qctx.pdu_word[2]``
+read of a quarantine or firmware access +320.1 ps bank 1 ``rd_out[33]`` to ``u_qctx.op_word[33]``
+======================================= ========= ==================================================
+
 A quarantine is a read-modify-write of the same word: read at one edge, the
 quarantined bit set and the word written at the next. Firmware accesses use
 the cycles that no PDU needs, and never stall the PDU stream.
@@ -75,7 +96,15 @@ Quarantine buffer (lane)
 
 Written once per failed PDU (32 bytes in one write) and read by firmware one
 32-bit word at a time. Its read path is not timing critical: the data is
-captured into the management response register one cycle after the access.
+captured into the buffer's read register one cycle after the access, and the
+management port takes it from there.
+
+======================================= ========= ==================================================
+step                                    slack     worst path
+======================================= ========= ==================================================
+address register to SRAM                +537.0 ps ``u_qbuf.sram_addr[0]`` to ``addr_in[0]``
+SRAM to read register                   +411.9 ps ``rd_out[0]`` to ``u_qbuf.read_data[0]``
+======================================= ========= ==================================================
 
 Command contexts (top)
 ----------------------
@@ -95,19 +124,57 @@ edge place                                        register
 5    lane, east edge                              context in the lane's response register
 ==== ============================================ =========================================
 
-Edge 3 to edge 4 is the tightest cycle: 240 ps of SRAM, up to about 180 um of
-wire to the crossbar and the 16-way select, about 555 ps of the 909. A change
-(claim, link edit, abort, firmware write, or a commit that can't be written
-directly) reads at edge 3, modifies the word in the same cycle and writes it
-at edge 4. That path runs from the SRAM's output through the bank
-controller's modify logic back to its own input, about 615 ps. A lane commit
-whose change count is current is written at edge 3 from the command register
-without a read, because the lane sent the word it expects and the new offset
-and state are computed in the crossbar from the commit's input register. The
-bank is therefore busy for one cycle on a lookup or a direct commit and for
+Edge 3 to edge 4 is the tightest cycle of a lookup: 240 ps of SRAM, up to
+about 180 um of wire to the crossbar and the 16-way select, about 555 ps of
+the 909 in the plan. A change (claim, link edit, abort, firmware write, or a
+commit that can't be written directly) reads at edge 3, modifies the word in
+the same cycle and writes it at edge 4. That path runs from the SRAM's output
+through the bank controller's modify logic back to its own input, about
+615 ps. A lane commit whose change count is current is written at edge 3 from
+the command register without a read, because the lane sent the word it
+expects and the new offset and state are computed in the crossbar from the
+commit's input register. The bank is therefore busy for one cycle on a lookup or a direct commit and for
 two on any other change, and a request that follows a change reads the
 written word. A commit's answer (applied or not) returns on the lookup's
 schedule.
+
+As routed, the read at edge 3 to 4 and the arbitration at edge 1 to 2 are
+the closest steps of the lookup, and the write phase of a change is closer
+still. Its worst path runs through the offset adder into the SRAM's write
+data. Edges 0 and 5 lie in the lanes, so the top's figures for them include
+the lane's own delay behind its pins, and the lane's own figures for its ends
+are taken against its port budgets of 584 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - slack
+     - worst path
+   * - edge 0 to 1, lane to crossbar input register
+     - +222.3 ps
+     - ``u_lane0/lk_slot[1]`` to ``u_xbar.g_port[0].u_lookup.out_data[1]``
+   * - edge 1 to 2, arbitration into the bank command register
+     - +68.1 ps
+     - ``u_xbar.g_port[3].u_lookup.out_data[0]`` to ``u_cctx.g_bank[9].u_bank.queue[6]``
+   * - edge 2 to 3, command register to SRAM
+     - +326.0 ps
+     - ``u_cctx.g_bank[5].u_bank.write_phase`` to ``we_in`` of bank 5
+   * - edge 3 to 4, SRAM through the select into the response register
+     - +58.1 ps
+     - bank 14 ``rd_out[29]`` to ``u_xbar.lk_rsp_ctx[29]``
+   * - edge 4 to 5, response register to lane
+     - +126.9 ps
+     - ``u_xbar.lk_rsp_ctx[227]`` to ``u_lane3/lk_rsp_ctx[35]``
+   * - write phase, SRAM to its own write data
+     - +12.6 ps
+     - bank 5 ``rd_out[18]`` to ``wd_in[41]``
+   * - lane, request register to its pin
+     - +80.0 ps
+     - ``u_cmd.lk_slot[5]`` to ``lk_slot[5]``
+   * - lane, pin to response register
+     - +26.4 ps
+     - ``lk_rsp_ctx[34]`` to ``u_cmd.response_word[34]``
 
 The direct commit is what lets one lane keep one headers-only CapsuleResp
 every two cycles when all of them name slots of one bank: a lookup and a
@@ -127,6 +194,13 @@ The chain unit alone uses the 2048 x 39 table, one job at a time. A read is
 captured by the SRAM at one edge and the word is registered in the chain unit
 at the next; a write follows one edge later. The strip stands on the top
 column's east side, next to the chain unit, and no lane reaches it.
+
+======================================= ========= ==================================================
+step                                    slack     worst path
+======================================= ========= ==================================================
+chain unit to SRAM                      +353.3 ps ``u_chain.state[1]`` to ``addr_in[9]``
+SRAM to chain unit                      +198.0 ps ``rd_out[6]`` to ``u_chain.table_word[6]``
+======================================= ========= ==================================================
 
 Hold at the macro inputs
 ------------------------
