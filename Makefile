@@ -24,25 +24,49 @@ lock:
 
 # checks of every landing: sources, bench, coverage and mutants at both
 # levels (coverage since RTL freeze), the bench with the direct-write checker,
-# the lane through global placement with its gates, equivalence of that
-# netlist, the constraints of both levels, and the floorplan and scan targets
+# both levels through global placement with their gates, equivalence of those
+# netlists, the constraints of both levels, and the floorplan and scan targets.
+# The function checks of the two levels and the flow's checks run side by
+# side, each on CPUs of its own.
 SIGNOFF_CI = $(BUILD)/signoff_ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_JOBS ?= 6
+CI_CPUS_pve_lane ?= 0-5
+CI_CPUS_pve_top ?= 6-11
+CI_FLOW_CPUS ?= 12-14
 
-ci: ci-signoff bench ci-pve_lane ci-floorplan equivalence-pve_lane equivalence-pve_top ci-early check-withdrawn test-withdrawn
+ci:
+	$(MAKE) -j 3 --output-sync=target ci-function-pve_lane ci-function-pve_top ci-flow
 
-ci-signoff:
-	signoff run signoff/pve_lane.toml --only $(CI_CHECKS) -j 8 --out $(SIGNOFF_CI)/pve_lane
-	signoff run signoff/pve_top.toml --only $(CI_CHECKS) -j 8 --out $(SIGNOFF_CI)/pve_top
+$(foreach level,$(LEVELS),ci-function-$(level)):
+	taskset -c $(CI_CPUS_$(patsubst ci-function-%,%,$@)) signoff run signoff/$(patsubst ci-function-%,%,$@).toml \
+		--only $(CI_CHECKS) -j $(CI_JOBS) --out $(SIGNOFF_CI)/$(patsubst ci-function-%,%,$@)
+
+# The top is placed in CI on the views of the lane's placement, which need no
+# routed lane; its own folder keeps that apart from the real top's layout.
+CI_TOP_DIR = $(BUILD)/ci/pve_top
+CI_TOP = pve_top_DIR=$(CI_TOP_DIR) \
+	pve_top_BLOCK_VIEWS="$(addprefix $(BUILD)/ci/pve_lane/views/,pve_lane.lef pve_lane_slow.lib pve_lane_typical.lib pve_lane_fast.lib)"
+
+ci-flow:
+	$(MAKE) -j 1 THREADS=3 CPUS=$(CI_FLOW_CPUS) EQCHECK_THREADS=3 BENCH_JOBS=3 \
+		bench ci-pve_lane ci-floorplan equivalence-pve_lane check-withdrawn test-withdrawn
+	$(MAKE) -j 1 THREADS=3 CPUS=$(CI_FLOW_CPUS) EQCHECK_THREADS=3 ci-lane-views
+	$(MAKE) -j 1 THREADS=3 CPUS=$(CI_FLOW_CPUS) EQCHECK_THREADS=3 $(CI_TOP) equivalence-pve_top ci-early
+
+ci-lane-views: placed-views-pve_lane
+	@mkdir -p $(BUILD)/ci/pve_lane
+	ln -sfn $(abspath $(pve_lane_DIR))/placed_views $(BUILD)/ci/pve_lane/views
 
 # the floorplan and scan targets hold on the legal placement
 ci-floorplan: check-floorplan-pve_lane
 
-ci-early: $(pve_lane_DIR)/6_global_place.odb $(pve_top_DIR)/synth/synth.v views-pve_lane
-	signoff run signoff/pve_lane.toml --early $(pve_lane_DIR)/6_global_place.def -j 4
-	signoff run signoff/pve_top.toml --early $(pve_top_DIR)/synth/synth.v -j 4
+ci-early: $(pve_lane_DIR)/6_global_place.odb $(pve_top_DIR)/6_global_place.odb
+	signoff run signoff/pve_lane.toml --early $(pve_lane_DIR)/6_global_place.def -j 3
+	signoff run signoff/pve_top.toml --early $(pve_top_DIR)/6_global_place.def -j 3 \
+		-D lane_views=$(pve_lane_DIR)/placed_views
 
-.PHONY: ci-signoff ci-floorplan ci-early
+.PHONY: ci ci-flow ci-lane-views ci-floorplan ci-early $(foreach level,$(LEVELS),ci-function-$(level))
 
 # pictures of both routed levels for the documents, and a small one of the
 # block for the README (generated, committed)

@@ -1,6 +1,11 @@
 include = ["signoff/pve_top.limits.toml", "signoff/pve_top.sources.toml"]
 design = "designs/pve_top.json"
 
+# the lane's views: of its routed layout, or of its placement for an early check
+# (-D lane_views=build/pve_lane/placed_views)
+[vars]
+lane_views = "build/pve_lane/views"
+
 [files]
 synth = "build/pve_top/synth/synth.v"
 def = "build/pve_top/11_finish.def"
@@ -28,9 +33,9 @@ model = ["rtl/models/fakeram7_2048x39.v"]
 
 [[macro]]
 name = "pve_lane"
-lef = "build/pve_lane/views/pve_lane.lef"
+lef = "$lane_views/pve_lane.lef"
 gds = "build/pve_lane/pve_lane.gds"
-lib = { slow = "build/pve_lane/views/pve_lane_slow.lib", typical = "build/pve_lane/views/pve_lane_typical.lib", fast = "build/pve_lane/views/pve_lane_fast.lib" }
+lib = { slow = "$lane_views/pve_lane_slow.lib", typical = "$lane_views/pve_lane_typical.lib", fast = "$lane_views/pve_lane_fast.lib" }
 
 # clock-domain crossings of the AHB bridge and the reset synchronisers
 [[crossing]]
