@@ -241,3 +241,36 @@ page.
      - 0
      - 60,033
      - 7,176
+   * - h01
+     - 328ede8
+     - both
+     - hand-off views on copies of the s07 and s08 layouts, checks PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r07 (run E)
+     - 593790a
+     - pve_top
+     - ECO stage; channels under soft blockages, SLVT recovery
+     - +18.3
+     - 0
+     - +8.6
+     - 42 edges in the first pass's main round, 0 after rip-up
+     - 0
+     - 59,412
+     - -
+   * - c01
+     - bded6ed
+     - both
+     - CI from a fresh clone, PASS in 10 min 41 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
