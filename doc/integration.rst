@@ -9,8 +9,8 @@ specified in *Interface of ASTRAGAL-PVE*. These notes give what the chip team
 needs to place, power, clock and test it, and the contracts that the
 neighbours must keep.
 
-Figures below come from the sign-off runs s07 (lane) and s08 (top) and from
-the routed layouts of r06 that they signed off. Each table names its run.
+Figures below come from the release sign-off runs s10 (lane) and s13 (top)
+and from the routed layouts that they signed off. Each table names its run.
 
 Outline and pins
 ----------------
@@ -44,7 +44,7 @@ clocks, resets, test, scan north  M5     46    x 216.11 to 220.43
                                          each  height, 5.4 um apart a net
 ========================== ====== ====== ===== ===================================
 
-Spans are from the routed layout of r06. The north pins run in this order:
+Spans are from the routed layout that s13 signed off. The north pins run in this order:
 ``core_clk``, ``core_rst_n``, ``fab_clk``, ``fab_rst_n``, ``test_mode``,
 ``scan_en``, ``scan_in``, ``scan_out``, then the command, event and AHB
 groups.
@@ -99,23 +99,23 @@ draws each lane's current.
      - 1.0%
      - 0.48% (3.4 mV)
      - 0.46% (3.2 mV)
-     - s07
+     - s10
    * - static drop from the pads to the lane pins and the top's cells
      - 2.0%
      - 1.52% (10.7 mV)
      - 1.50% (10.5 mV)
-     - s08
+     - s13
    * - static drop of the block, the sum of the two
      - 3.0%
      - 2.01%
      - 1.96%
-     - s07, s08
+     - s10, s13
    * - power of the block at TT on the bench workload, each lane's 42.3 mW
        included
      -
-     - 253.9 mW
+     - 254.0 mW
      -
-     - s08
+     - s13
 
 Percentages are of the 0.7 V nominal supply. The block therefore leaves
 about 1.0% of its 3% unused on each rail. The drop that the chip takes before
@@ -146,11 +146,11 @@ the minimum budgets are 0.
 clock and registers    entry pin                  sinks    insertion delay (ps)  skew (ps)            port      run
                                                            SS / TT / FF          SS / TT / FF         skew (ps)
 ====================== ========================== ======== ===================== ==================== ========= ====
-``core_clk``, top      ``core_clk``, north edge   4,944    637 / 481 / 388       21.0 / 17.7 / 17.1   9.5       s08
-``core_clk``, lane     lane ``core_clk``, east    12,687   333 / 234 / 179       20.7 / 19.0 / 18.2   13.7      s07
+``core_clk``, top      ``core_clk``, north edge   4,944    617 / 460 / 368       38.2 / 24.4 / 21.7   13.8      s13
+``core_clk``, lane     lane ``core_clk``, east    12,687   333 / 234 / 179       20.7 / 19.0 / 18.2   13.7      s10
                        edge of each lane, from    a lane
                        that pin
-``fab_clk``            ``fab_clk``, north edge    128      203 / 146 / 113       5.5 / 5.1 / 4.6      3.1       s08
+``fab_clk``            ``fab_clk``, north edge    128      196 / 141 / 109       4.9 / 4.8 / 4.5      3.1       s13
 ====================== ========================== ======== ===================== ==================== ========= ====
 
 Insertion delay is the mean arrival at the registers, midway between the
@@ -195,8 +195,8 @@ chain (pin bit)           runs through clock      length inverts
 19                        top          fab_clk    120    no
 ========================= ============ ========== ====== =======
 
-Lengths and inversions are traced from the routed netlist of r06 by the
-scan shift check that ran with s07 and s08, which shifted a random pattern
+Lengths and inversions are traced from the routed netlists that s10 and s13
+signed off by the project's scan shift check, which shifted a random pattern
 through every chain of that netlist and compared it at the far end. The
 longest chain needs 3,172 shift cycles, 31.7 us at 10 ns.
 

@@ -32,14 +32,15 @@ so their 218 ps read becomes 240 ps at sign-off.
 
 Each read path below carries the worst setup slack of each of its steps at
 SS (0.63 V, 100 C, 5% on-chip variation and 25 ps of uncertainty), measured
-on the routed layouts of r06, which s07 and s08 signed off.
+on the routed layouts that the release runs signed off (s10 for the lane,
+s11 for the top; run record s10_s11).
 ``make read-paths-pve_lane`` and ``make read-paths-pve_top`` time every step
 on the level's routed database, with the parasitics that the layout flow
 extracts for the slow corner, and write the worst path of each step, with its
 start and end, into the level's ``read_paths.rpt``. At the top the lanes are
 timed through their timing view. Sign-off extracts its own parasitics and
-reads the same steps a few picoseconds apart, for example +16.5 ps for the
-bank's write phase against +12.6 ps here. All these figures rest on the
+reads the same steps a few picoseconds apart (on the layouts of r06 it read
++16.5 ps for the bank's write phase where this script read +12.6 ps). All these figures rest on the
 SRAMs' typical view and are estimates.
 
 Sizes of the macros, from their abstracts:
@@ -138,10 +139,9 @@ two on any other change, and a request that follows a change reads the
 written word. A commit's answer (applied or not) returns on the lookup's
 schedule.
 
-As routed, the read at edge 3 to 4 and the arbitration at edge 1 to 2 are
-the closest steps of the lookup, and the write phase of a change is closer
-still. Its worst path runs through the offset adder into the SRAM's write
-data. Edges 0 and 5 lie in the lanes, so the top's figures for them include
+As routed, the write phase of a change and the read at edge 3 to 4 are the
+closest steps, followed by the arbitration at edge 1 to 2. The write phase's
+worst path runs through the offset adder into the SRAM's write data. Edges 0 and 5 lie in the lanes, so the top's figures for them include
 the lane's own delay behind its pins, and the lane's own figures for its ends
 are taken against its port budgets of 584 ps.
 
@@ -152,23 +152,23 @@ are taken against its port budgets of 584 ps.
      - slack
      - worst path
    * - edge 0 to 1, lane to crossbar input register
-     - +222.3 ps
-     - ``u_lane0/lk_slot[1]`` to ``u_xbar.g_port[0].u_lookup.out_data[1]``
+     - +113.6 ps
+     - ``u_lane0/lk_slot[6]`` to ``u_xbar.g_port[0].u_lookup.out_data[6]``
    * - edge 1 to 2, arbitration into the bank command register
-     - +68.1 ps
-     - ``u_xbar.g_port[3].u_lookup.out_data[0]`` to ``u_cctx.g_bank[9].u_bank.queue[6]``
+     - +57.6 ps
+     - ``u_xbar.g_port[1].u_lookup.out_data[0]`` to ``u_cctx.g_bank[2].u_bank.direct``
    * - edge 2 to 3, command register to SRAM
-     - +326.0 ps
-     - ``u_cctx.g_bank[5].u_bank.write_phase`` to ``we_in`` of bank 5
+     - +299.4 ps
+     - ``u_cctx.g_bank[0].u_bank.word[5]`` to ``addr_in[5]`` of bank 0
    * - edge 3 to 4, SRAM through the select into the response register
-     - +58.1 ps
-     - bank 14 ``rd_out[29]`` to ``u_xbar.lk_rsp_ctx[29]``
+     - +43.0 ps
+     - bank 7 ``rd_out[36]`` to ``u_xbar.lk_rsp_ctx[36]``
    * - edge 4 to 5, response register to lane
-     - +126.9 ps
-     - ``u_xbar.lk_rsp_ctx[227]`` to ``u_lane3/lk_rsp_ctx[35]``
+     - +112.0 ps
+     - ``u_xbar.lk_rsp_ctx[250]`` to ``u_lane3/lk_rsp_ctx[58]``
    * - write phase, SRAM to its own write data
-     - +12.6 ps
-     - bank 5 ``rd_out[18]`` to ``wd_in[41]``
+     - +26.2 ps
+     - bank 5 ``rd_out[18]`` to ``wd_in[29]``
    * - lane, request register to its pin
      - +80.0 ps
      - ``u_cmd.lk_slot[5]`` to ``lk_slot[5]``
@@ -198,8 +198,8 @@ column's east side, next to the chain unit, and no lane reaches it.
 ======================================= ========= ==================================================
 step                                    slack     worst path
 ======================================= ========= ==================================================
-chain unit to SRAM                      +353.3 ps ``u_chain.state[1]`` to ``addr_in[9]``
-SRAM to chain unit                      +198.0 ps ``rd_out[6]`` to ``u_chain.table_word[6]``
+chain unit to SRAM                      +301.7 ps ``u_chain.event_valid`` to ``ce_in``
+SRAM to chain unit                      +168.6 ps ``rd_out[2]`` to ``u_chain.table_word[2]``
 ======================================= ========= ==================================================
 
 Hold at the macro inputs
@@ -207,8 +207,10 @@ Hold at the macro inputs
 
 Each SRAM input needs 50 ps of hold, plus the 10 ps of hold uncertainty at
 the fast corner, which a register beside the macro does not give. The layout
-therefore adds one to a few hold buffers on each input: 1,220 inputs at the
-top and 556 in each lane. The macros' pin edges face the logic with room for
+therefore adds hold buffers where an input misses: the plan allowed for one
+to a few on each of the 1,220 inputs at the top and the 556 in each lane. As
+routed, 121 chains of hold buffers end at SRAM inputs at the top and 121 in
+each lane (run record r07). The macros' pin edges face the logic with room for
 those buffers.
 
 Withdrawn macro

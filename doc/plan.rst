@@ -94,8 +94,9 @@ register file, where wide registers load only now and then.
 Scan
 ~~~~
 
-Scan is full: every register but the synchronisers' first stages becomes an
-SDFH scan flop after the floorplan, and the chains are stitched by location
+Scan is full: every register but the synchronisers' (both stages of the two
+reset synchronisers and of the bridge's four level synchronisers, twelve
+flops) becomes an SDFH scan flop after the floorplan, and the chains are stitched by location
 after a first global placement. ASAP7's scan flop has only an inverted
 output, so a chain may invert. Each lane has four chains and the top has
 twenty ports: sixteen pass through the lanes, three cover the top's
@@ -156,7 +157,7 @@ The chip feeds the block from a bump array over it. The bumps stand on a
 square grid of 43.2 um, and VDD and VSS alternate on it as on a checkerboard,
 so each rail has one bump in every 3,732 um2 and its nearest bumps of the
 same rail are 61.1 um away along the diagonals. Each bump lands on a pad of
-21.6 um on M9. Over the 274.9 x 441.2 um die that gives six columns and ten
+21.6 um on M9. Over the 278.64 x 451.98 um die that gives six columns and ten
 rows, 30 pads for each rail.
 
 The pitch is that of a fine-pitch bump array (micro bumps are made at 40 to

@@ -453,7 +453,8 @@ in ``pve_top``, 30 over all modules and 20 more in control logic, and counts
 a mutant as caught when a run fails or hangs. The first figure of each pair
 below is from the whole sign-off runs s07 (lane) and s08 (top), the second
 from the command's bench, coverage and mutant checks on the present bench,
-with the same draw.
+with the same draw. The release runs s10 (lane) and s13 (top) read the same
+second figures.
 
 ========== ================ ================ ================ ================
 level      mutants, all     mutants, control lines            branches
