@@ -274,3 +274,58 @@ page.
      - -
      - -
      - -
+   * - s10
+     - bded6ed
+     - pve_lane
+     - release sign-off, PASS (29 passed)
+     - +12.5
+     - 0
+     - +5.6
+     - -
+     - 0
+     - 51,181
+     - 8,589
+   * - s11
+     - 61b8d40
+     - pve_top
+     - release sign-off, FAIL (29 passed; record had no row)
+     - +24.2
+     - 0
+     - +4.8
+     - -
+     - 0
+     - 59,412
+     - 7,349
+   * - s12
+     - 61b8d40
+     - pve_top
+     - sign-off with --record, PASS (29 passed)
+     - +24.2
+     - 0
+     - +4.8
+     - -
+     - 0
+     - 59,412
+     - 7,349
+   * - s13
+     - 4787733
+     - pve_top
+     - release sign-off, PASS (30 passed)
+     - +24.2
+     - 0
+     - +4.8
+     - -
+     - 0
+     - 59,412
+     - 7,349
+   * - s14
+     - 4787733
+     - both
+     - make signoff from a clean checkout: lane PASS (29), top PASS (30), own checks PASS
+     - +24.2
+     - 0
+     - +4.8
+     - -
+     - 0
+     - 59,412
+     - 7,349
