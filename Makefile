@@ -12,6 +12,7 @@ include scripts/breakdown.mk
 include tb/bench.mk
 include scripts/power.mk
 include model/murphi/model.mk
+include flow/eco.mk
 
 .PHONY: help ci signoff lock signoff-levels
 

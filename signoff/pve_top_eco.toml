@@ -1,0 +1,132 @@
+include = ["signoff/pve_top.limits.toml", "signoff/pve_top.sources.toml"]
+design = "designs/pve_top_eco.json"
+
+# the lane's views: of its last database, or of its placement for an early check
+# (-D lane_views=build/pve_lane/placed_views)
+[vars]
+lane_views = "build/eco/pve_lane/views"
+
+[files]
+synth = "build/eco/pve_top/synth/synth.v"
+def = "build/eco/pve_top/15_repair.def"
+gds = "build/eco/pve_top/pve_top.gds"
+
+# the ECO against the signed-off database of release 1.1
+[frozen]
+start = "build/pve_top/12_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "release 1.2 is an ECO on the routed top of release 1.1: spare cells and repair buffers go into free sites, and every cell, pin and clock buffer of 1.1 stays where it was"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pve_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pve_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/models/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "pve_lane"
+lef = "$lane_views/pve_lane.lef"
+gds = "build/eco/pve_lane/pve_lane.gds"
+report = "build/signoff/pve_lane_eco/report.json"
+lib = { slow = "$lane_views/pve_lane_slow.lib", typical = "$lane_views/pve_lane_typical.lib", fast = "$lane_views/pve_lane_fast.lib" }
+
+# clock-domain crossings of the AHB bridge and the reset synchronisers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request", "u_bridge.acknowledge", "u_bridge.busy", "u_bridge.core_ready"]
+reason = "the bridge's four-phase request, acknowledge and busy levels and the core-ready status, each through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_rst.u_core_sync.stage1", "u_rst.u_core_sync.stage2"]
+reason = "the core reset pin, asserted asynchronously and released by its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["fab_rst_n"]
+to = ["u_rst.u_fab_sync.stage1", "u_rst.u_fab_sync.stage2"]
+reason = "the fabric reset pin, asserted asynchronously and released by its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.held_write", "u_ahb.held_address", "u_ahb.held_data"]
+to = ["u_bridge.write", "u_bridge.address", "u_bridge.data"]
+reason = "held by the fabric side from request to acknowledge; the core side takes them only once its synchronised request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.answer_error", "u_bridge.answer_data"]
+to = ["u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.state", "u_ahb.ahb_hrdata"]
+reason = "the core side's answer, held until the request falls; the fabric side takes it only once its synchronised acknowledge has risen"
+
+# an input that the slave does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave takes SEQ and NONSEQ transfers alike, so only bit 1 of HTRANS tells a transfer from IDLE and BUSY"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan, chained after global placement and chained again along the built clock tree"
+
+# functional port budgets in the shift mode too, and the scan ports in func
+[[timing.port]]
+name = "rx*"
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "dma*"
+modes = ["shift"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = "evt_*"
+modes = ["shift"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+
+# the bench must catch the stall of release 1.1 in the lanes
+[[fault]]
+patch = "tests/faults/lane_stall.patch"
+fails = "bench"
