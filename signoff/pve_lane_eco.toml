@@ -72,12 +72,12 @@ output_ns = [0.0, 0.584]
 [[timing.port]]
 name = "lk_rsp*"
 modes = ["func", "shift"]
-input_ns = [0.030, 0.584]
+input_ns = [0.011, 0.584]
 
 [[timing.port]]
 name = "lk_ready"
 modes = ["func", "shift"]
-input_ns = [0.040, 0.400]
+input_ns = [0.019, 0.400]
 
 [[timing.port]]
 name = "cm_*"
@@ -87,29 +87,29 @@ output_ns = [0.0, 0.584]
 [[timing.port]]
 name = "cm_rsp*"
 modes = ["func", "shift"]
-input_ns = [0.035, 0.584]
+input_ns = [0.031, 0.584]
 
 [[timing.port]]
 name = "cm_ready"
 modes = ["func", "shift"]
-input_ns = [0.040, 0.400]
+input_ns = [0.024, 0.400]
 
 [[timing.port]]
 name = "sw_*"
 modes = ["func", "shift"]
-input_ns = [0.040, 0.584]
+input_ns = [0.033, 0.584]
 output_ns = [0.0, 0.584]
 
 [[timing.port]]
 name = "ev_*"
 modes = ["func", "shift"]
-input_ns = [0.035, 0.584]
+input_ns = [0.032, 0.584]
 output_ns = [0.0, 0.584]
 
 [[timing.port]]
 name = "mg_*"
 modes = ["func", "shift"]
-input_ns = [0.030, 0.584]
+input_ns = [0.026, 0.584]
 output_ns = [0.0, 0.584]
 
 [[timing.port]]
@@ -120,7 +120,7 @@ output_ns = [0.0, 0.584]
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func", "shift"]
-input_ns = [0.035, 0.584]
+input_ns = [0.022, 0.584]
 
 [[timing.port]]
 name = "lane_id*"
