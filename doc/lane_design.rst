@@ -58,9 +58,9 @@ Input and issue (lane_rx)
 have a free entry after the current cycle, so a beat arriving in the cycle
 after ``rx_ready`` falls always has room. The buffer head is issued into the
 beat register when three counters allow it: beats issued and not yet out of
-the delay line (at most 20), PDUs issued and not yet out of the delay line
-(at most 11), and PDUs issued and not yet taken by the verdict pipeline (at
-most 8). Because nothing after the issue stalls, every per-PDU FIFO behind
+the delay line (at most 28, ``DLY_DEPTH``), PDUs issued and not yet out of
+the delay line (at most 15, ``PDU_MAX``), and PDUs issued and not yet taken
+by the verdict pipeline (at most 12, ``VERDICT_MAX``). Because nothing after the issue stalls, every per-PDU FIFO behind
 it is sized by these limits and has no full check. ``rx_bytes`` is not used,
 since PLEN and DATAL give every boundary that the lane needs.
 
@@ -255,9 +255,25 @@ commit FIFO (109 bits an entry) and response FIFO (72 bits). The lane comes to
 before and after the change.
 
 A fatal PDU's quarantine mark is kept until the engine in ``lane_qctx`` has
-issued its write and every PDU issued up to that edge has been matched; any
-PDU of the queue matched in that time is dropped. Two marks are held, and a
-third fatal PDU waits. A sweep request leaves once its PDU's event has been
+issued its write. A PDU of the mark's queue that was issued up to that edge
+read the word before the write, so it must be dropped if it is matched after
+the fatal PDU's final verdict. Each PDU learns this itself: a 12-entry queue
+in issue order (``VERDICT_MAX``, the most PDUs issued and not yet matched)
+holds every such PDU's queue number and a covered bit. The bit is set when
+the PDU is issued while a mark of its queue waits for its write (the cycle of
+the write included, and a mark taken in the same cycle), and when a mark is
+taken for the queue of a PDU already waiting. A PDU matched in the very cycle
+of the final verdict is caught by the verdict register, as before. A covered
+PDU is dropped at its match. Two marks are held, and a third fatal PDU waits
+for the older mark's write, which the engine issues within about five cycles
+whatever the verdict pipeline does.
+
+Release 1.1 kept each mark until every PDU issued up to its write had been
+matched. A third fatal PDU close behind two others then waited in the
+decision stage for a mark, while both marks waited for PDUs behind it, and
+the lane stopped taking beats (the stall that release 1.2 mends; see the
+design review table and the model check notes). The rule above drops exactly
+the same PDUs, and a mark no longer waits for the match stage. A sweep request leaves once its PDU's event has been
 sent and every commit made before it has been acknowledged; two requests can
 wait in the lane.
 
