@@ -111,8 +111,12 @@ carries the hold buffers that the macro's 50 ps input hold asks for. No
 port input is among them. The closest hold ends are shift paths between the
 AHB slave's held write data, behind its clock gate, on the fabric clock's
 chain. Clock latency 423 ps at SS (1.0: 617), skew 44.8 ps (1.0: 38.2),
-port skew 28.6 ps against the limit of 30 (1.0: 13.8), clock slew 44.2 ps,
-static drop 1.52%.
+port skew 28.6 ps against the limit of 45.45 ps that the command applies to
+``core_clk`` in the functional mode, 5% of the period (1.0: 13.8), clock slew
+44.2 ps, static drop 1.52%. An earlier version of this record gave the limit
+as 30 ps, which is the command's floor for ASAP7 and not the limit it
+applied; the report's item ``port_skew/func/SS/core_clk`` reads "at most
+0.04545".
 
 Power by group (``make power-breakdown-pve_top`` on s18), against p01:
 
