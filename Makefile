@@ -41,8 +41,10 @@ CI_FLOW_CPUS ?= 12-14
 ci:
 	$(MAKE) -j 3 --output-sync=target ci-function-pve_lane ci-function-pve_top ci-flow
 
-$(foreach level,$(LEVELS),ci-function-$(level)):
-	taskset -c $(CI_CPUS_$(patsubst ci-function-%,%,$@)) signoff run signoff/$(patsubst ci-function-%,%,$@).toml \
+# The function checks judge release 1.2: the ECO's configurations, on the
+# patched copy of the RTL and bench.
+$(foreach level,$(LEVELS),ci-function-$(level)): eco-sources
+	taskset -c $(CI_CPUS_$(patsubst ci-function-%,%,$@)) signoff run signoff/$(patsubst ci-function-%,%,$@)_eco.toml \
 		--only $(CI_CHECKS) -j $(CI_JOBS) --out $(SIGNOFF_CI)/$(patsubst ci-function-%,%,$@)
 
 # The top is placed in CI on the views of the lane's placement, which need no
