@@ -1,5 +1,5 @@
 diff --git a/rtl/lane/lane_cmd.v b/rtl/lane/lane_cmd.v
-index d164ae6..40dcdba 100644
+index d164ae6..b061b50 100644
 --- a/rtl/lane/lane_cmd.v
 +++ b/rtl/lane/lane_cmd.v
 @@ -10,7 +10,8 @@
@@ -68,11 +68,11 @@ index d164ae6..40dcdba 100644
 +    // would otherwise deadlock behind a third fatal PDU.
 +    localparam integer ISSUED_LAST = VERDICT_MAX - 1;
 +    localparam [3:0]   ISSUED_END  = ISSUED_LAST[3:0];
-+
-+    wire mark_take;
-+    wire issue_covered;
  
 -    wire [4:0] pdus_unchecked_next;
++    wire mark_take;
++    wire issue_covered;
++
 +    assign quarantine_valid = mark_valid[mark_land];
 +    assign quarantine_qid   = mark_qid[mark_land];
  
@@ -159,6 +159,60 @@ index d164ae6..40dcdba 100644
      // ------------------------------------------------------------------
      // events, in PDU order
  
+@@ -1047,14 +1082,19 @@ module lane_cmd #(
+     reg       sweep_write;
+ 
+     wire       sweep_start;
+-    wire [4:0] commits_behind;
+-    wire [4:0] events_behind;
+-
+-    // counters run on past the marks, so the difference is taken as signed
+-    assign commits_behind = commits_acked - sweep_commits[sweep_read];
+-    assign events_behind  = events_sent - sweep_events[sweep_read];
+-    assign sweep_start    = (sweep_count != 2'd0) && (commits_behind < 5'd16) && (events_behind < 5'd16)
+-                            && (!sw_valid || sw_ready);
++    wire       event_sent;
++    wire [4:0] commits_open;
++    wire [4:0] events_open;
++
++    // Each request counts down the commits still unacknowledged and the
++    // events still unsent ahead of it, its own event included. A difference
++    // of free-running counts would wrap once 16 later commits pass it while
++    // its event is held, and the request would never leave.
++    assign event_sent   = ev_valid && ev_ready;
++    assign commits_open = commits_made - commits_acked - {4'd0, commit_response};
++    assign events_open  = events_made + 5'd1 - events_sent - {4'd0, event_sent};
++    assign sweep_start  = (sweep_count != 2'd0) && (sweep_commits[sweep_read] == 5'd0)
++                          && (sweep_events[sweep_read] == 5'd0) && (!sw_valid || sw_ready);
+ 
+     always @(posedge clk) begin
+         if (!rst_n) begin
+@@ -1076,11 +1116,21 @@ module lane_cmd #(
+         end
+     end
+ 
++    integer request;
+     always @(posedge clk) begin
+-        if (final_now && b_fatal) begin
+-            sweep_qid[sweep_write]     <= b_qid;
+-            sweep_commits[sweep_write] <= commits_made;
+-            sweep_events[sweep_write]  <= events_made + 1'b1;
++        for (request = 0; request < 2; request = request + 1) begin
++            if (final_now && b_fatal && (sweep_write == request[0])) begin
++                sweep_qid[request]     <= b_qid;
++                sweep_commits[request] <= commits_open;
++                sweep_events[request]  <= events_open;
++            end else begin
++                if (commit_response && (sweep_commits[request] != 5'd0)) begin
++                    sweep_commits[request] <= sweep_commits[request] - 1'b1;
++                end
++                if (event_sent && (sweep_events[request] != 5'd0)) begin
++                    sweep_events[request] <= sweep_events[request] - 1'b1;
++                end
++            end
+         end
+         if (sweep_start) begin
+             sw_qid <= sweep_qid[sweep_read];
 diff --git a/rtl/lane/pve_lane.v b/rtl/lane/pve_lane.v
 index 22ba8ad..35d7ae5 100644
 --- a/rtl/lane/pve_lane.v
