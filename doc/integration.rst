@@ -300,6 +300,101 @@ Firmware
   headers, and releases a quarantined queue after its SWEEP_DONE by clearing
   the quarantined bit in the lane's queue context and in the chain table.
 
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells, so that a later logic fix
+can be made by changing metal only. They are added in the ECO stage, in
+clusters of 14 cells, one cluster on each point of a square grid over the
+core. Every input of a spare is tied to a tie cell of its own cluster and
+every output is left open, so the spares do nothing until an ECO wires them
+in. Each cluster holds the cells below. Each gate is tied to the level at
+which Liberty gives it the least leakage at TT.
+
+=============================== ======================= ======= ==============
+function                        cell                    count   inputs tied
+=============================== ======================= ======= ==============
+inverter                        ``INVx2_ASAP7_75t_R``   2       high
+buffer                          ``BUFx2_ASAP7_75t_R``   1       low
+NAND2                           ``NAND2x1_ASAP7_75t_R`` 2       low
+NOR2                            ``NOR2x1_ASAP7_75t_R``  2       high
+AND-OR-invert, 2-1              ``AOI21x1_ASAP7_75t_R`` 1       high
+OR-AND-invert, 2-1              ``OAI21x1_ASAP7_75t_R`` 1       low
+AND-OR, 2-2 (the mux)           ``AO22x1_ASAP7_75t_R``  1       high
+XOR2                            ``XOR2x1_ASAP7_75t_R``  1       high
+scan flop, inverting output     ``SDFHx1_ASAP7_75t_R``  1       low, clock too
+tie high                        ``TIEHIx1_ASAP7_75t_R`` 1       drives 15
+tie low                         ``TIELOx1_ASAP7_75t_R`` 1       drives 12
+=============================== ======================= ======= ==============
+
+ASAP7 has no two-input multiplexer in any threshold flavour. A mux is made
+of the AO22 with one of the cluster's inverters on its select. The flop is
+the design's own scan flop, so that an ECO can put it on a chain.
+
+The grid is centred on the core. Its points are at x = x0 + p i and
+y = y0 + p j in the level's own coordinates, counted from the south-west
+corner of its outline. A point that falls on a macro, a lane or a placement
+blockage (the SRAM halos and the channels between the lanes) gets no
+cluster. The legaliser then puts the cluster's cells into free sites next to
+the point, and the ECO stage stops if any of them lies more than 6 um (x
+plus y) from it. The grid and the counts follow from the floorplan alone,
+which the ECO does not change.
+
+=================== ========= =================== =============== ======== ===========
+level               pitch p   first point         points          clusters spare cells
+                    (um)      x0, y0 (um)         (i by j)
+=================== ========= =================== =============== ======== ===========
+``pve_lane``, each  21        11.334, 11.190      8 by 5          32       448
+``pve_top``, own    40        19.320, 5.990       7 by 12         28       392
+=================== ========= =================== =============== ======== ===========
+
+That is 0.96% of a lane's 46,715 placed cells and 1.01% of the top's 38,692
+at release 1.1, and 2,184 spare cells in the block. Only the top's columns
+at x = 179.32 (between the lanes and the west bank stack), 219.32 (between
+the banks of the east stack) and 259.32 (outside the 2048x39 strip) lie
+outside the lanes. A cluster takes 1.53 um2 of sites, so the spares add
+0.3 points to a lane's utilisation. The lane is one layout placed four times,
+with its south-west corner at x = 5.130 and y = 1.392 (lane 3), 115.536,
+230.016 and 344.496 (lane 0) in the block, so a fix inside the lane uses the
+same spares in all four copies.
+
+A spare is named ``spare_I_J_FUNCTION_K`` after its grid point (for example
+``spare_3_2_nand2_1``, the second NAND2 of column 3, row 2). The tie cells
+are ``spare_I_J_tiehigh`` and ``spare_I_J_tielow``, on the nets
+``spare_I_J_high`` and ``spare_I_J_low``. The ECO stage lists every cluster
+with its grid point in ``reports/spares.rpt``. Spares are placed fixed, so
+that later legalisation works round them, and every spare but the flop is
+``dont_touch``, so that timing repair neither sizes nor removes it. The flop
+is left free, because a ``dont_touch`` flop stops the clock tree builder.
+
+Spare flops have D, SI, SE and the clock pin tied low. They are on no clock
+tree, so they add no sink, skew or clock power, and the routed tree of
+release 1.1 stays as it is. A timing tool lists their clock pins as
+unclocked register pins (32 in a lane, 28 at the top), which is expected.
+
+A metal-only ECO uses the spares in this way:
+
+#. Find the nearest cluster that has the function needed, from the grid
+   above or ``reports/spares.rpt``. Two spares of one cluster can be chained
+   (a NAND2 and an inverter make an AND2).
+#. Cut each input that the fix uses from its tie net, and connect it to its
+   new net. Connect the output to its loads. Inputs that the fix holds at a
+   constant stay on the cluster's tie high or tie low net.
+#. Change only wires and vias. Every cell, tap and filler keeps its place,
+   so the base layers stay as they are.
+#. A spare flop needs its clock from a leaf net of the tree: connect its
+   clock pin to the net of the nearest leaf clock buffer that drives
+   registers of the same clock, and check skew and the leaf's slew. Its SE
+   and SI go to ``scan_en`` and to a neighbour on a chain, or the flop stays
+   off scan and is listed as such. Its output is QN, so a spare inverter
+   gives the true value where needed.
+
+For example, a two-input AND near the grid point (74.334, 32.190) of a lane
+takes ``spare_3_1_nand2_0`` and ``spare_3_1_inv_0``. Both NAND inputs are cut
+from ``spare_3_1_low`` and joined to the two signals, the NAND output drives
+the inverter's input, which is cut from ``spare_3_1_high``, and the
+inverter's output drives the loads.
+
 Estimates
 ---------
 

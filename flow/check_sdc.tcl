@@ -72,13 +72,21 @@ if {[info exists ::env(BASE_LIST)]} {
     }
     close $file
 }
+# A spare flop's clock pin is held low by its cluster's tie cell, so it is
+# unclocked on purpose; any other unclocked register pin is a fault.
+proc held_by_tie {name} {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    expr {$driver ne "" && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]}
+}
 set unconstrained {}
+set tied {}
 set heading ""
 foreach line [split $setup \n] {
     if {[string trim $line] eq ""} continue
     if {[regexp {^Warning} $line]} {
         set heading $line
-        if {![string match "*unconstrained endpoints*" $heading]} {
+        if {![string match "*unconstrained endpoints*" $heading] && ![string match "*unclocked register*" $heading]} {
             lappend faults "check_setup: $line"
         }
         continue
@@ -89,6 +97,10 @@ foreach line [split $setup \n] {
         if {![dict exists $base $name]} {
             lappend faults "check_setup: unconstrained endpoint $name"
         }
+    } elseif {[string match "*unclocked register*" $heading] && [held_by_tie $name]} {
+        lappend tied $name
+    } elseif {[string match "*unclocked register*" $heading]} {
+        lappend faults "check_setup: unclocked register pin $name"
     } else {
         lappend faults "check_setup: $name"
     }
@@ -108,6 +120,7 @@ if {[info exists ::env(BASE_OUT)]} {
 puts "check_sdc: $sdc on $views/$level.v, [llength [get_cells *]] cells, [llength [all_clocks]] clocks, [llength [get_ports *]] ports"
 puts [format "check_sdc: worst setup slack %.1f ps, worst hold slack %.1f ps at the slow corner" \
     [worst_slack -max] [worst_slack -min]]
+puts "check_sdc: [llength $tied] register clock pins held by a tie cell (spare flops)"
 puts "check_sdc: [llength $unconstrained] unconstrained endpoints, [expr {[llength $unconstrained] ? "each unconstrained under the mode's own SDC too" : "none"}]"
 foreach fault [lrange $faults 0 29] {
     puts "FAULT $fault"
