@@ -223,6 +223,14 @@ fatal (any other code)       nothing forwarded; no commit; queue quarantined;
 dropped                      nothing at all, counted
 ============================ ===================================================
 
+Fatal PDUs never stop a lane. A fatal PDU's verdict waits only for room for
+its event and for one of the lane's two sweep requests, and a request leaves
+once the PDU's event has left the lane and every earlier commit of the lane
+has been answered. With ``evt_ready`` and the lane's ``dma`` ready held high,
+a burst of fatal PDUs on different queues therefore slows the lane to the
+pace at which the chain unit takes the sweeps, and PDUs of other queues
+behind the burst are judged and forwarded in order once it has passed.
+
 A PDU that names the same slot, queue and CID[15:11] as the previous PDU of
 its lane that named a command, while that PDU is still in the lane, makes no
 lookup of its own. It sees the context as that PDU leaves it, with that PDU's
@@ -336,8 +344,10 @@ code name             source and detail
 A lane's events leave in PDU order. The lane's event for a fatal PDU leaves
 before its sweep request, so it precedes that sweep's ABORT events. The sweep request leaves only
 after every earlier commit of the lane has been answered, so no commit of the
-lane ever meets an ABORT; a commit that does not apply comes only from a
-firmware write to the context. Events of
+lane ever meets an ABORT while firmware keeps to the release rule above (a
+queue released before its SWEEP_DONE can take PDUs whose commits meet the
+sweep's ABORTs, with the outcomes given under Where requests meet); a
+commit that does not apply comes only from a firmware write to the context. Events of
 different sources interleave in the event queue's round-robin order.
 
 A DDGST event on a C2HData with SUCCESS set tells the completion engine that
