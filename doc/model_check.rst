@@ -1,5 +1,5 @@
-Model check of the command contexts
-===================================
+Protocol model check
+====================
 
 The command contexts are the one piece of shared state whose ordering rules
 decide whether a command ends exactly once. Four lanes look them up early and
@@ -7,8 +7,11 @@ commit to them late, the chain unit claims, links and aborts them, and the
 bank controllers serialise all of it. A change of the chain unit or firmware
 is a two-cycle read-modify-write. A lane commit is written in one cycle
 without a read (a direct commit) when the bank can tell that the lane's view
-of the word is still exact, and is a read-modify-write otherwise. We
-model-checked these rules with two small Murphi models run by rumur:
+of the word is still exact, and is a read-modify-write otherwise. The path of
+a fatal PDU is the other place where units hand work to each other and wait:
+the lane's quarantine marks, its decision stage, the read-modify-write engine
+of the queue context table, the sweep requests, and the top's chain unit and
+event queue. We model-checked both with small Murphi models run by rumur:
 
 - ``model/murphi/cmd_messages.m`` is the message level. Every lookup, commit,
   claim, link edit and abort is one atomic bank access, and every component
@@ -18,16 +21,27 @@ model-checked these rules with two small Murphi models run by rumur:
   commits in flight, lookups skipped behind a PDU of the same command, bank
   arbitration, direct commits and the banks' change counts, the chain unit,
   the sweep and one firmware write.
+- ``model/murphi/lane_verdict.m`` is one lane's path of a fatal PDU, cycle by
+  cycle: the issue credit, the match and decision stages, the two quarantine
+  marks, the issue-order FIFO with its covered bits, the queue context
+  engine shared with firmware, the commit and event ports and the two sweep
+  request slots.
+- ``model/murphi/top_events.m`` is the top's side of the same path, cycle by
+  cycle: the event queue at ``EVQ_DEPTH`` 8 with its input registers and
+  round-robin arbiter, the chain unit with the sweep and its event register,
+  and the sweep request registers, fed by lanes that keep their port
+  contract.
 
-``make model`` runs the message model and the pipeline model in two
-configurations, and is not part of CI. ``make model-variants`` breaks one
-rule at a time and expects each model to give a counterexample.
+``make model`` runs every model, the pipeline, lane and top models in two
+configurations each, and is not part of CI. ``make model-variants`` breaks
+one rule at a time and expects each model to give a counterexample. One of
+them is the quarantine mark rule of release 1.1, which deadlocks.
 
 What is checked
 ---------------
 
-Both models check the same four kinds of property. Every check is an
-assertion in the model, so a failure stops the run with a trace.
+The two command-context models check the same four kinds of property. Every
+check is an assertion in the model, so a failure stops the run with a trace.
 
 ========== =================================================================
 kind       checks
@@ -244,22 +258,280 @@ What the model leaves out
 - in the direct configuration, fatal PDUs and a second data PDU per command;
   in the slow configuration, direct commits and firmware.
 
+Quarantine marks and the verdict pipeline
+-----------------------------------------
+
+A fatal PDU's final verdict takes a quarantine mark, an error event and a
+sweep request slot. The mark stands in for the queue's quarantined bit until
+the read-modify-write engine in ``lane_qctx`` has issued the bit's write.
+A PDU issued after that cycle reads the bit with its queue word, and one
+issued earlier must learn of the mark another way. In release 1.1 a mark was
+held until its write was issued and every PDU issued up to that cycle had
+been matched, and a matched PDU of the mark's queue was dropped. In release
+1.2 each PDU issued and not yet matched has an entry in an issue-order FIFO
+with a covered bit. The bit is set when the PDU is issued while a mark of its
+queue is held (or taken in the same cycle), or when a mark of its queue is
+taken while the PDU waits. A mark is freed in the cycle its write is issued.
+
+``lane_verdict`` models this cycle by cycle. Every signal is formed from the
+registers as they stand at the start of the cycle, and every register is
+written at its end, as in the RTL:
+
+================== ========================================= ====================
+unit               as modelled                               as built
+================== ========================================= ====================
+issue credit       PDUs issued and not matched, at most 2    12 (``VERDICT_MAX``)
+                   (3 in the wide configuration)
+issue              a first beat in any cycle the credit      one-beat PDUs are
+                   allows, on one of three queues, a PDU     possible, so PDU
+                   that commits or a fatal one               reads can come in
+                                                             every cycle
+match              the oldest PDU in any cycle after its     header record, pad
+                   issue, while the decision stage is free   result and lookup
+decision stage     final verdict once a mark slot, a sweep   also the data
+                   request slot, room in the event FIFO and  digest, the release
+                   the commit port allow                     and final FIFOs and
+                                                             the commit table
+quarantine marks   two, taken and written in ring order      the same
+engine             IDLE, READ, WAIT, DATA, MODIFY. A PDU     bank = qid[1:0]
+                   read of the same queue takes the bank,
+                   one of another queue may
+firmware           one read or write of a queue context at   the management
+                   a time, accepted only with no mark        port
+                   waiting
+commits            one in flight, answered in any later      commit FIFO of 4,
+                   cycle                                     port, crossbar
+events             FIFO of one and the port register         FIFO of 4
+sweep requests     two slots and the port register. A        the same
+                   request counts down the commits not yet
+                   answered and the events not yet sent
+                   ahead of it, its own included, and
+                   leaves at zero
+================== ========================================= ====================
+
+The constant ``MARKS_WAIT_FOR_MATCH`` selects the mark rule. False gives
+release 1.2, and true gives release 1.1 with its mark count
+(``pdus_unchecked`` taken at the write and counted down at each match).
+
+The checks:
+
+- At every final verdict the PDU is dropped exactly when a fatal PDU of its
+  queue had its final verdict before it (since firmware last released the
+  queue). This is the interface specification's rule, and both mark rules
+  are held to it, so where both hold they drop the same PDUs. The 1.2 rule
+  holds it in every state. The 1.1 runs stop at their deadlock, and no drop
+  check failed in the states they explored before it.
+- No mark is taken over a mark in use, and a held mark always belongs to a
+  queue whose fatal PDU has had its final verdict.
+- Deadlock. The rx stream, firmware and the top may stop offering work in
+  any state. From then on the model takes every timing choice at once:
+  the head PDU is matched as soon as the decision stage is free, commits are
+  answered, and ``ev_ready`` and ``sw_ready`` are high. The lane must then
+  drain to idle, and a state that no longer changes is reported as a
+  deadlock (rumur's stuttering check).
+
+That last rule is the fairness the lane relies on. Stated plainly, lookups
+and commits are answered, and the top holds ``ev_ready`` and ``sw_ready``
+low only for a finite stretch. The top model shows the second part for as
+long as the completion engine's ``evt_ready`` is low only for a finite
+stretch, which is the completion engine's side of the interface. While the
+environment runs, every choice is free in every cycle, so the readies and
+the answers can stay low for any length of time.
+
+The lane model has no check for a loop of states that never drains. On an
+earlier form of this model with about four million states, rumur's
+liveness proof settled a few hundred states a second, which would take
+hours. Once the environment has stopped no new work enters the lane,
+and every cycle either moves a PDU, mark, commit, event or request on or
+steps the engine through its fixed sequence towards a write, so such a loop
+cannot form. This is reasoning, not a model result. The top model does run
+the liveness check.
+
+Why two PDUs in flight are enough
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.1 stall needs a third fatal PDU in the decision stage while both marks
+are held, and one PDU issued behind it before the older mark's write. The
+model lets a PDU be matched in the cycle after its issue, so two PDUs issued
+and not matched are enough to reach it, as the trace below shows. A larger
+credit only lets more PDUs in behind the third fatal PDU, which adds to the
+mark's count. The 1.2 rule keeps one covered bit per PDU in flight and
+compares every entry, and the RTL sizes that FIFO by the same counter that
+gives the issue credit, so its correctness does not depend on the bound. The
+wide configuration (three in flight, no firmware) gives the same results.
+
+What the lane model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- beats after the first, the delay line and its beat and PDU credits, and the
+  release and final FIFOs. These only hold back the issue, or are never full
+  while the decision stage holds a PDU (see the table of waits below).
+- the real latencies from issue to match (header record, pad result and
+  lookup), which are several cycles. The model allows any latency of one
+  cycle or more.
+- the data digest. The final verdict is taken as soon as the resources above
+  allow, so a late digest never holds the decision stage here. A late digest
+  only delays the final verdict, and the digest waits for no mark, slot or
+  port.
+- lookups, lookup skips, the commit table and the contents of commits. The
+  command-context models cover those, and the table of waits gives the
+  reasoning for the commit table.
+- DDGST events, and PDUs that neither commit nor raise an event. Events come
+  only from fatal PDUs, through the same FIFO and port.
+- the sizes: one commit in flight, an event FIFO of one, two or three PDUs
+  issued and not matched, three queues. Counters are as wide as their
+  range in the model, so a counter of the RTL that is too narrow would not
+  show here.
+- the queue of a firmware access. Any PDU read may take the engine's bank
+  from it, which covers every queue it could name.
+- firmware release of a queue while PDUs are in flight. It is modelled only
+  with the lane idle, because the order of the release against PDUs in
+  flight is free.
+- the other lanes and the top, except through ``ev_ready`` and ``sw_ready``.
+
+Event queue and sweep
+---------------------
+
+``top_events`` models the top's side of a fatal PDU cycle by cycle: the
+lane's event port into the top's input register (one event every second
+cycle), the other lanes' input register, the round-robin arbiter that writes
+one event a cycle while the queue is not full, the queue of ``EVQ_DEPTH`` 8
+(the output register and seven entries), the chain unit's event register,
+the sweep request registers, the post port, and the chain unit running a
+sweep through READ, TABLE, MARK, then ABORT and its answer for each command,
+and END with SWEEP_DONE. ABORT is issued only while the event register is
+empty, as in the RTL.
+
+Our lane is the port contract that the lane model shows: an event stays
+offered until it is taken, a sweep request is raised only after its error
+event has been taken, at most two fatal PDUs wait for their requests to be
+raised, and the request stays offered until ``sw_ready``. The other three
+lanes are one input register and one sweep request register, filled in any
+cycle. The completion engine's ``evt_ready`` is free in every cycle while the
+environment runs, and high once it has stopped.
+
+The checks:
+
+- A lane's error event enters the event queue ahead of every event of its
+  sweep (the interface specification, Events). The top of release 1.1
+  breaks this (see What the checks found); the constant
+  ``SWEEP_AFTER_LANE_EVENTS`` gives the rule of release 1.2, and the variant
+  ``sweep_before_lane_event`` the rule of 1.1.
+- No crossbar answer of the sweep arrives with the event register full.
+- Deadlock, as in the lane model, and a liveness check that idle can be
+  reached from every state once the environment has stopped. This also
+  rules out a loop of states that never drains.
+
+What the top model leaves out:
+
+- one input register and one sweep request register for the three other
+  lanes. In the arbiter's order they sit between our lane and the chain unit,
+  which is the order that matters for our lane's events. A lane numbered
+  below ours would sit after the chain unit.
+- the crossbar. Each ABORT's answer returns in any cycle after it was issued
+  (four cycles in the RTL), and the command it met was open or not by choice.
+- chains of at most two commands.
+- posts that are taken. A post here is always refused, so it raises an
+  event. A post that is taken only keeps the chain unit busy, as a slow
+  crossbar answer does.
+- firmware accesses to the chain table.
+- everything inside the lanes (the lane model).
+
+The stall of release 1.1
+------------------------
+
+``make model-variants`` sets ``MARKS_WAIT_FOR_MATCH`` to true and expects
+the lane model to deadlock. It does in both configurations. The shortest
+trace, from a run on one thread (which explores breadth first), has three
+fatal PDUs on queues A, B and C close together and one PDU of queue C behind
+them. Cycles are model cycles, in which a PDU may be matched one cycle after
+its issue. In the RTL the same order of events takes longer between issue
+and match. It happens with three back-to-back fatal headers-only PDUs and
+any PDU issued before the first mark's write, which comes about 15 cycles
+after the first header is accepted.
+
+====== ============================= ======================= ==============================
+cycle  PDUs                          engine                  marks
+====== ============================= ======================= ==============================
+1      1 (fatal, A) issued
+2      1 matched
+3      1 final: mark 0, error                                0: A
+       event, sweep request
+4                                    READ mark 0
+5                                    WAIT
+6      2 (fatal, B) issued           DATA
+7      3 (fatal, C) issued;          MODIFY
+       2 matched
+8      4 (commits, C) issued;        write of mark 0 issued  0: A, written, waits for 2
+       2 final: mark 1                                       matches (PDUs 3, 4); 1: B
+9                                    READ mark 1
+10     event of 1 sent               WAIT
+11     event of 2 sent; sweep        DATA
+       request of 1 leaves
+12     top takes it; request of      MODIFY
+       2 leaves
+13     3 matched, needs a mark;      write of mark 1 issued  0: waits for 1 match (PDU 4);
+       top takes request of 2                                1: B, written, waits for 1
+14 on  3 waits for slot 0; 4 waits                           unchanged
+       for the decision stage
+====== ============================= ======================= ==============================
+
+From cycle 14 on no PDU is matched again. PDU 3 holds the decision stage
+until mark 0 is free, mark 0 is freed only when PDU 4 has been matched, and
+PDU 4 cannot be matched until the decision stage is free. The issue credit
+fills, ``rx_ready`` stays low and the lane stops taking beats. With the 1.2
+rule mark 0 is free from cycle 9, PDU 3's final verdict takes it in the cycle
+after its match, and PDU 4 is dropped by its covered bit, set when PDU 3's
+mark is taken.
+
 Results
 -------
 
-All three runs pass. The figures below were made on this machine (15 cores)
-with rumur 2025.02.02 and gcc 12.4, on 3 threads pinned to three cores, by
-``make model model-variants MODEL_THREADS=3``.
-Generating and compiling the three verifiers takes about 40 s more, and the
-whole command took 10 minutes.
+The figures below were made on this machine (15 cores) with rumur
+2025.02.02 and gcc 12.4, on 2 threads pinned to two cores, by::
 
-================== ========== ============ ======= ============================
-model              states     rules fired  time    deadlock
-================== ========== ============ ======= ============================
-cmd_messages       8,505,220  31,150,710   60 s    none
-cmd_pipeline       5,347,542  10,001,864   196 s   none
-cmd_pipeline_slow  4,699,661   8,326,409   131 s   none
-================== ========== ============ ======= ============================
+  taskset -c 11-12 make model MODEL_THREADS=2
+  taskset -c 11-12 make model-variants MODEL_THREADS=2
+
+Times are those of the verifiers. ``make model`` took 1,009 s in all,
+generating and compiling included, with the top model of release 1.1;
+``top_events`` was run again on its own after the top's rule changed.
+
+================== ========== ============ ======= ==============================
+model              states     rules fired  time    result
+================== ========== ============ ======= ==============================
+cmd_messages       8,505,220  31,150,710   95 s    pass
+cmd_pipeline       5,347,542  10,001,864   292 s   pass
+cmd_pipeline_slow  4,699,661   8,326,409   202 s   pass
+lane_verdict       1,639,708  22,706,790   87 s    pass
+lane_verdict_wide  2,288,208  31,320,480   129 s   pass
+top_events         314,448    1,816,396    130 s   pass; the exploration takes
+                                                   14 s and the liveness check
+                                                   the rest (the rule of 1.1
+                                                   fails after 301,129 states:
+                                                   sweep event ahead of its
+                                                   lane's error event)
+================== ========== ============ ======= ==============================
+
+``cmd_pipeline`` took 196 s on three threads, and on two it comes within
+eight seconds of the five-minute limit.
+
+The two mark rules in the same configurations (the 1.1 rule from
+``make model-variants``; the states up to the error differ from run to run
+on several threads):
+
+================== ================================ ==================================
+configuration      rule of release 1.2              rule of release 1.1
+================== ================================ ==================================
+lane_verdict       no deadlock, 1,639,708 states,   deadlock after 201,217 states,
+                   87 s                             8 s
+lane_verdict_wide  no deadlock, 2,288,208 states,   deadlock after 1,603,492 states,
+                   129 s                            71 s
+================== ================================ ==================================
+
+On one thread, which explores breadth first, the 1.1 rule in
+``lane_verdict`` deadlocks after 997,719 states (92 s) with the 13-cycle
+trace above.
 
 Every cover is hit (a cover of the other configuration's path holds trivially):
 
@@ -290,31 +562,109 @@ cmd_pipeline_slow   lookup merged with a commit in flight; CapsuleResp right
                     lookup and commit of one lane wait for one bank; chain
                     unit and a lane wait for one bank; sweep waits on a full
                     event queue
+lane_verdict,       PDU dropped beside the fatal PDU's final verdict; PDU
+lane_verdict_wide   dropped by a mark; PDU dropped by the quarantined bit;
+                    fatal PDU waits for a mark slot; quarantine write waits
+                    for a PDU read of its bank; firmware access waits for a
+                    quarantine write; quarantine write waits for a firmware
+                    access; sweep request waits for an earlier commit; sweep
+                    request waits for its event; sweep request waits for the
+                    top; two sweep requests wait in the lane; fatal PDU waits
+                    for a sweep request slot; final verdict waits for the lane
+                    event queue; final verdict waits for commit answers; PDU
+                    covered when its mark is taken; PDU covered at its issue
+top_events          lane event waits on a full event queue; sweep waits on a
+                    full event queue; lane event waits for the top's input
+                    register; sweep request waits for the chain unit; two
+                    sweeps wait for the chain unit; sweep request waits for
+                    its lane's event to enter the queue
 =================== ============================================================
 
 ``make model-variants`` breaks one rule in a copy under ``build/model`` and
-expects its counterexample. All ten fail as expected, in about 3.5 minutes in
-all. The states explored up to the error differ from run to run on several
-threads. Those below are from the run named above, and the traces in the
-findings are from an earlier run of the same variants.
+expects its counterexample. All sixteen fail as expected, in 468 s in all.
+The states explored up to the error differ from run to run on several
+threads. Those below are from the run named above. The traces in the
+findings are from earlier runs of the same variants, and the 1.1 trace from
+the one-thread run.
 
-============================ ================= ====================================== =======
+============================ ================= ====================================== =========
 variant                      model             counterexample                         states
-============================ ================= ====================================== =======
-CLAIM only on a free slot    cmd_messages      CLAIM of a slot in use                 6,302
-post ignores quarantine      cmd_messages      no open command on a swept queue       6,886
-no merge of commits          cmd_pipeline_slow lookup sees the wrong expected offset  4,324
-sweep before commits answer  cmd_pipeline_slow commit of a valid lookup did not apply 590,692
-CLAIM only on a free slot    cmd_pipeline_slow CLAIM of a slot in use                 21,945
-LINK_NEXT raises no count    cmd_pipeline      direct write over a changed word       16,634
-firmware raises no count     cmd_pipeline      direct write over a changed word       8,327
-merge takes own count        cmd_pipeline      direct write over a changed word       55,088
-skipped lookup count current cmd_pipeline      direct write over a changed word       12,866
-one-bit count, no age limit  cmd_pipeline      direct write over a changed word       130,944
-============================ ================= ====================================== =======
+============================ ================= ====================================== =========
+CLAIM only on a free slot    cmd_messages      CLAIM of a slot in use                 209
+post ignores quarantine      cmd_messages      no open command on a swept queue       21,232
+no merge of commits          cmd_pipeline_slow lookup sees the wrong expected offset  12,009
+sweep before commits answer  cmd_pipeline_slow commit of a valid lookup did not apply 677,726
+CLAIM only on a free slot    cmd_pipeline_slow CLAIM of a slot in use                 39,836
+LINK_NEXT raises no count    cmd_pipeline      direct write over a changed word       35,907
+firmware raises no count     cmd_pipeline      direct write over a changed word       3,544
+merge takes own count        cmd_pipeline      direct write over a changed word       62,121
+skipped lookup count current cmd_pipeline      direct write over a changed word       4,466
+one-bit count, no age limit  cmd_pipeline      direct write over a changed word       120,367
+mark rule of release 1.1     lane_verdict      deadlock                               201,217
+mark rule of release 1.1     lane_verdict_wide deadlock                               1,603,492
+issue misses a new mark      lane_verdict      PDU dropped other than after a fatal   6,324
+                                               PDU of its queue
+no drop beside the final     lane_verdict      the same                               229
+verdict
+mark misses PDUs waiting     lane_verdict      the same                               9,566
+sweep never advances         top_events        liveness property violated             337,394
+sweep before the lane event  top_events        sweep event ahead of its lane's        301,129
+                                               error event
+============================ ================= ====================================== =========
 
 What the checks found
 ---------------------
+
+The quarantine marks of release 1.1 deadlock
+  A mark that waits for later PDUs to be matched, while a fatal PDU in the
+  decision stage waits for that mark, is a cycle. The lane model finds it in
+  both configurations (the trace is above). With the 1.2 rule neither
+  configuration has a deadlock, and every PDU is dropped exactly when a fatal
+  PDU of its queue came before it.
+
+Each part of the 1.2 cover rule is needed
+  A PDU must learn of a mark in three ways, and leaving out any one of them
+  lets a PDU after a fatal PDU of its queue through (variants
+  ``issue_misses_new_mark``, ``no_drop_beside_final`` and
+  ``mark_misses_issued``):
+
+  - at its issue, from a mark taken in the same cycle;
+  - at its match, from a fatal final verdict in the same cycle (the decision
+    stage's registers of the verdict just before);
+  - while it waits, from a mark taken after its issue.
+
+  The issue-time compare also counts a mark in the cycle of its write. That
+  term never decides anything. The lane model without it gives the same
+  1,639,708 states and no failed check, because a PDU read of the mark's
+  queue takes the bank, so the write is never issued in a cycle in which a
+  PDU of its queue is issued. It is harmless and the RTL keeps it.
+
+A sweep's events could pass its lane's error event
+  The interface specification (Events) says that the lane's event for a
+  fatal PDU leaves before its sweep request, so it precedes that sweep's
+  ABORT events. The first half holds, the second does not. The lane counts
+  its event as sent when the top's input register takes it, not when it
+  enters the event queue. While the queue is full that register keeps the
+  event, the sweep runs, and when room comes the round-robin arbiter may
+  serve the chain unit first (top model, ``top_events``)::
+
+    evt_ready low, queue full, last grant to another lane
+    lane 0   error event of queue q     taken into the top's input register
+    lane 0   sweep request of q         raised, taken by the chain unit
+    sweep    READ, TABLE, MARK, END     chain of q empty, SWEEP_DONE loaded
+    evt_     one event taken            room for one event
+    arbiter  chain unit next in order   SWEEP_DONE enters ahead of the error event
+
+  With commands on the chain the first ABORT event can pass it in the same
+  way. In the RTL the sweep request leaves one cycle after the event, so
+  ``evt_ready`` must stay low for about eight cycles, which the
+  specification allows. The top of release 1.1 has it, and it is not a
+  deadlock. Release 1.2 keeps the specification and changes the top: the
+  chain unit takes a lane's sweep request only while none of that lane's
+  events waits in its input register of the event queue, which delays the
+  sweep by at most the time that register waits. ``top_events`` passes with
+  that rule, and the variant ``sweep_before_lane_event`` fails with the rule
+  of 1.1.
 
 CLAIM must accept a retired slot
   The command-context rules let CLAIM apply only to a free slot, while a post
@@ -463,6 +813,163 @@ A run of one command keeps its first anchor (found by reasoning, not modelled)
   the commit's entry and to the view of the PDU before, which then rest on
   the word the commit wrote.
 
+Waits on shared resources
+-------------------------
+
+A deadlock needs a cycle of units, each holding something that the next one
+waits for. The table lists every place we found by reading the RTL, at
+either level, where a unit holds a shared resource while it waits for
+another one. For each it names what ends the wait and the model run that
+shows the waits cannot close a cycle. Where no model reaches the place, the
+entry gives our reasoning and says so. The lane model is ``lane_verdict``
+with ``lane_verdict_wide``, and the top model is ``top_events``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - place
+     - holds
+     - waits for
+     - shown by
+   * - issue (``lane_rx``)
+     - the input buffer head, ``rx_ready`` low
+     - a beat credit (beats left the delay line), a PDU credit (PDUs left
+       it) or a verdict credit (PDUs matched)
+     - Reasoning. Nothing after the issue waits for a new beat except the
+       pad check and data digest of the oldest PDU not yet decided. Every
+       earlier PDU is decided, so its beats leave the line, the last one
+       after its final verdict and commit answer, none of which waits for
+       new beats. The line therefore empties down to that PDU's own beats,
+       and its pad check needs at most 16 of the 28 entries. The verdict
+       credit is in the lane model.
+   * - match stage and lookup credit (``LOOKUP_MAX`` 8)
+     - nothing (the oldest PDU's record, pad result and lookup word wait in
+       their FIFOs)
+     - the decision stage, and the lookup word
+     - Reasoning. Lookups are loaded and matched in PDU order, so when the
+       oldest PDU's lookup is not loaded no later one is, and the credit is
+       free for it.
+   * - decision stage
+     - the PDU being decided, and so the match stage
+     - a mark slot, a sweep request slot, room in the event FIFO and the
+       commit FIFO, a commit table entry, room in the release and final
+       FIFOs, the data digest
+     - Lane model for the first four. The commit table is below. The release
+       and final FIFOs hold ``PDU_MAX`` tokens and the PDU in the stage is
+       one of the ``PDU_MAX`` in flight, so they are never full while it
+       waits. The digest needs only the PDU's own beats (issue, above).
+   * - quarantine mark slot (two)
+     - the slot, and so the next fatal PDU's final verdict
+     - With 1.2, the engine's write. With 1.1, also the match of every PDU
+       issued up to the write, which needs the decision stage, so the waits
+       close a cycle.
+     - Lane model, no deadlock with 1.2. With 1.1,
+       ``marks_wait_for_match`` and ``marks_wait_for_match_wide``
+       deadlock.
+   * - queue context engine (``lane_qctx``)
+     - the engine, with a quarantine write or a firmware access
+     - a cycle without a PDU read of its bank. PDU reads stop once the
+       verdict credit is used up, which happens when the decision stage
+       waits.
+     - Lane model (a PDU read of the same queue always takes the bank, one
+       of another queue may).
+   * - firmware access to a queue context
+     - the lane's management port, the bridge and the AHB bus (wait states)
+     - the engine, which takes every waiting mark first
+     - Lane model. Marks come only from fatal PDUs of queues not yet
+       quarantined, so a firmware access waits for at most one write per
+       such queue.
+   * - commit FIFO and port
+     - commits, and so the decision stage of a committing PDU
+     - the crossbar input register and a bank grant, and a cycle without a
+       lookup of ours to the same bank
+     - Lane model (answers in any later cycle, fair once stopped),
+       ``cmd_pipeline`` for the banks. The hold for our own lookup is
+       reasoning: we load at most one lookup per PDU, and lookups stop
+       when the match stage stops.
+   * - commit table (14 entries)
+     - an entry, until its commit is answered and every lookup loaded before
+       the answer has been matched, and so the decision stage of a
+       committing PDU
+     - the answer, and the match stage
+     - Reasoning, the same shape as the 1.1 stall but bounded. If the
+       decision stage holds PDU X and all 14 entries are held, the oldest
+       entry waits for the match of a PDU Y behind X whose lookup was loaded
+       before that entry's answer. Y was then issued while the 14 PDUs of
+       the entries, X and Y were all in the lane, since a PDU leaves only
+       after its commit's answer and PDUs leave in order. That is 16 PDUs,
+       and ``PDU_MAX`` is 15. Not modelled.
+   * - lane event FIFO and port
+     - events, and so the decision stage of a PDU with an event
+     - ``ev_ready``, from the top's input register, which waits for the
+       event queue
+     - Lane model (``ev_ready`` free, high once stopped), top model (the
+       input register is always granted once ``evt_ready`` is).
+   * - lane sweep request slots (two) and port
+     - requests, and so the decision stage of a fatal PDU
+     - the answers of every earlier commit, the request's own event being
+       sent, and ``sw_ready``
+     - Lane model for the lane, top model for ``sw_ready``.
+   * - delay line
+     - beats, and so the beat and PDU credits
+     - the PDU's decision, its final verdict and commit answer for the last
+       beat, and ``dma_ready``
+     - Reasoning. None of these waits for the delay line, and
+       ``dma_ready`` is the placement DMA's.
+   * - AHB read of the quarantine buffer
+     - the management port, the bridge and the AHB bus
+     - a cycle without a header write
+     - Reasoning. Header writes never wait for firmware. A write comes with
+       the last beat of a fatal or DDGST PDU. A DDGST PDU has at least two
+       beats, and fatal PDUs need a mark each, of which two are held until
+       the engine's writes, at least five cycles apart, so free cycles
+       keep coming.
+   * - crossbar input register (a crossbar slot)
+     - a lookup, commit, chain unit or bridge request
+     - its bank's grant
+     - ``cmd_pipeline`` (any waiting requester may win, no deadlock). A
+       bank is busy at most two cycles a grant, arbitrates round robin, and
+       answers without a ready, so a grant waits on nothing else.
+   * - chain unit, running a post, a sweep or a firmware access
+     - the chain unit, with ``cmd_ready`` low and the other sweeps waiting
+     - crossbar answers, and room in its event register
+     - Top model.
+   * - chain unit event register
+     - a POST_REFUSED, ABORT or SWEEP_DONE event, and so the sweep
+     - a grant of the event queue, which needs room
+     - Top model.
+   * - sweep request register at the chain unit (one per lane)
+     - the request, and so ``sw_ready`` of its lane
+     - the chain unit
+     - Top model.
+   * - event queue entry (``EVQ_DEPTH`` 8)
+     - an event, and so the room that every source waits for
+     - ``evt_ready``
+     - Top model at depth 8. Nothing in the block holds ``evt_ready``.
+   * - event queue input register of a lane
+     - one event, and so ``ev_ready`` of its lane
+     - the arbiter's grant, with room in the queue
+     - Top model. Round robin grants it within five writes.
+   * - command post register (``top_cmdin``)
+     - the post, and ``cmd_ready`` low
+     - the chain unit
+     - Top model, with refused posts.
+   * - AHB bridge
+     - the AHB bus (wait states) and the bridge
+     - the core-side resource (a lane's management port, the crossbar, the
+       chain unit or a register)
+     - Reasoning. No unit of the core waits for the bridge.
+   * - event output held off by the completion engine during a burst
+     - ``evt_ready`` low, so every event in the block
+     - nothing in the block
+     - The fairness assumption that ``evt_ready`` is low only for a finite
+       stretch. Under it the top model drains from every state.
+
+Only the 1.1 mark rule closes a cycle. Every other wait ends on something
+that does not wait for its holder: the engine, the crossbar, the completion
+engine, the placement DMA, or a bound on what is in flight.
+
 What had to be decided
 ----------------------
 
@@ -610,3 +1117,17 @@ silent.
   slots of its bank meanwhile. The lane keeps one PDU every two cycles, and
   the run's commits go to the read-modify-write path after the first post or
   after at most 63 cycles (the limitation above).
+
+``three_fatal_queues``
+  Headers-only PDUs back to back on one lane, fatal on queue A, fatal on B,
+  fatal on C, then a valid CapsuleResp of C, once alone and once with a
+  firmware read of a queue context in the same cycles. The lane keeps taking
+  beats, the three queues are swept, and the CapsuleResp is dropped. Under
+  the 1.1 rule this is the stall above.
+
+``error_event_before_sweep``
+  Fill the event queue from lanes 1 to 3 with ``evt_ready`` low, then send a
+  fatal PDU on lane 0 whose queue has an empty chain and one with two
+  commands, and raise ``evt_ready`` after 10 to 20 cycles. The lane's error
+  event must reach ``evt_`` before the sweep's ABORT and SWEEP_DONE events.
+  This is expected to fail on the RTL as built (above).
