@@ -508,9 +508,8 @@ lane_verdict_wide  2,288,208  31,320,480   129 s   pass
 top_events         314,448    1,816,396    130 s   pass; the exploration takes
                                                    14 s and the liveness check
                                                    the rest (the rule of 1.1
-                                                   fails after 301,129 states:
-                                                   sweep event ahead of its
-                                                   lane's error event)
+                                                   fails: sweep event ahead of
+                                                   its lane's error event)
 ================== ========== ============ ======= ==============================
 
 ``cmd_pipeline`` took 196 s on three threads, and on two it comes within
@@ -607,8 +606,8 @@ issue misses a new mark      lane_verdict      PDU dropped other than after a fa
 no drop beside the final     lane_verdict      the same                               229
 verdict
 mark misses PDUs waiting     lane_verdict      the same                               9,566
-sweep never advances         top_events        liveness property violated             337,394
-sweep before the lane event  top_events        sweep event ahead of its lane's        301,129
+sweep never advances         top_events        liveness property violated             335,092
+sweep before the lane event  top_events        sweep event ahead of its lane's        253,833
                                                error event
 ============================ ================= ====================================== =========
 
