@@ -5,8 +5,12 @@
 # a bad input made under build/.
 
 CHECKS_DIR ?= $(BUILD)/checks
-# the stage whose database and netlist sign-off reads, the last of the flow
+# the stage whose database and netlist sign-off reads, the last of the flow,
+# the folder that holds each level's, and the copy of the RTL that they
+# implement; the ECO's checks set all three
 CHECK_STAGE ?= $(LAST_STAGE)
+CHECK_BUILD ?= $(BUILD)
+CHECK_RTL ?= .
 
 CELL_MODEL_FILES = $(CHECKS_DIR)/models/cells.v $(CHECKS_DIR)/models/icg.v tb/cells/ICGx1_ASAP7_75t_R.v $(sort $(wildcard rtl/models/*.v))
 
@@ -43,23 +47,23 @@ endef
 define scan_rules
 $(1)_SCAN_DIR = $(CHECKS_DIR)/scan/$(1)
 $(1)_SCAN_BLOCKS = $(foreach box,$($(1)_BLACK_BOXES),$(box)=$(CHECKS_DIR)/scan/$(box)/chains.txt)
-$(1)_SCAN_NETLISTS = $(foreach box,$($(1)_BLACK_BOXES),$$($(box)_DIR)/$(CHECK_STAGE).v) $$($(1)_DIR)/$(CHECK_STAGE).v
+$(1)_SCAN_NETLISTS = $(foreach box,$($(1)_BLACK_BOXES),$(CHECK_BUILD)/$(box)/$(CHECK_STAGE).v) $(CHECK_BUILD)/$(1)/$(CHECK_STAGE).v
 $(1)_SCAN_STUBS = $(foreach box,$($(1)_BLACK_BOXES),$(CHECKS_DIR)/scan/$(box)/physical_cells.v)
 
-scan-$(1): $$($(1)_DIR)/$(CHECK_STAGE).odb $(CHECKS_DIR)/models/cells.v $(CHECKS_DIR)/models/icg.v $(foreach box,$($(1)_BLACK_BOXES),scan-$(box))
+scan-$(1): $(CHECK_BUILD)/$(1)/$(CHECK_STAGE).odb $(CHECKS_DIR)/models/cells.v $(CHECKS_DIR)/models/icg.v $(foreach box,$($(1)_BLACK_BOXES),scan-$(box))
 	@rm -rf $$($(1)_SCAN_DIR) && mkdir -p $$($(1)_SCAN_DIR)
-	tclsh scripts/scan_shift.tcl $(1) $$($(1)_DIR)/$(CHECK_STAGE).v $$($(1)_SCAN_DIR) $$($(1)_SCAN_BLOCKS)
+	tclsh scripts/scan_shift.tcl $(1) $(CHECK_BUILD)/$(1)/$(CHECK_STAGE).v $$($(1)_SCAN_DIR) $$($(1)_SCAN_BLOCKS)
 	@printf '%s\n' $(CELL_MODEL_FILES) $$($(1)_SCAN_STUBS) $$($(1)_SCAN_DIR)/physical_cells.v \
 		$$($(1)_SCAN_NETLISTS) $$($(1)_SCAN_DIR)/scan_shift_tb.sv > $$($(1)_SCAN_DIR)/files.f
 	@$(call check_sim,scan-$(1),$$($(1)_SCAN_DIR),scan_shift_tb,SCAN SHIFT PASS,$(CHECKS_DIR)/scan-$(1).txt,$$($(1)_SCAN_DIR)/chains.txt)
 
 # the shift must break where one flop's scan enable is tied low
-test-scan-$(1): $$($(1)_DIR)/$(CHECK_STAGE).odb $(CHECKS_DIR)/models/cells.v $(CHECKS_DIR)/models/icg.v $(foreach box,$($(1)_BLACK_BOXES),scan-$(box))
+test-scan-$(1): $(CHECK_BUILD)/$(1)/$(CHECK_STAGE).odb $(CHECKS_DIR)/models/cells.v $(CHECKS_DIR)/models/icg.v $(foreach box,$($(1)_BLACK_BOXES),scan-$(box))
 	@rm -rf $$($(1)_SCAN_DIR)_bad && mkdir -p $$($(1)_SCAN_DIR)_bad
-	tclsh scripts/mutate.tcl scan_enable $$($(1)_DIR)/$(CHECK_STAGE).v $$($(1)_SCAN_DIR)_bad/netlist_bad.v
+	tclsh scripts/mutate.tcl scan_enable $(CHECK_BUILD)/$(1)/$(CHECK_STAGE).v $$($(1)_SCAN_DIR)_bad/netlist_bad.v
 	tclsh scripts/scan_shift.tcl $(1) $$($(1)_SCAN_DIR)_bad/netlist_bad.v $$($(1)_SCAN_DIR)_bad $$($(1)_SCAN_BLOCKS)
 	@printf '%s\n' $(CELL_MODEL_FILES) $$($(1)_SCAN_STUBS) $$($(1)_SCAN_DIR)_bad/physical_cells.v \
-		$$(filter-out $$($(1)_DIR)/$(CHECK_STAGE).v,$$($(1)_SCAN_NETLISTS)) $$($(1)_SCAN_DIR)_bad/netlist_bad.v \
+		$$(filter-out $(CHECK_BUILD)/$(1)/$(CHECK_STAGE).v,$$($(1)_SCAN_NETLISTS)) $$($(1)_SCAN_DIR)_bad/netlist_bad.v \
 		$$($(1)_SCAN_DIR)_bad/scan_shift_tb.sv > $$($(1)_SCAN_DIR)_bad/files.f
 	@if $(call check_sim,scan-$(1) on a bad input,$$($(1)_SCAN_DIR)_bad,scan_shift_tb,SCAN SHIFT PASS,$(CHECKS_DIR)/test-scan-$(1).txt,$$($(1)_SCAN_DIR)_bad/chains.txt) \
 		> $$($(1)_SCAN_DIR)_bad/check.log 2>&1; then \
@@ -76,7 +80,7 @@ $(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
 # four-state run of the RTL: no control output unknown after reset
 define xcheck_rules
 $(1)_XCHECK_DIR = $(CHECKS_DIR)/xcheck/$(1)
-$(1)_XCHECK_RTL = $(sort $(wildcard rtl/lib/*.v) $(wildcard rtl/lane/*.v) $(if $(filter pve_top,$(1)),$(wildcard rtl/top/*.v)))
+$(1)_XCHECK_RTL = $(addprefix $(CHECK_RTL)/,$(sort $(wildcard rtl/lib/*.v) $(wildcard rtl/lane/*.v) $(if $(filter pve_top,$(1)),$(wildcard rtl/top/*.v))))
 
 xcheck-$(1):
 	@rm -rf $$($(1)_XCHECK_DIR) && mkdir -p $$($(1)_XCHECK_DIR)
@@ -90,8 +94,8 @@ xcheck-$(1):
 # the check must refuse the lane with the reset of dma_valid removed
 test-xcheck-$(1): xcheck-$(1)
 	@rm -rf $$($(1)_XCHECK_DIR)_bad && mkdir -p $$($(1)_XCHECK_DIR)_bad
-	tclsh scripts/mutate.tcl reset rtl/lane/lane_tx.v $$($(1)_XCHECK_DIR)_bad/lane_tx.v dma_valid
-	@sed 's|^rtl/lane/lane_tx.v$$$$|$$($(1)_XCHECK_DIR)_bad/lane_tx.v|' $$($(1)_XCHECK_DIR)/files.f > $$($(1)_XCHECK_DIR)_bad/files.f
+	tclsh scripts/mutate.tcl reset $(CHECK_RTL)/rtl/lane/lane_tx.v $$($(1)_XCHECK_DIR)_bad/lane_tx.v dma_valid
+	@sed 's|^$(CHECK_RTL)/rtl/lane/lane_tx.v$$$$|$$($(1)_XCHECK_DIR)_bad/lane_tx.v|' $$($(1)_XCHECK_DIR)/files.f > $$($(1)_XCHECK_DIR)_bad/files.f
 	@if $(call check_sim,xcheck-$(1) on a bad input,$$($(1)_XCHECK_DIR)_bad,reset_xcheck_tb,RESET XCHECK PASS,$(CHECKS_DIR)/test-xcheck-$(1).txt,/dev/null) \
 		> $$($(1)_XCHECK_DIR)_bad/check.log 2>&1; then \
 	    cat $$($(1)_XCHECK_DIR)_bad/check.log; echo "test-xcheck-$(1): the check passed a bad input"; exit 1; \
@@ -106,7 +110,7 @@ $(foreach level,$(LEVELS),$(eval $(call xcheck_rules,$(level))))
 
 # utilisation, channels and SLVT share, read from the level's database
 define targets_rules
-targets-$(1): $$($(1)_DIR)/$(CHECK_STAGE).odb
+targets-$(1): $(CHECK_BUILD)/$(1)/$(CHECK_STAGE).odb
 	@mkdir -p $(CHECKS_DIR)/targets
 	@LEVEL=$(1) IN_DB=$$< REPORT=$(CHECKS_DIR)/targets-$(1).txt $(PNR_RUN) scripts/check_targets.tcl \
 		> $(CHECKS_DIR)/targets/$(1).log 2>&1; status=$$$$?; \
@@ -114,7 +118,7 @@ targets-$(1): $$($(1)_DIR)/$(CHECK_STAGE).odb
 	[ $$$$status = 0 ] && grep -q -x 'check_targets: PASS' $(CHECKS_DIR)/targets-$(1).txt
 
 # a copy with a third of the cells in SLVT, the lane's core taller and the top's last lane moved
-test-targets-$(1): $$($(1)_DIR)/$(CHECK_STAGE).odb
+test-targets-$(1): $(CHECK_BUILD)/$(1)/$(CHECK_STAGE).odb
 	@mkdir -p $(CHECKS_DIR)/targets
 	@LEVEL=$(1) IN_DB=$$< OUT_DB=$(CHECKS_DIR)/targets/$(1)_bad.odb $(PNR_RUN) scripts/bad_targets.tcl \
 		> $(CHECKS_DIR)/targets/$(1)_bad_input.log 2>&1 || { tail -5 $(CHECKS_DIR)/targets/$(1)_bad_input.log; exit 1; }
@@ -145,15 +149,15 @@ withdrawn:
 # core_clk for the check's test.
 FLAT_TIMING_DIR = $(CHECKS_DIR)/flat_timing
 FLAT_TIMING_SESSIONS = func_slow shift_slow func_fast shift_fast
-FLAT_TIMING_INPUTS = $(foreach level,$(LEVELS),$($(level)_DIR)/$(CHECK_STAGE).v \
-	$(foreach corner,slow fast,$($(level)_DIR)/$(CHECK_STAGE)_$(corner).spef)) $(wildcard constraints/*.sdc)
+FLAT_TIMING_INPUTS = $(foreach level,$(LEVELS),$(CHECK_BUILD)/$(level)/$(CHECK_STAGE).v \
+	$(foreach corner,slow fast,$(CHECK_BUILD)/$(level)/$(CHECK_STAGE)_$(corner).spef)) $(wildcard constraints/*.sdc)
 
 # $(1) session list, $(2) folder, $(3) report, $(4) environment
 define flat_timing_run
 ( status=0; mkdir -p $(2); rm -f $(3); \
   for session in $(1); do \
       mode=$${session%_*}; corner=$${session#*_}; \
-      PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) STAGE=$(CHECK_STAGE) MODE=$$mode CORNER=$$corner OUT_DIR=$(2) $(4) \
+      PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(CHECK_BUILD) STAGE=$(CHECK_STAGE) MODE=$$mode CORNER=$$corner OUT_DIR=$(2) $(4) \
 	  $(PNR_RUN) scripts/flat_timing.tcl -log $(2)/$$session.log > /dev/null 2>&1 || status=1; \
       grep -q -x "flat_timing $$mode $$corner: PASS" $(2)/$$session.txt 2>/dev/null || status=1; \
       [ -s $(2)/$$session.txt ] || echo "flat_timing $$mode $$corner: FAIL, no report ($(2)/$$session.log)" > $(2)/$$session.txt; \
