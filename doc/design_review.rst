@@ -278,3 +278,171 @@ proposal, against the requirements and the plan.
      - The checker runs in ``make bench`` and ``make bench-four-state`` on
        the RTL only. The sign-off bench and the netlist runs do not have it.
      - listed as a gap in the verification plan
+
+Review of the quarantine covered bit
+------------------------------------
+
+Since release 1.0 a lane held each quarantine mark until its write was
+issued and every PDU issued up to that edge had been matched. The covered
+bit replaces that wait, so it had the same review as the direct commits:
+concrete cases worked through the change, and runs of the block's testbench
+with cases added for them. Those added runs are not kept in the repository,
+so every row that rests on one says that a test is still needed. Cycle
+numbers are those of the added runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q-1
+     - Lane 0 takes three headers-only PDUs of an unknown type on queues
+       200, 201 and 202 back to back, then a CapsuleResp on each of those
+       queues and C2HData PDUs on queue 120. The first two fatal PDUs take
+       both marks at cycles 2379 and 2381, and their writes are issued at
+       2385 and 2390 with 4 and 5 PDUs still to be matched. The third fatal
+       PDU waits in the decision stage for a mark, so the CapsuleResp of
+       queue 200 is never matched and neither mark is freed. The third event
+       is never raised, nothing more is forwarded, and ``rx_ready`` stays
+       low from cycle 2406 to the end of the run, 20,000 cycles later
+       (release 1.1 RTL).
+     - serious
+     - A PDU learns that a mark covers it when it is issued, from the marks
+       whose write is not yet issued and a mark taken in the same cycle, or
+       when a mark is taken, from a queue of the PDUs issued and not yet
+       matched, in issue order, as deep as the verdict limit (12). A covered
+       PDU is dropped at its match, and a mark is freed when its write is
+       issued. The same burst then drains in 36 cycles, and in 175 cycles
+       with 40 PDUs behind it.
+     - needs a test: the burst above with 3, 6 and 12 fatal PDUs on distinct
+       queues of one lane, each followed by a PDU of its queue, once after
+       the whole burst and once interleaved with it, checking that the lane
+       drains and every sweep ends. The pipeline model has one queue per
+       lane and no marks, so it cannot show this case.
+   * - Q-2
+     - Lane 0 with ``evt_ready`` held low until ten DDGST events fill the
+       event queue (``EVQ_DEPTH`` 8), its input register for the lane and
+       the lane's port register. A fatal PDU on queue 300 is decided at
+       cycle 2579 with a commit mark of 10, and its event waits in the
+       lane. Then 20 C2HData PDUs on queue 100 commit, and fatal PDUs
+       follow on queues 301 and 302. A sweep slot compares 5-bit counts of
+       commits answered and events sent with its marks, and takes a
+       difference of 16 or more as not yet reached. When ``evt_ready``
+       rises at cycle 3229 the event of queue 300 leaves, but by then 20
+       commits have been answered past the mark, so the request never
+       leaves. Queue 301 holds the second slot and queue 302 waits in the
+       decision stage, so no further commit can come and the lane stops
+       for good with none of the three sweeps run. With 16, 20 or 31
+       commits the lane stops, with 0, 10, 32 or 40 it does not, and the
+       release 1.1 RTL stops the same way. With one fatal PDU only, the
+       lane runs on but its sweep never starts.
+     - serious
+     - Made in the same ECO, in ``lane_cmd``, independent of the covered
+       bit. Each sweep slot counts down the commits and events still ahead of
+       it from its final verdict and holds at zero, so that later commits and
+       events cannot move it back. The case above with 16, 20 and 31 commits
+       passes on the change.
+     - needs a test: the case above with 16, 20 and 31 commits after the
+       fatal PDU, and four fatal PDUs on one lane during a long sweep of
+       another of its queues while it keeps committing
+   * - Q-3
+     - The error runs send the PDUs that follow a fatal PDU right behind it,
+       so they are still waiting to be matched when its mark is taken, and
+       no run issues a PDU of the queue between the mark and its write.
+       Three altered copies of the covered bit pass all twelve bench runs:
+       one without the check at issue, one without its term for a mark
+       taken in the same cycle, and one without the second mark's term.
+       Each forwards a CapsuleResp that follows a fatal PDU of its queue,
+       the fault of DR-5. A copy without the check at the taking of a mark
+       fails the errors and cmdcheck runs.
+     - serious
+     - A bench run that sends a PDU of the fatal PDU's queue 0 to 24 idle
+       cycles after it, alone, behind a PDU of another queue in the same
+       bank, and ahead of one (75 cases). The three copies fail it with 14,
+       136 and 130 failed checks, and the change passes. In those cases a
+       PDU of the queue is issued 6 times in the cycle its mark is taken,
+       32 times while a mark waits and 8 times in the cycle after the write.
+       The engine never issued a write in a cycle with a PDU read of its
+       bank, so the check in the cycle of ``quarantine_done`` is never
+       needed.
+     - needs a test: the run above, with the burst runs of Q-1
+   * - Q-4
+     - The lane design (Verdict and command client) still says that the
+       match stage compares the queue with the marks not yet seen by every
+       later PDU, that a mark is kept until every PDU issued up to its
+       write has been matched, and that a third fatal PDU waits. The
+       issue-order queue and its depth are not described.
+     - minor
+     - The two paragraphs are rewritten for the covered bit, and the issue
+       limits are given as the RTL has them (28 beats, 15 PDUs, 12
+       verdicts).
+     - done in the lane design notes
+   * - Q-5
+     - The interface specification has no rule that a lane keeps taking
+       beats through fatal PDUs. The stalls of Q-1 and Q-2 therefore break
+       nothing that a testbench written from it checks, and the bench has
+       no such check.
+     - minor
+     - A rule in PDU checks, Outcomes. A fatal PDU's verdict waits only for
+       room for its event and for one of the lane's two sweep request
+       slots, and a request leaves once the PDU's event has left and every
+       earlier commit of the lane has been answered. With ``evt_ready`` and
+       ``dmaN_ready`` high, a burst of fatal PDUs on distinct queues
+       therefore slows a lane to the pace of the sweeps and never stops
+       it. In the added runs 12 fatal PDUs with one command on each chain
+       drained in 128 cycles.
+     - needs a test: the runs of Q-1 and Q-2, with a limit on the cycles
+       from the last beat of the burst to the last output
+   * - Q-6
+     - The covered bit adds 140 flops to each lane (twelve 9-bit queue
+       numbers, twelve covered and twelve valid bits, two 4-bit pointers)
+       and removes 17, so each lane has 123 more scan flops. The chain
+       lengths in the integration notes (Scan), the cell counts in the plan
+       and the release 1.1 sign-off of the lane no longer describe the RTL.
+       The new flops load ``mark_take``, which ends on the final verdict
+       logic, and their timing has not been measured.
+     - minor
+     - The lane is synthesized, laid out and signed off again, then the
+       top, and the figures are updated.
+     - needs a run: ``make signoff`` and the scan shift check
+
+   * - Q-7
+     - Found by the top model (``top_events``), in release 1.1 too. With
+       ``evt_ready`` low for about eight cycles and the event queue full, a
+       lane's error event for a fatal PDU waits in the queue's input register
+       for that lane. The lane counts it as sent, its sweep request leaves,
+       the chain unit takes it and runs the sweep, and when room comes the
+       round-robin arbiter may serve the chain unit first, so SWEEP_DONE or an
+       ABORT of the sweep enters the queue ahead of the error event. The
+       interface specification (Events) puts the error event first.
+     - moderate
+     - Made in the top's ECO: the chain unit takes a lane's sweep request
+       only while none of that lane's events waits in its input register of
+       the event queue. The model passes with it and fails with the rule of
+       1.1 (variant ``sweep_before_lane_event``).
+     - the top model and its variant; needs a test: the case above in the
+       bench, the event order checked at ``evt_*``
+
+These cases held with the covered bit, in the twelve bench runs and the
+added runs:
+
+* A core reset in the middle of a burst of six fatal PDUs, alone (seven
+  offsets) and with a fabric reset (three offsets), followed by a second
+  burst. Every register of the covered bit is reset, or is written before it
+  is read, and the queue contexts are cleared after the reset, so no mark
+  survives it.
+* A firmware write of a queue context while a mark of that queue waits. The
+  engine takes no firmware access while a mark waits for its write, so a
+  release always lands after the quarantine write, and a write already in
+  the engine lands before it. PDUs issued before the release are dropped,
+  and PDUs issued after it are checked.
+* The issue-order queue at its limit of 12, with a push, a pop and a mark in
+  one cycle (burst of 12, 48 cycles full).
+* The PDUs dropped are those of release 1.1 wherever release 1.1 does not
+  stall: the 75 cases of Q-3, bursts of two and the twelve bench runs pass on
+  both against the same reference model.
+* The four-state reset check of the lane (``make xcheck-pve_lane``) passes.
