@@ -9,10 +9,10 @@ include tools/equivalence.mk
 include tools/checks.mk
 include scripts/checks.mk
 include scripts/breakdown.mk
+include flow/eco.mk
 include tb/bench.mk
 include scripts/power.mk
 include model/murphi/model.mk
-include flow/eco.mk
 
 .PHONY: help ci signoff lock signoff-levels
 

@@ -481,8 +481,9 @@ had been settled by the command's own analysis at release 1.0 and are
 undecided within its proof time on the gated RTL (two idle reads of the
 context table, set aside at 1.0, and the header unit's ``check_valid`` stuck
 at 1, proved equivalent at 1.0), and no port shows them. A fourth, new in the
-write of the one-bit FIFOs, is caught by the pad bench below, which a
-release does not count. A change for power must keep the mutant bars, so the
+write of the one-bit FIFOs, was caught only by the separate pad bench of 1.1,
+which a release does not count (its spaced run is now part of the sign-off
+bench; see Bench of release 1.2). A change for power must keep the mutant bars, so the
 lanes keep the RTL of release 1.0, and only the top's gates were taken, with
 the top's SRAM gates beside the wrappers so that the wrappers stay as the
 lanes use them. On that RTL (the top's gates, the lanes of 1.0) the
@@ -500,20 +501,11 @@ The lane's figures are those of release 1.0, whose RTL and bench it keeps
 (s10); the top's come from the run that checked the change (run record
 p02). The top's survivors are argued below.
 
-The pad bench (``tb/pve_pad_tb.sv``, ``make bench-pad``) checks pad verdicts
-of back-to-back C2HData PDUs on lane 0 against the interface specification.
-Its spaced run sends 48 PDUs back to back, every seventh with a nonzero pad
-byte on a queue of its own and the rest good data of one posted command, and
-checks each fatal PDU's event in PDU order, each SWEEP_DONE, and each good
-PDU's beat on ``dma0`` with its offset. It passes on the RTL of release 1.0
-and 1.1, and fails on a copy of the RTL in which entry 3 of the one-bit FIFOs
-is written in every cycle, the surviving mutant's fault (``make
-test-bench-pad``: PDU 3 reports CMD instead of PAD). Its burst run sends 48
-fatal PDUs, each on a queue of its own, and fails on both releases: after the
-third fatal PDU the lane stops taking beats. Both quarantine marks are held,
-each waiting for the PDUs issued before it landed to be matched, and the
-third fatal PDU holds the decision stage while it waits for a mark, so none
-of those PDUs can be matched. The burst run stays in as a listed miss.
+Release 1.1 kept a separate pad bench, whose spaced run checked pad verdicts
+of back-to-back C2HData PDUs and whose burst run of 48 fatal PDUs showed the
+lane's stall as a listed miss. Both are now tests of the sign-off bench
+(``pad`` and ``burst``), and release 1.2 mends the stall; the section Bench
+of release 1.2 below gives the details.
 
 Each kind of fault below was once left by a surviving mutant, and the
 command's mutant check counted that mutant as caught by the run named beside
@@ -657,3 +649,281 @@ What is not covered
   writes to the same bank, which are printed and not checked. The workload
   and headers runs measure the rate targets, and no target says what a change
   of the same bank may cost.
+
+Bench of release 1.2
+--------------------
+
+Release 1.2 mends the lane's quarantine marks. In 1.1 a mark was held until
+its context write had been issued and every PDU issued up to then had been
+matched, and a third fatal PDU waited for a free mark in the decision stage,
+where it kept those PDUs from being matched. The lane then stopped taking
+beats for good. In 1.2 a PDU learns that a mark covers it either when it is
+issued, from the marks whose write is still to come, or when a mark is taken,
+from a 12-entry record of the PDUs issued and not yet matched. A mark is
+freed as its write is issued. The PDUs that are dropped are the same as in
+1.1 wherever 1.1 did not stop. Two more changes touch the sweep request. The
+lane now counts down, for each request, the commits and events still open
+ahead of it, and the top takes a lane's request only while none of that
+lane's events waits in the event queue's input register. The changes are an
+ECO, so the bench changes below are applied with the RTL changes as a patch,
+and the sources of 1.1 stay as they were.
+
+Runs
+~~~~
+
+Sign-off still takes at most twelve runs a level, so two entries of each list
+now run two tests in sequence after one reset, with the names joined by
+``+``. The test of release 1.1 comes first in each, with its stimulus,
+checks and figures unchanged (the ``CHECK`` lines of ``errors`` and of
+``sweep`` read the same alone and in front of the new test), and the new test
+starts from the state that it leaves. Each test keeps its own watchdog limit,
+counted from its first cycle. The two levels differ in one entry.
+
+=================================== ===== ===== ========================================
+entry                               lane  top   new test
+=================================== ===== ===== ========================================
+``+test=errors+pad``                yes   yes   spaced pad errors on lane 0
+``+test=sweep+burst``               yes   no    fatal bursts on lane 0
+``+test=sweep+burst_all_lanes``     no    yes   fatal bursts on all four lanes at once
+=================================== ===== ===== ========================================
+
+The other ten entries are those of release 1.1. ``make bench`` and ``make
+bench-four-state`` run all thirteen entries of both lists.
+
+New tests
+~~~~~~~~~
+
+``pad``
+  112 C2HData PDUs back to back on lane 0, each of HLEN 24, PDO 32 and
+  DATAL 16 (three beats). Every seventh has 0x5A in one pad byte and a queue
+  of its own, and the others are good data of one command. Each event, kept
+  header, SWEEP_DONE and dma beat is compared with the model. The headers are
+  then read and freed, and the queues released. The pad bench of 1.1 sent 48
+  such PDUs. Seven is prime to every FIFO depth of the lane (12 and 16), so
+  112 PDUs put a pad error into each entry of a per-PDU FIFO wherever its
+  pointers stand when the test starts, which after an earlier test in the run
+  is not known.
+
+``burst``
+  First 48 fatal PDUs back to back on lane 0, each on its own queue: odd ones
+  with a pad error, even ones a C2HData naming a free slot (CMD). Then three
+  rounds on 24 queues, each with an active command and at times a failed and
+  a retired one on its chain, so that the sweeps raise ABORT events. In the
+  first two rounds the fatal PDUs come zero to two PDUs apart and each is
+  followed, zero to three PDUs later, by one or two PDUs of its queue, which
+  must be dropped. Good PDUs of four commands fill the gaps, some with PDO
+  160 to 255 so that their verdict waits for the pad check. The first round
+  runs at full rate, and the second with the event port and ``dma0_ready``
+  stalled at random. In the third round each fatal PDU comes alone and is
+  followed by a PDU of its queue after 0 to 11 idle cycles, so that the later
+  PDU is issued before the fatal verdict, in its cycle, between it and the
+  context write, and after the write. After each round firmware reads every
+  header and releases every queue. Last come two cases of a fatal PDU whose
+  event waits in the lane behind two DDGST events of the lane. In the first,
+  lane 1 fills the event queue while twenty later commits of lane 0 are
+  answered, then traffic stops and the port opens, and the sweep must still
+  run. In the second, lanes 1 to 3 keep the queue full while the port takes
+  one event in four cycles, so that lane 0's events enter the queue one
+  round-robin turn apart, and no ABORT of the sweep may come before the
+  fatal event.
+
+``burst_all_lanes``
+  Twelve fatal PDUs on each of the four lanes at once, among the lanes' own
+  traffic (the workload's generator, with posts) and PDUs of two commands per
+  lane, with later PDUs of each fatal PDU's queue as in ``burst``. In the
+  first two rounds ``evt_ready`` is held low for 100 to 400 cycles and high
+  for 50 to 250, over and over, so that the event queue fills and the lanes'
+  event ports back up. The third round is the one-at-a-time round of
+  ``burst``, on all lanes at once, with the event port open. Meanwhile
+  firmware reads and frees headers and releases each queue after its
+  SWEEP_DONE, posts a new command to it and sends that command a data PDU.
+  Then each lane in turn takes a fatal PDU while the event queue is full of
+  another lane's DDGST events, and its event must come out before its
+  sweep's ABORT events (``burst_all_lanes_event_before_its_sweep``). At the
+  end the lanes run the workload's mix with the source valid in every cycle,
+  and a window of 3,000 cycles must show one beat per cycle on every lane
+  (``burst_all_lanes_full_rate_after``).
+
+The order of good traffic is checked by the scoreboard, PDU by PDU on each
+dma stream. The specification gives no rate for a lane that meets fatal PDUs
+or a held event port, so the rate during the rounds is printed (``INFO``) and
+only the rate afterwards is checked.
+
+Every burst test watches the lanes. A lane that offers a beat for 2,000
+cycles with the event port open without taking it has stopped, and the run
+ends at once with a message that names the lane, the PDUs of the test it took
+and its last beat. The count pauses while the bench holds ``evt_ready`` low.
+The longest wait seen with the port open is printed at the end of each test
+(14 cycles in ``burst`` and 70 in ``burst_all_lanes`` in ``make bench``).
+
+Quarantine as firmware sees it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model keeps a header when its PDU is offered, and the lane writes it when
+the PDU leaves the delay line, so while PDUs arrive firmware reads only as
+many entries as LANE_STATUS counts, each against the model's entry at the
+head, and frees each with QBUF_POP. LANE_STATUS must never count more entries
+than the model holds.
+
+Firmware releases a queue only after its SWEEP_DONE, as the interface
+specification (section Chains, posts and the sweep) requires, and the bench
+now fails any release made before the sweep of the queue has ended. What a
+release during the sweep does is not specified, so no test makes one. A
+release also meets the free order of a PDU's context read against a firmware
+write of the same word, so during the bursts firmware releases a queue only
+once PDU_COUNT has reached the count at the queue's last PDU. The model marks
+each PDU with that count (``lane_count``). The quarantine rule itself (a PDU
+after a fatal PDU of its queue is dropped, and every fatal PDU raises its
+event and its queue's SWEEP_DONE) was already in the model.
+
+Pad bench folded in
+~~~~~~~~~~~~~~~~~~~
+
+The pad bench (``tb/pve_pad_tb.sv``) had its own copy of the harness. Its
+spaced run is now the ``pad`` test and its burst run the first part of
+``burst``, and the file and its make rules are gone. ``make test-bench-pad``
+now stands in ``tb/bench.mk``. It builds the bench on a copy of the RTL in
+which entry 3 of every one-bit FIFO of the lane is written in every cycle,
+runs ``+test=pad`` alone and requires ``CHECK pad_spaced FAIL``. The test
+runs alone because the ``errors`` test before it in the list already stops
+on that fault. Its first mismatch is the one that the pad bench showed, PDU 3
+reporting CMD instead of PAD::
+
+    MISMATCH ... lane 0 event of pdu 3: expected code 9 queue 064 cid eebf detail 00 got code 10 queue 064 cid eebf detail 00
+    test-bench-pad: the spaced pad check failed on the changed FIFO, as it must
+
+The target of 1.1 edited the FIFO of the clock-gate trial, whose write
+enable the release RTL does not have, so on the RTL of release 1.1 it found
+nothing to change and stopped without running the check. The new target
+writes the same fault into the FIFO as it now stands.
+
+Changes against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================== ================================================== ============================================
+file                       change                                             reason
+========================== ================================================== ============================================
+``tb/pve_tb.sv``           ``run_test`` splits the test name at ``+``, runs   twelve runs a level must hold the new tests,
+                           the tests in order, and sets each test's watchdog  and no limit of a 1.1 test grows
+                           limit from its first cycle (``test_limit``)
+``tb/pve_tb.sv``           tests ``pad``, ``burst``, ``burst_all_lanes`` and  the fix, the folded pad checks and the
+                           their helpers, with constants and ``burst_queue``  firmware side of a quarantine
+                           at the module level
+``tb/pve_tb.sv``           ``stall_step`` and ``watch_lanes``, called from    a stopped lane fails at once with a clear
+                           the per-cycle step                                 message, not at the watchdog
+``tb/pve_tb.sv``           ``release_queue`` fails a release made before the  firmware's release rule, checked on every
+                           queue's sweep has ended                            release of every test
+``model/pve_ref_pkg.sv``   ``pve_pdu.lane_count``, set by ``process_pdu``     the PDU_COUNT at which firmware may release
+                                                                              the PDU's queue
+``tb/bench.mk``            ``BENCH_RUNS`` holds the thirteen entries of both  ``make bench`` runs what sign-off runs
+                           lists
+``tb/bench.mk``            run names printed 28 characters wide               the merged names are longer
+``tb/bench.mk``            ``test-bench-pad`` on ``pve_tb``, with the fault   the pad bench is gone, and the old edit
+                           written for the present FIFO                       matched no line of the release RTL
+``scripts/power.mk``       ``bench-pad`` and ``test-bench-pad`` removed       moved to the bench
+``tb/pve_pad_tb.sv``       removed                                            folded into ``pve_tb``
+``designs/pve_lane.json``  ``+test=errors+pad`` and ``+test=sweep+burst``     the lane's own burst, within twelve runs
+``designs/pve_top.json``   ``+test=errors+pad`` and                           the top's burst, within twelve runs
+                           ``+test=sweep+burst_all_lanes``
+========================== ================================================== ============================================
+
+Results of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL of release 1.2, all thirteen entries of ``make bench`` pass in
+Verilator, with random initial values and the direct-write checker bound,
+and all thirteen pass in ``make bench-four-state``. ``make test-bench-pad``
+passes, since the pad check fails on the changed FIFO.
+
+On the RTL of release 1.1, ``errors+pad`` passes and both burst entries fail
+in their first part with the lane-stop message::
+
+    sweep+burst            lane 0 stopped taking beats: a beat offered for 2000 cycles with the event port
+                           open, 12 PDUs of the test taken, the last at cycle 18031
+    sweep+burst_all_lanes  lane 1 stopped taking beats: ... 15 PDUs of the test taken, the last at cycle 26187
+                           lane 3 stopped taking beats: ... 10 PDUs of the test taken, the last at cycle 26169
+
+Faults were also put by hand into copies of the RTL of release 1.2, and each
+was caught by at least one level's burst entry:
+
+============================================ ============================================== ==================================================
+fault                                        ``sweep+burst`` (lane)                         ``sweep+burst_all_lanes`` (top)
+============================================ ============================================== ==================================================
+no compare at issue with the marks whose     fails, ``burst_mixed_through_stalls``          fails, ``burst_all_lanes_mixed_round0``
+write is still to come
+no compare at issue with a mark taken in the fails, ``burst_follower_at_each_distance``     fails, ``burst_all_lanes_mixed_round0``
+same cycle
+no scan of the issue record when a mark is   fails, ``burst_mixed_through_stalls``          fails, ``burst_all_lanes_mixed_round0``
+taken
+bit 1 of the sweep request's count of unsent fails, ``burst_sweep_behind_slow_event_port``  passes
+events stuck at 0
+the sweep request timed by differences of    fails, ``burst_sweep_behind_held_event``       passes
+free-running counts, as in release 1.1
+the top of release 1.1, which takes a sweep  passes                                         fails, ``burst_all_lanes_event_before_its_sweep``
+request while the lane's event still waits
+in the event queue's input register
+============================================ ============================================== ==================================================
+
+In the lane's entry the same-cycle compare is reached only by the
+one-at-a-time round, and the mixed rounds alone passed on that copy. The
+stuck bit of the sweep request's count was the one new survivor of the
+lane's sign-off run before the slow event port case was written (28 of 30
+caught). On the top of release 1.1 the sweep's first ABORT left one cycle
+before the lane's TERMREQ event on lanes 0, 1 and 2 (queue 0x0dc at cycle
+98170, 0x2dc at 104147 and 0x4dc at 108001), against the rule of the
+interface specification (section Events) that a fatal PDU's event precedes
+its sweep's ABORT events.
+
+Sign-off's design, bench, coverage and mutant checks on the RTL of release
+1.2 (``signoff run signoff/LEVEL.toml --only design,bench,coverage,mutants
+-j 2``):
+
+========== ================ ================ ================ ================ ===========
+level      mutants, all     mutants, control lines            branches         bench runs
+           (bar 26 of 30)   (bar 14 of 20)   (bar 90%)        (bar 90%)        together
+========== ================ ================ ================ ================ ===========
+pve_lane   29 of 30         16 of 20         99.75%           99.38%           18.2 s
+pve_top    29 of 30         17 of 20         99.35%           98.98%           25.1 s
+========== ================ ================ ================ ================ ===========
+
+The lane's five survivors and the top's four are faults argued under Mutant
+survivors above. In the lane they are the receive register loading in every
+cycle, the release queue never full, the age of the last verdict's view stuck
+old and the two of ``lane_outq``. In the top they are every beat waiting for
+the PDU credits of lane 2, ``dma0_poison`` cleared when ``lane_tx`` empties,
+the post register of ``top_cmdin`` and the age of a waiting word of lane 3.
+The run times together are sign-off's own figure (``rtl_simulation_s``).
+The machine ran other jobs at the same time, so the wall times below vary
+from run to run, and the top's add up to more than that figure.
+
+Each run's wall time in sign-off's bench check of the same runs:
+
+============================== ========= =========
+run                            lane (s)  top (s)
+============================== ========= =========
+``workload``                   2.38      2.30
+``headers``                    0.98      0.98
+``lookup``                     4.01      6.97
+``errors+pad``                 1.81      4.00
+``cmdcheck``                   0.57      1.44
+``ddgst``                      0.67      0.72
+``sweep+burst``                1.85
+``sweep+burst_all_lanes``                4.09
+``chains``                     2.06      3.24
+``queues``                     0.73      1.49
+``registers``                  0.45      0.89
+``resets``                     2.56      6.28
+``random +seed=7``             0.38      0.51
+sum                            18.44     32.92
+============================== ========= =========
+
+Open points
+~~~~~~~~~~~
+
+* The specification does not say when a kept header can be read relative to
+  its PDU's event. The lane writes the header when the PDU leaves the delay
+  line, so with the DMA stalled an event can reach firmware well before its
+  header. The bench reads only what LANE_STATUS counts.
+* What a release before SWEEP_DONE does is not specified and not tested.
+* The rate of good traffic while fatal PDUs pass, or while the event port is
+  held, has no target and is only printed.

@@ -5,7 +5,7 @@
 
 ECO_DIR = $(BUILD)/eco
 ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = eco/lane_stall.patch eco/event_order.patch
+ECO_PATCHES = eco/lane_stall.patch eco/event_order.patch eco/bench.patch
 ECO_COPIED = $(shell find rtl tb model -type f | sort)
 
 # patched copy of the RTL, bench and reference model

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Nets of the new netlist that the start database already carries.
 
-usage: eco_cuts.py OLD.v NEW.v LIBERTY_DIR CHANGES OUT [WORDS]
+usage: eco_cuts.py OLD.v NEW.v LIBERTY_DIR CHANGES OUT [LATE_INPUTS]
 
 Both synthesized netlists are simulated on the same random values of their
 ports and of every register and macro output, matched by register name. A
@@ -9,7 +9,9 @@ net of the new netlist whose values equal those of a net of the old one, or
 their complement, is a candidate cut: the ECO's cone copy can stop there and
 read the old net. Nets that are nearly constant over the patterns are left
 out, since rare differences could hide there. The cut is proved afterwards,
-by the equivalence check of the final netlist against the new one.
+by the equivalence check of the final netlist against the new one. A net
+that reads one of the late inputs (ports, comma-separated) is never a cut,
+so that the ECO can still split a cone on such an input.
 """
 import glob
 import gzip
@@ -19,7 +21,8 @@ import sys
 import numpy as np
 
 old_path, new_path, liberty_dir, changes_path, out_path = sys.argv[1:6]
-words = int(sys.argv[6]) if len(sys.argv) > 6 else 1024
+late_inputs = set(filter(None, sys.argv[6].split(','))) if len(sys.argv) > 6 else set()
+words = 1024
 CANDIDATES = 4
 
 
@@ -175,6 +178,27 @@ def balanced(net):
     return 0.02 * bits < count < 0.98 * bits
 
 
+late_reach = {}
+
+
+def reads_late_input(root):
+    if root in late_reach:
+        return late_reach[root]
+    stack, seen, found = [root], set(), False
+    while stack and not found:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in late_inputs:
+            found = True
+        elif net in new_driver:
+            master, pins = new_instances[new_driver[net]]
+            stack.extend(value for pin, value in pins.items() if pin not in functions[master])
+    late_reach[root] = found
+    return found
+
+
 def matches(net):
     key = new_values[net].tobytes()
     return [(old, 'true') for old in same.get(key, [])] + [(old, 'inverted') for old in complement.get(key, [])]
@@ -183,18 +207,25 @@ def matches(net):
 # cones of the changed and added registers, cut where a match is found
 with open(changes_path) as handle:
     changes = [line.split() for line in handle if line.strip()]
-endpoints = [register for kind, register in changes if kind in ('changed', 'added')]
 new_registers = {register_name(name): name for name, (master, pins) in new_instances.items()
                  if not is_logic(master) and 'D' in pins}
+roots = [new_instances[new_registers[name]][1]['D'] for kind, name in changes if kind in ('changed', 'added')]
+for kind, name in changes:
+    if kind == 'point':
+        instance, pin = name.rsplit('.', 1)
+        pins = new_instances.get(instance, new_instances.get('\\' + instance, (None, {})))[1]
+        if pin not in pins:
+            sys.exit('eco_cuts: no pin %s of %s in the new netlist' % (pin, instance))
+        roots.append(pins[pin])
 cuts = {}
 gates = set()
-for register in endpoints:
-    stack = [new_instances[new_registers[register]][1]['D']]
+for root in roots:
+    stack = [root]
     while stack:
         net = stack.pop()
         if net not in new_driver or net in cuts:
             continue
-        found = matches(net) if balanced(net) else []
+        found = matches(net) if balanced(net) and not reads_late_input(net) else []
         if found:
             cuts[net] = found[:CANDIDATES]
             continue
@@ -211,5 +242,5 @@ with open(out_path, 'w') as handle:
         sources = ['%s %s' % (old_source[old], polarity) for old, polarity in cuts[net]]
         handle.write('%s | %s\n' % (net, ' | '.join(sources)))
 print('eco_cuts: %d endpoints, %d gates left to copy, %d cut nets (%d only as a complement), %d patterns'
-      % (len(endpoints), len(gates), len(cuts),
+      % (len(roots), len(gates), len(cuts),
          sum(1 for found in cuts.values() if found[0][1] == 'inverted'), bits))

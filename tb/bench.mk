@@ -1,22 +1,27 @@
 # Testbench runs on the RTL
 
 BENCH_BUILD ?= $(BUILD)/bench
-BENCH_FILES := tb/pve_tb.f
-BENCH_SOURCES := $(shell sed -e 's/\#.*//' $(BENCH_FILES))
+# The bench runs on the release's sources: the ECO's patched copy of the RTL,
+# bench and reference model, listed as tb/pve_tb.f lists them.
+BENCH_LIST := tb/pve_tb.f
+BENCH_FILES := $(BENCH_BUILD)/files.f
+BENCH_SOURCES := $(addprefix $(ECO_SRC)/,$(shell sed -e 's/\#.*//' $(BENCH_LIST)))
 BENCH_PERIOD ?= 0.909
 BENCH_JOBS ?= 4
 # extra simulator defines, such as +define+PVE_DIRECT_CHECK_CORRUPT
 BENCH_DEFINES ?=
 
-# one entry a run, as the sign-off configuration lists them
+# one entry a run, as the sign-off configurations list them. The levels
+# differ only in the test that follows the sweep test.
 BENCH_RUNS ?= \
 	test=workload \
 	test=headers \
 	test=lookup \
-	test=errors \
+	test=errors+pad \
 	test=cmdcheck \
 	test=ddgst \
-	test=sweep \
+	test=sweep+burst \
+	test=sweep+burst_all_lanes \
 	test=chains \
 	test=queues \
 	test=registers \
@@ -28,11 +33,15 @@ BENCH_BINARY := $(BENCH_BUILD)/verilator/pve_tb
 .PHONY: bench bench-four-state
 
 # every RTL file must be in the bench's list
-BENCH_RTL := $(wildcard rtl/lib/*.v rtl/models/*.v rtl/lane/*.v rtl/top/*.v)
+BENCH_RTL := $(addprefix $(ECO_SRC)/,$(wildcard rtl/lib/*.v rtl/models/*.v rtl/lane/*.v rtl/top/*.v))
 BENCH_UNLISTED := $(filter-out $(BENCH_SOURCES),$(BENCH_RTL))
 
+$(BENCH_FILES): $(BENCH_LIST) $(ECO_SRC)/.done
+	@mkdir -p $(dir $@)
+	sed -e 's/\#.*//' -e '/^ *$$/d' -e 's#^#$(ECO_SRC)/#' $(BENCH_LIST) > $@
+
 $(BENCH_BINARY): $(BENCH_FILES) $(BENCH_SOURCES)
-	@[ -z "$(BENCH_UNLISTED)" ] || { echo "not in $(BENCH_FILES): $(BENCH_UNLISTED)"; exit 1; }
+	@[ -z "$(BENCH_UNLISTED)" ] || { echo "not in $(BENCH_LIST): $(BENCH_UNLISTED)"; exit 1; }
 	@mkdir -p $(BENCH_BUILD)/verilator
 	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --x-assign unique --x-initial unique \
 		-j $(BENCH_JOBS) --top-module pve_tb $(BENCH_DEFINES) -f $(BENCH_FILES) \
@@ -51,7 +60,7 @@ bench: $(BENCH_BINARY)
 		$(BENCH_BINARY) $$plusargs +direct_checker +verilator+rand+reset+2 +verilator+seed+11 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 		milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 		last=$$(grep -v '^- ' $$log | tail -n 1); \
-		printf '%-24s %6d ms  %s\n' "$$run" "$$milliseconds" "$$last"; \
+		printf '%-28s %6d ms  %s\n' "$$run" "$$milliseconds" "$$last"; \
 		[ "$$last" = "BENCH PASS" ] || failed=1; \
 	done; \
 	exit $$failed
@@ -69,7 +78,38 @@ bench-four-state:
 		$(call SIM_RUN,$(BENCH_FILES),pve_tb,1) $$plusargs +direct_checker +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 		milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 		last=$$(grep -v '^- \|warning' $$log | tail -n 1); \
-		printf '%-24s %6d ms  %s\n' "$$run" "$$milliseconds" "$$last"; \
+		printf '%-28s %6d ms  %s\n' "$$run" "$$milliseconds" "$$last"; \
 		[ "$$last" = "BENCH PASS" ] || failed=1; \
 	done; \
 	exit $$failed
+
+# The spaced pad check must fail on a copy of the RTL in which entry 3 of
+# every one-bit FIFO of the lane is written in every cycle. The pad test runs
+# alone, because the errors test that precedes it in the sign-off list
+# already stops on this fault.
+PAD_FAULT_BUILD = $(BUILD)/pad_fault
+PAD_FAULT_BINARY = $(PAD_FAULT_BUILD)/pve_tb
+
+$(PAD_FAULT_BINARY): $(BENCH_FILES) $(BENCH_SOURCES)
+	@mkdir -p $(PAD_FAULT_BUILD)
+	@sed 's/^            storage\[write_index\] <= push_data;$$/&\n        end\n        if ((WIDTH == 1) \&\& (DEPTH > 3)) begin\n            storage[3] <= push_data;/' \
+		$(ECO_SRC)/rtl/lane/lane_fifo.v > $(PAD_FAULT_BUILD)/lane_fifo.v
+	@cmp -s $(ECO_SRC)/rtl/lane/lane_fifo.v $(PAD_FAULT_BUILD)/lane_fifo.v && { echo "test-bench-pad: nothing to change"; exit 1; } || true
+	@sed 's#^$(ECO_SRC)/rtl/lane/lane_fifo.v#$(PAD_FAULT_BUILD)/lane_fifo.v#' $(BENCH_FILES) > $(PAD_FAULT_BUILD)/files.f
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --x-assign unique --x-initial unique \
+		-j $(BENCH_JOBS) --top-module pve_tb -f $(PAD_FAULT_BUILD)/files.f \
+		--Mdir $(PAD_FAULT_BUILD)/obj -o $(abspath $@) > $(PAD_FAULT_BUILD)/build.log 2>&1 \
+		|| { tail -20 $(PAD_FAULT_BUILD)/build.log; exit 1; }
+
+test-bench-pad: $(PAD_FAULT_BINARY)
+	@$(PAD_FAULT_BINARY) +test=pad +direct_checker +verilator+rand+reset+2 +verilator+seed+11 \
+		+period_ns=$(BENCH_PERIOD) > $(PAD_FAULT_BUILD)/pad.log 2>&1; \
+	last=$$(grep -v '^- ' $(PAD_FAULT_BUILD)/pad.log | tail -n 1); \
+	grep -m 3 '^MISMATCH' $(PAD_FAULT_BUILD)/pad.log; \
+	if [ "$$last" != "BENCH PASS" ] && grep -q '^CHECK pad_spaced FAIL' $(PAD_FAULT_BUILD)/pad.log; then \
+		echo "test-bench-pad: the spaced pad check failed on the changed FIFO, as it must"; \
+	else \
+		echo "test-bench-pad: the spaced pad check did not fail on the changed FIFO"; exit 1; \
+	fi
+
+.PHONY: test-bench-pad
