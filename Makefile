@@ -81,14 +81,22 @@ doc-pictures: picture-pve_top picture-pve_lane
 	convert $(pve_top_DIR)/pictures/pve_top.png -resize 280x doc/pve_top_small.png
 .PHONY: doc-pictures
 
-# every level from the sources to GDS, the ECO stage included, then the
-# sign-off of the lane, of the top, and the project's own checks; the
-# commands run even when an earlier one fails, and make fails if any did.
-# Sign-off reads the ECO stage's DEF, the GDS written from it and the lane's
-# views of it.
-signoff: handoff $(foreach level,$(LEVELS),eco-$(level) gds-$(level)) views-pve_lane power-sources
+# Release 1.2 from a clean checkout: both levels of release 1.1 from their
+# sources to the routed database, the functional ECO on each with its views,
+# GDS and hand-off, then the sign-off of the lane, of the top, and the
+# project's own checks on the ECO's layouts. The commands run even when an
+# earlier one fails, and make fails if any did. SIGNOFF_FLAGS=--release gives
+# the release bars.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+signoff: $(foreach level,$(LEVELS),eco-$(level)-final) power-sources
 	status=0; \
-	signoff run signoff/pve_lane.toml -j 8 || status=1; \
-	signoff run signoff/pve_top.toml -j 8 || status=1; \
-	$(MAKE) signoff-checks || status=1; \
+	signoff run signoff/pve_lane_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pve_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-signoff-checks || status=1; \
 	exit $$status
+
+# the project's own checks on the ECO's databases and patched RTL
+eco-signoff-checks:
+	$(MAKE) signoff-checks CHECK_BUILD=$(ECO_DIR) CHECK_STAGE=$(ECO_LAST) CHECK_RTL=$(ECO_SRC) CHECKS_DIR=$(ECO_DIR)/checks
+.PHONY: eco-signoff-checks

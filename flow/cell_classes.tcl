@@ -3,14 +3,28 @@ source flow/load.tcl
 set block [ord::get_db_block]
 
 # masters of the synthesized cells, by instance name
-set synthesized {}
-set netlist [open $::env(NETLIST)]
-while {[gets $netlist line] >= 0} {
-    if {[regexp {^\s+([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s+(\\\S+|[^\s(]+)\s*\($} $line -> master name]} {
-        dict set synthesized [string trimleft $name \\] $master
+proc read_masters {path} {
+    set masters {}
+    set netlist [open $path]
+    while {[gets $netlist line] >= 0} {
+        if {[regexp {^\s+([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s+(\\\S+|[^\s(]+)\s*\($} $line -> master name]} {
+            dict set masters [string trimleft $name \\] $master
+        }
+    }
+    close $netlist
+    return $masters
+}
+set synthesized [read_masters $::env(NETLIST)]
+
+# After a functional ECO the new netlist's registers are synthesized cells
+# too, and what the patch added is named by its prefixes.
+set eco [info exists ::env(ECO_NETLIST)]
+if {$eco} {
+    source flow/eco.settings.tcl
+    dict for {name master} [read_masters $::env(ECO_NETLIST)] {
+        if {![dict exists $synthesized $name] && [regexp {^(DFF|SDF)} $master]} { dict set synthesized $name $master }
     }
 }
-close $netlist
 
 # The layout tools name the cells that they add by what added them.
 set added_by {
@@ -30,8 +44,19 @@ set added_by {
     remap*          {logic rebuilt by timing repair}
     clone*          {logic cloned by timing repair}
 }
+if {$eco} {
+    set added_by [concat [list \
+        ${eco_spare_prefix}*     {spare cells} \
+        *clock_buffer            {clock tree} \
+        ${eco_cell_prefix}edge_* {ECO buffers at the new logic's edge} \
+        ${eco_cell_prefix}scan_enable_* {ECO buffers at the new logic's edge} \
+        ${eco_cell_prefix}*      {logic copied by the ECO}] $added_by]
+}
 set classes {
     {logic}
+    {logic copied by the ECO}
+    {ECO buffers at the new logic's edge}
+    {spare cells}
     {flip-flops and latches}
     {clock gates}
     {clock tree}
@@ -58,7 +83,9 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock]} continue
     set name [string map {\\ {}} [$inst getName]]
-    if {[string match TAPCELL* $master]} {
+    if {$eco && [string match ${eco_spare_prefix}* $name]} {
+        set class {spare cells}
+    } elseif {[string match TAPCELL* $master]} {
         set class [expr {[string match PHY_EDGE_ROW* $name] ? "end caps" : "well taps"}]
     } elseif {[regexp {^(FILLER|DECAP)} $master]} {
         set class {fillers and decaps}

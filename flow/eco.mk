@@ -41,3 +41,191 @@ eco-synth-$(1): $$($(1)_ECO_DIR)/synth/synth.v
 .PHONY: eco-synth-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_level_rules,$(level))))
+
+# registers whose next state the ECO changes, added or removed
+include tools/eco.mk
+
+# Layout stages of the ECO, each a script on the database before it, from the
+# routed database of release 1.1. The lane is timed with the ECO's own
+# constraints; the top reads the lane's ECO views through its folder.
+pve_lane_ECO_SDC = eco/constraints/pve_lane
+pve_top_ECO_SDC = constraints/pve_top
+ECO_START = 12_eco
+ECO_LAST = 15_repair
+ECO_COMMON = $(FLOW_COMMON) $(PNR_TOOL_ECO_SETTINGS) flow/eco.settings.tcl $(wildcard constraints/*.sdc eco/constraints/*.sdc)
+
+# $(1) level, $(2) stage, $(3) script, $(4) input database, $(5) more inputs, $(6) more of the environment
+define eco_stage_rules
+$$($(1)_ECO_DIR)/$(2).odb: $$(call hashes,$(3) $(ECO_COMMON) flow/$(1).settings.tcl $(4) $(5) \
+		$$(foreach block,$$($(1)_BLACK_BOXES),$$(addprefix $(ECO_DIR)/$$(block)/views/,$$(block).lef $$(foreach corner,$(CORNER_NAMES),$$(block)_$$(corner).lib))))
+	@mkdir -p $$($(1)_ECO_DIR)/logs $$($(1)_ECO_DIR)/reports
+	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_ECO_DIR) SDC=$$($(1)_ECO_SDC).func.sdc \
+		IN_DB=$(4) $(ROUTED_ENV) $(6) $$(PNR_RUN) $(3) -log $$($(1)_ECO_DIR)/logs/$(2).log > /dev/null 2>&1 \
+		|| { tail -40 $$($(1)_ECO_DIR)/logs/$(2).log; exit 1; }
+endef
+
+# Nets of the new netlist that the 1.1 netlist already carries, where the
+# copy of a cone stops (random simulation of both netlists; every cut is
+# proved by sign-off's equivalence check of the final netlist). The late
+# inputs are those of eco_late_inputs in flow/eco.settings.tcl. The lane
+# copies its cones whole: with cuts its new logic loaded the reset tree's
+# inverters, and a path of release 1.1 from core_rst_n stayed 7 ps short
+# after three rounds of repair (run e12).
+ECO_CUT_LEVELS = pve_top
+ECO_LATE_INPUTS_pve_lane = ev_ready
+ECO_LATE_INPUTS_pve_top = cmd_valid
+define eco_cut_rules
+$$($(1)_ECO_DIR)/compare/cuts.txt: $$(call hashes,scripts/eco_cuts.py $$($(1)_DIR)/synth/synth.v $$($(1)_ECO_DIR)/synth/synth.v \
+		$$($(1)_ECO_DIR)/compare/changes.txt)
+	$$(PIN) python3 scripts/eco_cuts.py $$($(1)_DIR)/synth/synth.v $$($(1)_ECO_DIR)/synth/synth.v \
+		$(PLATFORM_DIR)/lib/NLDM $$($(1)_ECO_DIR)/compare/changes.txt $$@ $$(ECO_LATE_INPUTS_$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_cut_rules,$(level))))
+
+define eco_layout
+$$(eval $$(call eco_stage_rules,$(1),13_patch,flow/eco_patch.tcl,$$($(1)_DIR)/$(ECO_START).odb,\
+	$$($(1)_ECO_DIR)/compare/changes.txt $$(if $$(filter $(1),$(ECO_CUT_LEVELS)),$$($(1)_ECO_DIR)/compare/cuts.txt) \
+	$$($(1)_ECO_DIR)/synth/synth.v $(wildcard flow/eco_spares.tcl),\
+	CHANGES=$$($(1)_ECO_DIR)/compare/changes.txt NEW_NETLIST=$$($(1)_ECO_DIR)/synth/synth.v \
+	$$(if $$(filter $(1),$(ECO_CUT_LEVELS)),CUTS=$$($(1)_ECO_DIR)/compare/cuts.txt)))
+$$(eval $$(call eco_stage_rules,$(1),14_route,flow/eco_route.tcl,$$($(1)_ECO_DIR)/13_patch.odb))
+$$(eval $$(call eco_stage_rules,$(1),15_repair,flow/eco_repair.tcl,$$($(1)_ECO_DIR)/14_route.odb,,\
+	PATCH_CELLS=$$($(1)_ECO_DIR)/reports/patch.rpt))
+
+eco-patch-$(1): $$($(1)_ECO_DIR)/13_patch.odb
+	@grep '^patch:' $$($(1)_ECO_DIR)/reports/patch.rpt
+eco-route-$(1): $$($(1)_ECO_DIR)/14_route.odb
+eco-repair-$(1): $$($(1)_ECO_DIR)/15_repair.odb
+	@cat $$($(1)_ECO_DIR)/reports/eco_repair_timing_summary.rpt
+.PHONY: eco-patch-$(1) eco-route-$(1) eco-repair-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_layout,$(level))))
+
+# Products of the ECO from its last database, by the scripts of release 1.1
+# with the ECO's folders: the lane's views for the top, each level's GDS with
+# the lane's merged into the top's, the picture and the routed cells by class.
+ECO_HANDOFF = $(ECO_DIR)/handoff
+
+# Timing views, one session a corner, the abstract written with the first:
+# $(1) level, $(2) output folder, $(3) log up to the corner's name, $(4) more
+# of the environment. A failed session removes the target.
+define eco_views_run
+abstract=1; \
+for corner in $(CORNER_NAMES); do \
+    LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$($(1)_ECO_DIR) SDC=$($(1)_ECO_SDC).model.sdc \
+	CORNERS=$$corner IN_DB=$($(1)_ECO_DIR)/$(ECO_LAST).odb SPEF=$($(1)_ECO_DIR)/$(ECO_LAST)_$$corner.spef \
+	CLOCK_TREE_BUILT=1 OUT_DIR=$(2) ABSTRACT=$$abstract $(4) $(PNR_RUN) flow/views.tcl -log $(3)_$$corner.log > /dev/null 2>&1 \
+	|| { rm -f $@; tail -20 $(3)_$$corner.log; exit 1; }; \
+    abstract=0; \
+done
+endef
+
+ECO_BLOCK_GDS = $(foreach block,$($(1)_BLACK_BOXES),$(ECO_DIR)/$(block)/$(block).gds)
+
+define eco_products
+$$($(1)_ECO_DIR)/views/$(1).lef: $$(call hashes,flow/views.tcl $(ECO_COMMON) flow/$(1).settings.tcl $$($(1)_ECO_DIR)/$(ECO_LAST).odb)
+	@mkdir -p $$($(1)_ECO_DIR)/views $$($(1)_ECO_DIR)/logs
+	$$(call eco_views_run,$(1),$$($(1)_ECO_DIR)/views,$$($(1)_ECO_DIR)/logs/views)
+$$(addprefix $$($(1)_ECO_DIR)/views/$(1)_,$$(addsuffix .lib,$(CORNER_NAMES))): $$($(1)_ECO_DIR)/views/$(1).lef ;
+eco-views-$(1): $$($(1)_ECO_DIR)/views/$(1).lef
+
+$$($(1)_ECO_DIR)/$(1).gds: $$(call hashes,tools/write_gds.tcl flow/merge_gds.py $(ECO_COMMON) $$($(1)_ECO_DIR)/$(ECO_LAST).odb \
+		$$(call ECO_BLOCK_GDS,$(1)))
+	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_ECO_DIR) SDC=$$($(1)_ECO_SDC).func.sdc \
+		IN_DB=$$($(1)_ECO_DIR)/$(ECO_LAST).odb OUT_GDS=$$($(1)_ECO_DIR)/$(1)_own.gds \
+		$$(PNR_RUN) tools/write_gds.tcl -log $$($(1)_ECO_DIR)/logs/gds.log > /dev/null 2>&1 \
+		|| { tail -20 $$($(1)_ECO_DIR)/logs/gds.log; exit 1; }
+	$$(MERGE_GDS) $$($(1)_ECO_DIR)/$(1)_own.gds $$@ $$(call ECO_BLOCK_GDS,$(1)) \
+		> $$($(1)_ECO_DIR)/logs/merge_gds.log 2>&1 || { tail -20 $$($(1)_ECO_DIR)/logs/merge_gds.log; exit 1; }
+eco-gds-$(1): $$($(1)_ECO_DIR)/$(1).gds
+
+$$($(1)_ECO_DIR)/pictures/$(1).png: $$(call hashes,flow/picture.tcl flow/$(1).settings.tcl $$($(1)_ECO_DIR)/$(ECO_LAST).odb \
+		$$(foreach block,$$($(1)_BLACK_BOXES),$(ECO_DIR)/$$(block)/views/$$(block).lef))
+	@mkdir -p $$($(1)_ECO_DIR)/pictures $$($(1)_ECO_DIR)/logs
+	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_ECO_DIR) IN_DEF=$$($(1)_ECO_DIR)/$(ECO_LAST).def \
+		IMAGE=$$@ $$(IMAGE_RUN) flow/picture.tcl > $$($(1)_ECO_DIR)/logs/picture.log 2>&1 \
+		|| { tail -20 $$($(1)_ECO_DIR)/logs/picture.log; exit 1; }
+eco-picture-$(1): $$($(1)_ECO_DIR)/pictures/$(1).png
+
+# routed cells by class against both netlists; the start database's own
+# figures come from cell-classes-$(1)
+eco-cell-classes-$(1): $$($(1)_ECO_DIR)/$(ECO_LAST).odb
+	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_ECO_DIR) SDC=$$($(1)_ECO_SDC).func.sdc \
+		IN_DB=$$< NETLIST=$$($(1)_DIR)/synth/synth.v ECO_NETLIST=$$($(1)_ECO_DIR)/synth/synth.v \
+		$$(PNR_RUN) flow/cell_classes.tcl -log $$($(1)_ECO_DIR)/logs/cell_classes.log > /dev/null 2>&1 \
+		|| { tail -20 $$($(1)_ECO_DIR)/logs/cell_classes.log; exit 1; }
+	@sed -n '/^class/,$$$$p' $$($(1)_ECO_DIR)/logs/cell_classes.log | tee $$($(1)_ECO_DIR)/reports/cell_classes.rpt
+
+.PHONY: eco-views-$(1) eco-gds-$(1) eco-picture-$(1) eco-cell-classes-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_products,$(level))))
+
+# Hand-off views of the ECO, as those of release 1.1 in flow/handoff.mk
+define eco_handoff_rules
+$(1)_ECO_HANDOFF = $(ECO_HANDOFF)/$(1)
+
+$$($(1)_ECO_HANDOFF)/$(1)_slow.lib: $$(call hashes,flow/views.tcl flow/abstract_lef.tcl $(ECO_COMMON) \
+		flow/$(1).settings.tcl $$($(1)_ECO_DIR)/$(ECO_LAST).odb)
+	@mkdir -p $$($(1)_ECO_HANDOFF) $(ECO_HANDOFF)/logs
+	$$(call eco_views_run,$(1),$$($(1)_ECO_HANDOFF),$(ECO_HANDOFF)/logs/$(1)_views,HANDOFF=1)
+$$(addprefix $$($(1)_ECO_HANDOFF)/$(1),_typical.lib _fast.lib .v .lef): $$($(1)_ECO_HANDOFF)/$(1)_slow.lib ;
+
+$$($(1)_ECO_HANDOFF)/$(1).%.sdc: $$(call hashes,flow/write_sdc.tcl $(ECO_COMMON) $$($(1)_ECO_DIR)/$(ECO_LAST).odb)
+	@mkdir -p $$($(1)_ECO_HANDOFF) $(ECO_HANDOFF)/logs
+	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_ECO_DIR) SDC=/dev/null MODE_SDC=$$($(1)_ECO_SDC).$$*.sdc \
+		CORNERS="slow fast" CLOCK_TREE_BUILT=1 IN_DB=$$($(1)_ECO_DIR)/$(ECO_LAST).odb OUT_SDC=$$@ \
+		$$(PNR_RUN) flow/write_sdc.tcl -log $(ECO_HANDOFF)/logs/$(1)_sdc_$$*.log > /dev/null 2>&1 \
+		|| { tail -20 $(ECO_HANDOFF)/logs/$(1)_sdc_$$*.log; exit 1; }
+
+$$($(1)_ECO_HANDOFF)/$(1).%.sdc.txt: $$($(1)_ECO_HANDOFF)/$(1).%.sdc $$($(1)_ECO_HANDOFF)/$(1).v $$($(1)_ECO_HANDOFF)/$(1)_slow.spef \
+		flow/check_sdc.tcl $$(foreach block,$$($(1)_BLACK_BOXES),$(ECO_HANDOFF)/$$(block)/$$(block)_slow.lib)
+	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$$($(1)_ECO_HANDOFF) CHECK_SDC=$$($(1)_ECO_SDC).$$*.sdc \
+		BASE_OUT=$(ECO_HANDOFF)/logs/$(1).$$*.unconstrained \
+		$$(PIN) sta -no_splash -exit flow/check_sdc.tcl > $(ECO_HANDOFF)/logs/$(1)_base_sdc_$$*.log 2>&1 \
+		|| { tail -20 $(ECO_HANDOFF)/logs/$(1)_base_sdc_$$*.log; exit 1; }
+	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$$($(1)_ECO_HANDOFF) CHECK_SDC=$$< \
+		BASE_LIST=$(ECO_HANDOFF)/logs/$(1).$$*.unconstrained \
+		$$(PIN) sta -no_splash -exit flow/check_sdc.tcl > $(ECO_HANDOFF)/logs/$(1)_check_sdc_$$*.log 2>&1 \
+		|| { grep -v '^Warning 1212' $(ECO_HANDOFF)/logs/$(1)_check_sdc_$$*.log | tail -20; exit 1; }
+	grep '^check_sdc' $(ECO_HANDOFF)/logs/$(1)_check_sdc_$$*.log > $$@
+
+$$($(1)_ECO_HANDOFF)/$(1)_%.spef: $$($(1)_ECO_DIR)/$(ECO_LAST).odb
+	@mkdir -p $$($(1)_ECO_HANDOFF)
+	cp $$($(1)_ECO_DIR)/$(ECO_LAST)_$$*.spef $$@
+
+$$($(1)_ECO_HANDOFF)/$(1).gds: $$($(1)_ECO_DIR)/$(1).gds flow/check_gds.py
+	@mkdir -p $$($(1)_ECO_HANDOFF)
+	cp $$< $$@
+	$$(CHECK_GDS) $$@ $(1) $$@.txt --allow-empty '$(GDS_EMPTY_CELLS)' \
+		$$(if $$($(1)_BLACK_BOXES),--layout $$($(1)_BLACK_BOXES)) || { rm -f $$@; exit 1; }
+
+$$($(1)_ECO_HANDOFF)/$(1).png: $$($(1)_ECO_DIR)/pictures/$(1).png
+	@mkdir -p $$($(1)_ECO_HANDOFF)
+	cp $$< $$@
+
+eco-handoff-$(1): $$(addprefix $$($(1)_ECO_HANDOFF)/$(1),.gds .lef .v .png \
+		$$(foreach corner,$(CORNER_NAMES),_$$(corner).lib _$$(corner).spef) \
+		$$(foreach mode,$(MODES),.$$(mode).sdc .$$(mode).sdc.txt))
+.PHONY: eco-handoff-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_handoff_rules,$(level))))
+
+# Everything of a level from the routed databases of release 1.1: the three
+# stages, its views, GDS, picture, cells by class and hand-off. The top's
+# stages read the lane's ECO views and its GDS takes the lane's, so these are
+# built first where they are out of date.
+eco-pve_lane-final: eco-repair-pve_lane eco-views-pve_lane eco-gds-pve_lane eco-picture-pve_lane \
+	eco-cell-classes-pve_lane eco-handoff-pve_lane
+eco-pve_top-final: eco-repair-pve_top eco-gds-pve_top eco-picture-pve_top \
+	eco-cell-classes-pve_top eco-handoff-pve_top
+eco-final: eco-pve_lane-final eco-pve_top-final
+.PHONY: eco-pve_lane-final eco-pve_top-final eco-final
+
+# the except list of the [frozen] table of signoff/LEVEL_eco.toml, from the
+# patch report; printed, for the configuration to take
+define eco_frozen_rules
+eco-frozen-except-$(1): $$($(1)_ECO_DIR)/13_patch.odb
+	@tclsh flow/eco_frozen_except.tcl $$($(1)_ECO_DIR)/reports/patch.rpt
+.PHONY: eco-frozen-except-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_frozen_rules,$(level))))
