@@ -286,9 +286,9 @@ Since release 1.0 a lane held each quarantine mark until its write was
 issued and every PDU issued up to that edge had been matched. The covered
 bit replaces that wait, so it had the same review as the direct commits:
 concrete cases worked through the change, and runs of the block's testbench
-with cases added for them. Those added runs are not kept in the repository,
-so every row that rests on one says that a test is still needed. Cycle
-numbers are those of the added runs.
+with cases added for them. Cycle numbers are those of those added runs; the
+tests that now cover each case in the sign-off bench are named in the last
+column.
 
 .. list-table::
    :header-rows: 1
@@ -318,11 +318,12 @@ numbers are those of the added runs.
        PDU is dropped at its match, and a mark is freed when its write is
        issued. The same burst then drains in 36 cycles, and in 175 cycles
        with 40 PDUs behind it.
-     - needs a test: the burst above with 3, 6 and 12 fatal PDUs on distinct
-       queues of one lane, each followed by a PDU of its queue, once after
-       the whole burst and once interleaved with it, checking that the lane
-       drains and every sweep ends. The pipeline model has one queue per
-       lane and no marks, so it cannot show this case.
+     - the bench's ``burst`` test (lane list, after ``sweep``: 48 fatal PDUs
+       on their own queues, then mixed rounds with later PDUs of the same
+       queues) and ``burst_all_lanes`` (top list), whose lane-stop check
+       names the lane that stopped; the sign-off fault that puts the 1.1
+       marks back fails both; the lane model ``lane_verdict`` and its
+       variant ``marks_wait_for_match``
    * - Q-2
      - Lane 0 with ``evt_ready`` held low until ten DDGST events fill the
        event queue (``EVQ_DEPTH`` 8), its input register for the lane and
@@ -346,9 +347,9 @@ numbers are those of the added runs.
        it from its final verdict and holds at zero, so that later commits and
        events cannot move it back. The case above with 16, 20 and 31 commits
        passes on the change.
-     - needs a test: the case above with 16, 20 and 31 commits after the
-       fatal PDU, and four fatal PDUs on one lane during a long sweep of
-       another of its queues while it keeps committing
+     - the ``burst`` test's two cases with the fatal PDU's event held in the
+       lane while later PDUs commit (a copy with the 1.1 counts fails them,
+       and so does the mutant ``events_open[1]`` stuck at 0)
    * - Q-3
      - The error runs send the PDUs that follow a fatal PDU right behind it,
        so they are still waiting to be matched when its mark is taken, and
@@ -369,7 +370,10 @@ numbers are those of the added runs.
        The engine never issued a write in a cycle with a PDU read of its
        bank, so the check in the cycle of ``quarantine_done`` is never
        needed.
-     - needs a test: the run above, with the burst runs of Q-1
+     - the ``burst`` test's round with the PDU of the fatal PDU's queue 0 to
+       11 idle cycles behind it; copies without the issue-time compare,
+       without its same-cycle term and without the compare at the taking of
+       a mark each fail the lane and top lists
    * - Q-4
      - The lane design (Verdict and command client) still says that the
        match stage compares the queue with the marks not yet seen by every
@@ -395,8 +399,9 @@ numbers are those of the added runs.
        therefore slows a lane to the pace of the sweeps and never stops
        it. In the added runs 12 fatal PDUs with one command on each chain
        drained in 128 cycles.
-     - needs a test: the runs of Q-1 and Q-2, with a limit on the cycles
-       from the last beat of the burst to the last output
+     - the rule is in the interface specification (Outcomes); the bench's
+       lane-stop check ends a run when a lane holds a beat off for 2,000
+       cycles with the event port open
    * - Q-6
      - The covered bit adds 140 flops to each lane (twelve 9-bit queue
        numbers, twelve covered and twelve valid bits, two 4-bit pointers)
@@ -424,8 +429,10 @@ numbers are those of the added runs.
        only while none of that lane's events waits in its input register of
        the event queue. The model passes with it and fails with the rule of
        1.1 (variant ``sweep_before_lane_event``).
-     - the top model and its variant; needs a test: the case above in the
-       bench, the event order checked at ``evt_*``
+     - the top model and its variant ``sweep_before_lane_event``; the
+       ``burst_all_lanes`` test's event-order case on each lane, which fails
+       on the 1.1 top (an ABORT ahead of the fatal PDU's event), and the
+       sign-off fault that puts the 1.1 top back
 
 These cases held with the covered bit, in the twelve bench runs and the
 added runs:
