@@ -147,6 +147,17 @@ $$($(1)_ECO_DIR)/pictures/$(1).png: $$(call hashes,flow/picture.tcl flow/$(1).se
 		|| { tail -20 $$($(1)_ECO_DIR)/logs/picture.log; exit 1; }
 eco-picture-$(1): $$($(1)_ECO_DIR)/pictures/$(1).png
 
+# the same with the cells that the ECO added and the spare cells in colour
+$$($(1)_ECO_DIR)/pictures/$(1)_changes.png: $$(call hashes,flow/eco_picture.tcl flow/eco.settings.tcl flow/$(1).settings.tcl \
+		$$($(1)_ECO_DIR)/13_patch.odb $$($(1)_ECO_DIR)/$(ECO_LAST).odb \
+		$$(foreach block,$$($(1)_BLACK_BOXES),$(ECO_DIR)/$$(block)/views/$$(block).lef))
+	@mkdir -p $$($(1)_ECO_DIR)/pictures $$($(1)_ECO_DIR)/logs
+	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_ECO_DIR) IN_DEF=$$($(1)_ECO_DIR)/$(ECO_LAST).def \
+		PATCH_REPORT=$$($(1)_ECO_DIR)/reports/patch.rpt IMAGE=$$@ $$(IMAGE_RUN) flow/eco_picture.tcl \
+		> $$($(1)_ECO_DIR)/logs/picture_changes.log 2>&1 \
+		|| { tail -20 $$($(1)_ECO_DIR)/logs/picture_changes.log; exit 1; }
+eco-picture-changes-$(1): $$($(1)_ECO_DIR)/pictures/$(1)_changes.png
+
 # routed cells by class against both netlists; the start database's own
 # figures come from cell-classes-$(1)
 eco-cell-classes-$(1): $$($(1)_ECO_DIR)/$(ECO_LAST).odb
@@ -156,7 +167,7 @@ eco-cell-classes-$(1): $$($(1)_ECO_DIR)/$(ECO_LAST).odb
 		|| { tail -20 $$($(1)_ECO_DIR)/logs/cell_classes.log; exit 1; }
 	@sed -n '/^class/,$$$$p' $$($(1)_ECO_DIR)/logs/cell_classes.log | tee $$($(1)_ECO_DIR)/reports/cell_classes.rpt
 
-.PHONY: eco-views-$(1) eco-gds-$(1) eco-picture-$(1) eco-cell-classes-$(1)
+.PHONY: eco-views-$(1) eco-gds-$(1) eco-picture-$(1) eco-picture-changes-$(1) eco-cell-classes-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_products,$(level))))
 

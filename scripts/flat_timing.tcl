@@ -197,6 +197,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
     if {$master in $macros || [string match ICG* $master]} continue
+    # spare flops, whose clock pins are tied low until an ECO uses them
+    if {[string match */spare_* [get_full_name $cell]]} continue
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {![string is double -strict $early] || ![string is double -strict $late]} {

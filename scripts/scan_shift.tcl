@@ -44,6 +44,7 @@ set loads {}
 set masters {}
 set pins {}
 set scan_flops 0
+set spare_flops 0
 set pinless {}
 foreach statement [lrange $statements 1 end] {
     set statement [string trim $statement]
@@ -69,7 +70,15 @@ foreach statement [lrange $statements 1 end] {
         dict set pinless $master 1
         continue
     }
-    if {[string match SDFH* $master]} { incr scan_flops }
+    # Spare flops have their scan pins tied off until an ECO uses them, so
+    # they stand on no chain.
+    if {[string match SDFH* $master]} {
+        if {[string match spare_* $instance]} {
+            incr spare_flops
+        } else {
+            incr scan_flops
+        }
+    }
     foreach {- pin value} [regexp -all -inline {\.(\w+)\(\s*(\{[^\}]*\}|[^()]*?)\s*\)} $connections] {
         if {[string index $value 0] eq "\{"} {
             # a bus pin: its bits from the highest down
@@ -178,7 +187,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
 close $table
 set missing [expr {$scan_flops - [dict size $on_chain]}]
 if {$missing} { fail "$missing of $scan_flops scan flops are on no chain" }
-puts "scan_shift: $level, $chain_count chains, $scan_flops own scan flops, lengths $lengths, parities $parities"
+puts "scan_shift: $level, $chain_count chains, $scan_flops own scan flops, lengths $lengths, parities $parities, $spare_flops spare flops off the chains"
 
 # taps and other cells without pins get empty models
 set stubs [open $out_dir/physical_cells.v w]
