@@ -67,11 +67,14 @@ endef
 # Nets of the new netlist that the 1.1 netlist already carries, where the
 # copy of a cone stops (random simulation of both netlists; every cut is
 # proved by sign-off's equivalence check of the final netlist). The late
-# inputs are those of eco_late_inputs in flow/eco.settings.tcl. The lane
-# copies its cones whole: with cuts its new logic loaded the reset tree's
-# inverters, and a path of release 1.1 from core_rst_n stayed 7 ps short
-# after three rounds of repair (run e12).
-ECO_CUT_LEVELS = pve_top
+# inputs are those of eco_late_inputs in flow/eco.settings.tcl. No level
+# takes cuts in release 1.2, so both copy their cones whole. With cuts the
+# lane's new logic loaded the reset tree's inverters, and a path of release
+# 1.1 from core_rst_n stayed 7 ps short after three rounds of repair; the
+# top's cut patch (4 registers, 28 gates) failed sign-off's equivalence
+# check on u_chain.sweep_ready[1], where a cut that the simulation matched
+# did not hold (run record e01). A level named here takes them.
+ECO_CUT_LEVELS =
 ECO_LATE_INPUTS_pve_lane = ev_ready
 ECO_LATE_INPUTS_pve_top = cmd_valid
 define eco_cut_rules
