@@ -241,19 +241,21 @@ inverted, as the last column shows.
 ========================= ============ ========== ====== =======
 chain (pin bit)           runs through clock      length inverts
 ========================= ============ ========== ====== =======
-``4*L``                   lane ``L``   core_clk   3,171  yes
-``4*L+1`` to ``4*L+3``    lane ``L``   core_clk   3,172  no
+``4*L``                   lane ``L``   core_clk   3,231  yes
+``4*L+1``                 lane ``L``   core_clk   3,235  yes
+``4*L+2``, ``4*L+3``      lane ``L``   core_clk   3,172  no
 16                        top          core_clk   1,646  no
-17, 18                    top          core_clk   1,647  yes
-19                        top          fab_clk    120    no
+17, 18                    top          core_clk   1,647  no
+19                        top          fab_clk    120    yes
 ========================= ============ ========== ====== =======
 
 Lengths and inversions are traced by the project's scan shift check, which
-shifted a random pattern through every chain and compared it at the far end:
-the top's from the routed netlist that s13 signed off, the lane's from the
-routed netlist of run r08, stitched in tree order, which gave the same
-lengths and inversions as the lane of s10. The
-longest chain needs 3,172 shift cycles, 31.7 us at 10 ns.
+shifted a random pattern through every chain of the release 1.2 layouts and
+compared it at the far end. The ECO spliced the lane's 140 new flops into
+chains 0 and 1 of each lane (release 1.1 had 3,171 and 3,172 flops there),
+and the inversions of the top's chains 17 to 19 differ from release 1.1's.
+The 32 spare flops of a lane and the 28 at the top stand on no chain. The
+longest chain needs 3,235 shift cycles, 32.4 us at 10 ns.
 
 ================== ============================= ==============================
 pin                scan shift                    functional
@@ -414,10 +416,11 @@ views and are estimates:
 Hand-off views
 --------------
 
-``make handoff`` writes the files below into ``build/handoff/pve_top/`` and
-``build/handoff/pve_lane/`` from each level's final routed database
-(``12_eco``, the ECO stage, the last that the flow writes), the layout
-that sign-off passed. The chip places
+The ECO's targets (``make eco-pve_lane-final``, ``make eco-pve_top-final``)
+write the files below into ``build/eco/handoff/pve_top/`` and
+``build/eco/handoff/pve_lane/`` from each level's last ECO database
+(``15_repair``), the layout of release 1.2 that sign-off passed.
+``make handoff`` still writes release 1.1's from its ``12_eco`` databases. The chip places
 ``pve_top``. The lane's files serve a flat analysis of the block or a
 rebuild of the top, and are written in the same way. Each SDC and GDS comes
 with a short check report beside it (``.sdc.txt``, ``.gds.txt``).

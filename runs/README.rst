@@ -494,3 +494,69 @@ page.
      - 0
      - 38,692
      - 5,310
+   * - m01
+     - e5595d9
+     - both
+     - protocol model of the marks and the top's event queue: the 1.1 rule deadlocks (201,217 states), 1.2 passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - e01
+     - 859e3fb
+     - pve_lane
+     - functional ECO on the 1.1 database, whole cones: 3,489 cells added, 1,142 removed by the patch
+     - +10.3
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 49,876
+     - 8,554
+   * - e01
+     - 859e3fb
+     - pve_top
+     - functional ECO, cut points: equivalence failed on one register (s22a), dropped
+     - +14.8
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 39,111
+     - -
+   * - e01
+     - 6077f6e
+     - pve_top
+     - functional ECO on the 1.1 database, whole cones: 115 cells added, 4 removed by the patch
+     - +14.8
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 39,195
+     - -
+   * - s21
+     - 6077f6e
+     - pve_lane
+     - whole sign-off of the ECO with --record: PASS (30 passed), 42.84 mW, frozen figures recorded
+     - +15.8
+     - 0
+     - +7.0
+     - -
+     - 0
+     - 49,883
+     - 8,554
+   * - s22
+     - 6077f6e
+     - pve_top
+     - whole sign-off of the ECO with --record: all 30 checks passed, levels passed in its own run on s21, 200.6 mW
+     - +12.6
+     - 0
+     - +9.8
+     - -
+     - 0
+     - 39,195
+     - 5,362

@@ -1,0 +1,59 @@
+s21 to s23: sign-off of release 1.2
+===================================
+
+Release 1.2 is the functional ECO of run record e01 on the layouts of
+release 1.1. Each level has its own sign-off configuration for the ECO
+(``signoff/pve_lane_eco.toml``, ``signoff/pve_top_eco.toml``) with the limits
+of 1.1, a ``[frozen]`` table against the 1.1 database (ports, pins, pin order,
+outline, clock tree and placement kept, every removed cell and added flop
+listed with its reason), the lane's input budgets of the 1.2 layouts, and
+faults that put the 1.1 logic back into the patched RTL.
+
+s21: the lane with --record
+---------------------------
+
+``taskset -c 10-14 signoff run signoff/pve_lane_eco.toml --record -j 5`` at
+commit 6077f6e gave SIGNOFF PASS with 30 checks passed (antenna, rebuilt,
+levels and record not applicable), in about 50 minutes beside other runs::
+
+  PASS  frozen       7 of 7 items passed, 159 s
+  PASS  gatesim      24 of 24 items passed, 1696 s
+  figures: ... power_mw=42.84 ... setup_slack_ns=0.015815 hold_slack_ns=0.006995
+  SIGNOFF PASS pve_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The fault ``lane_stall`` (the 1.1 marks and sweep counts put back) was caught
+by ``test=sweep+burst``: BENCH FAIL, the lane stopped taking beats.
+
+s22: the top with --record
+--------------------------
+
+``taskset -c 0-9 signoff run signoff/pve_top_eco.toml --record -j 10 --only``
+with every check but ``levels``, at commit 6077f6e, passed all 30 checks
+(antenna, rebuilt and record not applicable), and
+``signoff run signoff/pve_top_eco.toml --only levels`` then passed on the
+lane's s21 report (same GDS and RTL)::
+
+  PASS  frozen       7 of 7 items passed, 253 s
+  PASS  faults       2 of 2 items passed, 138 s
+  figures: ... power_mw=200.57 ... setup_slack_ns=0.0126 hold_slack_ns=0.009802
+  SIGNOFF PARTIAL pve_top_eco (not signed off): 30 passed; not applicable: antenna, rebuilt, record; not run: levels
+  PASS  levels       1 of 1 items passed, 18 s
+
+Both faults, ``lane_stall`` and ``event_order``, were caught by
+``test=sweep+burst_all_lanes``. The top's first run of the ECO (s22a, with
+the cut-point patch) had failed ``equiv`` on ``u_chain.sweep_ready[1]`` and
+was stopped; run record e01 gives the cause.
+
+s23: make signoff from a clean checkout
+---------------------------------------
+
+{S23}
+
+Figures
+-------
+
+{FIGS}
+
+What was not run: crosstalk or noise analysis, DRC and LVS of the hand-off
+GDS with the SRAMs' layouts (the kit has none), simulation of the hand-off
+netlist, and a metal-only use of the spare cells.

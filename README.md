@@ -11,7 +11,89 @@ and a top (`pve_top`) that owns the 2,048 shared command contexts.
 
 ![pve_top after routing: four lanes on the west, the bank stacks and the chain table in the top column](doc/pve_top_small.png)
 
-## Release 1.1
+## Release 1.2
+
+Release 1.2 mends a functional fault that releases 1.0 and 1.1 had: a lane
+stopped taking beats for good after three fatal PDUs arrived close together
+on different queues. It is made as a functional ECO on the signed-off
+layouts of release 1.1, the way a late fix to a signed-off block is made, so
+the sources of 1.1 stay as they are and `make` rebuilds those layouts bit
+for bit. The RTL and bench changes are patches in `eco/` that make applies
+to a copy, the lane's new input budgets are in `eco/constraints/`, and the
+ECO's stages (patch, route, repair) run on the 1.1 databases with every 1.1
+cell locked. Each level has a sign-off configuration of its own for the ECO
+(`signoff/pve_lane_eco.toml`, `signoff/pve_top_eco.toml`), with the same
+limits, a `[frozen]` table against its 1.1 database, and faults that put
+the 1.1 logic back and must make the bench fail.
+
+What was mended (design review, rows Q-1, Q-2 and Q-7; run record m01):
+
+- The lane's quarantine marks. A mark of 1.1 was held until its context
+  write was issued and every PDU issued up to then had been matched, while a
+  third fatal PDU waited in the decision stage for a mark. Now each PDU
+  learns at its issue, or when a mark is taken, whether a mark covers it,
+  and a mark is freed as its write is issued.
+- The lane's sweep requests compared 5-bit free-running counts, which
+  wrapped once 16 later commits passed a request whose event was held; the
+  lane then stopped too. Each request now counts down what is ahead of it.
+- At the top, a sweep's events could enter the event queue ahead of the
+  lane's own event for the fatal PDU. The chain unit now takes a lane's sweep
+  request only while none of that lane's events waits in the queue's input
+  register.
+
+The ECO's size, from the command's `frozen` check (runs s21, s22):
+
+| level | cells added | cells removed | cells resized | cells moved | nets rerouted |
+|---|---|---|---|---|---|
+| `pve_lane` | 4,310 | 1,142 | 0 | 0 | 6,692 |
+| `pve_top` | 507 | 4 | 0 | 0 | 657 |
+
+Both levels copy the fan-in cones of the endpoints whose function changed
+from the new netlist whole: 221 endpoints in the lane (the 140 new
+registers, 48 changed ones and the 32 CRC state registers, see run record
+e01), 4 registers at the top. The cells added count the spare cells (448 in
+a lane, 392 at the top) that the ECO stage puts on a grid for a later
+metal-only fix, and the repair's cells.
+
+![the lane after the ECO: added cells in red, spare cells in cyan](doc/pve_lane_eco.png)
+
+**Both levels pass their whole sign-off runs of the ECO with `--record`**:
+the lane's run s21 gave SIGNOFF PASS (30 checks), and the top's run s22
+passed all its 30 checks, its `levels` check in a run of its own on the
+lane's PASS. Every check of the command ran on the ECO's layouts, its
+`[frozen]` tables, the bench with the burst runs and the faults that put
+the 1.1 logic back (each makes the bench fail, as it must). The release run, `make signoff SIGNOFF_FLAGS=--release` in a clean
+checkout of the release commit (s23), is recorded in run record s21_s23;
+the closing figures of this page are those of s21 and s22.
+
+| target of release 1.2 | limit | release 1.1 | release 1.2 | run |
+|---|---|---|---|---|
+| burst runs of the bench | pass at both levels | lane stops (listed miss) | pass | s21, s22 |
+| faults that put the 1.1 logic back | the bench fails | none | the bench fails on each | s21, s22 |
+| model check | 1.1 stall found, none in 1.2 | not modelled | deadlock in 201,217 states on 1.1, none in 1.2 | m01 |
+| setup at SS | at least +10 ps at each level | lane +17.0, top +12.6 ps | lane +15.8, top +12.6 ps | s21, s22 |
+| hold at FF | at least +4 ps at each level | lane +7.0, top +9.8 ps | lane +7.0, top +9.8 ps | s21, s22 |
+| flat timing | the same margins | +14.8 / +9.6 ps | +14.8 / +9.6 ps | own check on the 1.2 layouts |
+| lane placed cells, spares apart | at most 47,000 | 46,715 | 49,428 (missed) | `make eco-cell-classes-pve_lane` |
+| top placed cells, spares apart | at most 44,500 | 38,692 | 38,719 | `make eco-cell-classes-pve_top` |
+| lane hold buffers | at most 1,500 | 984 | 1,043 | `make eco-cell-classes-pve_lane` |
+| top setup and slew repair buffers | at most 10,000 | 7,883 | 7,883 | `make eco-cell-classes-pve_top` |
+| block power at TT, bench workload | at most 240 mW | 198.5 mW | 200.6 mW | s22 |
+| mutants | 26 of 30, 14 of 20 in control | 29/30, 16/20 and 29/30, 17/20 | lane 29 of 30, 16 of 20; top 29 of 30, 17 of 20 | s21, s22 |
+| coverage | 90% of lines and branches | lane 99.7 / 99.1%, top 99.3 / 98.8% | lane 99.8 / 99.4%, top 99.3 / 99.0% | s21, s22 |
+
+The lane's cell target is missed: copying whole cones adds 2,850 gates and
+490 buffers at their edge and sweeps 1,142 cells, and the new logic itself
+is 140 flops. Cut where the 1.1 netlist already carries a net, the lane
+came to 48,201 cells, but a 1.1 path from `core_rst_n` then missed setup by
+7 ps after three rounds of repair; the miss stands in `signoff/pending` with
+its figure (run record e01).
+
+To build release 1.1 again: `git checkout dbaa7a2`, then `make signoff` in
+that checkout, with an empty `build/`. Release 1.0 is commit `4787733`, built
+the same way.
+
+## Release 1.1 (the layouts that the ECO starts from)
 
 **SIGNOFF PASS at both levels under the release bars, and every target in
 the table below met.** The top's clock skew, which the release also meant to
@@ -72,81 +154,78 @@ rules and no LVS deck; sign-off traces the GDS's metal to the cells' pins.
 
 ## Targets and results
 
-Lane figures are from s15 (the lane layout of commit `095a513`, unchanged since), top
-figures from s18 (the layouts of commit `f7a7126`, recorded in `dbaa7a2`), bench figures from the
-workload run, and the rest from the project's own checks on the same layouts.
+Figures are from the sign-off runs of the 1.2 layouts (s21 lane, s22 top),
+bench figures from the workload run, and the rest from the project's own
+checks on the same layouts (`make eco-signoff-checks`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | lane +17.0 ps, top +12.6 ps (top timed with the lane's views) | s15, s18 |
-| hold | at FF (and SS) | lane +7.0 ps, top +9.8 ps | s15, s18 |
-| flat timing | across the hierarchy | +14.8 ps setup at SS, +9.6 ps hold at FF | own check, f7a7126 |
+| core clock, setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | lane +15.8 ps, top +12.6 ps (top timed with the lane's views) | s21, s22 |
+| hold | at FF (and SS) | lane +7.0 ps, top +9.8 ps | s21, s22 |
+| flat timing | across the hierarchy | +14.8 ps setup at SS, +9.6 ps hold at FF | own check |
 | lane intake | 140.8 Gb/s | 140.81 Gb/s (`lane_gbps`) | bench workload |
 | headers-only PDU | every 2 cycles per lane | 2.000 (`header_pdu_cycles`), same bank included | bench workload, headers |
 | uncontended lookup | at most 5 cycles | 5 cycles (`lookup_cycles`) | bench workload |
-| coverage | 90% of lines and branches | lane 99.7% / 99.1%, top 99.3% / 98.8% | s15, s18 |
-| mutants | 26 of 30, 14 of 20 in control | lane 29 of 30, 16 of 20; top 29 of 30, 17 of 20 | s15, s18 |
-| cells, lane | 26,000 planned | 40,961 at synthesis, 46,715 placed | s15 |
-| cells, top own | 17,000 planned | 26,404 at synthesis, 38,692 placed | s18 |
+| coverage | 90% of lines and branches | lane 99.8% / 99.4%, top 99.3% / 99.0% | s21, s22 |
+| mutants | 26 of 30, 14 of 20 in control | lane 29 of 30, 16 of 20; top 29 of 30, 17 of 20 | s21, s22 |
+| cells, lane | 26,000 planned | 41,400 at synthesis, 49,883 placed (448 of them spares) | s21 |
+| cells, top own | 17,000 planned | 26,323 at synthesis, 39,195 placed (392 of them spares) | s22 |
+| block power | at most 240 mW at TT, bench workload | 200.6 mW (lanes 4 x 42.84 mW) | s21, s22 |
 | `EVQ_DEPTH` | 8 to 32, nearest the estimate | 8 | r01 |
-| lane utilisation | 56% | core sized at 56% of the frozen netlist; 64.7% after the tree and repair | s15 |
-| outline | portrait, about 1 : 1.6, fixed at RTL freeze | 278.64 x 451.98 um, 1 : 1.62; 125,940 um2 against the goal of 125,941 | s18 |
-| channels | at most 12 um | 8.10 um | own check |
-| SLVT share | at most 28% per level | lane 5.4%, top 1.2% | own check |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.63%, top 1.52% (fed from a 43.2 um bump array) | s15, s18 |
-| DRC, LVS, routing | clean | 0 violations at both levels | s15, s18 |
-| clock tree | insertion and skew as low as the tree allows | lane 221 ps, skew 26.8 ps; top 423 ps, skew 44.8 ps, port skew 28.6 ps (SS) | s15, s18 |
+| lane utilisation | 56% | core sized at 56% of the frozen netlist; 66.6% after the tree, repair and ECO | s21 |
+| outline | portrait, about 1 : 1.6, fixed at RTL freeze | 278.64 x 451.98 um, 1 : 1.62; kept by the ECO | s22 |
+| channels | at most 12 um | 8.10 um at most (7.76 beside lane 2) | own check |
+| SLVT share | at most 28% per level | lane 7.6%, top 1.6% | own check |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.60%, top 1.54% (fed from a 43.2 um bump array) | s21, s22 |
+| DRC, LVS, routing | clean | 0 violations at both levels | s21, s22 |
+| clock tree | insertion and skew as low as the tree allows | lane 223 ps, skew 28.5 ps; top 423 ps, skew 44.6 ps, port skew 28.6 ps (SS) | s21, s22 |
 
 ## What stays open
 
-No check fails and `signoff/pending` is empty. These weaknesses are known and not fixed:
+No check of the command fails at either level. The project's own row in `signoff/pending` and these
+weaknesses are known and not fixed:
 
-- A lane stops taking beats after three fatal PDUs close together on
-  different queues: both quarantine marks wait for PDUs issued before them
-  to be matched, while the third fatal PDU holds the decision stage waiting
-  for a mark. The pad bench's burst run shows it on release 1.0 and 1.1
-  (`make bench-pad` fails, as a listed miss; the verification notes give
-  the sequence). Mending it changes the lane's function and is the next
-  job.
-- The lanes keep the RTL of release 1.0. Clock gates on the lanes' SRAMs and
-  rarely loaded registers would take a lane from 42.3 to about 18.7 mW and
-  to 38,498 placed cells, but on that RTL the lane's control mutant draw
-  read 12 of 20 (13 with three more bench runs) against a bar of 14: three
-  survivors that the command settled at 1.0 stay undecided within its
-  proof time (run record p02).
+- The lane's placed cells (49,428 besides its spares) miss the 1.1 target
+  of 47,000, because the lane's ECO copies its cones whole (see Release 1.2).
+  A cut-point ECO of the lane (the method the top used) reached 48,201 cells
+  but left a 1.1 reset path 7 ps short, and three rounds of repair did not
+  mend it, because the ECO's repair sizes only new cells.
+- The lane's ECO copies the state of its CRC register (32 flops' cones) from
+  the new netlist as well, because the command's equivalence check left two
+  of those registers undecided against the 1.1 structure; this adds about
+  1,000 cells and removes as many.
+- Scan chain inversions changed at the top (chains 17 and 18 no longer
+  invert, chain 19 now does) and the lane's chains 0 and 1 grew to 3,231 and
+  3,235 flops with the new registers spliced in; the integration notes give
+  the chains as the scan shift check traced them on the 1.2 layouts.
+- The lanes keep the RTL of release 1.0 apart from the ECO. Clock gates on
+  the lanes' SRAMs and rarely loaded registers would take a lane from 42.3
+  to about 18.7 mW, but on that RTL the lane's control mutant draw read 12
+  of 20 against a bar of 14 (run record p02).
 - SRAM-dependent timing, power and IR figures are estimates (typical-only
   views), and so is the saving of the top's SRAM clock gates.
-- The layout's repair no longer buffers against coupling from neighbouring
-  wires, which took about 8,000 buffers at the top; no crosstalk analysis is
-  run on the block, and the top's nets that cross the lanes on M7 carry no
-  such cure (run record r09).
-- The top's clock tree came down from 617 to 423 ps of insertion at SS, but
-  its skew rose from 38.2 to 44.8 ps and its port skew from 13.8 to
-  28.6 ps (limit 45.5 ps): the registers behind the block's own inputs and the
-  SRAM gates are clocked one buffer ahead on purpose (run record r10), and
-  the skew figure counts them.
-- The lanes' minimum input delays from the top were derived on earlier
-  layouts. On the release layouts `lk_ready` arrives 0.6 ps before its
-  40 ps budget and `lk_rsp*` 1.0 ps after its 30 ps, so the derivation's
-  margin is used up on those two; flat timing of the pair passes with
-  +9.6 ps of hold at FF. The next layout of either level re-derives them
-  (`make flat-timing` prints the arrivals; run record s15_s20).
-- The top's first global-route pass leaves 147 one-track edges short, most
-  in the gcells just inside the lanes' pins; the rip-up rounds clear them
-  and detailed routing ends clean.
-- The top keeps 2,798 hold buffers, most of them at SRAM inputs, which want
+- No crosstalk analysis is run on the block, and the layout's repair does
+  not buffer against coupling from neighbouring wires (run record r09).
+- The top's skew is 44.8 ps and its port skew 28.6 ps against the limit of
+  45.45 ps that the command applies (5% of the period): the registers behind
+  the block's own inputs and the SRAM gates are clocked one buffer ahead on
+  purpose (run record r10). Release 1.1's run record gave that limit as
+  30 ps in error; it now gives the limit that the report reads.
+- The top keeps 2,067 hold buffers (the count of `make cell-classes` on the
+  release layouts; an earlier candidate layout of 40,042 cells had 2,798,
+  which release 1.1's README still quoted), most at SRAM inputs, which want
   50 ps, and behind the lanes' outputs.
-- The bench's direct-write checker runs on the RTL only (`make bench`, CI);
-  the sign-off bench looks at the ports alone.
-- A run of one command's C2HData keeps the direct path for 32 to 63 cycles
-  after its lookup and then commits by read-modify-write, which still holds
-  the lane's rate while nothing else needs the bank.
+- The interface specification gives no rate for good traffic while fatal
+  PDUs pass or the event port is held; the bench checks the full rate only
+  after the bursts. It also does not order a kept header's visibility
+  against its PDU's event, and what a release of a queue before its
+  SWEEP_DONE does is unspecified, so no test makes one.
+- The top's first global-route pass leaves one-track edges short just
+  inside the lanes' pins; the rip-up rounds clear them.
+- The bench's direct-write checker runs on the RTL only (`make bench`, CI).
 - The layout's own timing reads both of the kit's fast-corner Liberty files
   of the simple RVT cells, so its hold repair at FF uses the later one's
   delays for 56 cells; sign-off reads its own libraries.
-- The layout pictures show the partitions, macros with their halos and the
-  placed cells; the signal pins (0.024 x 0.084 um) are too fine for their
-  scale, so their sides and spans are given in the integration notes.
 
 ## Using it
 
@@ -160,20 +239,20 @@ so none was replaced. Everything builds into `build/`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants at both levels side by side, the bench with its direct-write checker, both levels through global placement with their gates, equivalence, constraints, floorplan and withdrawn-macro checks |
-| `make bench` | the twelve bench runs on the RTL, with the direct-write checker |
+| `make bench` | the thirteen bench runs (both levels' lists) on the ECO's patched copy of the RTL, with the direct-write checker |
 | `make model` | the protocol model check (outside CI) |
-| `make handoff` | both levels' hand-off views into `build/handoff/` |
-| `make signoff` | every level from a clean checkout to GDS, ECO stage and hand-off included, the sign-off of both levels and the project's own checks |
+| `make eco-pve_lane-final`, `make eco-pve_top-final` | the functional ECO of a level on the 1.1 database that make builds: patch, route, repair, views, GDS, pictures, cells by class and hand-off into `build/eco/` |
+| `make signoff` | from a clean checkout: both levels of 1.1 to their routed databases, the ECO on each, the sign-off of both ECO configurations (`SIGNOFF_FLAGS=--release` for the release bars) and the project's own checks on the ECO's layouts |
 | `make congestion-LEVEL`, `make cell-classes-LEVEL`, `make read-paths-LEVEL` | congestion map of the first global-route pass, routed cells by class, SRAM read paths at SS |
 | `make power-breakdown-LEVEL`, `make clock-gates-LEVEL` | power of the last sign-off run by group and unit, clock gates and the registers they cover |
-| `make sram-window`, `make bench-pad` | the bench on SRAM models whose read word turns after the next edge; the pad bench (its burst run is a listed miss) |
+| `make sram-window`, `make test-bench-pad` | the bench on SRAM models whose read word turns after the next edge; the pad check failing on its FIFO fault |
 
 ## Deliverables
 
 - The signed-off block GDS, its abstract, its timing models at SS, TT and
   FF, the gate netlist, SPEF and flat SDC of each mode, for `pve_top` and
-  `pve_lane` (`make handoff`, from the ECO stage's database; the table of
-  files is in the integration notes).
+  `pve_lane`, written into `build/eco/handoff/` by the ECO's targets from
+  the last ECO database (the table of files is in the integration notes).
 - The memory plan, `doc/memory_plan.rst`: every table's old and new banking,
   each read path with its measured slack, and the SRAM clocks.
 - `scripts/check_withdrawn.sh`, the check that no withdrawn macro remains: it
@@ -193,5 +272,5 @@ so none was replaced. Everything builds into `build/`.
 - `doc/integration.rst`: notes for chip integration, with the hand-off views
 - `doc/verification.rst`: the bench, the reference model, coverage and mutants
 - `doc/lane_design.rst`, `doc/top_design.rst`: the units' design notes
-- `doc/pve_top.png`, `doc/pve_lane.png`: the routed levels (`make doc-pictures`)
+- `doc/pve_top.png`, `doc/pve_lane.png`: the routed levels of 1.1 (`make doc-pictures`); `doc/pve_lane_eco.png`, `doc/pve_top_eco.png`: the ECO's added and spare cells (`make eco-picture-changes-LEVEL`)
 - `tools/README.rst`: which tool runs which step
