@@ -53,7 +53,8 @@ CI_TOP_DIR = $(BUILD)/ci/pve_top
 CI_TOP = pve_top_DIR=$(CI_TOP_DIR) \
 	pve_top_BLOCK_VIEWS="$(addprefix $(BUILD)/ci/pve_lane/views/,pve_lane.lef pve_lane_slow.lib pve_lane_typical.lib pve_lane_fast.lib)"
 
-ci-flow:
+# The patched copy is made once, before the three runs that read it start.
+ci-flow: eco-sources
 	$(MAKE) -j 1 THREADS=3 CPUS=$(CI_FLOW_CPUS) EQCHECK_THREADS=3 BENCH_JOBS=3 \
 		bench ci-pve_lane ci-floorplan equivalence-pve_lane check-withdrawn test-withdrawn
 	$(MAKE) -j 1 THREADS=3 CPUS=$(CI_FLOW_CPUS) EQCHECK_THREADS=3 ci-lane-views
