@@ -96,6 +96,50 @@ spare cells                         0         448       0         392
 standard cells, spares apart        46,715    49,428    38,692    38,803
 =================================== ========= ========= ========= =========
 
+How the lane's ECO was closed
+-----------------------------
+
+The settings and scripts of the ECO cite these runs by name (e for the
+lane, t for the top). The top's runs t1 to t5 were made with the first
+event-order fix, which gated the sweep request combinationally and changed
+65 registers; they are kept because the settings name them.
+
+====== ============================================== ===========================================
+run    change                                         result
+====== ============================================== ===========================================
+e1     cones placed at their connections' mean        4,303 router violations within 25 um of
+                                                      ``u_cmd``
+e2     spread by global placement, density 0.75       routed clean; setup -82.6 ps (``ev_ready``
+                                                      carry chain, 877 ps slew on scan enable)
+e3     split on ``ev_ready``, edge and scan-enable    +8.0 ps; reset paths 9 ps slower
+       buffers
+e4     taps on buffer trees, buffers beside drivers   +12.5 ps at the layout, +7.3 at sign-off;
+                                                      4 CRC bits undecided by the equivalence
+                                                      check
+e5     4 CRC copies, SDC read again after             +9.6 ps; a 1.1 path lost 9 ps to the clock
+       extraction, cells locked during repair         parent's load, 11 ps to a register output's
+e6     at most 2 leaf buffers per parent net          +8.2 ps
+e7     repair area weight 100, two repair rounds      sign-off +14.9 / +6.8 ps; 2 other CRC bits
+                                                      undecided
+e8     all 32 CRC bits copied                         -64.8 ps (reset tap 137 ps after its root)
+e9     tap nearest the root within reach              the seven checks pass, +15.5 / +6.5 ps
+e10    timing-driven placement, repair before         -3.1 ps on 1.1 reset paths, not kept
+       routing
+e11    timing-driven placement only                   -61.9 ps, not kept
+e12    lone far loads get an edge buffer              the seven checks pass, +15.5 / +7.0 ps
+t1     first top patch                                ``cmd_ready`` -219.9 ps
+t2     split on ``cmd_valid``                         -372.8 ps; repair set the path aside
+t3     timing-driven placement                        closed in round 2; one pin at 325.9 ps of
+                                                      slew (limit 320)
+t4     lone far loads buffered                        -354.2 ps
+t5     repair before routing (top only)               the seven checks pass, +11.1 / +9.8 ps
+====== ============================================== ===========================================
+
+The seven checks are the command's frozen, equiv, placement, routing, slack,
+electrical and clocks, run alone on each layout. Release 1.2's lane is e12
+with the input budgets of the 1.2 layouts; its top is the registered
+event-order fix, whose four registers' cones closed at the first try.
+
 Attempts that did not stand
 ---------------------------
 
