@@ -238,9 +238,10 @@ so none was replaced. Everything builds into `build/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants at both levels side by side, the bench with its direct-write checker, both levels through global placement with their gates, equivalence, constraints, floorplan and withdrawn-macro checks |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of both ECO configurations side by side, the bench with its direct-write checker, both levels of the 1.1 flow through global placement with their gates, equivalence, constraints, floorplan and withdrawn-macro checks |
 | `make bench` | the thirteen bench runs (both levels' lists) on the ECO's patched copy of the RTL, with the direct-write checker |
-| `make model` | the protocol model check (outside CI) |
+| `make model`, `make model-variants` | the protocol model check (outside CI), and the variants that each must fail, the 1.1 mark rule and the 1.1 top among them |
+| `make eco-signoff-checks` | the project's own checks on the ECO's layouts and patched RTL |
 | `make eco-pve_lane-final`, `make eco-pve_top-final` | the functional ECO of a level on the 1.1 database that make builds: patch, route, repair, views, GDS, pictures, cells by class and hand-off into `build/eco/` |
 | `make signoff` | from a clean checkout: both levels of 1.1 to their routed databases, the ECO on each, the sign-off of both ECO configurations (`SIGNOFF_FLAGS=--release` for the release bars) and the project's own checks on the ECO's layouts |
 | `make congestion-LEVEL`, `make cell-classes-LEVEL`, `make read-paths-LEVEL` | congestion map of the first global-route pass, routed cells by class, SRAM read paths at SS |
