@@ -47,7 +47,23 @@ was stopped; run record e01 gives the cause.
 s23: make signoff from a clean checkout
 ---------------------------------------
 
-{S23}
+A clean worktree of the repository was built with
+``taskset -c 10-14 make THREADS=5 CPUS=10-14 eco-pve_lane-final eco-pve_top-final power-sources``
+at commit 68dab6f (before the top's figures were recorded), checked out at
+the release commit 3606a8e, which differs from it in ``runs/``, ``doc/`` and
+the README only, and then run with
+``taskset -c 0-13 make THREADS=14 CPUS=0-13 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--release signoff``;
+make rebuilt nothing there. The base databases of both levels (``12_eco``)
+came out identical bit for bit to those of release 1.1, and the ECO's
+databases (``15_repair``) identical to those that s21 and s22 signed off.
+``signoff/pve_top.sources.toml``, which the build writes, came out unchanged.
+
+The lane's release run passed::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS pve_lane_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+{S23TOP}
 
 Figures
 -------
