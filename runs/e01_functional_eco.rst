@@ -86,14 +86,14 @@ Cells by class (``make eco-cell-classes-LEVEL``; release 1.1 from
 =================================== ========= ========= ========= =========
 class                               lane 1.1  lane 1.2  top 1.1   top 1.2
 =================================== ========= ========= ========= =========
-logic                               26,757     25,802     19,516    19,512
+logic                               26,757    25,802    19,516    19,512
 logic copied by the ECO             0         2,850     0         96
 ECO buffers at the new logic's edge 0         490       0         19
 flip-flops and latches              12,687    12,810    5,072     5,072
-hold buffers                        984       1,043     2,067     2,067
-setup and slew repair buffers       3,680    3,954     7,883     7,883
+hold buffers                        984       1,048     2,067     2,067
+setup and slew repair buffers       3,680     3,956     7,883     7,883
 spare cells                         0         448       0         392
-standard cells, spares apart        46,715    49,428    38,692    38,803
+standard cells, spares apart        46,715    49,435    38,692    38,803
 =================================== ========= ========= ========= =========
 
 How the lane's ECO was closed
@@ -162,7 +162,7 @@ Attempts that did not stand
   registers and no timing path of note.
 
 The lane's cell target of release 1.1 (47,000 placed cells) is missed by
-2,428 cells and listed in ``signoff/pending``. The picture shows where the
+2,435 cells and listed in ``signoff/pending``. The picture shows where the
 ECO's cells went (red) and the spare grid (cyan); the top's 115 added cells
 sit in the chain unit beside the lanes' sweep ports.
 

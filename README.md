@@ -74,9 +74,9 @@ the closing figures of this page are those of s21 and s22.
 | setup at SS | at least +10 ps at each level | lane +17.0, top +12.6 ps | lane +15.8, top +12.6 ps | s21, s22 |
 | hold at FF | at least +4 ps at each level | lane +7.0, top +9.8 ps | lane +7.0, top +9.8 ps | s21, s22 |
 | flat timing | the same margins | +14.8 / +9.6 ps | +14.8 / +9.6 ps | own check on the 1.2 layouts |
-| lane placed cells, spares apart | at most 47,000 | 46,715 | 49,428 (missed) | `make eco-cell-classes-pve_lane` |
-| top placed cells, spares apart | at most 44,500 | 38,692 | 38,719 | `make eco-cell-classes-pve_top` |
-| lane hold buffers | at most 1,500 | 984 | 1,043 | `make eco-cell-classes-pve_lane` |
+| lane placed cells, spares apart | at most 47,000 | 46,715 | 49,435 (missed) | `make eco-cell-classes-pve_lane` |
+| top placed cells, spares apart | at most 44,500 | 38,692 | 38,803 | `make eco-cell-classes-pve_top` |
+| lane hold buffers | at most 1,500 | 984 | 1,048 | `make eco-cell-classes-pve_lane` |
 | top setup and slew repair buffers | at most 10,000 | 7,883 | 7,883 | `make eco-cell-classes-pve_top` |
 | block power at TT, bench workload | at most 240 mW | 198.5 mW | 200.6 mW | s22 |
 | mutants | 26 of 30, 14 of 20 in control | 29/30, 16/20 and 29/30, 17/20 | lane 29 of 30, 16 of 20; top 29 of 30, 17 of 20 | s21, s22 |
@@ -185,7 +185,7 @@ checks on the same layouts (`make eco-signoff-checks`).
 No check of the command fails at either level. The project's own row in `signoff/pending` and these
 weaknesses are known and not fixed:
 
-- The lane's placed cells (49,428 besides its spares) miss the 1.1 target
+- The lane's placed cells (49,435 besides its spares) miss the 1.1 target
   of 47,000, because the lane's ECO copies its cones whole (see Release 1.2).
   A cut-point ECO of the lane (the method the top used) reached 48,201 cells
   but left a 1.1 reset path 7 ps short, and three rounds of repair did not
