@@ -560,3 +560,14 @@ page.
      - 0
      - 39,195
      - 5,362
+   * - s23
+     - 3606a8e
+     - both
+     - make signoff --release from a clean checkout: lane PASS (31), top PASS (32), own checks PASS, databases identical
+     - +12.6
+     - 0
+     - +9.8
+     - -
+     - 0
+     - 39,195
+     - 5,362

@@ -63,12 +63,38 @@ The lane's release run passed::
   PASS  record       18 of 18 items passed, 0 s
   SIGNOFF PASS pve_lane_eco: 31 passed; not applicable: antenna, rebuilt, levels
 
-{S23TOP}
+The top's release run passed, its levels check on the lane's run above and
+its record check against the figures that s22 recorded::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS pve_top_eco: 32 passed; not applicable: antenna, rebuilt
+
+Then the project's own checks ran on the ECO's layouts and patched RTL and
+passed: scan shift through every chain of both levels, the four-state reset
+check of both levels, the targets (SLVT 7.6% in the lane, 1.6% at the top;
+channels 8.10 um at most), the withdrawn-macro check (1,258 files) and flat
+timing across the hierarchy (+14.8 ps setup at SS, +9.6 ps hold at FF).
+``make`` exited 0 after about 42 minutes, and ``git status`` showed no
+tracked file changed.
 
 Figures
 -------
 
-{FIGS}
+=========================== ===================== =====================
+                            pve_lane              pve_top
+=========================== ===================== =====================
+setup at SS, hold at FF     +15.8 ps, +7.0 ps     +12.6 ps, +9.8 ps
+power at TT                 42.84 mW              200.57 mW (block)
+static drop                 0.60%                 1.54%
+clock latency, skew (SS)    223 ps, 28.5 ps       423 ps, 44.6 ps
+port skew, clock slew       13.3 ps, 41.6 ps      28.6 ps, 44.2 ps
+placed cells (spares)       49,883 (448)          39,195 (392)
+frozen: added, removed      4,310, 1,142          507, 4
+frozen: resized, moved      0, 0                  0, 0
+nets rerouted               6,692                 657
+mutants, all and control    29 of 30, 16 of 20    29 of 30, 17 of 20
+lines, branches covered     99.8%, 99.4%          99.3%, 99.0%
+=========================== ===================== =====================
 
 What was not run: crosstalk or noise analysis, DRC and LVS of the hand-off
 GDS with the SRAMs' layouts (the kit has none), simulation of the hand-off

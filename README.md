@@ -57,14 +57,18 @@ metal-only fix, and the repair's cells.
 
 ![the lane after the ECO: added cells in red, spare cells in cyan](doc/pve_lane_eco.png)
 
-**Both levels pass their whole sign-off runs of the ECO with `--record`**:
-the lane's run s21 gave SIGNOFF PASS (30 checks), and the top's run s22
-passed all its 30 checks, its `levels` check in a run of its own on the
-lane's PASS. Every check of the command ran on the ECO's layouts, its
-`[frozen]` tables, the bench with the burst runs and the faults that put
-the 1.1 logic back (each makes the bench fail, as it must). The release run, `make signoff SIGNOFF_FLAGS=--release` in a clean
-checkout of the release commit (s23), is recorded in run record s21_s23;
-the closing figures of this page are those of s21 and s22.
+**SIGNOFF PASS at both levels under the release bars.** The release commit
+is `3606a8e`. `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of
+it (s23) rebuilt both levels of 1.1 identically bit for bit, applied the
+ECO with databases identical to those signed off, and gave SIGNOFF PASS for
+the lane (31 checks) and the top (32 checks, its `levels` and `record`
+checks included); every own check passed and no tracked file changed.
+Before it, the lane's and the top's whole runs with `--record` (s21, s22)
+passed and wrote the figures below. Every check of the command ran on the
+ECO's layouts, its `[frozen]` tables, the bench with the burst runs and the
+faults that put the 1.1 logic back (each makes the bench fail, as it must).
+One target is missed and listed in `signoff/pending`: the lane's placed
+cells (see below).
 
 | target of release 1.2 | limit | release 1.1 | release 1.2 | run |
 |---|---|---|---|---|
