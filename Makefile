@@ -41,10 +41,8 @@ CI_FLOW_CPUS ?= 12-14
 ci:
 	$(MAKE) -j 3 --output-sync=target ci-function-pve_lane ci-function-pve_top ci-flow
 
-# The function checks judge release 1.2: the ECO's configurations, on the
-# patched copy of the RTL and bench.
-$(foreach level,$(LEVELS),ci-function-$(level)): eco-sources
-	taskset -c $(CI_CPUS_$(patsubst ci-function-%,%,$@)) signoff run signoff/$(patsubst ci-function-%,%,$@)_eco.toml \
+$(foreach level,$(LEVELS),ci-function-$(level)):
+	taskset -c $(CI_CPUS_$(patsubst ci-function-%,%,$@)) signoff run signoff/$(patsubst ci-function-%,%,$@).toml \
 		--only $(CI_CHECKS) -j $(CI_JOBS) --out $(SIGNOFF_CI)/$(patsubst ci-function-%,%,$@)
 
 # The top is placed in CI on the views of the lane's placement, which need no
@@ -53,8 +51,7 @@ CI_TOP_DIR = $(BUILD)/ci/pve_top
 CI_TOP = pve_top_DIR=$(CI_TOP_DIR) \
 	pve_top_BLOCK_VIEWS="$(addprefix $(BUILD)/ci/pve_lane/views/,pve_lane.lef pve_lane_slow.lib pve_lane_typical.lib pve_lane_fast.lib)"
 
-# The patched copy is made once, before the three runs that read it start.
-ci-flow: eco-sources
+ci-flow:
 	$(MAKE) -j 1 THREADS=3 CPUS=$(CI_FLOW_CPUS) EQCHECK_THREADS=3 BENCH_JOBS=3 \
 		bench ci-pve_lane ci-floorplan equivalence-pve_lane check-withdrawn test-withdrawn
 	$(MAKE) -j 1 THREADS=3 CPUS=$(CI_FLOW_CPUS) EQCHECK_THREADS=3 ci-lane-views
@@ -82,22 +79,16 @@ doc-pictures: picture-pve_top picture-pve_lane
 	convert $(pve_top_DIR)/pictures/pve_top.png -resize 280x doc/pve_top_small.png
 .PHONY: doc-pictures
 
-# Release 1.2 from a clean checkout: both levels of release 1.1 from their
-# sources to the routed database, the functional ECO on each with its views,
-# GDS and hand-off, then the sign-off of the lane, of the top, and the
-# project's own checks on the ECO's layouts. The commands run even when an
-# earlier one fails, and make fails if any did. SIGNOFF_FLAGS=--release gives
-# the release bars.
+# Every level from a clean checkout: both levels from their sources to the
+# routed database, the lane's views, each level's GDS and hand-off, then the
+# sign-off of the lane, of the top, and the project's own checks. The
+# commands run even when an earlier one fails, and make fails if any did.
+# SIGNOFF_FLAGS=--release gives the release bars.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-signoff: $(foreach level,$(LEVELS),eco-$(level)-final) power-sources
+signoff: handoff $(foreach level,$(LEVELS),eco-$(level) gds-$(level)) views-pve_lane power-sources
 	status=0; \
-	signoff run signoff/pve_lane_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/pve_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-signoff-checks || status=1; \
+	signoff run signoff/pve_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pve_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) signoff-checks || status=1; \
 	exit $$status
-
-# the project's own checks on the ECO's databases and patched RTL
-eco-signoff-checks:
-	$(MAKE) signoff-checks CHECK_BUILD=$(ECO_DIR) CHECK_STAGE=$(ECO_LAST) CHECK_RTL=$(ECO_SRC) CHECKS_DIR=$(ECO_DIR)/checks
-.PHONY: eco-signoff-checks

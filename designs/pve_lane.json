@@ -32,10 +32,10 @@
       "+test=workload",
       "+test=headers",
       "+test=lookup",
-      "+test=errors",
+      "+test=errors+pad",
       "+test=cmdcheck",
       "+test=ddgst",
-      "+test=sweep",
+      "+test=sweep+burst",
       "+test=chains",
       "+test=queues",
       "+test=registers",

@@ -43,10 +43,10 @@
       "+test=workload",
       "+test=headers",
       "+test=lookup",
-      "+test=errors",
+      "+test=errors+pad",
       "+test=cmdcheck",
       "+test=ddgst",
-      "+test=sweep",
+      "+test=sweep+burst_all_lanes",
       "+test=chains",
       "+test=queues",
       "+test=registers",

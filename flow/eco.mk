@@ -1,11 +1,11 @@
-# Release 1.2: a functional ECO on the routed databases of release 1.1.
-# The 1.1 sources stay as they are, so that the stages above rebuild those
-# databases; the changed RTL and bench are patches in eco/, applied here to a
-# copy, and the ECO's own constraints stand in eco/constraints/.
+# Functional ECO on the routed databases of the release. The release's
+# sources stay as they are, so that the stages above rebuild its databases;
+# a changed RTL or bench is a patch in eco/ (none is open now), applied here
+# to a copy, and the ECO's stages start from each level's last database.
 
 ECO_DIR = $(BUILD)/eco
 ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = eco/lane_stall.patch eco/event_order.patch eco/bench.patch
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_COPIED = $(shell find rtl tb model -type f | sort)
 
 # patched copy of the RTL, bench and reference model
@@ -21,8 +21,7 @@ $(addprefix $(ECO_SRC)/,$(ECO_COPIED)): $(ECO_SRC)/.done ;
 eco-sources: $(ECO_SRC)/.done
 .PHONY: eco-sources
 
-# Synthesis of each level's patched RTL, with the constraints of release 1.1:
-# the ECO changes only minimum input delays, which synthesis does not use.
+# Synthesis of each level's patched RTL, with the release's constraints
 define eco_level_rules
 $(1)_ECO_DIR = $(ECO_DIR)/$(1)
 $(1)_ECO_RTL = $$(addprefix $(ECO_SRC)/,$$($(1)_RTL))
@@ -46,13 +45,13 @@ $(foreach level,$(LEVELS),$(eval $(call eco_level_rules,$(level))))
 include tools/eco.mk
 
 # Layout stages of the ECO, each a script on the database before it, from the
-# routed database of release 1.1. The lane is timed with the ECO's own
-# constraints; the top reads the lane's ECO views through its folder.
-pve_lane_ECO_SDC = eco/constraints/pve_lane
+# release's routed database. The top reads the lane's ECO views through its
+# folder.
+pve_lane_ECO_SDC = constraints/pve_lane
 pve_top_ECO_SDC = constraints/pve_top
 ECO_START = 12_eco
 ECO_LAST = 15_repair
-ECO_COMMON = $(FLOW_COMMON) $(PNR_TOOL_ECO_SETTINGS) flow/eco.settings.tcl $(wildcard constraints/*.sdc eco/constraints/*.sdc)
+ECO_COMMON = $(FLOW_COMMON) $(PNR_TOOL_ECO_SETTINGS) flow/eco.settings.tcl $(wildcard constraints/*.sdc)
 
 # $(1) level, $(2) stage, $(3) script, $(4) input database, $(5) more inputs, $(6) more of the environment
 define eco_stage_rules
@@ -68,7 +67,7 @@ endef
 # copy of a cone stops (random simulation of both netlists; every cut is
 # proved by sign-off's equivalence check of the final netlist). The late
 # inputs are those of eco_late_inputs in flow/eco.settings.tcl. No level
-# takes cuts in release 1.2, so both copy their cones whole. With cuts the
+# took cuts in release 1.2, so both copied their cones whole. With cuts the
 # lane's new logic loaded the reset tree's inverters, and a path of release
 # 1.1 from core_rst_n stayed 7 ps short after three rounds of repair; the
 # top's cut patch (4 registers, 28 gates) failed sign-off's equivalence
@@ -104,8 +103,8 @@ eco-repair-$(1): $$($(1)_ECO_DIR)/15_repair.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_layout,$(level))))
 
-# Products of the ECO from its last database, by the scripts of release 1.1
-# with the ECO's folders: the lane's views for the top, each level's GDS with
+# Products of the ECO from its last database, by the flow's scripts with the
+# ECO's folders: the lane's views for the top, each level's GDS with
 # the lane's merged into the top's, the picture and the routed cells by class.
 ECO_HANDOFF = $(ECO_DIR)/handoff
 
@@ -174,7 +173,7 @@ eco-cell-classes-$(1): $$($(1)_ECO_DIR)/$(ECO_LAST).odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_products,$(level))))
 
-# Hand-off views of the ECO, as those of release 1.1 in flow/handoff.mk
+# Hand-off views of the ECO, as those of flow/handoff.mk
 define eco_handoff_rules
 $(1)_ECO_HANDOFF = $(ECO_HANDOFF)/$(1)
 
@@ -224,7 +223,7 @@ eco-handoff-$(1): $$(addprefix $$($(1)_ECO_HANDOFF)/$(1),.gds .lef .v .png \
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_handoff_rules,$(level))))
 
-# Everything of a level from the routed databases of release 1.1: the three
+# Everything of a level from the release's routed databases: the three
 # stages, its views, GDS, picture, cells by class and hand-off. The top's
 # stages read the lane's ECO views and its GDS takes the lane's, so these are
 # built first where they are out of date.
@@ -235,7 +234,7 @@ eco-pve_top-final: eco-repair-pve_top eco-gds-pve_top eco-picture-pve_top \
 eco-final: eco-pve_lane-final eco-pve_top-final
 .PHONY: eco-pve_lane-final eco-pve_top-final eco-final
 
-# the except list of the [frozen] table of signoff/LEVEL_eco.toml, from the
+# the except list of the [frozen] table of an ECO's configuration, from the
 # patch report; printed, for the configuration to take
 define eco_frozen_rules
 eco-frozen-except-$(1): $$($(1)_ECO_DIR)/13_patch.odb

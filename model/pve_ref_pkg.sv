@@ -195,6 +195,7 @@ package pve_ref_pkg;
     longint       delivered_cycle;
     int           code;
     bit           dropped;
+    bit [31:0]    lane_count;       // the lane's PDU_COUNT once this PDU has its verdict
 
     function new();
       aim = -1;
@@ -615,6 +616,7 @@ package pve_ref_pkg;
       verdict.command_id = command_id;
       verdict.op = OP_NONE;
       pdu_count[lane]++;
+      pdu.lane_count = pdu_count[lane];
 
       if (qc[QC_QUARANTINE]) begin
         verdict.dropped = 1;

@@ -37,7 +37,7 @@ reason = "the TCP engine frames each PDU by its PLEN, so the lane takes every by
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after global placement"
+reason = "scan flops are swapped in after the floorplan, chained after global placement and chained again along the built clock tree"
 
 # lane port budgets: maximum delays from the block's, minimum delays from the
 # top's earliest arrival at the lane pins in flat timing at FF
@@ -66,12 +66,12 @@ output_ns = [0.0, 0.584]
 [[timing.port]]
 name = "lk_rsp*"
 modes = ["func", "shift"]
-input_ns = [0.030, 0.584]
+input_ns = [0.010, 0.584]
 
 [[timing.port]]
 name = "lk_ready"
 modes = ["func", "shift"]
-input_ns = [0.040, 0.400]
+input_ns = [0.018, 0.400]
 
 [[timing.port]]
 name = "cm_*"
@@ -81,29 +81,29 @@ output_ns = [0.0, 0.584]
 [[timing.port]]
 name = "cm_rsp*"
 modes = ["func", "shift"]
-input_ns = [0.035, 0.584]
+input_ns = [0.030, 0.584]
 
 [[timing.port]]
 name = "cm_ready"
 modes = ["func", "shift"]
-input_ns = [0.040, 0.400]
+input_ns = [0.024, 0.400]
 
 [[timing.port]]
 name = "sw_*"
 modes = ["func", "shift"]
-input_ns = [0.040, 0.584]
+input_ns = [0.032, 0.584]
 output_ns = [0.0, 0.584]
 
 [[timing.port]]
 name = "ev_*"
 modes = ["func", "shift"]
-input_ns = [0.035, 0.584]
+input_ns = [0.032, 0.584]
 output_ns = [0.0, 0.584]
 
 [[timing.port]]
 name = "mg_*"
 modes = ["func", "shift"]
-input_ns = [0.030, 0.584]
+input_ns = [0.025, 0.584]
 output_ns = [0.0, 0.584]
 
 [[timing.port]]
@@ -114,7 +114,7 @@ output_ns = [0.0, 0.584]
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func", "shift"]
-input_ns = [0.035, 0.584]
+input_ns = [0.021, 0.584]
 
 [[timing.port]]
 name = "lane_id*"
@@ -136,3 +136,8 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.584]
 output_ns = [0.0, 0.584]
+
+# the bench must catch the stall of release 1.1
+[[fault]]
+patch = "tests/faults/lane_stall.patch"
+fails = "bench"

@@ -79,7 +79,7 @@ reason = "the slave takes SEQ and NONSEQ transfers alike, so only bit 1 of HTRAN
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after global placement"
+reason = "scan flops are swapped in after the floorplan, chained after global placement and chained again along the built clock tree"
 
 # functional port budgets in the shift mode too, and the scan ports in func
 [[timing.port]]
@@ -118,3 +118,12 @@ modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
+# the bench must catch the stall of release 1.1 in the lanes
+[[fault]]
+patch = "tests/faults/lane_stall.patch"
+fails = "bench"
+
+# the bench must catch the event order of release 1.1 at the top
+[[fault]]
+patch = "tests/faults/event_order.patch"
+fails = "bench"

@@ -1,11 +1,9 @@
 # Testbench runs on the RTL
 
 BENCH_BUILD ?= $(BUILD)/bench
-# The bench runs on the release's sources: the ECO's patched copy of the RTL,
-# bench and reference model, listed as tb/pve_tb.f lists them.
 BENCH_LIST := tb/pve_tb.f
 BENCH_FILES := $(BENCH_BUILD)/files.f
-BENCH_SOURCES := $(addprefix $(ECO_SRC)/,$(shell sed -e 's/\#.*//' $(BENCH_LIST)))
+BENCH_SOURCES := $(shell sed -e 's/\#.*//' $(BENCH_LIST))
 BENCH_PERIOD ?= 0.909
 BENCH_JOBS ?= 4
 # extra simulator defines, such as +define+PVE_DIRECT_CHECK_CORRUPT
@@ -33,12 +31,12 @@ BENCH_BINARY := $(BENCH_BUILD)/verilator/pve_tb
 .PHONY: bench bench-four-state
 
 # every RTL file must be in the bench's list
-BENCH_RTL := $(addprefix $(ECO_SRC)/,$(wildcard rtl/lib/*.v rtl/models/*.v rtl/lane/*.v rtl/top/*.v))
+BENCH_RTL := $(wildcard rtl/lib/*.v rtl/models/*.v rtl/lane/*.v rtl/top/*.v)
 BENCH_UNLISTED := $(filter-out $(BENCH_SOURCES),$(BENCH_RTL))
 
-$(BENCH_FILES): $(BENCH_LIST) $(ECO_SRC)/.done
+$(BENCH_FILES): $(BENCH_LIST)
 	@mkdir -p $(dir $@)
-	sed -e 's/\#.*//' -e '/^ *$$/d' -e 's#^#$(ECO_SRC)/#' $(BENCH_LIST) > $@
+	sed -e 's/\#.*//' -e '/^ *$$/d' $(BENCH_LIST) > $@
 
 $(BENCH_BINARY): $(BENCH_FILES) $(BENCH_SOURCES)
 	@[ -z "$(BENCH_UNLISTED)" ] || { echo "not in $(BENCH_LIST): $(BENCH_UNLISTED)"; exit 1; }
@@ -93,9 +91,9 @@ PAD_FAULT_BINARY = $(PAD_FAULT_BUILD)/pve_tb
 $(PAD_FAULT_BINARY): $(BENCH_FILES) $(BENCH_SOURCES)
 	@mkdir -p $(PAD_FAULT_BUILD)
 	@sed 's/^            storage\[write_index\] <= push_data;$$/&\n        end\n        if ((WIDTH == 1) \&\& (DEPTH > 3)) begin\n            storage[3] <= push_data;/' \
-		$(ECO_SRC)/rtl/lane/lane_fifo.v > $(PAD_FAULT_BUILD)/lane_fifo.v
-	@cmp -s $(ECO_SRC)/rtl/lane/lane_fifo.v $(PAD_FAULT_BUILD)/lane_fifo.v && { echo "test-bench-pad: nothing to change"; exit 1; } || true
-	@sed 's#^$(ECO_SRC)/rtl/lane/lane_fifo.v#$(PAD_FAULT_BUILD)/lane_fifo.v#' $(BENCH_FILES) > $(PAD_FAULT_BUILD)/files.f
+		rtl/lane/lane_fifo.v > $(PAD_FAULT_BUILD)/lane_fifo.v
+	@cmp -s rtl/lane/lane_fifo.v $(PAD_FAULT_BUILD)/lane_fifo.v && { echo "test-bench-pad: nothing to change"; exit 1; } || true
+	@sed 's#^rtl/lane/lane_fifo.v#$(PAD_FAULT_BUILD)/lane_fifo.v#' $(BENCH_FILES) > $(PAD_FAULT_BUILD)/files.f
 	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --x-assign unique --x-initial unique \
 		-j $(BENCH_JOBS) --top-module pve_tb -f $(PAD_FAULT_BUILD)/files.f \
 		--Mdir $(PAD_FAULT_BUILD)/obj -o $(abspath $@) > $(PAD_FAULT_BUILD)/build.log 2>&1 \

@@ -281,8 +281,9 @@ module pve_lane #(
     );
 
     lane_cmd #(
-        .PDU_MAX    (PDU_MAX),
-        .LOOKUP_MAX (LOOKUP_MAX)
+        .PDU_MAX     (PDU_MAX),
+        .LOOKUP_MAX  (LOOKUP_MAX),
+        .VERDICT_MAX (VERDICT_MAX)
     ) u_cmd (
         .clk              (core_clk),
         .rst_n            (core_rst_n),
@@ -299,6 +300,7 @@ module pve_lane #(
         .digest_push      (digest_push),
         .digest_bad       (digest_bad),
         .issue_first      (issue_first),
+        .issue_qid        (issue_qid),
         .pdu_exit         (pdu_exit),
         .verdict_take     (verdict_take),
         .lk_valid         (lk_valid),

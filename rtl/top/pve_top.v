@@ -167,6 +167,7 @@ module pve_top #(
     wire [3:0]      sw_valid;
     wire [3:0]      sw_ready;
     wire [4*9-1:0]  sw_qid;
+    wire [3:0]      lane_events_next;
 
     wire [3:0]      ev_valid;
     wire [3:0]      ev_ready;
@@ -616,6 +617,7 @@ module pve_top #(
         .post_refused     (post_refused),
         .sweep_valid      (sw_valid),
         .sweep_ready      (sw_ready),
+        .lane_events_next (lane_events_next),
         .sweep_qid        (sw_qid),
         .sweep_finished   (sweep_finished),
         .firmware_request (firmware_request),
@@ -686,7 +688,8 @@ module pve_top #(
         .evt_queue    (evt_queue),
         .evt_cid      (evt_cid),
         .evt_detail   (evt_detail),
-        .count        (event_count)
+        .count        (event_count),
+        .lane_held_next (lane_events_next)
     );
 
     // bridge between the clocks

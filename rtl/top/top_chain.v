@@ -23,6 +23,7 @@ module top_chain (
     // sweep requests, one waiting per lane
     input  wire [3:0]       sweep_valid,
     output reg  [3:0]       sweep_ready,
+    input  wire [3:0]       lane_events_next,
     input  wire [4*9-1:0]   sweep_qid,
     output reg              sweep_finished,
 
@@ -534,7 +535,11 @@ module top_chain (
             sweep_ready <= 4'd0;
         end else begin
             pending <= pending_next;
-            sweep_ready <= ~pending_next[3:0];
+            // A lane's sweep request is taken only while none of its events
+            // waits in the event queue's input register. The fatal PDU's
+            // event leaves the lane before the request, and the arbiter could
+            // otherwise let the sweep's events into the queue ahead of it.
+            sweep_ready <= ~pending_next[3:0] & ~lane_events_next;
             for (source = 0; source < 5; source = source + 1) begin
                 for (other = 0; other < 5; other = other + 1) begin
                     if (other == source) begin

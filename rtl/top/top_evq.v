@@ -33,7 +33,10 @@ module top_evq #(
     output wire [15:0]     evt_cid,
     output wire [7:0]      evt_detail,
 
-    output wire [7:0]      count
+    output wire [7:0]      count,
+
+    // lanes with an event in their input register from the next cycle on
+    output wire [3:0]      lane_held_next
 );
 
     localparam ENTRIES = EVQ_DEPTH - 1;
@@ -63,6 +66,7 @@ module top_evq #(
     wire [3:0]    lane_next;
 
     assign lane_next = (lane_held & ~grant[3:0]) | (lane_valid & lane_ready);
+    assign lane_held_next = lane_next;
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -11,6 +11,20 @@ and a top (`pve_top`) that owns the 2,048 shared command contexts.
 
 ![pve_top after routing: four lanes on the west, the bank stacks and the chain table in the top column](doc/pve_top_small.png)
 
+## Work towards release 1.3
+
+The main branch is on its way to release 1.3, which will lay out both levels
+again from their sources with clock gates in the lanes. Nothing on it is
+signed off yet, and every figure in this README comes from the layouts of
+release 1.2 (commit `3606a8e`) or earlier. The changes of release 1.2 are
+now part of the sources: its three patches are folded into `rtl/`, `tb/`
+and `model/`, and the lane's input budgets of release 1.2 into
+`constraints/`. The two faults that put the logic of release 1.1 back are
+now entries of `signoff/pve_lane.toml` and `signoff/pve_top.toml`. The ECO
+stages stay in the flow for a later fix, and start from the last database
+of each level. To build release 1.2 again: `git checkout 3606a8e`, then
+`make signoff` in that checkout with an empty `build/`.
+
 ## Release 1.2
 
 Release 1.2 mends a functional fault that releases 1.0 and 1.1 had: a lane
@@ -242,12 +256,11 @@ so none was replaced. Everything builds into `build/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of both ECO configurations side by side, the bench with its direct-write checker, both levels of the 1.1 flow through global placement with their gates, equivalence, constraints, floorplan and withdrawn-macro checks |
-| `make bench` | the thirteen bench runs (both levels' lists) on the ECO's patched copy of the RTL, with the direct-write checker |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels side by side, the bench with its direct-write checker, both levels of the flow through global placement with their gates, equivalence, constraints, floorplan and withdrawn-macro checks |
+| `make bench` | the thirteen bench runs (both levels' lists) on the RTL, with the direct-write checker |
 | `make model`, `make model-variants` | the protocol model check (outside CI), and the variants that each must fail, the 1.1 mark rule and the 1.1 top among them |
-| `make eco-signoff-checks` | the project's own checks on the ECO's layouts and patched RTL |
-| `make eco-pve_lane-final`, `make eco-pve_top-final` | the functional ECO of a level on the 1.1 database that make builds: patch, route, repair, views, GDS, pictures, cells by class and hand-off into `build/eco/` |
-| `make signoff` | from a clean checkout: both levels of 1.1 to their routed databases, the ECO on each, the sign-off of both ECO configurations (`SIGNOFF_FLAGS=--release` for the release bars) and the project's own checks on the ECO's layouts |
+| `make eco-pve_lane-final`, `make eco-pve_top-final` | a functional ECO of a level (patches in `eco/`, none open) on the level's last database: patch, route, repair, views, GDS, pictures, cells by class and hand-off into `build/eco/` |
+| `make signoff` | from a clean checkout: both levels to their routed databases, views, GDS and hand-off, the sign-off of both levels (`SIGNOFF_FLAGS=--release` for the release bars) and the project's own checks |
 | `make congestion-LEVEL`, `make cell-classes-LEVEL`, `make read-paths-LEVEL` | congestion map of the first global-route pass, routed cells by class, SRAM read paths at SS |
 | `make power-breakdown-LEVEL`, `make clock-gates-LEVEL` | power of the last sign-off run by group and unit, clock gates and the registers they cover |
 | `make sram-window`, `make test-bench-pad` | the bench on SRAM models whose read word turns after the next edge; the pad check failing on its FIFO fault |
