@@ -79,6 +79,18 @@ doc-pictures: picture-pve_top picture-pve_lane
 	convert $(pve_top_DIR)/pictures/pve_top.png -resize 280x doc/pve_top_small.png
 .PHONY: doc-pictures
 
+# The [frozen] starts of release 1.3: die, rows, pins and placed macros of
+# release 1.2's routed databases (generated, committed). RELEASE_1_2_BUILD is
+# the build folder of a checkout of commit 3606a8e after make signoff there.
+RELEASE_1_2_BUILD ?=
+release-abstracts:
+	@[ -n "$(RELEASE_1_2_BUILD)" ] || { echo "release-abstracts: set RELEASE_1_2_BUILD"; exit 1; }
+	python3 scripts/release_abstract.py $(RELEASE_1_2_BUILD)/eco/pve_top/15_repair.def signoff/release_1.2/pve_top.def \
+		"pve_top of release 1.2 (commit 3606a8e), from its routed database" pve_lane $(pve_top_MACROS)
+	python3 scripts/release_abstract.py $(RELEASE_1_2_BUILD)/eco/pve_lane/15_repair.def signoff/release_1.2/pve_lane.def \
+		"pve_lane of release 1.2 (commit 3606a8e), from its routed database" $(pve_lane_MACROS)
+.PHONY: release-abstracts
+
 # Every level from a clean checkout: both levels from their sources to the
 # routed database, the lane's views, each level's GDS and hand-off, then the
 # sign-off of the lane, of the top, and the project's own checks. The

@@ -6,6 +6,13 @@ synth = "build/pve_lane/synth/synth.v"
 def = "build/pve_lane/12_eco.def"
 gds = "build/pve_lane/pve_lane.gds"
 
+# against the signed-off layout of release 1.2, written by
+# scripts/release_abstract.py (make release-abstracts)
+[frozen]
+start = "signoff/release_1.2/pve_lane.def"
+keep = ["ports"]
+reason = "Release 1.3 lays the lane out again with a narrower outline, so its pins move with it, but its ports stay those of release 1.2. The start holds release 1.2's die, rows, pins and placed macros, written from its routed database; the command reads no start without cells."
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pve_lane.func.sdc"]

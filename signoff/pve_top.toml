@@ -11,6 +11,13 @@ synth = "build/pve_top/synth/synth.v"
 def = "build/pve_top/12_eco.def"
 gds = "build/pve_top/pve_top.gds"
 
+# against the signed-off layout of release 1.2, written by
+# scripts/release_abstract.py (make release-abstracts)
+[frozen]
+start = "signoff/release_1.2/pve_top.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "Release 1.3 lays the block out again from its sources. Its die, pins and pin order stay those of release 1.2, so that the chip's integration does not change. The start holds release 1.2's die, rows, pins and placed macros and lanes, written from its routed database; the command reads no start without cells."
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pve_top.func.sdc"]
