@@ -166,6 +166,17 @@ The lane's cell target of release 1.1 (47,000 placed cells) is missed by
 ECO's cells went (red) and the spare grid (cyan); the top's 115 added cells
 sit in the chain unit beside the lanes' sweep ports.
 
+Both pictures are drawn by ``make eco-picture-changes-LEVEL`` from the
+release databases of s21 and s22, which s23 rebuilt bit for bit. Their red
+count is the patch's own cells, taken from the patch report: in the lane
+3,489 (gates copied, buffers beside shared drivers, new registers and leaf
+clock buffers), at the top 115. The frozen check's cells added (4,310 and
+507) also count the spare cells (448 and 392) and the repair's cells (373
+in the lane, none at the top). The top's picture committed with release
+1.2 read 31 cells added: it had been drawn from the top's cut-point layout
+(s22a above), not from the release layout, and was replaced by the release
+layout's picture after the release.
+
 .. image:: ../doc/pve_lane_eco.png
 
 What was not checked: crosstalk, and a metal-only use of the spares (none

@@ -290,5 +290,5 @@ so none was replaced. Everything builds into `build/`.
 - `doc/integration.rst`: notes for chip integration, with the hand-off views
 - `doc/verification.rst`: the bench, the reference model, coverage and mutants
 - `doc/lane_design.rst`, `doc/top_design.rst`: the units' design notes
-- `doc/pve_top.png`, `doc/pve_lane.png`: the routed levels of 1.1 (`make doc-pictures`); `doc/pve_lane_eco.png`, `doc/pve_top_eco.png`: the ECO's added and spare cells (`make eco-picture-changes-LEVEL`)
+- `doc/pve_top.png`, `doc/pve_lane.png`: the routed levels of 1.1 (`make doc-pictures`); `doc/pve_lane_eco.png`, `doc/pve_top_eco.png`: the ECO's added and spare cells of the release 1.2 layouts (`make eco-picture-changes-LEVEL` at commit 3606a8e; the red count is the patch's own cells, without spares and repair, see run record e01)
 - `tools/README.rst`: which tool runs which step
