@@ -253,7 +253,13 @@ Lengths and inversions are traced by the project's scan shift check, which
 shifted a random pattern through every chain of the release 1.2 layouts and
 compared it at the far end. The ECO spliced the lane's 140 new flops into
 chains 0 and 1 of each lane (release 1.1 had 3,171 and 3,172 flops there),
-and the inversions of the top's chains 17 to 19 differ from release 1.1's.
+and the inversions of the top's chains 17 to 19 differ from the table of
+release 1.1's notes. That table had been traced from the top of release 1.0
+(s13): the same trace of release 1.1's own routed top gives exactly the
+lengths and inversions above for chains 16 to 19, so the ECO changed none.
+A chain inverts when its scan flops and the inverters on its shift path add
+up to an odd number, since each scan flop inverts. Chain 17 passes 1,647
+flops and 33 inverters, chain 18 1,647 and 27, chain 19 120 and 1.
 The 32 spare flops of a lane and the 28 at the top stand on no chain. The
 longest chain needs 3,235 shift cycles, 32.4 us at 10 ns.
 

@@ -16,10 +16,10 @@ foreach entry $block_tables {
     set in [open $table]
     foreach line [split [read $in] \n] {
         if {$line eq "" || [string match "#*" $line]} continue
-        if {![regexp {^chain (\d+) length (\d+) parity ([01])$} $line -> index length parity]} {
+        if {![regexp {^chain (\d+) length (\d+) inverters (\d+) parity ([01])$} $line -> index length inverters parity]} {
             fail "unparsed line in $table: $line"
         }
-        dict set blocks $block $index [list $length $parity]
+        dict set blocks $block $index [list $length $inverters $parity]
     }
     close $in
 }
@@ -102,32 +102,33 @@ lassign [dict get $ports scan_in] - msb lsb
 set chain_count [expr {$msb - $lsb + 1}]
 
 # The ends reached from a net through buffers, inverters and assigns: the scan
-# input of a flop or of a block, or a scan output port.
+# input of a flop or of a block, or a scan output port, each with the
+# inverters passed on the way.
 proc ends_of {net parity} {
     global loads masters
     set ends {}
     set seen {}
-    set todo [list [list $net $parity]]
+    set todo [list [list $net $parity 0]]
     while {[llength $todo]} {
         set todo [lassign $todo item]
-        lassign $item current inverted
+        lassign $item current inverted passed
         if {[dict exists $seen $current]} continue
         dict set seen $current 1
         if {[regexp {^scan_out\[(\d+)\]$} $current -> index]} {
-            lappend ends [list port $index $inverted]
+            lappend ends [list port $index $inverted $passed]
         }
         if {![dict exists $loads $current]} continue
         foreach load [dict get $loads $current] {
             lassign $load instance pin
             set master [dict get $masters $instance]
             if {[string match SDFH* $master] && $pin eq "SI"} {
-                lappend ends [list flop $instance $inverted]
+                lappend ends [list flop $instance $inverted $passed]
             } elseif {[regexp {^scan_in\[(\d+)\]$} $pin -> index] && ![string match *_ASAP7_* $master]} {
-                lappend ends [list block $instance $index $inverted]
+                lappend ends [list block $instance $index $inverted $passed]
             } elseif {$pin eq "A" && ($master eq "assign" || [regexp {^(BUF|HB)} $master])} {
-                lappend todo [list [output_of $instance] $inverted]
+                lappend todo [list [output_of $instance] $inverted $passed]
             } elseif {$pin eq "A" && [string match INV* $master]} {
-                lappend todo [list [output_of $instance] [expr {!$inverted}]]
+                lappend todo [list [output_of $instance] [expr {!$inverted}] [expr {$passed + 1}]]
             }
         }
     }
@@ -148,6 +149,7 @@ set parities {}
 for {set index 0} {$index < $chain_count} {incr index} {
     set net "scan_in\[$index\]"
     set length 0
+    set inverters 0
     set parity 0
     while 1 {
         set ends [ends_of $net $parity]
@@ -155,12 +157,14 @@ for {set index 0} {$index < $chain_count} {incr index} {
         set end [lindex $ends 0]
         switch [lindex $end 0] {
             port {
-                lassign $end - port_index parity
+                lassign $end - port_index parity passed
+                incr inverters $passed
                 if {$port_index != $index} { fail "chain $index ends on scan_out\[$port_index\]" }
                 break
             }
             flop {
-                lassign $end - instance parity
+                lassign $end - instance parity passed
+                incr inverters $passed
                 if {[dict exists $on_chain $instance]} { fail "$instance is on chains [dict get $on_chain $instance] and $index" }
                 dict set on_chain $instance $index
                 incr length
@@ -169,18 +173,22 @@ for {set index 0} {$index < $chain_count} {incr index} {
                 set net [dict get $pins $instance QN]
             }
             block {
-                lassign $end - instance block_index parity
+                lassign $end - instance block_index parity passed
+                incr inverters $passed
                 set block [dict get $masters $instance]
                 if {![dict exists $blocks $block $block_index]} { fail "no chain table for $block chain $block_index" }
-                lassign [dict get $blocks $block $block_index] block_length block_parity
+                lassign [dict get $blocks $block $block_index] block_length block_inverters block_parity
                 incr length $block_length
+                incr inverters $block_inverters
                 set parity [expr {$parity ^ $block_parity}]
                 set net [dict get $pins $instance "scan_out\[$block_index\]"]
             }
         }
     }
     if {!$length} { fail "chain $index holds no flop" }
-    puts $table "chain $index length $length parity $parity"
+    # each scan flop inverts, so the parity is that of flops and inverters
+    if {$parity != (($length + $inverters) % 2)} { fail "chain $index: parity $parity against $length flops and $inverters inverters" }
+    puts $table "chain $index length $length inverters $inverters parity $parity"
     lappend lengths $length
     lappend parities $parity
 }
