@@ -374,3 +374,96 @@ access. Lane-local addresses are AHB address
 bits [13:0]. An address outside the map, an address not aligned to a word, a
 write to QBUF, LANE_STATUS or QBUF_HEAD, and 0x1800 to 0x1FFF and 0x2024 to
 0x3FFF end with ``mg_rsp_error``. A read of QBUF_POP returns 0.
+
+Clock gating
+------------
+
+Most registers of the lane load only now and then: a FIFO entry once a PDU,
+the decision stage once a verdict, the header capture twice a PDU. They sit
+behind clock gates (``cell_clock_gate``, the kit's ICG with its test enable on
+``test_mode``), so they see a clock edge only in a cycle in which they load
+and need no feedback multiplexer to hold their value. In scan shift
+``test_mode`` is high and every gate stays open.
+
+Each of the five macros is clocked through a gate of its own beside its
+wrapper (``u_sram_gate`` in ``lane_qctx``, one a bank, and in ``lane_qbuf``),
+enabled by the macro's chip enable, which is a register. A macro therefore
+sees a clock edge only in a cycle with an access, as the top's macros do
+(memory plan, SRAM clocks). Its read data then holds until the next access,
+and every reader takes the word only in the cycle after its own access, which
+``make sram-window`` checks.
+
+Registers that load in nearly every cycle of a stream stay on the free clock:
+the beat register, the digest steps, the aligner, the delay line's output
+register and ``lane_tx``. So do registers with a reset, the counters, the
+small state of each unit and the narrow FIFOs below.
+
+===================================== ===== ========= ===========================================
+registers                             gates registers enable
+                                            per gate
+===================================== ===== ========= ===========================================
+``lane_rx`` input buffer entries      2     138       beat accepted into the entry
+``lane_hdr`` header capture           2     137, 96   first beat, second beat
+``lane_qctx`` macros                  4     1 macro   bank chip enable (``bank_ce``)
+``lane_qctx`` write data              1     64        clear, or the engine's write
+``lane_qctx`` engine read word        1     64        engine in its DATA state
+``lane_qctx`` firmware answer         1     32        engine answers a firmware read
+``lane_cmd`` request FIFO entries     12    12        header of a PDU (``lookup_push``)
+``lane_cmd`` response FIFO entries    8     72        lookup response in the response register
+``lane_cmd`` lookup stamp entries     8     8         request waiting in the lookup port
+                                                      register (``lk_valid``)
+``lane_cmd`` header record entries    12    103       header record
+``lane_cmd`` issue-order queue        12    9         first beat issued into the entry
+numbers
+``lane_cmd`` release token entries    15    91        PDU released to the delay line
+``lane_cmd`` final token entries      15    23        final verdict
+``lane_cmd`` commit FIFO entries      4     109       final verdict with a commit
+``lane_cmd`` event FIFO entries       4     37        final verdict with an event
+``lane_cmd`` commit table entries     14    45        final verdict with a commit, entry taken
+``lane_cmd`` decision stage           1     191       match (``a_ready``)
+``lane_cmd`` view of the last PDU     1     57        final verdict of a PDU that names a
+that named a command                                  command
+``lane_cmd`` last verdict             1     54        final verdict
+``lane_dly`` entries                  28    130       beat issued into the entry
+``lane_qbuf`` header capture          2     128, 96   first and second beat leaving the line
+``lane_qbuf`` macro                   1     1 macro   chip enable (``sram_ce``)
+``lane_qbuf`` verdict word            1     32        failed PDU's last beat
+``lane_qbuf`` read register           1     32        two cycles after a firmware read
+===================================== ===== ========= ===========================================
+
+The clock gate report of the synthesized lane (``make clock-gates-pve_lane``
+on this RTL) counts 151 gates, 9,951 of the 12,810 registers behind them and
+all five macros, and no gate covers fewer than eight registers. Of the 2,859
+registers on the free clock, 2,464 still load through a multiplexer, most of
+them in the registers that load in every cycle of a stream. Synthesis
+(``make synth-pve_lane``) gives 32,315 cells, against 41,400 for the same
+RTL without the gates of this section, whose report counted 32 gates and
+8,318 registers held through a multiplexer.
+
+A FIFO entry of eight bits or more (``lane_fifo``) has a gate of its own,
+enabled by the FIFO's ``write`` at the entry's write index. ``push`` moves the
+write index on and is kept apart from ``write``. For the request FIFO, the
+response-word FIFO and the two port queues (``lane_outq``), ``write`` is the
+arrival itself, also when the entry passes straight on and the FIFO stays
+empty. The entry at the write index is free then, so the extra write changes
+nothing. The lookup stamps are written in every cycle in which a request
+waits in the lookup port register, and the crossbar takes the request at the
+last of those writes, so the stamp holds the cycle of the take. At most
+``LOOKUP_MAX`` lookups are loaded and not yet used, the waiting one among
+them, so the entry at the write index is free while a request waits. Narrower
+FIFOs (the pad, skip, digest and commit-answer marks) keep a plain load
+enable, since a gate would cost more than the bits it saves.
+
+A gate's enable must settle before the rising edge at the gate, whose clock
+runs ahead of the registers behind it by the gate and its part of the tree.
+No enable depends on ``lk_ready``, ``cm_ready`` or ``ev_ready``, which arrive
+late in the cycle (design plan, Lane port budgets). The registers
+that wait for them keep their load enables: the lookup port register
+(``lk_slot``), the commit and event port registers (``lane_outq``, 109 and 37
+bits) and the pointers of the FIFOs in front of them. The event port's enable
+was the lane's third closest path on the release 1.0 layout (+14.0 ps at SS,
+run s10). The skid register of ``lane_tx`` keeps its enable too, because it
+hangs on ``dma_ready``. The longest enable is the final verdict
+(``final_now``), which enables the token FIFOs, the commit table, the port
+queues and the two registers of the last verdict, as late as the load enables
+that it replaces and no later.

@@ -90,7 +90,7 @@ PAD_FAULT_BINARY = $(PAD_FAULT_BUILD)/pve_tb
 
 $(PAD_FAULT_BINARY): $(BENCH_FILES) $(BENCH_SOURCES)
 	@mkdir -p $(PAD_FAULT_BUILD)
-	@sed 's/^            storage\[write_index\] <= push_data;$$/&\n        end\n        if ((WIDTH == 1) \&\& (DEPTH > 3)) begin\n            storage[3] <= push_data;/' \
+	@sed 's/^                    if (write \&\& (write_index == entry)) begin$$/                    if ((write \&\& (write_index == entry)) || ((WIDTH == 1) \&\& (DEPTH > 3) \&\& (entry == 3))) begin/' \
 		rtl/lane/lane_fifo.v > $(PAD_FAULT_BUILD)/lane_fifo.v
 	@cmp -s rtl/lane/lane_fifo.v $(PAD_FAULT_BUILD)/lane_fifo.v && { echo "test-bench-pad: nothing to change"; exit 1; } || true
 	@sed 's#^rtl/lane/lane_fifo.v#$(PAD_FAULT_BUILD)/lane_fifo.v#' $(BENCH_FILES) > $(PAD_FAULT_BUILD)/files.f

@@ -15,6 +15,7 @@ module lane_cmd #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire [1:0]   lane_id,
 
     // from the header unit
@@ -233,7 +234,9 @@ module lane_cmd #(
     ) u_requests (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .push      (lookup_push && !(request_empty && request_pass)),
+        .write     (lookup_push),
         .push_data ({lookup_wanted, lookup_slot}),
         .pop       (request_pass && !request_empty),
         .head      (request_head),
@@ -293,7 +296,9 @@ module lane_cmd #(
     ) u_words (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .push      (response_valid && !word_direct),
+        .write     (response_valid),
         .push_data ({response_change_count, response_word}),
         .pop       (lookup_consume && !word_empty),
         .head      (word_head),
@@ -338,6 +343,11 @@ module lane_cmd #(
 
     assign age_tick = (cycle[4:0] == 5'd31);
 
+    // A stamp is written in every cycle in which a request waits in the port
+    // register, and the last write is the one at the crossbar's take, which
+    // keeps lk_ready off the gate enables. The entry at the write index is
+    // free then, because the waiting request and every stamp in the FIFO are
+    // lookups loaded and not yet used, of which there are at most LOOKUP_MAX.
     lane_fifo #(
         .WIDTH       (8),
         .DEPTH       (LOOKUP_MAX),
@@ -345,7 +355,9 @@ module lane_cmd #(
     ) u_stamps (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .push      (lookup_fire),
+        .write     (lk_valid),
         .push_data (cycle),
         .pop       (response_valid && !stamp_empty),
         .head      (stamp_head),
@@ -383,7 +395,9 @@ module lane_cmd #(
     ) u_records (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .push      (record_push),
+        .write     (record_push),
         .push_data (record),
         .pop       (verdict_take),
         .head      (record_head),
@@ -398,7 +412,9 @@ module lane_cmd #(
     ) u_pads (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .push      (pad_push),
+        .write     (pad_push),
         .push_data (pad_bad),
         .pop       (verdict_take),
         .head      (pad_head),
@@ -414,7 +430,9 @@ module lane_cmd #(
     ) u_skips (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .push      (lookup_push),
+        .write     (lookup_push),
         .push_data (lookup_skip),
         .pop       (verdict_take),
         .head      (skip_head),
@@ -431,7 +449,9 @@ module lane_cmd #(
     ) u_digests (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .push      (digest_push),
+        .write     (digest_push),
         .push_data (digest_bad),
         .pop       (final_now),
         .head      (digest_head),
@@ -445,11 +465,11 @@ module lane_cmd #(
     reg  [ENTRIES-1:0] entry_valid;
     reg  [ENTRIES-1:0] entry_latest;
     reg  [ENTRIES-1:0] entry_acked;
-    reg  [10:0]        entry_slot   [0:ENTRIES-1];
-    reg  [23:0]        entry_offset [0:ENTRIES-1];
-    reg  [1:0]         entry_state  [0:ENTRIES-1];
+    wire [10:0]        entry_slot   [0:ENTRIES-1];
+    wire [23:0]        entry_offset [0:ENTRIES-1];
+    wire [1:0]         entry_state  [0:ENTRIES-1];
     reg  [3:0]         entry_count  [0:ENTRIES-1];
-    reg  [7:0]         entry_change_count [0:ENTRIES-1];
+    wire [7:0]         entry_change_count [0:ENTRIES-1];
     reg  [1:0]         entry_age    [0:ENTRIES-1];
     reg  [3:0]         entry_alloc;
     reg  [3:0]         entry_ack;
@@ -463,7 +483,7 @@ module lane_cmd #(
 
     // PDUs issued and not yet matched, in issue order, with the queue and
     // whether a quarantine mark covers them
-    reg  [8:0]               issued_qid     [0:VERDICT_MAX-1];
+    wire [8:0]               issued_qid     [0:VERDICT_MAX-1];
     reg  [VERDICT_MAX-1:0]   issued_covered;
     reg  [VERDICT_MAX-1:0]   issued_valid;
     reg  [3:0]               issued_write;
@@ -706,21 +726,29 @@ module lane_cmd #(
         end
     end
 
-    always @(posedge clk) begin
-        if (a_ready) begin
-            b_record       <= record_head;
-            b_pad_bad      <= pad_head;
-            b_word         <= word_source[41:16];
-            b_found        <= a_found;
-            b_entry_offset <= a_offset;
-            b_entry_state  <= a_state;
-            b_mark_hit     <= a_mark_hit;
-            b_late         <= final_now;
-            b_skip         <= a_needed && skip_head;
-            b_word_key_ok  <= a_key_ok;
-            b_links        <= word_source[63:42];
-            b_change_count <= a_found ? a_change_count : word_source_change_count;
-        end
+    // decision stage registers, loaded once a PDU
+    wire decision_clock;
+
+    cell_clock_gate u_decision_gate (
+        .clk       (clk),
+        .enable    (a_ready),
+        .test_mode (test_mode),
+        .gated_clk (decision_clock)
+    );
+
+    always @(posedge decision_clock) begin
+        b_record       <= record_head;
+        b_pad_bad      <= pad_head;
+        b_word         <= word_source[41:16];
+        b_found        <= a_found;
+        b_entry_offset <= a_offset;
+        b_entry_state  <= a_state;
+        b_mark_hit     <= a_mark_hit;
+        b_late         <= final_now;
+        b_skip         <= a_needed && skip_head;
+        b_word_key_ok  <= a_key_ok;
+        b_links        <= word_source[63:42];
+        b_change_count <= a_found ? a_change_count : word_source_change_count;
     end
 
     always @(posedge clk) begin
@@ -742,14 +770,21 @@ module lane_cmd #(
     end
 
     // a PDU without a commit leaves the context as it found it
-    always @(posedge clk) begin
-        if (final_now && b_needed) begin
-            view_offset       <= b_commit ? b_new_offset : b_offset;
-            view_state        <= b_commit ? b_new_state : b_state;
-            view_key_ok       <= b_key_ok;
-            view_links        <= b_view_links;
-            view_change_count <= b_view_change_count;
-        end
+    wire view_clock;
+
+    cell_clock_gate u_view_gate (
+        .clk       (clk),
+        .enable    (final_now && b_needed),
+        .test_mode (test_mode),
+        .gated_clk (view_clock)
+    );
+
+    always @(posedge view_clock) begin
+        view_offset       <= b_commit ? b_new_offset : b_offset;
+        view_state        <= b_commit ? b_new_state : b_state;
+        view_key_ok       <= b_key_ok;
+        view_links        <= b_view_links;
+        view_change_count <= b_view_change_count;
     end
 
     always @(posedge clk) begin
@@ -760,14 +795,21 @@ module lane_cmd #(
         end
     end
 
-    always @(posedge clk) begin
-        if (final_now) begin
-            last_slot         <= b_cid[10:0];
-            last_offset       <= b_new_offset;
-            last_state        <= b_new_state;
-            last_qid          <= b_qid;
-            last_change_count <= b_view_change_count;
-        end
+    wire last_clock;
+
+    cell_clock_gate u_last_gate (
+        .clk       (clk),
+        .enable    (final_now),
+        .test_mode (test_mode),
+        .gated_clk (last_clock)
+    );
+
+    always @(posedge last_clock) begin
+        last_slot         <= b_cid[10:0];
+        last_offset       <= b_new_offset;
+        last_state        <= b_new_state;
+        last_qid          <= b_qid;
+        last_change_count <= b_view_change_count;
     end
 
     always @(posedge clk) begin
@@ -788,7 +830,9 @@ module lane_cmd #(
     ) u_release (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .push      (release_now),
+        .write     (release_now),
         .push_data (b_release),
         .pop       (release_pop),
         .head      (release_token),
@@ -803,7 +847,9 @@ module lane_cmd #(
     ) u_final (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .push      (final_now),
+        .write     (final_now),
         .push_data (b_final),
         .pop       (release_pop),
         .head      (final_token),
@@ -823,7 +869,9 @@ module lane_cmd #(
     ) u_applied (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .push      (commit_response && !(applied_fifo_empty && applied_pop)),
+        .write     (commit_response && !(applied_fifo_empty && applied_pop)),
         .push_data (commit_applied),
         .pop       (applied_pop && !applied_fifo_empty),
         .head      (applied_fifo_head),
@@ -858,6 +906,7 @@ module lane_cmd #(
     ) u_commits (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .push      (final_now && b_commit),
         .push_data ({b_direct, b_view_change_count, b_view_links, b_offset, b_state,
                      b_op, b_cid[10:0], b_cid[15:11], b_qid, (b_is_data ? b_datal : 24'd0)}),
@@ -937,14 +986,35 @@ module lane_cmd #(
         end
     end
 
-    always @(posedge clk) begin
-        if (final_now && b_commit) begin
-            entry_slot[entry_alloc]         <= b_cid[10:0];
-            entry_offset[entry_alloc]       <= b_new_offset;
-            entry_state[entry_alloc]        <= b_new_state;
-            entry_change_count[entry_alloc] <= b_view_change_count;
+    // entry contents, one clock gate an entry
+    generate
+        for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : gen_entry
+            wire        entry_clock;
+            reg  [10:0] slot;
+            reg  [23:0] offset;
+            reg  [1:0]  state;
+            reg  [7:0]  change_count;
+
+            cell_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (final_now && b_commit && (entry_alloc == entry)),
+                .test_mode (test_mode),
+                .gated_clk (entry_clock)
+            );
+
+            always @(posedge entry_clock) begin
+                slot         <= b_cid[10:0];
+                offset       <= b_new_offset;
+                state        <= b_new_state;
+                change_count <= b_view_change_count;
+            end
+
+            assign entry_slot[entry]         = slot;
+            assign entry_offset[entry]       = offset;
+            assign entry_state[entry]        = state;
+            assign entry_change_count[entry] = change_count;
         end
-    end
+    endgenerate
 
     integer aging;
     always @(posedge clk) begin
@@ -1021,10 +1091,30 @@ module lane_cmd #(
         end
     end
 
+    // queue numbers, one clock gate an entry
+    generate
+        for (entry = 0; entry < VERDICT_MAX; entry = entry + 1) begin : gen_issued
+            wire      issued_clock;
+            reg [8:0] qid;
+
+            cell_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (issue_first && (issued_write == entry)),
+                .test_mode (test_mode),
+                .gated_clk (issued_clock)
+            );
+
+            always @(posedge issued_clock) begin
+                qid <= issue_qid;
+            end
+
+            assign issued_qid[entry] = qid;
+        end
+    endgenerate
+
     always @(posedge clk) begin
         for (index = 0; index < VERDICT_MAX; index = index + 1) begin
             if (issue_first && (issued_write == index[3:0])) begin
-                issued_qid[index]     <= issue_qid;
                 issued_covered[index] <= issue_covered;
             end else if (mark_take && issued_valid[index] && (issued_qid[index] == b_qid)) begin
                 issued_covered[index] <= 1'b1;
@@ -1047,6 +1137,7 @@ module lane_cmd #(
     ) u_events (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .push      (final_now && b_event),
         .push_data ({b_flags, b_cid, b_qid, b_final_code}),
         .full      (event_full),

@@ -8,6 +8,7 @@ module lane_outq #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             test_mode,
     input  wire             push,
     input  wire [WIDTH-1:0] push_data,
     output wire             full,
@@ -31,6 +32,8 @@ module lane_outq #(
     assign next_data     = fifo_empty ? push_data : fifo_head;
     assign full          = fifo_full;
 
+    // An entry that goes straight to the register is also written into the
+    // empty FIFO, so that the ready of the port stays off the write enable.
     lane_fifo #(
         .WIDTH       (WIDTH),
         .DEPTH       (DEPTH),
@@ -38,7 +41,9 @@ module lane_outq #(
     ) u_fifo (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .push      (push && !direct),
+        .write     (push),
         .push_data (push_data),
         .pop       (refill),
         .head      (fifo_head),

@@ -89,10 +89,17 @@ module lane_qbuf (
     assign code  = beat_verdict[3:0];
     assign store = beat_take && beat_last && (code != 4'd0);
 
-    always @(posedge clk) begin
-        if (store) begin
-            entry_verdict <= {beat_verdict[20:5], 2'b00, beat_qid, beat_verdict[4], code};
-        end
+    wire verdict_clock;
+
+    cell_clock_gate u_verdict_gate (
+        .clk       (clk),
+        .enable    (store),
+        .test_mode (test_mode),
+        .gated_clk (verdict_clock)
+    );
+
+    always @(posedge verdict_clock) begin
+        entry_verdict <= {beat_verdict[20:5], 2'b00, beat_qid, beat_verdict[4], code};
     end
 
     // ring; a pop in the same cycle as a new header is taken first
@@ -131,8 +138,18 @@ module lane_qbuf (
         end
     end
 
+    // macro clocked only in cycles with an access, as the context banks are
+    wire sram_clk;
+
+    cell_clock_gate u_sram_gate (
+        .clk       (clk),
+        .enable    (sram_ce),
+        .test_mode (test_mode),
+        .gated_clk (sram_clk)
+    );
+
     sram_64x256 u_sram (
-        .clk   (clk),
+        .clk   (sram_clk),
         .ce    (sram_ce),
         .we    (sram_we),
         .addr  (sram_addr),
@@ -156,9 +173,19 @@ module lane_qbuf (
     always @(posedge clk) begin
         word_pending1 <= read_word;
         word_pending2 <= word_pending1;
-        if (read_pending2) begin
-            read_data <= sram_rdata[32*word_pending2 +: 32];
-        end
+    end
+
+    wire read_clock;
+
+    cell_clock_gate u_read_gate (
+        .clk       (clk),
+        .enable    (read_pending2),
+        .test_mode (test_mode),
+        .gated_clk (read_clock)
+    );
+
+    always @(posedge read_clock) begin
+        read_data <= sram_rdata[32*word_pending2 +: 32];
     end
 
 endmodule

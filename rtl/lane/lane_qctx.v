@@ -6,6 +6,7 @@
 module lane_qctx (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
     output reg         ready,
 
     // PDU read
@@ -62,12 +63,23 @@ module lane_qctx (
     wire        write_issue;
     wire [63:0] modified_word;
 
-    // memories
+    // Each bank is clocked only in cycles with an access, because the macro's
+    // view charges a whole access to every clock edge, ce_in low or high. Its
+    // read data then holds until the next access.
     genvar bank;
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : gen_bank
+            wire sram_clk;
+
+            cell_clock_gate u_sram_gate (
+                .clk       (clk),
+                .enable    (bank_ce[bank]),
+                .test_mode (test_mode),
+                .gated_clk (sram_clk)
+            );
+
             sram_128x64 u_sram (
-                .clk   (clk),
+                .clk   (sram_clk),
                 .ce    (bank_ce[bank]),
                 .we    (bank_we[bank]),
                 .addr  (bank_addr[bank]),
@@ -121,12 +133,17 @@ module lane_qctx (
         end
     endgenerate
 
-    always @(posedge clk) begin
-        if (clearing) begin
-            bank_wdata <= 64'd0;
-        end else if (write_issue) begin
-            bank_wdata <= modified_word;
-        end
+    wire wdata_clock;
+
+    cell_clock_gate u_wdata_gate (
+        .clk       (clk),
+        .enable    (clearing || write_issue),
+        .test_mode (test_mode),
+        .gated_clk (wdata_clock)
+    );
+
+    always @(posedge wdata_clock) begin
+        bank_wdata <= clearing ? 64'd0 : modified_word;
     end
 
     // clearing after reset
@@ -211,12 +228,32 @@ module lane_qctx (
             op_half       <= firmware_half;
             op_wdata      <= firmware_wdata;
         end
-        if (state == DATA) begin
-            op_word <= bank_rdata[op_bank];
-        end
-        if ((state == MODIFY) && !(op_quarantine || op_write)) begin
-            firmware_rdata <= op_half ? op_word[63:32] : op_word[31:0];
-        end
+    end
+
+    // read word and firmware answer
+    wire word_clock;
+    wire answer_clock;
+
+    cell_clock_gate u_word_gate (
+        .clk       (clk),
+        .enable    (state == DATA),
+        .test_mode (test_mode),
+        .gated_clk (word_clock)
+    );
+
+    cell_clock_gate u_answer_gate (
+        .clk       (clk),
+        .enable    ((state == MODIFY) && !(op_quarantine || op_write)),
+        .test_mode (test_mode),
+        .gated_clk (answer_clock)
+    );
+
+    always @(posedge word_clock) begin
+        op_word <= bank_rdata[op_bank];
+    end
+
+    always @(posedge answer_clock) begin
+        firmware_rdata <= op_half ? op_word[63:32] : op_word[31:0];
     end
 
 endmodule

@@ -9,6 +9,7 @@ module lane_rx #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire         enable,
 
     input  wire         rx_valid,
@@ -62,7 +63,9 @@ module lane_rx #(
     ) u_buffer (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .push      (accept),
+        .write     (accept),
         .push_data ({rx_qid, rx_last, rx_data}),
         .pop       (issue),
         .head      (buffer_head),

@@ -201,6 +201,7 @@ module pve_lane #(
     ) u_rx (
         .clk          (core_clk),
         .rst_n        (core_rst_n),
+        .test_mode    (test_mode),
         .enable       (contexts_ready),
         .rx_valid     (rx_valid),
         .rx_ready     (rx_ready),
@@ -222,6 +223,7 @@ module pve_lane #(
     lane_qctx u_qctx (
         .clk              (core_clk),
         .rst_n            (core_rst_n),
+        .test_mode        (test_mode),
         .ready            (contexts_ready),
         .issue_first      (issue_first),
         .issue_qid        (issue_qid),
@@ -287,6 +289,7 @@ module pve_lane #(
     ) u_cmd (
         .clk              (core_clk),
         .rst_n            (core_rst_n),
+        .test_mode        (test_mode),
         .lane_id          (lane_id),
         .lookup_push      (lookup_push),
         .lookup_needed    (lookup_needed),
