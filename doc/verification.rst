@@ -927,3 +927,202 @@ Open points
 * What a release before SWEEP_DONE does is not specified and not tested.
 * The rate of good traffic while fatal PDUs pass, or while the event port is
   held, has no target and is only printed.
+
+Lane unit checkers
+------------------
+
+Some faults in a lane change nothing that leaves the block. The context
+table may be read once too often, a register may load in cycles in which
+nobody reads it, or a commit may take a bank one cycle ahead of our own
+lookup. The scoreboard sees none of these, and sign-off's mutant draws have
+left survivors of exactly this kind (run record p02, and the draw below). So
+``make bench`` also binds a set of checkers, by module name, into the units
+of every lane. They stand in ``tb/pve_lane_checks.sv`` and, like the
+direct-write checker, only ``tb/pve_tb.f`` lists them.
+
+Each checker looks at its unit's ports and, for the two memories, at the
+macro pins (``ce_in``, ``we_in``, ``addr_in``, ``wd_in``), and never at a
+register inside a unit, so that clock gates added inside the units leave it
+valid. It keeps a model of what the unit has been asked to do and judges
+every cycle after the unit's reset against it. A broken rule is an
+``$error`` that starts with ``lane check`` and the rule's name, with the
+instance, the time and both values. Verilator stops the run there. The
+four-state simulator goes on after an ``$error``, so the checkers print
+``BENCH FAIL`` with their failure count after the bench's own last line.
+
+============================= ================================================================
+checker, bound into           rules (names as in the messages)
+============================= ================================================================
+``lane_fifo_check``,          ``fifo_order``: a popped head is the oldest entry pushed.
+every ``lane_fifo``           ``fifo_flags``: ``empty`` and ``full`` follow the count.
+                              ``fifo_underflow``, ``fifo_overflow``: no pop when empty and no
+                              push when full, since these FIFOs are sized by the issue limits
+                              and have no full check. Judged in cycles with a push or a pop.
+``lane_outq_check``,          ``outq_order``: entries reach the output register in push order,
+every ``lane_outq``           and ``next_data`` is the oldest. ``outq_load``: the register is
+                              loaded in every cycle in which it is free, an entry waits and
+                              ``hold`` is low, and in no other. ``outq_flags``,
+                              ``outq_overflow``.
+``lane_rx_check``             ``rx_ready``: no ``rx_ready`` before the contexts are ready.
+                              ``rx_beat``: the beat register carries the accepted beats in
+                              order, and ``issue_first`` marks each first beat with its qid.
+                              ``rx_hold``: the beat register loads only at an issue.
+                              ``rx_credits``: at most 28 beats, 15 PDUs and 12 verdicts in
+                              flight. ``rx_buffer``.
+``lane_hdr_check``            ``hdr_capture``: ``header0`` and ``header1`` load at the first and
+                              second beat of a PDU and at no other beat. ``hdr_lookup``: one
+                              lookup push a PDU, at its second beat, with its qid.
+                              ``hdr_record``: ``record_push`` two cycles after the lookup push,
+                              and the record's fields (all but the code, which follows the
+                              header digest result) hold between records.
+``lane_qctx_check``, at the   ``qctx_clear``: while the table is cleared, only zero writes.
+four macros of ``lane_qctx``  ``qctx_pdu_read``: a PDU read of bank qid[1:0], word qid[8:2],
+                              at the edge after ``issue_first``, and its word in ``pdu_word``
+                              two cycles later. ``qctx_engine``: every other access belongs
+                              to the open quarantine mark or firmware access, to its queue's
+                              word, with one read and then, for a mark or a write, one write.
+                              ``qctx_data``: the written word is the read word with bit 1 set
+                              or with the one half replaced, and a firmware read returns its
+                              half. ``qctx_mark``: a mark is held with its qid until its write
+                              is issued.
+``lane_qbuf_check``, at the   ``qbuf_sram``: one write for each kept header, at the ring's
+macro of ``lane_qbuf``        tail, holding bytes 0 to 27 and the verdict word, one read for
+                              each accepted firmware read, and no other access.
+                              ``qbuf_read``: a read waits for a cycle without a header write
+                              and is answered three cycles after it is taken, with the
+                              entry's word. ``qbuf_count``: ``used``, ``head`` and ``dropped``
+                              follow the ring.
+``lane_dly_check``            ``dly_order``: beats leave in the order written. ``dly_hold``: the
+                              output register changes only when a beat moves into it.
+``lane_cmd_check``            ``port_hold``: the lookup, commit, sweep and event ports hold
+                              their payload until it is taken. ``cmd_bank``: no commit enters
+                              its register at the edge at which a lookup to the same bank
+                              enters the lookup register (lane design notes, section Verdict
+                              and command client).
+============================= ================================================================
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+``make test-lane-checks`` builds the bench once on copies of the lane units
+with faults planted by ``tb/plant_lane_faults.sh``. Each fault stays off
+unless the run names it (``+fault=NAME``). The target runs the headers test
+with no fault, which must pass, and then each fault with one test, whose
+first ``lane check`` message must name the rule given below. The second
+fault runs again in the four-state simulator. The run without a fault
+passed, and every fault failed its run on its rule, in four states too. The
+last column gives the same run with the same fault and without the checkers.
+
+============================= ========== =================== ===========
+fault                         run        first rule          bench alone
+============================= ========== =================== ===========
+context table read again      registers  ``qctx_engine``     passes
+after an engine read
+header checks load in every   headers    ``hdr_record``      passes
+cycle
+entry 3 of the one-bit FIFOs  pad        ``fifo_order``      fails
+written in every cycle
+quarantine buffer macro       queues     ``qbuf_sram``       passes
+enabled by a pop
+request queues never load     headers    ``outq_load``       passes
+straight from a push
+request queues refilled       headers    ``outq_load``       passes
+while ``hold`` is high
+beat register loads in every  headers    ``rx_hold``         passes
+cycle
+commit loaded beside our      headers    ``cmd_bank``        passes
+lookup to the same bank
+delay line entry 5 never      headers    ``dly_order``       fails
+written
+``header1`` not captured      headers    ``hdr_capture``     fails
+lookup pushed at first beats  headers    ``hdr_lookup``      fails
+PDU word from the other bank  headers    ``qctx_pdu_read``   fails
+of a pair
+mark sets bit 2, not bit 1    errors     ``qctx_data``       fails
+clear writes bit 0            registers  ``qctx_clear``      fails
+pop of an empty ring moves    queues     ``qbuf_count``      fails
+its head
+firmware read answered a      queues     ``qbuf_read``       fails
+cycle early
+delay line output reloaded    ddgst      ``dly_hold``        fails
+while it waits
+13 verdicts allowed           headers    ``rx_credits``      passes
+beat register takes a wrong   headers    ``rx_beat``         fails
+qid
+FIFO full with one entry      headers    ``fifo_flags``      fails
+sweep request reloaded while  queues     ``port_hold``       fails
+it waits
+answer FIFO popped when       headers    ``fifo_underflow``  fails
+empty
+request register refilled     headers    ``outq_order``      fails
+with the push data
+``rx_ready`` high while the   headers    ``rx_ready``        passes
+table is cleared
+============================= ========== =================== ===========
+
+Five rules have no failing input yet: ``fifo_overflow``, ``outq_flags``,
+``outq_overflow``, ``rx_buffer`` and ``qctx_mark``. No run of the bench
+reaches the limit of 15 PDUs in flight. With that limit raised to 16 in a
+copy of ``lane_rx``, each of the bench's tests passed once with the
+checkers bound, because the limit of 12 verdicts binds first, so the bench
+does not exercise that limit.
+
+Sign-off and the mutant draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's configurations do not list ``tb/pve_lane_checks.sv``. With the
+file in the lane's bench list, the command's design check fails on each of
+its eight bind statements::
+
+    fail bench/inside: 8 places where the bench reaches inside the design: tb/pve_lane_checks.sv:... bind lane_fifo, ...
+
+The mutant check could not use the checkers either. It builds ``pve_lane``
+as one flat module, in which none of the units is a module of its own, so a
+bind by unit name attaches to nothing there, and Verilator says nothing about
+it. We ran the command's lock, design, bench, coverage and mutant checks on
+the lane at ``a0a9174``, once as configured and once with the file added to
+the lane's bench list (``-j 2`` on two cores). Both draws gave every mutant
+the same verdict, and none of the checkers was compiled into the second
+draw's mutant bench:
+
+=================== ============= ================= ========= ========== ==============
+lane bench list     mutants, all  mutants, control  lines     branches   RTL simulation
+=================== ============= ================= ========= ========== ==============
+as configured       29 of 30      16 of 20          99.75%    99.38%     18.0 s
+with the checkers   29 of 30      16 of 20          99.75%    99.38%     24.1 s
+=================== ============= ================= ========= ========== ==============
+
+The second run fails on its design check and is not a sign-off figure. Its
+five survivors are those of release 1.2 (see Mutant survivors). Three of
+them are faults that ``make test-lane-checks`` plants: the receive register
+loading in every cycle (``rx_hold``), the commit queue ignoring ``hold`` when
+it refills (``outq_load``), and the direct entry turned off (``outq_load``,
+planted in both of the lane's queues, where the mutant sits in the commit
+queue alone). The checkers say nothing about the release queue never
+reporting full or the age of the last verdict's view stuck old. The two idle
+reads of the context table and the stuck ``check_valid`` of run record p02
+were set aside or proved equivalent by the command in this draw, and the
+planted ``qctx_extra_read`` and ``hdr_check_every_cycle`` faults are of the
+same kind. The sign-off figures therefore remain those of the bench alone,
+and a gated lane whose draw leaves such survivors has no help from these
+checkers at sign-off.
+
+The RTL simulation time is the command's own figure for the twelve runs.
+In ``make bench`` the thirteen runs took 29.4 s without the checkers and
+33.5 to 35.1 s with them, on two cores of a loaded machine. ``make
+bench-four-state`` passed all thirteen runs with them in about 42 s.
+
+Weaknesses
+~~~~~~~~~~
+
+* Nothing checks that the checkers are bound. A unit renamed in the RTL
+  leaves its checker out without a word, while a renamed generate block or
+  macro instance (``gen_bank[N].u_sram.u_macro``, ``u_sram.u_macro``) stops
+  the build.
+* The FIFO checker compares a head only when it is popped, so a stray write
+  into an entry shows only once that entry leaves.
+* The rules were written on the RTL of ``a0a9174`` and hold on the lane's
+  clock-gated RTL too (``fbb73dd``), which writes some free FIFO entries
+  without a push: there ``make bench`` passed all thirteen runs with the
+  checkers bound, and ``make test-lane-checks`` failed every planted fault
+  on its rule and passed the run without one.

@@ -111,3 +111,93 @@ test-bench-pad: $(PAD_FAULT_BINARY)
 	fi
 
 .PHONY: test-bench-pad
+
+# Each lane checker must fail on a copy of the RTL with a fault planted for
+# it. The copies keep their faults off unless a run names one (+fault=NAME),
+# so one build serves every case, and a run without a fault must pass. Each
+# entry is fault:test:rule, and the first lane check message of the run must
+# name the rule. One case runs again in four states, where an $error does not
+# stop the run.
+LANE_FAULT_BUILD = $(BUILD)/lane_faults
+LANE_FAULT_BINARY = $(LANE_FAULT_BUILD)/pve_tb
+LANE_FAULT_UNITS = lane_qctx lane_hdr lane_fifo lane_qbuf lane_outq lane_rx lane_cmd lane_dly
+LANE_FAULTS ?= \
+	qctx_extra_read:registers:qctx_engine \
+	hdr_check_every_cycle:headers:hdr_record \
+	fifo_entry_every_cycle:pad:fifo_order \
+	qbuf_access_on_pop:queues:qbuf_sram \
+	outq_no_direct:headers:outq_load \
+	outq_refill_ignores_hold:headers:outq_load \
+	rx_load_every_cycle:headers:rx_hold \
+	cmd_no_bank_hold:headers:cmd_bank \
+	dly_entry_not_written:headers:dly_order \
+	hdr_second_not_captured:headers:hdr_capture \
+	hdr_lookup_at_first:headers:hdr_lookup \
+	qctx_word_from_other_bank:headers:qctx_pdu_read \
+	qctx_mark_wrong_bit:errors:qctx_data \
+	qctx_clear_nonzero:registers:qctx_clear \
+	qbuf_pop_when_empty:queues:qbuf_count \
+	qbuf_read_early:queues:qbuf_read \
+	dly_reload_while_waiting:ddgst:dly_hold \
+	rx_verdict_over_limit:headers:rx_credits \
+	rx_wrong_qid:headers:rx_beat \
+	fifo_full_at_one:headers:fifo_flags \
+	cmd_sweep_reload:queues:port_hold \
+	cmd_pop_empty_answers:headers:fifo_underflow \
+	outq_refill_wrong_entry:headers:outq_order \
+	rx_ready_while_clearing:headers:rx_ready
+
+$(LANE_FAULT_BINARY): $(BENCH_FILES) $(BENCH_SOURCES) tb/plant_lane_faults.sh
+	@rm -rf $(LANE_FAULT_BUILD)
+	@mkdir -p $(LANE_FAULT_BUILD)
+	tb/plant_lane_faults.sh $(LANE_FAULT_BUILD)/rtl
+	@cp $(BENCH_FILES) $(LANE_FAULT_BUILD)/files.f
+	@for unit in $(LANE_FAULT_UNITS); do \
+		sed -i "s#^rtl/lane/$$unit.v\$$#$(LANE_FAULT_BUILD)/rtl/$$unit.v#" $(LANE_FAULT_BUILD)/files.f; \
+	done
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --x-assign unique --x-initial unique \
+		-j $(BENCH_JOBS) --top-module pve_tb -f $(LANE_FAULT_BUILD)/files.f \
+		--Mdir $(LANE_FAULT_BUILD)/obj -o $(abspath $@) > $(LANE_FAULT_BUILD)/build.log 2>&1 \
+		|| { tail -20 $(LANE_FAULT_BUILD)/build.log; exit 1; }
+
+test-lane-checks: $(LANE_FAULT_BINARY)
+	@failed=0; \
+	log=$(LANE_FAULT_BUILD)/no_fault.log; \
+	$(LANE_FAULT_BINARY) +test=headers +direct_checker +verilator+rand+reset+2 +verilator+seed+11 \
+		+period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	last=$$(grep -v '^- ' $$log | tail -n 1); \
+	printf '%-26s %-10s %s\n' "no fault" headers "$$last"; \
+	[ "$$last" = "BENCH PASS" ] || failed=1; \
+	for entry in $(LANE_FAULTS); do \
+		fault=$${entry%%:*}; rest=$${entry#*:}; test=$${rest%%:*}; rule=$${rest#*:}; \
+		log=$(LANE_FAULT_BUILD)/$$fault.log; \
+		$(LANE_FAULT_BINARY) +test=$$test +fault=$$fault +direct_checker +verilator+rand+reset+2 \
+			+verilator+seed+11 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		last=$$(grep -v '^- ' $$log | tail -n 1); \
+		first=$$(grep -m 1 -o 'lane check [a-z_]*' $$log | sed 's/lane check //'); \
+		if [ "$$last" != "BENCH PASS" ] && [ "$$first" = "$$rule" ]; then \
+			printf '%-26s %-10s fails on %s, as it must\n' "$$fault" "$$test" "$$rule"; \
+		else \
+			printf '%-26s %-10s did not fail on %s (first lane check: %s; last line: %s)\n' \
+				"$$fault" "$$test" "$$rule" "$${first:-none}" "$$last"; \
+			failed=1; \
+		fi; \
+	done; \
+	if [ -n "$(SIM_RUN)" ]; then \
+		log=$(LANE_FAULT_BUILD)/four_state.log; \
+		$(call SIM_RUN,$(LANE_FAULT_BUILD)/files.f,pve_tb,1) +test=headers +fault=hdr_check_every_cycle \
+			+direct_checker +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		last=$$(grep -v '^- \|warning' $$log | tail -n 1); \
+		if [ "$$last" != "BENCH PASS" ] && grep -q 'lane check hdr_record' $$log; then \
+			printf '%-26s %-10s fails on hdr_record in four states, as it must\n' hdr_check_every_cycle headers; \
+		else \
+			printf '%-26s %-10s did not fail in four states (last line: %s)\n' hdr_check_every_cycle headers "$$last"; \
+			failed=1; \
+		fi; \
+	else \
+		echo "test-lane-checks: SIM_RUN is not defined in tools/, so the four-state case did not run"; \
+		failed=1; \
+	fi; \
+	exit $$failed
+
+.PHONY: test-lane-checks

@@ -39,3 +39,4 @@ tb/cells/ICGx1_ASAP7_75t_R.v
 model/pve_ref_pkg.sv
 tb/pve_tb.sv
 tb/pve_direct_check.sv
+tb/pve_lane_checks.sv
