@@ -26,7 +26,8 @@ if {$eco} {
     }
 }
 
-# The layout tools name the cells that they add by what added them.
+# The layout tools name the cells that they add by what added them, and the
+# spare cells of the global placement stage take the prefix spare_.
 set added_by {
     clkbuf*         {clock tree}
     clkload*        {clock tree}
@@ -46,7 +47,6 @@ set added_by {
 }
 if {$eco} {
     set added_by [concat [list \
-        ${eco_spare_prefix}*     {spare cells} \
         *clock_buffer            {clock tree} \
         ${eco_cell_prefix}edge_* {ECO buffers at the new logic's edge} \
         ${eco_cell_prefix}scan_enable_* {ECO buffers at the new logic's edge} \
@@ -83,7 +83,7 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock]} continue
     set name [string map {\\ {}} [$inst getName]]
-    if {$eco && [string match ${eco_spare_prefix}* $name]} {
+    if {[string match spare_* $name]} {
         set class {spare cells}
     } elseif {[string match TAPCELL* $master]} {
         set class [expr {[string match PHY_EDGE_ROW* $name] ? "end caps" : "well taps"}]
@@ -123,14 +123,17 @@ foreach inst [$block getInsts] {
 }
 
 set standard 0
+set spares_apart 0
 puts [format "%-34s %8s" class cells]
 foreach class $classes {
     puts [format "%-34s %8d" $class $count($class)]
     if {$class ni {{well taps} {end caps} {fillers and decaps}}} {
         incr standard $count($class)
+        if {$class ne {spare cells}} { incr spares_apart $count($class) }
     }
 }
 puts [format "%-34s %8d" "standard cells (no taps or fill)" $standard]
+puts [format "%-34s %8d" "of them spares apart" $spares_apart]
 puts [format "%-34s %8d" "synthesized cells" [dict size $synthesized]]
 puts [format "%-34s %8d" "of them resized or swapped in Vt" $resized]
 puts [format "%-34s %8d" "of them swapped to scan flops" $scan_swapped]

@@ -147,6 +147,232 @@ close $report
 puts [exec cat $results/reports/sram_clocks.rpt]
 detailed_placement
 
+# clock arrival at a pin, midway between early and late, as sign-off counts it
+proc clock_pin_arrival {name corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 [sta::find_pin $name] }
+    if {![regexp {\([^ ]+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no clock arrival at $name"
+    }
+    expr {($early + $late) / 2}
+}
+
+# register clock pins below a net, through the tree's buffers
+proc registers_below {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDFH|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins "[$inst getName]/CLK"
+        } elseif {[string match BUF* $master]} {
+            lappend pins {*}[registers_below [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $pins
+}
+
+# Branches of the tree. The tree builder balances a clock gate's branch
+# against the rest of the tree coarsely: gates with a subtree of their own, or
+# several on one leaf, clocked their registers up to 35 ps after the mean at
+# SS, and a whole buffer further up the tree clocked them 20 ps before it.
+# Some leaves strung below other leaves came out as late.
+proc branch_deviation {pins mean} {
+    set times [lmap pin $pins {expr {[clock_pin_arrival $pin slow] - $mean}}]
+    list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+# worst clock slew at a net's loads and at the registers of the branch
+proc branch_slew {net pins} {
+    set slew 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    foreach pin $pins {
+        set slew [expr {max($slew, [get_property [sta::find_pin $pin] slew_max])}]
+    }
+    return $slew
+}
+
+# nets of a clock's tree, from its port through buffers only
+proc tree_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend nets {*}[tree_nets [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $nets
+}
+
+# a net that drives register clock pins alone
+proc leaf_net {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} { return 0 }
+    }
+    return 1
+}
+
+proc branch_input {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst findITerm CLK] }
+    return [$inst findITerm A]
+}
+
+proc branch_output {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst findITerm GCLK] }
+    return [$inst findITerm Y]
+}
+
+proc try_branch {inst net master pins mean} {
+    set clock_pin [branch_input $inst]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    lassign [branch_deviation $pins $mean] low high
+    list [expr {max($high, -$low)}] [branch_slew $net $pins] $low $high
+}
+
+# Each branch keeps the net, among those within reach, and then the size that
+# bring its pins nearest the mean, without more clock slew than allowed. Nets
+# that feed an SRAM's gate take no new load.
+proc balance_branch {inst pins sizes mean nets slew_limit reach} {
+    global sram_feeds
+    set leaf_net [[branch_input $inst] getNet]
+    set below [tree_nets [[branch_output $inst] getNet]]
+    set original [[$inst getMaster] getName]
+    lassign [centre [$inst getBBox]] x y
+    lassign [branch_deviation $pins $mean] earliest latest
+    set best [list [expr {max($latest, -$earliest)}] $leaf_net $original $earliest $latest]
+    foreach entry $nets {
+        lassign $entry net net_x net_y
+        if {abs($net_x - $x) + abs($net_y - $y) > $reach || $net in $below} continue
+        if {[dict exists $sram_feeds [$net getName]] && $net ne $leaf_net} continue
+        lassign [try_branch $inst $net $original $pins $mean] deviation slew low high
+        if {$slew <= $slew_limit && $deviation < [lindex $best 0]} {
+            set best [list $deviation $net $original $low $high]
+        }
+    }
+    set net [lindex $best 1]
+    if {[dict exists $sram_feeds [$net getName]]} { set sizes [list $original] }
+    foreach master $sizes {
+        lassign [try_branch $inst $net $master $pins $mean] deviation slew low high
+        if {$slew <= $slew_limit && $deviation < [lindex $best 0]} {
+            set best [list $deviation $net $master $low $high]
+        }
+    }
+    lassign $best deviation net master low high
+    try_branch $inst $net $master $pins $mean
+    format "%s (%d pins): %.1f to %.1f ps from the mean at SS as %s on %s, now %.1f to %.1f as %s on %s" \
+        [$inst getName] [llength $pins] $earliest $latest $original [$leaf_net getName] $low $high $master [$net getName]
+}
+
+if {[info exists clock_branch_window]} {
+    estimate_parasitics -placement
+    set ::clock_tree_built 1
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set report [open $results/reports/clock_branches.rpt w]
+    foreach clock [all_clocks] {
+        if {[$clock is_virtual]} continue
+        set found [dict get [::clock_arrival::sinks [get_name $clock]] slow]
+        set times {}
+        dict for {pin latency} $found {
+            if {[get_property [$pin instance] ref_name] in $macros} continue
+            lappend times $latency
+        }
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set nets {}
+        foreach net [tree_nets [[$block findBTerm [get_name $clock]] getNet]] {
+            set driver [driver_of_net $net]
+            if {$driver ne ""} { lappend nets [list $net {*}[centre [$driver getBBox]]] }
+        }
+
+        # SRAM gates first, each that clocks its SRAM after the registers'
+        # mean. Those fed from far up the tree clocked their SRAMs up to 36 ps
+        # after it at SS, and each of their inputs then took hold buffers, on
+        # the paths of the read-modify-write as well. A gate may try any net
+        # nearer than its own feed, and keep the macro's clock slew that it has.
+        set sram_feeds {}
+        dict for {macro entry} $sram_clocks {
+            lassign $entry root gate
+            if {$gate eq ""} continue
+            set pin "[$macro getName]/$sram_clock_pin"
+            if {[get_name [lindex [get_property [sta::find_pin $pin] clocks] 0]] ne [get_name $clock]} continue
+            lassign [branch_deviation [list $pin] $mean] earliest latest
+            if {$latest <= 0} continue
+            set slew [expr {max($clock_max_slew, [branch_slew [[$gate findITerm CLK] getNet] [list $pin]])}]
+            lassign [centre [$gate getBBox]] x y
+            lassign [centre [[driver_of_net [[$gate findITerm CLK] getNet]] getBBox]] feed_x feed_y
+            set reach [expr {max($clock_branch_reach * $dbu, abs($feed_x - $x) + abs($feed_y - $y))}]
+            puts $report [balance_branch $gate [list $pin] $clock_gate_sizes $mean $nets $slew $reach]
+        }
+
+        # Nets that feed an SRAM's gate or buffer take no new load, so that
+        # the SRAM clocks stay where they are. An SRAM gate far from its feed
+        # follows any change of that net's wires at global route: with the
+        # gates around them moved, four SRAMs came 10 to 14 ps later there,
+        # and their inputs took about 600 more hold buffers.
+        dict for {macro entry} $sram_clocks {
+            set driver [driver_of_net [[$macro findITerm $sram_clock_pin] getNet]]
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { dict set sram_feeds [[$iterm getNet] getName] 1 }
+            }
+        }
+
+        # then the gates and leaves of the registers
+        set branches {}
+        foreach entry $nets {
+            foreach iterm [[lindex $entry 0] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    set sizes $clock_gate_sizes
+                } elseif {[string match BUF* $master]} {
+                    set sizes $clock_buffers
+                } else {
+                    continue
+                }
+                set pins [registers_below [[branch_output $inst] getNet]]
+                if {![llength $pins]} continue
+                if {[string match BUF* $master] && ![leaf_net [[branch_output $inst] getNet]]} continue
+                lassign [branch_deviation $pins $mean] earliest latest
+                set worst [expr {max($latest, -$earliest)}]
+                if {$worst > $clock_branch_window} {
+                    lappend branches [list $worst $inst $pins $sizes]
+                }
+            }
+        }
+        foreach branch [lsort -real -decreasing -index 0 $branches] {
+            lassign $branch worst inst pins sizes
+            puts $report [balance_branch $inst $pins $sizes $mean $nets $clock_max_slew [expr {$clock_branch_reach * $dbu}]]
+        }
+    }
+
+    # tree buffers left without loads go
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads == 0} {
+            puts $report "[$inst getName]: removed, no loads left"
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+        }
+    }
+    close $report
+    puts [exec cat $results/reports/clock_branches.rpt]
+}
+
 source flow/scan_restitch.tcl
 if {[info exists early_port_registers]} {
     source flow/port_registers.tcl

@@ -87,11 +87,11 @@ $(foreach level,$(LEVELS),$(eval $(call eco_cut_rules,$(level))))
 define eco_layout
 $$(eval $$(call eco_stage_rules,$(1),13_patch,flow/eco_patch.tcl,$$($(1)_DIR)/$(ECO_START).odb,\
 	$$($(1)_ECO_DIR)/compare/changes.txt $$(if $$(filter $(1),$(ECO_CUT_LEVELS)),$$($(1)_ECO_DIR)/compare/cuts.txt) \
-	$$($(1)_ECO_DIR)/synth/synth.v $(wildcard flow/eco_spares.tcl),\
+	$$($(1)_ECO_DIR)/synth/synth.v,\
 	CHANGES=$$($(1)_ECO_DIR)/compare/changes.txt NEW_NETLIST=$$($(1)_ECO_DIR)/synth/synth.v \
 	$$(if $$(filter $(1),$(ECO_CUT_LEVELS)),CUTS=$$($(1)_ECO_DIR)/compare/cuts.txt)))
 $$(eval $$(call eco_stage_rules,$(1),14_route,flow/eco_route.tcl,$$($(1)_ECO_DIR)/13_patch.odb))
-$$(eval $$(call eco_stage_rules,$(1),15_repair,flow/eco_repair.tcl,$$($(1)_ECO_DIR)/14_route.odb,,\
+$$(eval $$(call eco_stage_rules,$(1),15_repair,flow/eco_repair.tcl,$$($(1)_ECO_DIR)/14_route.odb,flow/finish_steps.tcl,\
 	PATCH_CELLS=$$($(1)_ECO_DIR)/reports/patch.rpt))
 
 eco-patch-$(1): $$($(1)_ECO_DIR)/13_patch.odb

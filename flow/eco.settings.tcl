@@ -4,9 +4,8 @@
 # Cells copied from the new netlist and nets made for them take these prefixes.
 set eco_cell_prefix eco_
 set eco_net_prefix eco_net_
-# Spare cells, where a spare script stands, are named with this prefix.
+# Spare cells of the start database carry this prefix; the patch adds none.
 set eco_spare_prefix spare_
-set eco_spare_script flow/eco_spares.tcl
 # Cells that the patch adds of its own: the buffer on a net of the start
 # database that the new logic reads at two pins or more, the ties and the
 # select of a split cone

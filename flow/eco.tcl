@@ -3,6 +3,7 @@
 # the extracted parasitics still ask for; only new and resized cells move.
 source flow/load.tcl
 source flow/checks.tcl
+source flow/finish_steps.tcl
 set block [ord::get_db_block]
 unset_case_analysis [get_ports scan_en]
 foreach corner $corners {
@@ -37,37 +38,12 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
     -output_drc $results/reports/eco_drc.rpt -verbose 1
 
-filler_placement $fill_cells
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-check_placement -verbose
-gate_supplies 1
+fill_rows
+name_port_nets
 
-# Port buffers leave the port's name on the net behind them. Each port's net
-# takes the port's name, so that netlist, SPEF and SDC name the same nets.
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getName] eq $name} continue
-    set other [$block findNet $name]
-    if {$other ne "NULL"} {
-        $other rename "[regsub -all {[][]} $name _]inner"
-    }
-    $net rename $name
-}
-
-write_db $results/12_eco.odb
-write_def $results/12_eco.def
-write_verilog $results/12_eco.v
+write_stage 12_eco
 
 # The views, the hand-off and the flat timing read these.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner {slow typical fast} {
-    write_spef $results/12_eco_$corner.spef
-}
-foreach corner $corners {
-    read_spef -corner $corner $results/12_eco_$corner.spef
-}
+extract_corners 12_eco
 set stage eco
 source flow/report_timing.tcl

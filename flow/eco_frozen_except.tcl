@@ -1,7 +1,7 @@
 # The except list of a level's [frozen] table, from the patch report: every
 # cell of the start database that the patch removed, and every flop and clock
-# buffer that it added to the clock tree, spare flops included, named as in
-# the DEF
+# buffer that it added to the clock tree, named as in the DEF. The spare cells
+# stand in the start database and need no entry.
 # usage: tclsh flow/eco_frozen_except.tcl PATCH_REPORT
 lassign $argv path
 set file [open $path]
@@ -13,9 +13,8 @@ set groups {
     logic {cells of release 1.1 that drove only the old next states and read nothing else}
     flops {registers that the new RTL adds, on the leaves of the clock tree}
     buffers {leaf buffers added to the clock tree for the new registers}
-    spares {spare flops, whose clock pins are tied low until an ECO uses them}
 }
-set names {registers {} logic {} flops {} buffers {} spares {}}
+set names {registers {} logic {} flops {} buffers {}}
 foreach line $lines {
     if {[regexp {^removed (\S+) \S+ \(removed register\)$} $line -> name]} {
         dict lappend names registers $name
@@ -25,8 +24,6 @@ foreach line $lines {
         dict lappend names flops $name
     } elseif {[regexp {^added (\S+_clock_buffer) \S+$} $line -> name]} {
         dict lappend names buffers $name
-    } elseif {[regexp {^spare (\S+) (SDF|DFF)\S*$} $line -> name]} {
-        dict lappend names spares $name
     }
 }
 

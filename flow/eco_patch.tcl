@@ -39,6 +39,16 @@ foreach line [split [read $file] \n] {
 close $file
 note "patch: [llength [dict get $changes changed]] registers with a new next state, [llength [dict get $changes added]] added, [llength [dict get $changes removed]] removed, [llength [dict get $changes point]] output ports and macro or block pins with a new function"
 
+# With no change the start database goes on untouched, fill and wires kept.
+if {![llength [concat {*}[dict values $changes]]]} {
+    note "patch: the change list $::env(CHANGES) is empty; nothing to patch, the start database is written as it is"
+    close $patch_report
+    close [open $results/reports/patch_nets.txt w]
+    write_db $results/13_patch.odb
+    write_def $results/13_patch.def
+    exit
+}
+
 # The new netlist: each instance's master and the net on each pin, bus pins
 # bit by bit, and the direction of each port bit.
 proc read_netlist {path} {
@@ -535,7 +545,7 @@ proc scan_successor {flop} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} { return $iterm }
-            if {[regexp {^(BUF|INV|HB)} $master]} { lappend queue [[$inst findITerm Y] getNet] }
+            if {[regexp {^(BUF|INV|HB|CKINV)} $master]} { lappend queue [[$inst findITerm Y] getNet] }
         }
     }
     error "patch: no scan successor of [$flop getName]"
@@ -545,7 +555,7 @@ proc chain_element {sink} {
     while 1 {
         set net [$element getNet]
         set driver [driver_inst $net]
-        if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
+        if {$driver eq "" || ![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]]} break
         set loads [llength [$net getBTerms]]
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} { incr loads }
@@ -593,8 +603,10 @@ proc unloaded {inst} {
     return [expr {$outputs > 0}]
 }
 proc sweepable {inst} {
+    global eco_spare_prefix
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|TIE|TAPCELL|FILL|DECAP)} [$master getName]]} { return 0 }
+    if {[string match ${eco_spare_prefix}* [$inst getName]]} { return 0 }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 0 }
@@ -700,21 +712,13 @@ foreach inst $added_cells {
     $inst setPlacementStatus PLACED
 }
 
-# Spare cells, where their script stands, take free sites round the new
-# logic as it was just put down, and the last legalisation places the new
-# logic round the spares.
-set cells_before {}
-foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
-set spare_cells {}
-if {[file exists $eco_spare_script]} {
-    source $eco_spare_script
-    foreach inst [$block getInsts] {
-        if {![dict exists $cells_before [$inst getName]]} { lappend spare_cells $inst }
-    }
-    note "patch: [llength $spare_cells] spare cells from $eco_spare_script"
-} else {
-    note "patch: no spare cells ($eco_spare_script does not exist)"
+# The spare cells came with the start database, placed at global placement
+# and fixed on their grid; the new logic is legalised round them.
+set spare_count 0
+foreach inst [$block getInsts] {
+    if {[string match ${eco_spare_prefix}* [$inst getName]]} { incr spare_count }
 }
+note "patch: $spare_count spare cells in the start database, none added"
 
 # Every cell of the start database keeps its site until the patch is done,
 # and its master while the placer runs, so that only new cells move. Put
@@ -829,6 +833,29 @@ dict for {name loads} $edge_taps {
 }
 note "patch: [dict size $edge_loads] nets of the start database read by the new logic, at [dict size $edge_taps] nets of their trees; [llength $edge_buffers] buffers beside the drivers where two loads or more share one"
 
+# A new buffer on a net, driving a pin of each of a group of new flops from a
+# net of its own, at the flops' mean place
+proc buffer_flops {master name input output_name pin flops} {
+    global block added_cells new_cells
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $output_name]
+    reconnect [$buffer findITerm A] $input
+    reconnect [$buffer findITerm Y] $output
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $flops {
+        reconnect [$flop findITerm $pin] $output
+        lassign [centre $flop] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    $buffer setLocation [expr {int($sum_x / [llength $flops])}] [expr {int($sum_y / [llength $flops])}]
+    $buffer setPlacementStatus PLACED
+    lappend added_cells $buffer
+    dict set new_cells $name $buffer
+    return $buffer
+}
+
 # Clock: each new flop joins the nearest leaf net of its clock that reaches
 # registers through buffers alone and has room, as the tree was built. The
 # root is the port or the clock gate that clocks it in the new netlist.
@@ -923,24 +950,10 @@ while {[llength $homeless]} {
     set model_buffer [driver_inst $model]
     dict incr parent_added [[[$model_buffer findITerm A] getNet] getName]
     set name "$eco_cell_prefix[llength $leaf_buffers]_clock_buffer"
-    set buffer [odb::dbInst_create $block [$model_buffer getMaster] $name]
-    set net [odb::dbNet_create $block "$eco_net_prefix[llength $leaf_buffers]_clock"]
-    $net setSigType CLOCK
-    reconnect [$buffer findITerm A] [[$model_buffer findITerm A] getNet]
-    reconnect [$buffer findITerm Y] $net
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach flop $group {
-        reconnect [$flop findITerm CLK] $net
-        lassign [centre $flop] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    $buffer setLocation [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
-    $buffer setPlacementStatus PLACED
+    set buffer [buffer_flops [$model_buffer getMaster] $name [[$model_buffer findITerm A] getNet] \
+        "$eco_net_prefix[llength $leaf_buffers]_clock" CLK $group]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
     lappend leaf_buffers $buffer
-    lappend added_cells $buffer
-    dict set new_cells $name $buffer
     note "patch: leaf buffer $name ([[$buffer getMaster] getName]) beside [$model_buffer getName], [llength $group] new flops"
 }
 
@@ -1002,23 +1015,8 @@ dict for {name flops} $enables {
         continue
     }
     set index [llength $enable_buffers]
-    set buffer [odb::dbInst_create $block [$db findMaster $eco_enable_buffer] ${eco_cell_prefix}scan_enable_$index]
-    set output [odb::dbNet_create $block ${eco_net_prefix}scan_enable_$index]
-    reconnect [$buffer findITerm A] $net
-    reconnect [$buffer findITerm Y] $output
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach flop $flops {
-        reconnect [$flop findITerm SE] $output
-        lassign [centre $flop] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    $buffer setLocation [expr {int($sum_x / [llength $flops])}] [expr {int($sum_y / [llength $flops])}]
-    $buffer setPlacementStatus PLACED
-    lappend enable_buffers $buffer
-    lappend added_cells $buffer
-    dict set new_cells [$buffer getName] $buffer
+    lappend enable_buffers [buffer_flops [$db findMaster $eco_enable_buffer] ${eco_cell_prefix}scan_enable_$index \
+        $net ${eco_net_prefix}scan_enable_$index SE $flops]
 }
 note "patch: [llength $enable_buffers] scan enable buffers for [dict size $enables] enable nets"
 
@@ -1093,20 +1091,15 @@ note "patch: [dict size $touched_nets] nets changed, $rerouted of them had wires
 
 # cells added and removed, for the run record and the frozen table; repair
 # buffers count as added
-set spare_names {}
-foreach inst $spare_cells { dict set spare_names [$inst getName] 1 }
 set added 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $start_cells $name] || [dict exists $spare_names $name]} continue
+    if {[dict exists $start_cells $name]} continue
     if {[regexp {^(FILL|DECAP)} [[$inst getMaster] getName]]} continue
     puts $patch_report "added $name [[$inst getMaster] getName]"
     incr added
 }
 note "patch: $added cells added, [llength $removed_cells] removed"
-foreach inst $spare_cells {
-    puts $patch_report "spare [$inst getName] [[$inst getMaster] getName]"
-}
 foreach entry $removed_cells {
     lassign $entry name master reason
     puts $patch_report "removed $name $master ($reason)"

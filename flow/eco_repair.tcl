@@ -4,6 +4,7 @@
 source flow/load.tcl
 source flow/checks.tcl
 source flow/eco.settings.tcl
+source flow/finish_steps.tcl
 set block [ord::get_db_block]
 unset_case_analysis [get_ports scan_en]
 
@@ -12,14 +13,7 @@ unset_case_analysis [get_ports scan_en]
 # sign-off's do. Read before them, input paths read 5 ps better here than at
 # sign-off (run e4).
 proc extract {stage} {
-    global platform results corners
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    foreach corner {slow typical fast} {
-        write_spef $results/${stage}_$corner.spef
-    }
-    foreach corner $corners {
-        read_spef -corner $corner $results/${stage}_$corner.spef
-    }
+    extract_corners $stage
     read_sdc $::env(SDC)
     unset_case_analysis [get_ports scan_en]
 }
@@ -65,8 +59,14 @@ proc unrouted_count {} {
 
 # Rounds of repair, each routed and extracted before the next: the repair
 # times its new wires by estimate, and the first round of run e6 ended 12 ps
-# below its aim once routed.
-for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
+# below its aim once routed. A patch that added nothing gets none, so that
+# the start database goes on as it was.
+set rounds $eco_repair_rounds
+if {![dict size $patch_cells]} {
+    set rounds 0
+    puts "eco repair: the patch added no cell, so no round of repair runs"
+}
+for {set round 1} {$round <= $rounds} {incr round} {
     global_route -start_incremental
     if {$round == 1} { repair_design }
     repair_timing -setup -setup_margin $eco_repair_setup_margin
@@ -104,37 +104,16 @@ foreach inst [$block getInsts] {
 }
 puts "eco repair: $added cells added, $resized resized, $resized_start of them of the start database"
 
-filler_placement $fill_cells
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-check_placement -verbose
-gate_supplies 1
+fill_rows
+name_port_nets
 
-# Port buffers leave the port's name on the net behind them. Each port's net
-# takes the port's name, so that netlist, SPEF and SDC name the same nets.
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getName] eq $name} continue
-    set other [$block findNet $name]
-    if {$other ne "NULL"} {
-        $other rename "[regsub -all {[][]} $name _]inner"
-    }
-    $net rename $name
-}
-
-write_db $results/15_repair.odb
-write_def $results/15_repair.def
-write_verilog $results/15_repair.v
+write_stage 15_repair
 
 extract 15_repair
 set stage eco_repair
 source flow/report_timing.tcl
 
-drt::check_drc -output_file $results/reports/eco_repair_check.rpt
-set violations [regexp -all -line {^violation type} [exec cat $results/reports/eco_repair_check.rpt]]
-puts "eco repair: router violations after fill $violations"
+puts "eco repair: router violations after fill [router_violations $results/reports/eco_repair_check.rpt]"
 
 # Clock pins on the leaf nets that the patch changed or made, against the
 # slew that the tree was built to at the slow corner

@@ -14,10 +14,17 @@ foreach inst [$block getInsts] {
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 set core_area [expr {$area / $utilisation}]
-set sites [expr {int(ceil(sqrt($core_area / $aspect) / $site_width))}]
-set rows [expr {2 * int(ceil(sqrt($core_area * $aspect) / $row_height / 2))}]
+if {[info exists core_height_kept]} {
+    # the height is kept and the width takes the area, whole sites up
+    set rows [expr {2 * int(round($core_height_kept / $row_height / 2))}]
+    set core_height [expr {$rows * $row_height}]
+    set sites [expr {int(ceil($core_area / $core_height / $site_width - 1e-6))}]
+} else {
+    set sites [expr {int(ceil(sqrt($core_area / $aspect) / $site_width))}]
+    set rows [expr {2 * int(ceil(sqrt($core_area * $aspect) / $row_height / 2))}]
+    set core_height [expr {$rows * $row_height}]
+}
 set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
 
 # a level built round hardened blocks takes its outline from them
 if {[info procs level_outline] ne ""} {
@@ -45,6 +52,7 @@ if {[info exists frozen_core]} {
 puts $out "core_width_um [format %.3f $core_width]"
 puts $out "core_height_um [format %.3f $core_height]"
 close $out
+puts "outline: core [format %.3f $core_width] x [format %.3f $core_height] um, utilisation [format %.4f [expr {$area / ($core_width * $core_height)}]]"
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \

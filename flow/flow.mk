@@ -94,7 +94,7 @@ $$(eval $$(call stage_rules,$(1),2_scan_swap,$$($(1)_DIR)/1_floorplan.odb))
 $$(eval $$(call stage_rules,$(1),3_tapcell,$$($(1)_DIR)/2_scan_swap.odb))
 $$(eval $$(call stage_rules,$(1),4_pdn,$$($(1)_DIR)/3_tapcell.odb,flow/$(1).pdn.tcl))
 $$(eval $$(call stage_rules,$(1),5_scan_stitch,$$($(1)_DIR)/4_pdn.odb))
-$$(eval $$(call stage_rules,$(1),6_global_place,$$($(1)_DIR)/5_scan_stitch.odb))
+$$(eval $$(call stage_rules,$(1),6_global_place,$$($(1)_DIR)/5_scan_stitch.odb,flow/spares.tcl))
 $$(eval $$(call stage_rules,$(1),7_place_repair,$$($(1)_DIR)/6_global_place.odb))
 
 floorplan-$(1): $$($(1)_DIR)/1_floorplan.odb
@@ -115,10 +115,11 @@ picture-place-$(1): $$($(1)_DIR)/7_place_repair.odb
 	@mkdir -p $$($(1)_DIR)/pictures
 	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_DIR) IN_DEF=$$($(1)_DIR)/7_place_repair.def \
 		IMAGE=$$($(1)_DIR)/pictures/7_place_repair.png $$(IMAGE_RUN) flow/picture.tcl > $$($(1)_DIR)/logs/picture.log 2>&1
-# the check must refuse settings that break the targets: the kit's 10 um halo here
+# the check must refuse settings that break the targets: the kit's 10 um
+# halo here, and a kept core height that the layout does not have
 test-check-floorplan-$(1): $$($(1)_DIR)/7_place_repair.odb
 	@if LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_DIR) SDC=constraints/$(1).func.sdc \
-		IN_DB=$$< SETTINGS_OVERRIDE='set macro_halo 10.0' $$(PNR_RUN) scripts/check_floorplan.tcl \
+		IN_DB=$$< SETTINGS_OVERRIDE='set macro_halo 10.0; set core_height_kept 100.0' $$(PNR_RUN) scripts/check_floorplan.tcl \
 		> $$($(1)_DIR)/logs/test_check_floorplan.log 2>&1; then \
 	    echo "test-check-floorplan-$(1): the check passed a bad input"; exit 1; \
 	else \
@@ -159,8 +160,8 @@ define level_routing
 $$(eval $$(call stage_rules,$(1),8_cts,$$($(1)_DIR)/7_place_repair.odb,flow/scan_restitch.tcl flow/port_registers.tcl,CORNERS="slow fast"))
 $$(eval $$(call stage_rules,$(1),9_global_route,$$($(1)_DIR)/8_cts.odb,,$(ROUTED_ENV)))
 $$(eval $$(call stage_rules,$(1),10_detail_route,$$($(1)_DIR)/9_global_route.odb,,$(ROUTED_ENV)))
-$$(eval $$(call stage_rules,$(1),11_finish,$$($(1)_DIR)/10_detail_route.odb,,$(ROUTED_ENV)))
-$$(eval $$(call stage_rules,$(1),12_eco,$$($(1)_DIR)/11_finish.odb,,$(ROUTED_ENV)))
+$$(eval $$(call stage_rules,$(1),11_finish,$$($(1)_DIR)/10_detail_route.odb,flow/finish_steps.tcl,$(ROUTED_ENV)))
+$$(eval $$(call stage_rules,$(1),12_eco,$$($(1)_DIR)/11_finish.odb,flow/finish_steps.tcl,$(ROUTED_ENV)))
 
 cts-$(1): $$($(1)_DIR)/8_cts.odb
 	@cat $$($(1)_DIR)/reports/cts_timing_summary.rpt

@@ -1,4 +1,4 @@
-# Timing-driven global placement, then the gates that CI holds the flow to
+# Gates that CI holds the flow to, timing-driven global placement and the spare cells
 source flow/load.tcl
 source flow/checks.tcl
 set block [ord::get_db_block]
@@ -9,6 +9,9 @@ gate_macros
 gate_supplies
 
 global_placement -timing_driven -density $place_density {*}$place_options
+
+# spare cells, before any repair buffer takes their sites
+source flow/spares.tcl
 
 write_db $results/6_global_place.odb
 write_def $results/6_global_place.def

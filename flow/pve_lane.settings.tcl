@@ -6,11 +6,11 @@ set hard_blocks {}
 
 # floorplan
 set utilisation 0.56
-# height over width, so that four lanes and the top column make a 1.6 : 1 block
-set aspect 0.62
+# The core keeps the height of release 1.2 (386 rows), so that each lane
+# stays level with its receive pins on the block's west edge, and its width
+# follows the netlist at the utilisation.
+set core_height_kept 104.220
 set core_margin 1.08
-# core outline fixed at RTL freeze (derived in the plan), width and height in um
-set frozen_core {167.508 104.220}
 set macro_halo 4.5
 set block_halos {}
 set west_logic 12.0
@@ -52,6 +52,8 @@ set scan_column_width 6.0
 # placement
 set place_density 0.62
 set place_options {}
+# spare cell clusters on a square grid of this pitch (um), about 1% of the cells
+set spare_pitch 21.0
 
 # clock tree
 set clock_wire_layer M5

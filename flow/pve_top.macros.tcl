@@ -63,12 +63,15 @@ for {set row 0} {$row < 8} {incr row} {
     place_macro -macro_name [[dict get $banks [expr {$row + 8}]] getName] -location [list $east_x $y] -orientation R0 -exact
 }
 
-# chain table at mid height, east side
+# chain table at mid height, east side; the width that narrower lanes leave
+# to the column stays east of it
 lassign [size_of $chain_table] strip_width strip_height
 set x [snap_x [expr {$east_x + $bank_width + 2 * $macro_halo + $chain_room}]]
 set y [snap_y [expr {($core_y0 + $core_y1 - $strip_height) / 2}]]
 set y [track_y [$chain_table getMaster] $y down]
 place_macro -macro_name [$chain_table getName] -location [list $x $y] -orientation R0 -exact
-if {$x + $strip_width + $macro_halo > $core_x1 + 0.001} {
+set room [expr {$core_x1 - ($x + $strip_width + $macro_halo)}]
+puts [format "top floorplan: lanes %.3f um wide, %.3f um between the chain table's halo and the core's east edge" $lane_width $room]
+if {$room < -0.001} {
     error "top floorplan: the chain table ends past the core's east edge"
 }

@@ -1,6 +1,6 @@
 # Top pins: each lane's receive stream on the west edge and its validated stream
 # on the east edge, level with the lane; command, event, AHB, clocks, resets and
-# test on the north edge over the top column.
+# test on the north edge, east of the lanes.
 source flow/pin_place.tcl
 
 set placed {}
@@ -16,9 +16,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 
 set north [expand_ports $north_pins]
-set lane_box [[$block findInst u_lane0] getBBox]
-set column_x0 [expr {[$lane_box xMax] / double($dbu)}]
 set die [$block getDieArea]
-place_span $north north $north_pin_layer $pin_track_step $column_x0 [expr {[$die xMax] / double($dbu)}]
+place_span $north north $north_pin_layer $pin_track_step $north_pin_west [expr {[$die xMax] / double($dbu)}]
 lappend placed {*}$north
 check_sides $placed

@@ -8,7 +8,8 @@ set hard_blocks {pve_lane}
 set utilisation 0.56
 set aspect 1.6
 set core_margin 1.08
-# core outline fixed at RTL freeze (derived in the plan), width and height in um
+# core outline fixed at RTL freeze (derived in the plan) and kept by every
+# release since, width and height in um; the lanes and the column fit inside
 set frozen_core {276.480 449.820}
 set macro_halo 4.5
 # lanes abut their strip and channels; their own core margin keeps cells off
@@ -16,6 +17,7 @@ set block_halos {pve_lane 0}
 set west_strip 4.0
 set lane_channel 8.0
 set bank_spine 14.0
+# least room (um) between the east stack's halo and the chain table's
 set chain_room 8.0
 set macro_orientations {R0 MY}
 
@@ -41,6 +43,10 @@ set north_pins {
 set pin_layer M4
 set north_pin_layer M5
 set pin_track_step 2
+# The north pins keep their places of release 1.2, spread from the east edge
+# of that release's lanes (um) to the die's east edge, however wide the lanes
+# are now.
+set north_pin_west 174.798
 
 # layers
 set signal_layers {M2 M7}
@@ -77,6 +83,8 @@ set place_density 0.5
 # The crossbar at mid height packs its cells so that detailed routing left
 # 2,300 violations there: the placer spreads cells where routes crowd.
 set place_options {-routability_driven}
+# spare cell clusters on a square grid of this pitch (um), about 1% of the cells
+set spare_pitch 40.0
 
 # clock tree
 set clock_wire_layer M5
@@ -88,10 +96,21 @@ set clock_max_skew 30
 set clock_max_slew 60
 # Strong buffers only: the trunk runs the column's 415 um, and weak ones on it
 # made a top register tree of 650 ps, far behind the lanes' own registers.
-# Registers behind these inputs, whose minimum delay the chip does not give,
-# are clocked no later than the mean arrival that their budgets count from.
-set early_port_registers {cmd_* evt_* ahb_*}
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# Gates and leaves whose registers lie further than the window (ps at SS)
+# from the mean, and SRAM gates that clock after it, are hung again on a tree
+# net within reach (um) and sized again.
+set clock_branch_window 12
+set clock_branch_reach 40
+set clock_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+# Registers behind these inputs, whose minimum delay the chip does not give,
+# are clocked no later than the mean arrival that their budgets count from,
+# from leaf buffers of their own (weakest first).
+set early_port_registers {cmd_* evt_* ahb_*}
+set early_leaf_buffers {
+    BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
 
 # repair, in ps: the SRAMs' 50 ps hold and the 10 ps uncertainty come from
 # Liberty and the SDC, and the hold margin covers flat timing across the levels.

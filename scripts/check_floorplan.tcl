@@ -44,6 +44,20 @@ set at_floorplan [expr {$synthesized / $core_area}]
 if {[info procs level_outline] eq "" && abs($at_floorplan - $target_utilisation) > 0.01} {
     fault "utilisation at the floorplan [format %.3f $at_floorplan], target $target_utilisation"
 }
+
+# a kept height: the width is the netlist's area at the target, whole sites up
+if {[info exists core_height_kept]} {
+    set height [um [$core dy]]
+    set width [um [$core dx]]
+    set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+    set needed [expr {$synthesized / $target_utilisation / $height}]
+    if {abs($height - $core_height_kept) > 0.001} {
+        fault "core height [format %.3f $height] um, settings keep $core_height_kept um"
+    }
+    if {$width < $needed - 0.001 || $width >= $needed + $site_width} {
+        fault "core width [format %.3f $width] um, the netlist needs [format %.3f $needed] um at $target_utilisation"
+    }
+}
 set placed 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -207,7 +221,7 @@ proc buffered_loads {net} {
                 if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
                 set inst [$iterm getInst]
                 set master [[$inst getMaster] getName]
-                if {[regexp {^(BUF|INV|HB)} $master]} {
+                if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
                     set output [[$inst findITerm Y] getNet]
                     if {$output ne "NULL"} { lappend next_nets $output }
                 } else {
@@ -245,11 +259,25 @@ dict for {clock chains} $scan_chain_map {
         puts "scan chain $index ($clock): $length flops"
     }
 }
+# Spare flops stand off the chains with their clock held by a tie cell.
+proc tied_clock {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $on_chain [$inst getName]]} continue
+    if {[string match spare_* [$inst getName]] && [tied_clock $inst]} {
+        incr spare_flops
+    } else {
         fault "scan flop [$inst getName] is on no chain"
     }
 }
+puts "spare flops off the chains, clock tied: $spare_flops"
 
 # routing layers
 if {[level_of [lindex $signal_layers end]] > [level_of $top_layer]} {

@@ -121,10 +121,27 @@ if {[catch {
             line [format "channel beside %s: %.2f um" [$inst getName] $nearest]
             set widest [expr {max($widest, $nearest)}]
         }
+        # and from each partition east to the top column, which begins at the
+        # nearest macro halo level with it
+        foreach inst $partitions {
+            set box [$inst getBBox]
+            set nearest ""
+            foreach blockage [$block getBlockages] {
+                set owner [$blockage getInstance]
+                if {$owner eq "NULL" || [[$owner getMaster] getName] in $partition_masters} continue
+                set area [$blockage getBBox]
+                if {[$area xMin] < [$box xMax] || [$area yMin] >= [$box yMax] || [$area yMax] <= [$box yMin]} continue
+                set gap [expr {([$area xMin] - [$box xMax]) / double($dbu)}]
+                if {$nearest eq "" || $gap < $nearest} { set nearest $gap }
+            }
+            if {$nearest eq ""} { error "no macro of the top column lies east of [$inst getName]" }
+            line [format "channel from %s to the top column: %.2f um" [$inst getName] $nearest]
+            set widest [expr {max($widest, $nearest)}]
+        }
         if {$widest > $channel_limit_um} {
-            miss [format "widest channel between partitions %.2f um, limit %.0f um" $widest $channel_limit_um]
+            miss [format "widest channel %.2f um, limit %.0f um" $widest $channel_limit_um]
         } else {
-            line [format "widest channel between partitions %.2f um, limit %.0f um: met" $widest $channel_limit_um]
+            line [format "widest channel %.2f um, limit %.0f um: met" $widest $channel_limit_um]
         }
     }
 } message]} {

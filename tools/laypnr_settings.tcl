@@ -22,3 +22,9 @@ set_signoff_parts -noise_cures 0
 proc route_nets_on_layers {nets layers} {
     set_net_routing -layers [join $layers -] $nets
 }
+
+# Skew and slew bounds of the tree builder, which the tool takes as its own
+# options of clock_tree_synthesis. Without them it spends skew on timing.
+proc clock_tree_limits {skew slew} {
+    list -max_skew $skew -max_slew $slew
+}
