@@ -36,7 +36,10 @@ set tree_options {}
 if {[llength $clock_buffers]} {
     lappend tree_options -buf_list $clock_buffers -root_buf [lindex $clock_buffers end]
 }
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$tree_options
+if {[info procs clock_tree_limits] ne ""} {
+    lappend tree_options {*}[clock_tree_limits $clock_max_skew $clock_max_slew]
+}
+clock_tree_synthesis {*}$tree_options
 report_cts -out_file $results/reports/cts.rpt
 
 # leaf nets below a clock net that reach register clock pins uninverted,

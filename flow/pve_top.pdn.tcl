@@ -14,8 +14,11 @@ set mesh_spacing 1.0
 set mesh_pitch 5.4
 
 # The drop analysis of the top draws each lane pin's current at the middle of
-# the pin, so a pair of lane straps and a pair of M9 straps are centred on the
-# lanes' middle, which all four share.
+# the pin, so a pair of lane straps is centred on the lanes' middle, which all
+# four share. The M9 straps are the block's supply pins and stay where release
+# 1.2 put them, a pair centred on that release's lanes' middle, so that the
+# chip's bumps do not move with the lanes' width.
+set m9_middle 89.964
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] in $hard_blocks} {
         set lane_box [$inst getBBox]
@@ -23,9 +26,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 set lane_width [expr {[$lane_box getDX] / double($dbu)}]
-set lane_middle [expr {([$lane_box xMin] + [$lane_box xMax]) / 2.0 / $dbu}]
 set lane_m7_offset [expr {fmod($lane_width / 2 - ($m7_width + $m7_spacing) / 2, $lane_m7_pitch)}]
-set m9_offset [expr {fmod($lane_middle - $core_x0 - ($mesh_width + $mesh_spacing) / 2, $mesh_pitch)}]
+set m9_offset [expr {fmod($m9_middle - $core_x0 - ($mesh_width + $mesh_spacing) / 2, $mesh_pitch)}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -20,6 +20,14 @@ proc driver_of {net} {
     return ""
 }
 
+# Spare flops stay off the chains, their clock and scan pins held by a tie cell.
+proc spare_flop {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {![string match spare_* [$inst getName]] || $net eq "NULL"} { return 0 }
+    set driver [driver_of $net]
+    expr {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]}
+}
+
 # clock arrival at a flop, midway between early and late at the fast corner
 proc clock_arrival {inst} {
     set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
@@ -196,7 +204,7 @@ proc chain_start {index} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SI"} { return $net }
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { set next [[$inst findITerm Y] getNet] }
+            if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} { set next [[$inst findITerm Y] getNet] }
         }
         if {$next eq ""} break
         set net $next
@@ -214,7 +222,7 @@ proc chain_end {index} {
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master]} { return $sink }
-        if {![regexp {^(BUF|INV|HB)} $master]} break
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} break
         # A buffer that also drives logic stays on the old flop's output, and
         # only the way on to the port moves. Moving the buffer took a bridge
         # register's feedback to another flop at the top.
@@ -250,7 +258,7 @@ proc remove_unloaded {net} {
     set driver [driver_of $net]
     if {$driver eq ""} return
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} return
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} return
     set input [[$inst findITerm A] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
@@ -280,7 +288,7 @@ dict for {clock chains} $scan_chain_map {
     }
 }
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]] && ![spare_flop $inst]} {
         error "scan: [$inst getName] is below no chained clock"
     }
 }
@@ -288,7 +296,7 @@ foreach inst [$block getInsts] {
 # rewire
 set old_nets {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [spare_flop $inst]} continue
     set iterm [$inst findITerm SI]
     if {[$iterm getNet] ne "NULL"} { dict set old_nets [[$iterm getNet] getName] [$iterm getNet] }
     $iterm disconnect
