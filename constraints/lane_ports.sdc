@@ -16,10 +16,14 @@ set tree_ocv 60
 # register's clock to output and wire. Its minimum delay is the earliest
 # arrival that flat timing measures at FF against the lane's mean, less 20 ps
 # or a third, whichever is more, rounded down to whole ps. Inputs from the
-# block's own ports keep 0, as do the outputs. The figures below come from the
-# release 1.2 layouts (earliest arrivals lk_rsp* 30.2, lk_ready 38.6,
-# cm_rsp* 50.7, cm_ready 44.1, sw_* 52.7, ev_* 52.3, mg_* 45.3 and
-# core_rst_n 41.3 ps).
+# block's own ports keep 0, as do the outputs. The figures below are the
+# lower of two derivations from flat timing of release 1.3 layouts: one
+# built with release 1.2's figures (earliest arrivals lk_rsp* 47.2,
+# lk_ready 67.2, cm_rsp* 72.5, cm_ready 53.4, sw_* 110.8, ev_* 124.4, mg_*
+# 112.6, core_rst_n 43.4 ps) and one built with its own (93.6, 122.3,
+# 131.0, 127.9, 116.1, 116.5, 109.7 and 103.2 ps). The lane's registers
+# came about 30 ps earlier against the top's in the second, so the arrivals
+# move with each layout, and the lower figure holds for both.
 
 # receive stream, west edge
 set_input_delay {*}$core -max [expr {400 + $tree_ocv}] [lane_ports input rx_*]
@@ -35,8 +39,8 @@ set_output_delay {*}$core -min 0 [lane_ports output dma_*]
 
 # command lookup and commit, registered in the crossbar
 set_input_delay {*}$core -max 584 [lane_ports input {lk_* cm_*}]
-set_input_delay {*}$core -min 10 [get_ports lk_rsp*]
-set_input_delay {*}$core -min 30 [get_ports cm_rsp*]
+set_input_delay {*}$core -min 27 [get_ports lk_rsp*]
+set_input_delay {*}$core -min 48 [get_ports cm_rsp*]
 set_output_delay {*}$core -max 584 [lane_ports output {lk_* cm_*}]
 set_output_delay {*}$core -min 0 [lane_ports output {lk_* cm_*}]
 
@@ -44,20 +48,20 @@ set_output_delay {*}$core -min 0 [lane_ports output {lk_* cm_*}]
 # the top's part is its clock to output and the wire from mid height (about
 # 200 ps). They pass through the lane's request bookkeeping, which keeps the rest.
 set_input_delay {*}$core -max 400 [get_ports {lk_ready cm_ready}]
-set_input_delay {*}$core -min 18 [get_ports lk_ready]
-set_input_delay {*}$core -min 24 [get_ports cm_ready]
+set_input_delay {*}$core -min 44 [get_ports lk_ready]
+set_input_delay {*}$core -min 33 [get_ports cm_ready]
 
 # sweep requests, events and management, registered in the top
 set_input_delay {*}$core -max 584 [lane_ports input {sw_* ev_* mg_*}]
-set_input_delay {*}$core -min 32 [lane_ports input sw_*]
-set_input_delay {*}$core -min 32 [lane_ports input ev_*]
-set_input_delay {*}$core -min 25 [lane_ports input mg_*]
+set_input_delay {*}$core -min 73 [lane_ports input sw_*]
+set_input_delay {*}$core -min 77 [lane_ports input ev_*]
+set_input_delay {*}$core -min 73 [lane_ports input mg_*]
 set_output_delay {*}$core -max 584 [lane_ports output {sw_* ev_* mg_* lane_ready}]
 set_output_delay {*}$core -min 0 [lane_ports output {sw_* ev_* mg_* lane_ready}]
 
 # reset and lane number, from registers of the top
 set_input_delay {*}$core -max 584 [get_ports {core_rst_n lane_id*}]
-set_input_delay {*}$core -min 21 [get_ports core_rst_n]
+set_input_delay {*}$core -min 23 [get_ports core_rst_n]
 
 # The top ties each lane's number to a constant, so it never changes and its
 # minimum delay can be its maximum.

@@ -173,35 +173,43 @@ input delays. Such an input can change no earlier than the top's register
 clock arrival plus its clock to output and wire. Each budget is the earliest
 arrival at the group's pins after the lane's mean register clock arrival,
 from flat timing at FF, less 20 ps or a third, whichever is more, rounded
-down to 5 ps (plan, Lane port budgets). Inputs from the block's own ports
-keep 0, and so do all lane outputs. On the release 1.1 layouts ``lk_ready``
-arrives 0.6 ps before its budget and ``lk_rsp*`` 1.0 ps after it; flat
-timing of the pair passes with +9.6 ps of hold at FF.
+down to whole ps (plan, Lane port budgets). Inputs from the block's own ports
+keep 0, and so do all lane outputs.
 
-=============== ========== ====================
-lane inputs     minimum    earliest arrival,
-                input      release 1.1
-                delay (ps) (ps after the mean, FF)
-=============== ========== ====================
-``lk_rsp*``     30         31.0
-``lk_ready``    40         39.4
-``cm_rsp*``     35         51.6
-``cm_ready``    40         44.8
-``sw_ready``    40         53.4
-``ev_ready``    35         52.6
-``mg_*``        30         46.1
-``core_rst_n``  35         42.1
-``lane_id``     584        none (constant)
-=============== ========== ====================
+The arrivals move with each pair of layouts, because the lane's registers
+and the top's are clocked by two trees. Release 1.3 was laid out first with
+release 1.2's budgets and then with budgets from that first layout, and the
+lanes' registers came about 30 ps earlier against the top's in the second.
+Each budget is the lower of the two derivations, so it holds for both. In
+the second layout, which release 1.3 keeps, every input arrives at least 20 ps or
+a third of its arrival after its budget, as the rule asks.
+Flat timing of the pair passes with +7.6 ps of hold at FF.
+
+=============== ========== ================ ================
+lane inputs     minimum    earliest arrival earliest arrival
+                input      first layout     release 1.3
+                delay (ps) (ps after the    (ps after the
+                           mean, FF)        mean, FF)
+=============== ========== ================ ================
+``lk_rsp*``     27         47.2             93.6
+``lk_ready``    44         67.2             122.3
+``cm_rsp*``     48         72.5             131.0
+``cm_ready``    33         53.4             127.9
+``sw_*``        73         110.8            116.1
+``ev_*``        77         124.4            116.5
+``mg_*``        73         112.6            109.7
+``core_rst_n``  23         43.4             103.2
+``lane_id``     584        none (constant)  none (constant)
+=============== ========== ================ ================
 
 The block's own inputs (``rx*``, ``dma*_ready``, ``cmd_*``, ``evt_ready``,
 ``ahb_*``, ``scan_in``) keep a minimum input delay of 0 at the mean register
 arrival, because the chip's minimum is not known. The top's clock tree stage
-clocks every register behind ``cmd_*``, ``evt_*`` and ``ahb_*`` one buffer
-earlier where the tree put it less than 10 ps before the mean, and where such
-registers sit behind a clock gate, the gate moves instead, so that these
-inputs need few hold buffers (run record r10). An integrator who can give a
-larger minimum delay at these ports loses nothing by it.
+gives the registers behind ``cmd_*``, ``evt_*`` and ``ahb_*`` a leaf buffer of
+their own beside their old one, of the weakest size that clocks them at
+least 5 ps before the mean at FF, so that these inputs need few hold buffers
+(run records r10 and r11). An integrator who can give a larger minimum delay
+at these ports loses nothing by it.
 
 A rebuild of the top from the lane's hand-off views must keep these, and a
 change to either level's clock tree moves the measured figures. ``make
@@ -312,9 +320,10 @@ Spare cells
 -----------
 
 From release 1.2 both levels carry spare cells, so that a later logic fix
-can be made by changing metal only. They are added in the ECO stage, in
-clusters of 14 cells, one cluster on each point of a square grid over the
-core. Every input of a spare is tied to a tie cell of its own cluster and
+can be made by changing metal only. Since release 1.3 they are part of the
+base flow: the global placement stage adds them once the other cells are
+placed, in clusters of 14 cells, one cluster on each point of a square grid
+over the core. Every input of a spare is tied to a tie cell of its own cluster and
 every output is left open, so the spares do nothing until an ECO wires them
 in. Each cluster holds the cells below. Each gate is tied to the level at
 which Liberty gives it the least leakage at TT.
@@ -344,40 +353,40 @@ y = y0 + p j in the level's own coordinates, counted from the south-west
 corner of its outline. A point that falls on a macro, a lane or a placement
 blockage (the SRAM halos and the channels between the lanes) gets no
 cluster. The legaliser then puts the cluster's cells into free sites next to
-the point, and the ECO stage stops if any of them lies more than 6 um (x
-plus y) from it. The grid and the counts follow from the floorplan alone,
-which the ECO does not change.
+the point, while every other cell stays where global placement put it, and
+the stage stops if any of them lies more than 6 um (x plus y) from it. The
+grid and the counts follow from the floorplan alone.
 
 =================== ========= =================== =============== ======== ===========
 level               pitch p   first point         points          clusters spare cells
                     (um)      x0, y0 (um)         (i by j)
 =================== ========= =================== =============== ======== ===========
-``pve_lane``, each  21        11.334, 11.190      8 by 5          32       448
+``pve_lane``, each  21        4.206, 11.190       8 by 5          32       448
 ``pve_top``, own    40        19.320, 5.990       7 by 12         28       392
 =================== ========= =================== =============== ======== ===========
 
-That is 0.96% of a lane's 46,715 placed cells and 1.01% of the top's 38,692
-at release 1.1, and 2,184 spare cells in the block. Only the top's columns
+That is about 1.2% of a lane's placed cells and 1.0% of the top's at
+release 1.3, and 2,184 spare cells in the block. Only the top's columns
 at x = 179.32 (between the lanes and the west bank stack), 219.32 (between
 the banks of the east stack) and 259.32 (outside the 2048x39 strip) lie
 outside the lanes. A cluster takes 1.53 um2 of sites, so the spares add
 0.3 points to a lane's utilisation. The lane is one layout placed four times,
 with its south-west corner at x = 5.130 and y = 1.392 (lane 3), 115.536,
 230.016 and 344.496 (lane 0) in the block, so a fix inside the lane uses the
-same spares in all four copies.
+same spares in all four copies. The lane of release 1.3 is 155.412 um wide
+(169.668 um at release 1.2), so its grid starts further west.
 
 A spare is named ``spare_I_J_FUNCTION_K`` after its grid point (for example
 ``spare_3_2_nand2_1``, the second NAND2 of column 3, row 2). The tie cells
 are ``spare_I_J_tiehigh`` and ``spare_I_J_tielow``, on the nets
-``spare_I_J_high`` and ``spare_I_J_low``. The ECO stage lists every cluster
-with its grid point in ``reports/spares.rpt``. Spares are placed fixed, so
+``spare_I_J_high`` and ``spare_I_J_low``. The global placement stage lists
+every cluster with its grid point in ``reports/spares.rpt``. Spares are placed fixed, so
 that later legalisation works round them, and every spare but the flop is
 ``dont_touch``, so that timing repair neither sizes nor removes it. The flop
 is left free, because a ``dont_touch`` flop stops the clock tree builder.
 
 Spare flops have D, SI, SE and the clock pin tied low. They are on no clock
-tree, so they add no sink, skew or clock power, and the routed tree of
-release 1.1 stays as it is. A timing tool lists their clock pins as
+tree and on no scan chain, so they add no sink, skew or clock power. A timing tool lists their clock pins as
 unclocked register pins (32 in a lane, 28 at the top), which is expected.
 
 A metal-only ECO uses the spares in this way:
@@ -397,7 +406,7 @@ A metal-only ECO uses the spares in this way:
    off scan and is listed as such. Its output is QN, so a spare inverter
    gives the true value where needed.
 
-For example, a two-input AND near the grid point (74.334, 32.190) of a lane
+For example, a two-input AND near the grid point (67.206, 32.190) of a lane
 takes ``spare_3_1_nand2_0`` and ``spare_3_1_inv_0``. Both NAND inputs are cut
 from ``spare_3_1_low`` and joined to the two signals, the NAND output drives
 the inverter's input, which is cut from ``spare_3_1_high``, and the

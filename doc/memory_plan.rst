@@ -235,12 +235,15 @@ and the clock tree script finds it as the cell that drives the macro's clock
 pin. It takes the size of a leaf buffer (ICGx4) and is fed one buffer further
 up the tree than the registers around the macro, so that the macro's clock
 comes ahead of theirs; that pays for part of the 50 ps of hold at its inputs
-and gives the read path the same head start.
+and gives the read path the same head start. Since release 1.3 the top's tree
+stage then moves any SRAM gate whose macro is still clocked after the
+registers' mean at SS to a nearer tree net or another size, which brings it
+back to the mean or ahead of it (run record r11).
 
-The lanes' five macros each stay on the free clock. Gated as well, they
-would save about 14 mW a lane, but the lane's RTL with those gates and the
-register gates of run record p02 missed the lane's control mutant bar, and
-the lanes keep the RTL of release 1.0.
+Since release 1.3 the lanes' five macros are gated the same way, each by
+its chip enable (``u_sram_gate`` in the lane's context table, one a bank,
+and in its quarantine buffer), which took a lane's macro power from 15.44
+to 0.72 mW (run record g01).
 
 The read data of a gated macro holds from one access to the next. With the
 free clock our models drove it unknown after a cycle without an access. No

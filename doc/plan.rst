@@ -94,8 +94,9 @@ register file, where wide registers load only now and then. Since release
 register groups of the bank controllers, the crossbar's input registers and
 the event queue's lane inputs (top design notes, Clock gating): 81 gates
 cover 3,613 of its 5,072 registers. The macros' view charges a whole access
-to every clock edge, so an idle macro cost 2.96 mW. The lanes keep the 32
-gates of release 1.0 (run record p02).
+to every clock edge, so an idle macro cost 2.96 mW. Since release 1.3 the
+lanes do the same: 151 gates cover their five macros and 9,951 of their
+12,810 registers (lane design notes, Clock gating; run record g01).
 
 Both clock trees are built of LVT buffers (BUFx12f, x16f, x24), which brought
 the lane's tree from 370 to about 240 ps of latency at SS and the top's
@@ -393,16 +394,28 @@ mostly at the SRAM inputs, which want 50 ps, and behind the lanes' outputs.
 Block outline
 ~~~~~~~~~~~~~
 
-The outline was fixed at RTL freeze, from the frozen RTL's synthesis. Both
-levels take it from the layout settings since then, and the floorplan still
-reports what the derivation below would give, so that a later netlist that
-needs more room shows.
+The block's outline was fixed at RTL freeze, from the frozen RTL's
+synthesis, and has not changed since: its die, rows, pins and pin order are
+those of release 1.2, which the top's sign-off configuration holds against
+a copy of that release's layout (``signoff/release_1.2``).
 
-The lane's synthesised cells and macros cover 9,738.7 um2. At 56%
-utilisation that is a core of 17,391 um2. We shape it at 0.62 (height over
-width), which makes the stacked block about 1 : 1.6, and round it up to whole
-sites and an even number of rows: 167.508 x 104.220 um. With a 1.08 um margin
-on each side the lane is 169.668 x 106.380 um.
+At RTL freeze the lane's synthesised cells and macros covered 9,738.7 um2.
+At 56% utilisation that is a core of 17,391 um2. We shaped it at 0.62
+(height over width), which makes the stacked block about 1 : 1.6, and
+rounded it up to whole sites and an even number of rows: 167.508 x
+104.220 um. With a 1.08 um margin on each side the lane was 169.668 x
+106.380 um, and the block below was sized round it.
+
+Since release 1.3 the lane's outline follows its netlist, so that its
+utilisation stays at 56%. The height stays at 104.220 um, so that the four
+lanes still fill the block's height and face its west-edge pins in lane
+order, and the width is the netlist's area at 56% over that height, rounded
+up to whole sites. The clock-gated lane of release 1.3 synthesises to
+8,941.7 um2, which gives a core of 153.252 x 104.220 um and a lane of
+155.412 x 106.380 um. The floorplan check fails if the height differs or the
+width is more than one site off that rule. The lanes keep their place in
+the block (south-west corners at x = 5.130 um), and the 14.3 um that they
+give up stays in the top column, east of the chain table.
 
 The top column holds two stacks of 128x64 banks (16.72 um wide each) with
 their 4.5 um halos on both sides, the 14 um spine of bank controllers between
@@ -418,10 +431,10 @@ height           4 x 106.380 (lanes) + 3 x 8 (channels), on even rows  449.820
 ================ ===================================================== ==========
 
 With the 1.08 um margin the die is 278.640 x 451.980 um, 1 : 1.62, and
-125,941 um2. We propose that figure, 125,941 um2, as the goal that the
-limits carry on ``die_area_um2``. The channels stay at 8 um (12 at most), and
-the lanes fill the block's height exactly, so the top column sets the width
-alone.
+125,941 um2. We proposed that figure, 125,941 um2, as the goal that the
+limits carry on ``die_area_um2``. The channels between the lanes stay at
+8 um (12 at most), and so does the channel between the lanes and the top
+column since release 1.3, and the lanes fill the block's height exactly.
 
 Lane port budgets
 -----------------

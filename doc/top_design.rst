@@ -351,7 +351,7 @@ on ``test_mode``). They see a clock edge only when they load, and need no
 feedback multiplexer. Every SRAM macro has a gate of its own beside its
 wrapper, enabled by the macro's chip enable: ``u_sram_gate`` in each bank
 controller and ``u_table_gate`` in the chain unit (memory plan, SRAM clocks).
-The lanes keep the RTL of release 1.0, without these gates (run record p02).
+The lanes gate their own macros and registers in the same way since release 1.3 (lane design notes, Clock gating).
 
 ===================================== ===== ========= ===========================================
 registers                             gates registers enable

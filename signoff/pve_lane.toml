@@ -73,12 +73,12 @@ output_ns = [0.0, 0.584]
 [[timing.port]]
 name = "lk_rsp*"
 modes = ["func", "shift"]
-input_ns = [0.010, 0.584]
+input_ns = [0.027, 0.584]
 
 [[timing.port]]
 name = "lk_ready"
 modes = ["func", "shift"]
-input_ns = [0.018, 0.400]
+input_ns = [0.044, 0.400]
 
 [[timing.port]]
 name = "cm_*"
@@ -88,29 +88,29 @@ output_ns = [0.0, 0.584]
 [[timing.port]]
 name = "cm_rsp*"
 modes = ["func", "shift"]
-input_ns = [0.030, 0.584]
+input_ns = [0.048, 0.584]
 
 [[timing.port]]
 name = "cm_ready"
 modes = ["func", "shift"]
-input_ns = [0.024, 0.400]
+input_ns = [0.033, 0.400]
 
 [[timing.port]]
 name = "sw_*"
 modes = ["func", "shift"]
-input_ns = [0.032, 0.584]
+input_ns = [0.073, 0.584]
 output_ns = [0.0, 0.584]
 
 [[timing.port]]
 name = "ev_*"
 modes = ["func", "shift"]
-input_ns = [0.032, 0.584]
+input_ns = [0.077, 0.584]
 output_ns = [0.0, 0.584]
 
 [[timing.port]]
 name = "mg_*"
 modes = ["func", "shift"]
-input_ns = [0.025, 0.584]
+input_ns = [0.073, 0.584]
 output_ns = [0.0, 0.584]
 
 [[timing.port]]
@@ -121,7 +121,7 @@ output_ns = [0.0, 0.584]
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func", "shift"]
-input_ns = [0.021, 0.584]
+input_ns = [0.023, 0.584]
 
 [[timing.port]]
 name = "lane_id*"
