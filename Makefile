@@ -13,6 +13,7 @@ include flow/eco.mk
 include tb/bench.mk
 include scripts/power.mk
 include model/murphi/model.mk
+include tests/proofs/proofs.mk
 
 .PHONY: help ci signoff lock signoff-levels
 

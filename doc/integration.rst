@@ -268,7 +268,7 @@ lengths and inversions above for chains 16 to 19, so the ECO changed none.
 A chain inverts when its scan flops and the inverters on its shift path add
 up to an odd number, since each scan flop inverts. Chain 17 passes 1,647
 flops and 33 inverters, chain 18 1,647 and 27, chain 19 120 and 1.
-The 32 spare flops of a lane and the 28 at the top stand on no chain. The
+The 32 spare flops of a lane and the 24 at the top stand on no chain. The
 longest chain needs 3,235 shift cycles, 32.4 us at 10 ns.
 
 ================== ============================= ==============================
@@ -362,11 +362,13 @@ level               pitch p   first point         points          clusters spare
                     (um)      x0, y0 (um)         (i by j)
 =================== ========= =================== =============== ======== ===========
 ``pve_lane``, each  21        4.206, 11.190       8 by 5          32       448
-``pve_top``, own    40        19.320, 5.990       7 by 12         28       392
+``pve_top``, own    40        19.320, 5.990       7 by 12         24       336
 =================== ========= =================== =============== ======== ===========
 
-That is about 1.2% of a lane's placed cells and 1.0% of the top's at
-release 1.3, and 2,184 spare cells in the block. Only the top's columns
+That is 1.2% of a lane's 37,447 placed cells (spares apart) and 0.9% of the
+top's 37,342 at release 1.3, and 2,128 spare cells in the block. The top had
+28 clusters at release 1.2; with the bank stacks 14.3 um further west, four
+points of the column at x = 179.32 now fall on bank halos. Only the top's columns
 at x = 179.32 (between the lanes and the west bank stack), 219.32 (between
 the banks of the east stack) and 259.32 (outside the 2048x39 strip) lie
 outside the lanes. A cluster takes 1.53 um2 of sites, so the spares add
@@ -387,7 +389,7 @@ is left free, because a ``dont_touch`` flop stops the clock tree builder.
 
 Spare flops have D, SI, SE and the clock pin tied low. They are on no clock
 tree and on no scan chain, so they add no sink, skew or clock power. A timing tool lists their clock pins as
-unclocked register pins (32 in a lane, 28 at the top), which is expected.
+unclocked register pins (32 in a lane, 24 at the top), which is expected.
 
 A metal-only ECO uses the spares in this way:
 
