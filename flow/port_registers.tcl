@@ -148,8 +148,10 @@ dict for {leaf_name group} $groups {
     set measured [lsort -unique [dict get $group measured]]
     set target [expr {[dict get $means $clock $late_corner] - $ahead_of_mean}]
 
+    # The buffer and its net take different names, because a netlist cannot
+    # hold a cell and a wire of one name.
     set name "[regsub -all {[^A-Za-z0-9]+} $leaf_name _]_early"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $early_leaf_buffers 0]] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $early_leaf_buffers 0]] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed

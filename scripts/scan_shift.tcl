@@ -127,7 +127,7 @@ proc ends_of {net parity} {
                 lappend ends [list block $instance $index $inverted $passed]
             } elseif {$pin eq "A" && ($master eq "assign" || [regexp {^(BUF|HB)} $master])} {
                 lappend todo [list [output_of $instance] $inverted $passed]
-            } elseif {$pin eq "A" && [string match INV* $master]} {
+            } elseif {$pin eq "A" && [regexp {^(INV|CKINV)} $master]} {
                 lappend todo [list [output_of $instance] [expr {!$inverted}] [expr {$passed + 1}]]
             }
         }
