@@ -148,18 +148,20 @@ the minimum budgets are 0.
 clock and registers    entry pin                  sinks    insertion delay (ps)  skew (ps)            port      run
                                                            SS / TT / FF          SS / TT / FF         skew (ps)
 ====================== ========================== ======== ===================== ==================== ========= ====
-``core_clk``, top      ``core_clk``, north edge   4,944    423 / 324 / 269       44.8 / - / -         28.6      s18
-``core_clk``, lane     lane ``core_clk``, east    12,687   221 / 167 / 138       26.8 / - / -         13.4      s15
+``core_clk``, top      ``core_clk``, north edge   4,944    467 / 366 / 309       32.5 / - / -         16.1      s25
+``core_clk``, lane     lane ``core_clk``, east    12,810   230 / 174 / 143       21.9 / - / -         13.5      s24
                        edge of each lane, from    a lane
                        that pin
-``fab_clk``            ``fab_clk``, north edge    128      132 / 93 / 72         - / - / -            26.0      s18
+``fab_clk``            ``fab_clk``, north edge    128      146 / 111 / 90        - / - / -            10.2      s25
 ====================== ========================== ======== ===================== ==================== ========= ====
 
 Insertion delay is the mean arrival at the registers, midway between the
-early and late arrival. Release 1.1 read the skew at SS only (a dash marks
-what was not read). The top's skew and port skew include the registers
-behind the block's own inputs and the SRAM gates, which the tree clocks one
-buffer ahead on purpose; the port skew limit is 45.5 ps. Skew is the spread between the earliest and the
+early and late arrival. The skew is read at SS only (a dash marks what was
+not read); the top's 32.5 ps is the larger of its two clocks. The top's
+registers behind the block's own inputs sit on early leaf buffers of their
+own, and its SRAM gates are fed ahead of the registers around them, both
+balanced towards the mean since release 1.3 (run record r11); the port skew
+limit is 45.5 ps. Skew is the spread between the earliest and the
 latest register. Port skew is the largest distance of a register on a port
 path from the mean, at SS. The top's figures count its own registers only.
 The lanes' registers are reached through the top's tree to each lane's pin
@@ -246,30 +248,38 @@ of the two reset synchronisers and of the bridge's four level synchronisers).
 The scan flops have an inverting output, so a chain may return its input
 inverted, as the last column shows.
 
-========================= ============ ========== ====== =======
-chain (pin bit)           runs through clock      length inverts
-========================= ============ ========== ====== =======
-``4*L``                   lane ``L``   core_clk   3,231  yes
-``4*L+1``                 lane ``L``   core_clk   3,235  yes
-``4*L+2``, ``4*L+3``      lane ``L``   core_clk   3,172  no
-16                        top          core_clk   1,646  no
-17, 18                    top          core_clk   1,647  no
-19                        top          fab_clk    120    yes
-========================= ============ ========== ====== =======
+========================= ============ ========== ====== ========= =======
+chain (pin bit)           runs through clock      length inverters inverts
+========================= ============ ========== ====== ========= =======
+``4*L``, ``4*L+2``        lane ``L``   core_clk   3,202  2 to 8    no
+``4*L+1``, ``4*L+3``      lane ``L``   core_clk   3,203  2 to 8    yes
+16                        top          core_clk   1,646  4         no
+17                        top          core_clk   1,647  5         no
+18                        top          core_clk   1,647  1         no
+19                        top          fab_clk    120    3         yes
+========================= ============ ========== ====== ========= =======
 
 Lengths and inversions are traced by the project's scan shift check, which
-shifted a random pattern through every chain of the release 1.2 layouts and
-compared it at the far end. The ECO spliced the lane's 140 new flops into
-chains 0 and 1 of each lane (release 1.1 had 3,171 and 3,172 flops there),
-and the inversions of the top's chains 17 to 19 differ from the table of
-release 1.1's notes. That table had been traced from the top of release 1.0
-(s13): the same trace of release 1.1's own routed top gives exactly the
-lengths and inversions above for chains 16 to 19, so the ECO changed none.
-A chain inverts when its scan flops and the inverters on its shift path add
-up to an odd number, since each scan flop inverts. Chain 17 passes 1,647
-flops and 33 inverters, chain 18 1,647 and 27, chain 19 120 and 1.
-The 32 spare flops of a lane and the 24 at the top stand on no chain. The
-longest chain needs 3,235 shift cycles, 32.4 us at 10 ns.
+shifted a random pattern through every chain of the release 1.3 layouts and
+compared it at the far end. Each scan flop inverts, so a chain inverts when
+its flops and the inverters on its shift path add up to an odd number. The
+lane's own chains pass no inverter, so each lane chain inverts by its length
+alone (3,202 flops, or 3,203). The inverters counted for them lie at the
+top, between the block's pins and the lane's, in even numbers, where timing
+repair buffered those wires with pairs of inverters (two for lanes 0 and 1,
+four for lane 2, six or eight for lane 3). On the top's own chains timing
+repair left 4, 5, 1 and 3 inverters, so chains 17
+and 18 do not invert although their length is odd, and chain 19 inverts
+although its length is even. A later layout moves these counts, so a test
+program takes each chain's inversion from the same trace of the hand-off
+netlist (``make scan-pve_top``, whose ``chains.txt`` lists length,
+inverters and parity).
+
+At release 1.2 the traced tops gave chains 17, 18 and 19 the inversions no,
+no and yes as well. The table of release 1.1's notes, which read yes, yes
+and no there, had been traced from the top of release 1.0 (s13). The 32
+spare flops of a lane and the 24 at the top stand on no chain. The longest
+chain needs 3,203 shift cycles, 32.0 us at 10 ns.
 
 ================== ============================= ==============================
 pin                scan shift                    functional
@@ -433,11 +443,11 @@ views and are estimates:
 Hand-off views
 --------------
 
-The ECO's targets (``make eco-pve_lane-final``, ``make eco-pve_top-final``)
-write the files below into ``build/eco/handoff/pve_top/`` and
-``build/eco/handoff/pve_lane/`` from each level's last ECO database
-(``15_repair``), the layout of release 1.2 that sign-off passed.
-``make handoff`` still writes release 1.1's from its ``12_eco`` databases. The chip places
+``make handoff`` writes the files below into ``build/handoff/pve_top/``
+and ``build/handoff/pve_lane/`` from each level's last database
+(``12_eco``), the layout of release 1.3. A later functional ECO writes the
+same files into ``build/eco/handoff/`` from its own last database
+(``make eco-pve_lane-final``, ``make eco-pve_top-final``). The chip places
 ``pve_top``. The lane's files serve a flat analysis of the block or a
 rebuild of the top, and are written in the same way. Each SDC and GDS comes
 with a short check report beside it (``.sdc.txt``, ``.gds.txt``).

@@ -571,3 +571,80 @@ page.
      - 0
      - 39,195
      - 5,362
+   * - r11
+     - 309ebb9
+     - pve_top
+     - clock tree balancing of SRAM gates, clock gates and leaves, and early port leaves of their own (c3, ungated lanes): skew 68.6 -> 30.8 ps at sign-off
+     - +22.6
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 37,687
+     - -
+   * - g01
+     - fbb73dd
+     - pve_lane
+     - clock gates in the lanes: trial layout g1 in the 1.2 outline, 18.53 mW at sign-off (1.2: 42.84); control mutants 13 of 20 three times
+     - +15.6
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 37,293
+     - -
+   * - r12
+     - 309ebb9
+     - both
+     - 1.3 layouts a, with 1.2's lane budgets: lane +12.3 / +8.2, top +12.6 / +8.2 ps at the ECO stage; flat +12.6 / +7.3 ps
+     - +12.6
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 37,933 / 38,536
+     - -
+   * - r12
+     - 5e68d04
+     - both
+     - 1.3 layouts c, with the lane budgets derived again: lane +17.2 / +8.4, top +13.0 / +8.8 ps at the ECO stage; flat +13.0 / +7.6 ps
+     - +13.0
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 37,895 / 37,678
+     - -
+   * - s24
+     - 5e68d04
+     - pve_lane
+     - whole sign-off with --record: 29 passed, mutants failed (control 13 of 20, then listed as a tool row); 18.61 mW
+     - +18.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 37,895
+     - 7,525
+   * - r12
+     - a7ad19d
+     - pve_top
+     - 1.3 top d, rebuilt from its tree stage with the port leaf buffers renamed: same timing and cells as c
+     - +13.0
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 37,678
+     - -
+   * - s25
+     - a7ad19d
+     - pve_top
+     - whole sign-off with --record: 30 passed, levels failed on the lane's FAIL; 103.9 mW for the block, skew 32.5 ps
+     - +17.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 37,678
+     - 5,358

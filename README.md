@@ -11,21 +11,75 @@ and a top (`pve_top`) that owns the 2,048 shared command contexts.
 
 ![pve_top after routing: four lanes on the west, the bank stacks and the chain table in the top column](doc/pve_top_small.png)
 
-## Work towards release 1.3
+## Release 1.3
 
-The main branch is on its way to release 1.3, which will lay out both levels
-again from their sources with clock gates in the lanes. Nothing on it is
-signed off yet, and every figure in this README comes from the layouts of
-release 1.2 (commit `3606a8e`) or earlier. The changes of release 1.2 are
-now part of the sources: its three patches are folded into `rtl/`, `tb/`
-and `model/`, and the lane's input budgets of release 1.2 into
-`constraints/`. The two faults that put the logic of release 1.1 back are
-now entries of `signoff/pve_lane.toml` and `signoff/pve_top.toml`. The ECO
-stages stay in the flow for a later fix, and start from the last database
-of each level. To build release 1.2 again: `git checkout 3606a8e`, then
-`make signoff` in that checkout with an empty `build/`.
+Release 1.3 is the next base-layer version of the block. The fix of release
+1.2 is folded into the sources, the lanes gate the clocks of their SRAMs and
+of the registers that load rarely, and both levels are laid out again from
+RTL. The function does not change, and neither do the block's outline, pins
+and pin order, which the top's sign-off configuration holds against a copy
+of release 1.2's layout (`signoff/release_1.2`, written by `make
+release-abstracts`), so the chip's integration stays as it was. The lane is
+narrower (155.412 um against 169.668), because its outline now follows its
+netlist at 56% utilisation with the height kept, and the top column takes
+the room. Spare cells are part of the base flow, and the ECO stages start
+from each level's last database for a later fix.
+
+**Not signed off.** One item stands open, at the lane: its control mutant
+draw reads 13 of 20 against the bar of 14. Three of its survivors are
+undecided rather than survived: the command proves each mutant on the whole
+lane within a fixed 20 s of CPU time, and on the clock-gated lane those
+three proofs end with empty logs, where on the ungated lane of release 1.2
+it set them aside or proved them. They stand in `signoff/pending` as a row
+whose reason starts with `tool:`, with the project's own equivalence proofs
+of each on its unit (`make mutant-proofs`) and those proofs failing on
+mutants that do change an output (`make test-mutant-proofs`), see run record
+g01. With that row the lane's sign-off is OPEN, not PASS, and the top's
+`levels` check, which needs the lane's PASS, leaves the top open too.
+Every other check of the command passed at both levels, and so did every own check.
+
+| target of release 1.3 | limit | release 1.2 | release 1.3 | run |
+|---|---|---|---|---|
+| `signoff lock` | passes | (bench not locked) | passes | s24, s25 |
+| bench runs and faults | every run passes, every fault fails the bench | yes | yes, lane and top | s24, s25 |
+| coverage | 90% of lines and branches | lane 99.8 / 99.4%, top 99.3 / 99.0% | lane 99.75 / 99.35%, top 99.35 / 98.96% | s24, s25 |
+| mutants | 26 of 30, 14 of 20 in control | lane 29 / 16, top 29 / 17 | lane 29 / **13 (missed, tool row)**, top 28 / 16 | s24, s25 |
+| setup at SS | at least +10 ps | lane +15.8, top +12.6 ps | lane +18.6, top +17.4 ps | s24, s25 |
+| hold at FF | at least +4 ps | lane +7.0, top +9.8 ps | lane +6.1, top +7.7 ps | s24, s25 |
+| flat timing | the same margins | +14.8 / +9.6 ps | +13.0 / +7.6 ps | own check |
+| lane power at TT, bench workload | at most 22 mW | 42.84 mW | 18.61 mW | s24 |
+| block power at TT, bench workload | at most 120 mW | 200.6 mW | 103.9 (lanes 4 x 18.61) mW | s25 |
+| lane placed cells, spares apart | at most 42,000 | 49,435 | 37,447 | `make cell-classes-pve_lane` |
+| top placed cells, spares apart | at most 44,500 | 38,803 | 37,342 | `make cell-classes-pve_top` |
+| lane hold buffers | at most 1,500 | 1,048 | 1,138 | `make cell-classes-pve_lane` |
+| top setup and slew repair buffers | at most 10,000 | 7,883 | 6,621 | `make cell-classes-pve_top` |
+| top clock skew at SS | at most 40 ps | 44.6 ps | 32.5 ps | s25 |
+| lane intake, headers-only PDU, lookup | 140.8 Gb/s, 2 cycles, 5 cycles | 140.81, 2.000, 5 | 140.81, 2.000, 5 | bench workload |
+| lane utilisation | 56% | 56% of the frozen netlist | 56.0% of its own netlist at the floorplan, 66.3% after tree, repair and ECO | s24, own check |
+| outline, channels | 278.64 x 451.98 um, channels at most 12 um | kept | kept (frozen check), channels 8.10 um at most | s25, own check |
+| SLVT share | at most 28% per level | lane 7.6%, top 1.6% | lane 8.8%, top 1.5% | own check |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.60%, top 1.54% | lane 0.49%, top 0.61% | s24, s25 |
+| scan shift, four-state reset, withdrawn macro | pass | pass | pass | own checks |
+
+The lane's figures are those of its whole sign-off run with `--record`
+(s24), the top's of its run s25, both on the layouts of commit `a7ad19d`
+(run record r12). The release run from a clean checkout is described below.
+
+What was run for release 1.3: the bench and the faults at both levels, the
+command's mutant draws on the RTL before any layout (run record g01), the
+project's proofs of the three undecided mutants and their controls, both
+levels to GDS (run records r11 and r12), the lane's and the top's whole
+sign-off with `--record`, and every own check (scan shift of every chain,
+four-state reset, targets, withdrawn macro, flat timing). Not run: crosstalk analysis, and a metal-only use of the spares.
+
+To build release 1.2 again: `git checkout 3606a8e`, then `make signoff` in
+that checkout, with an empty `build/`. Release 1.1 is commit `dbaa7a2` and
+release 1.0 is commit `4787733`, built the same way.
 
 ## Release 1.2
+
+This section describes release 1.2 as it stands at its commit `3606a8e`;
+its patches and configurations are now folded into the sources.
 
 Release 1.2 mends a functional fault that releases 1.0 and 1.1 had: a lane
 stopped taking beats for good after three fatal PDUs arrived close together
@@ -172,75 +226,74 @@ rules and no LVS deck; sign-off traces the GDS's metal to the cells' pins.
 
 ## Targets and results
 
-Figures are from the sign-off runs of the 1.2 layouts (s21 lane, s22 top),
-bench figures from the workload run, and the rest from the project's own
-checks on the same layouts (`make eco-signoff-checks`).
+Figures are from the sign-off runs of the release 1.3 layouts (s24 lane,
+s25 top), bench figures from the workload run, and the rest from the
+project's own checks on the same layouts (`make signoff-checks`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | lane +15.8 ps, top +12.6 ps (top timed with the lane's views) | s21, s22 |
-| hold | at FF (and SS) | lane +7.0 ps, top +9.8 ps | s21, s22 |
-| flat timing | across the hierarchy | +14.8 ps setup at SS, +9.6 ps hold at FF | own check |
+| core clock, setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | lane +18.6 ps, top +17.4 ps (top timed with the lane's views) | s24, s25 |
+| hold | at FF (and SS) | lane +6.1 ps, top +7.7 ps | s24, s25 |
+| flat timing | across the hierarchy | +13.0 ps setup at SS, +7.6 ps hold at FF | own check |
 | lane intake | 140.8 Gb/s | 140.81 Gb/s (`lane_gbps`) | bench workload |
 | headers-only PDU | every 2 cycles per lane | 2.000 (`header_pdu_cycles`), same bank included | bench workload, headers |
 | uncontended lookup | at most 5 cycles | 5 cycles (`lookup_cycles`) | bench workload |
-| coverage | 90% of lines and branches | lane 99.8% / 99.4%, top 99.3% / 99.0% | s21, s22 |
-| mutants | 26 of 30, 14 of 20 in control | lane 29 of 30, 16 of 20; top 29 of 30, 17 of 20 | s21, s22 |
-| cells, lane | 26,000 planned | 41,400 at synthesis, 49,883 placed (448 of them spares) | s21 |
-| cells, top own | 17,000 planned | 26,323 at synthesis, 39,195 placed (392 of them spares) | s22 |
-| block power | at most 240 mW at TT, bench workload | 200.6 mW (lanes 4 x 42.84 mW) | s21, s22 |
+| coverage | 90% of lines and branches | lane 99.75% / 99.35%, top 99.35% / 98.96% | s24, s25 |
+| mutants | 26 of 30, 14 of 20 in control | lane 29 of 30, 13 of 20 (missed, see Release 1.3); top 28 of 30, 16 of 20 | s24, s25 |
+| cells, lane | 26,000 planned | 32,315 at synthesis, 37,895 placed (448 of them spares) | s24 |
+| cells, top own | 17,000 planned | 26,323 at synthesis, 37,678 placed (336 of them spares) | s25 |
 | `EVQ_DEPTH` | 8 to 32, nearest the estimate | 8 | r01 |
-| lane utilisation | 56% | core sized at 56% of the frozen netlist; 66.6% after the tree, repair and ECO | s21 |
-| outline | portrait, about 1 : 1.6, fixed at RTL freeze | 278.64 x 451.98 um, 1 : 1.62; kept by the ECO | s22 |
-| channels | at most 12 um | 8.10 um at most (7.76 beside lane 2) | own check |
-| SLVT share | at most 28% per level | lane 7.6%, top 1.6% | own check |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.60%, top 1.54% (fed from a 43.2 um bump array) | s21, s22 |
-| DRC, LVS, routing | clean | 0 violations at both levels | s21, s22 |
-| clock tree | insertion and skew as low as the tree allows | lane 223 ps, skew 28.5 ps; top 423 ps, skew 44.6 ps, port skew 28.6 ps (SS) | s21, s22 |
+| lane utilisation | 56% | core derived at 56% of the lane's netlist; 66.3% after the tree, repair and ECO stage | s24 |
+| outline | portrait, about 1 : 1.6, fixed at RTL freeze | 278.64 x 451.98 um, 1 : 1.62; die, pins and pin order those of release 1.2 (frozen check) | s25 |
+| channels | at most 12 um | 8.10 um at most (7.76 beside lanes 2 and 3, 8.03 to the top column) | own check |
+| SLVT share | at most 28% per level | lane 8.8%, top 1.5% | own check |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.49%, top 0.61% (fed from a 43.2 um bump array) | s24, s25 |
+| DRC, LVS, routing | clean | 0 violations at both levels | s24, s25 |
+| clock tree | insertion and skew as low as the tree allows | lane 230 ps, skew 21.9 ps; top 467 ps, skew 32.5 ps, port skew 16.1 ps (SS) | s24, s25 |
 
 ## What stays open
 
-No check of the command fails at either level. The project's own row in `signoff/pending` and these
-weaknesses are known and not fixed:
-
-- The lane's placed cells (49,435 besides its spares) miss the 1.1 target
-  of 47,000, because the lane's ECO copies its cones whole (see Release 1.2).
-  A cut-point ECO of the lane (the method the top used) reached 48,201 cells
-  but left a 1.1 reset path 7 ps short, and three rounds of repair did not
-  mend it, because the ECO's repair sizes only new cells.
-- The lane's ECO copies the state of its CRC register (32 flops' cones) from
-  the new netlist as well, because the command's equivalence check left two
-  of those registers undecided against the 1.1 structure; this adds about
-  1,000 cells and removes as many.
-- Scan chain inversions changed at the top (chains 17 and 18 no longer
-  invert, chain 19 now does) and the lane's chains 0 and 1 grew to 3,231 and
-  3,235 flops with the new registers spliced in; the integration notes give
-  the chains as the scan shift check traced them on the 1.2 layouts.
-- The lanes keep the RTL of release 1.0 apart from the ECO. Clock gates on
-  the lanes' SRAMs and rarely loaded registers would take a lane from 42.3
-  to about 18.7 mW, but on that RTL the lane's control mutant draw read 12
-  of 20 against a bar of 14 (run record p02).
+- The lane's control mutant draw reads 13 of 20 against 14, with three
+  survivors that the command leaves undecided on the gated lane, listed in
+  `signoff/pending` with the project's own proofs (see Release 1.3 and run
+  record g01). So neither level is signed off. Compared at every output in
+  every cycle, one of the three (the header unit's `check_valid` stuck at 1)
+  does change the header unit's record between pushes, which nothing reads,
+  and a `test_mode` toggle shows the other two in words that no answer
+  carries (`make mutant-proofs-every-cycle` fails on them).
+- The lane's checkers bound into its units (`tb/pve_lane_checks.sv`) run in
+  `make bench` and CI only: the command refuses a bench that binds into the
+  design, so they cannot count in its mutant draw. Five of their rules have
+  no failing input yet.
+- No gate plan other than the full one was drawn in this release; one
+  without the context table's macro gates would give back about 12 mW a
+  lane.
+- The lane's input minimum delays are the lower of two derivations from
+  flat timing (integration notes, Port budgets between the top and the
+  lanes), because the lanes' registers moved about 30 ps against the top's
+  between two layouts; the rule's own figures on the released pair are
+  higher for six of the eight groups.
+- The bench's thirteen runs took 40 s together in the command's bench
+  check at the lane (its limit is 40 s), on a loaded machine; `make bench`
+  took 33.5 to 35.1 s on two cores.
 - SRAM-dependent timing, power and IR figures are estimates (typical-only
-  views), and so is the saving of the top's SRAM clock gates.
+  views), and so are the savings of the SRAM clock gates at both levels.
 - No crosstalk analysis is run on the block, and the layout's repair does
   not buffer against coupling from neighbouring wires (run record r09).
-- The top's skew is 44.8 ps and its port skew 28.6 ps against the limit of
-  45.45 ps that the command applies (5% of the period): the registers behind
-  the block's own inputs and the SRAM gates are clocked one buffer ahead on
-  purpose (run record r10). Release 1.1's run record gave that limit as
-  30 ps in error; it now gives the limit that the report reads.
-- The top keeps 2,067 hold buffers (the count of `make cell-classes` on the
-  release layouts; an earlier candidate layout of 40,042 cells had 2,798,
-  which release 1.1's README still quoted), most at SRAM inputs, which want
-  50 ps, and behind the lanes' outputs.
+- The top keeps 2,347 hold buffers (1.2: 2,067), most at SRAM inputs, which
+  want 50 ps, and at the block's own inputs, whose registers the early leaf
+  buffers do not always clock 5 ps ahead of the mean (run record r11).
 - The interface specification gives no rate for good traffic while fatal
   PDUs pass or the event port is held; the bench checks the full rate only
   after the bursts. It also does not order a kept header's visibility
   against its PDU's event, and what a release of a queue before its
   SWEEP_DONE does is unspecified, so no test makes one.
-- The top's first global-route pass leaves one-track edges short just
-  inside the lanes' pins; the rip-up rounds clear them.
-- The bench's direct-write checker runs on the RTL only (`make bench`, CI).
+- The top's first global-route pass leaves 7,588 edges short, at the lanes'
+  east pins and along the column's upper layers; the rip-up rounds clear
+  them.
+- The release's cell, buffer, skew and power targets are read from the
+  command's reports and `make cell-classes-LEVEL`; no own script holds them
+  to their limits.
 - The layout's own timing reads both of the kit's fast-corner Liberty files
   of the simple RVT cells, so its hold repair at FF uses the later one's
   delays for 56 cells; sign-off reads its own libraries.
@@ -264,13 +317,17 @@ so none was replaced. Everything builds into `build/`.
 | `make congestion-LEVEL`, `make cell-classes-LEVEL`, `make read-paths-LEVEL` | congestion map of the first global-route pass, routed cells by class, SRAM read paths at SS |
 | `make power-breakdown-LEVEL`, `make clock-gates-LEVEL` | power of the last sign-off run by group and unit, clock gates and the registers they cover |
 | `make sram-window`, `make test-bench-pad` | the bench on SRAM models whose read word turns after the next edge; the pad check failing on its FIFO fault |
+| `make test-lane-checks` | the lane's bound checkers, each failing on a fault planted for it in a copy of the RTL |
+| `make mutant-proofs`, `make test-mutant-proofs`, `make mutant-proofs-every-cycle` | the own proofs of the three lane mutants that the command leaves undecided, the same proofs failing on mutants that change an output, and the strict forms that fail (outside CI) |
+| `make release-abstracts RELEASE_1_2_BUILD=DIR` | the die, rows, pins and macros of release 1.2's layouts for the frozen checks (generated, committed in `signoff/release_1.2/`) |
 
 ## Deliverables
 
-- The signed-off block GDS, its abstract, its timing models at SS, TT and
-  FF, the gate netlist, SPEF and flat SDC of each mode, for `pve_top` and
-  `pve_lane`, written into `build/eco/handoff/` by the ECO's targets from
-  the last ECO database (the table of files is in the integration notes).
+- The block GDS, its abstract, its timing models at SS, TT and FF, the gate
+  netlist, SPEF and flat SDC of each mode, for `pve_top` and `pve_lane`,
+  written into `build/handoff/` by `make handoff` from each level's last
+  database (the table of files is in the integration notes). Release 1.3 is
+  not signed off (see above).
 - The memory plan, `doc/memory_plan.rst`: every table's old and new banking,
   each read path with its measured slack, and the SRAM clocks.
 - `scripts/check_withdrawn.sh`, the check that no withdrawn macro remains: it
@@ -290,5 +347,5 @@ so none was replaced. Everything builds into `build/`.
 - `doc/integration.rst`: notes for chip integration, with the hand-off views
 - `doc/verification.rst`: the bench, the reference model, coverage and mutants
 - `doc/lane_design.rst`, `doc/top_design.rst`: the units' design notes
-- `doc/pve_top.png`, `doc/pve_lane.png`: the routed levels of 1.1 (`make doc-pictures`); `doc/pve_lane_eco.png`, `doc/pve_top_eco.png`: the ECO's added and spare cells of the release 1.2 layouts (`make eco-picture-changes-LEVEL` at commit 3606a8e; the red count is the patch's own cells, without spares and repair, see run record e01)
+- `doc/pve_top.png`, `doc/pve_lane.png`: the routed levels of 1.3 (`make doc-pictures`); `doc/pve_lane_eco.png`, `doc/pve_top_eco.png`: the ECO's added and spare cells of the release 1.2 layouts (`make eco-picture-changes-LEVEL` at commit 3606a8e; the red count is the patch's own cells, without spares and repair, see run record e01)
 - `tools/README.rst`: which tool runs which step
