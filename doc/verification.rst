@@ -1126,3 +1126,26 @@ Weaknesses
   without a push: there ``make bench`` passed all thirteen runs with the
   checkers bound, and ``make test-lane-checks`` failed every planted fault
   on its rule and passed the run without one.
+
+Proofs of undecided mutants
+---------------------------
+
+On the clock-gated lane the command's mutant check leaves three control
+mutants undecided: its proof of each runs on the whole lane within a fixed
+20 s of CPU time and ends without an answer (run record g01). Two make bank
+2 of the context table read in cycles without an access, and one makes the
+header unit's data-offset check register load in every cycle. No port of the
+block shows them, so no run of the bench can catch them, and the checkers
+above cannot count at sign-off. ``make mutant-proofs`` proves each of them
+on its own unit instead (``tests/proofs``): a miter of the unit and its
+mutant, written from the RTL at build time, both from the same reset, with
+the clock gates as the cell behaves and each SRAM access returning a word
+that both copies share when they read the same address in the same cycle,
+which the miter's check that both copies write alike makes sound. The
+bank 2 mutants change no output of ``lane_qctx`` while ``test_mode`` is low
+or held, and the header mutant changes no record that ``lane_hdr`` pushes.
+``make test-mutant-proofs`` runs the same miters on three mutants that do
+change an output, and each fails. ``make mutant-proofs-every-cycle`` holds
+them to every output in every cycle, and fails: the header mutant's record
+follows the header between pushes, and a cycle with ``test_mode`` high
+loads the context table's read word while no answer is due.
