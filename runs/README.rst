@@ -648,3 +648,14 @@ page.
      - 0
      - 37,678
      - 5,358
+   * - s26
+     - 70e45fc
+     - both
+     - make signoff --release from a clean checkout: lane FAIL on its open mutant row, top FAIL on levels, every other check and every own check PASS, databases identical
+     - +17.4
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 37,895 / 37,678
+     - -

@@ -70,3 +70,24 @@ s26: make signoff from a clean checkout
 A clean worktree of commit ``70e45fc`` with an empty ``build/`` ran
 ``taskset -c 0-13 make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
 THREADS=8 CPUS=0-7``.
+It rebuilt both levels with databases identical bit for bit to those of
+s24 and s25 (``12_eco.odb`` of each level), signed off both levels under the
+release bars, ran every own check and changed no tracked file. Under
+``--release`` an open item fails, so both levels read FAIL, each on its one
+item::
+
+  FAIL  mutants      1 of 2 items passed, 877 s
+          fail control: 65 % (at least 70), 13 of 20 caught ... [open: tool: best figure 13 of 20 ...]
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF FAIL pve_lane (not signed off): 30 passed; failed: mutants; not applicable: antenna, rebuilt, levels
+  FAIL  levels       0 of 1 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF FAIL pve_top (not signed off): 31 passed; failed: levels; not applicable: antenna, rebuilt
+
+Every other check passed, and the figures of both levels lay within 2% of
+those that s24 and s25 recorded. The own checks passed: scan shift of every
+chain at both levels, the four-state reset check, the targets (utilisation
+66.3%, SLVT 8.8% and 1.5%, channels 8.10 um at most), the withdrawn-macro
+check (1,124 files) and flat timing (+13.0 ps setup at SS, +7.6 ps hold at
+FF). The run took 77 minutes on 14 cores, and make exits with an error,
+because the two sign-off runs failed.

@@ -63,7 +63,12 @@ Every other check of the command passed at both levels, and so did every own che
 
 The lane's figures are those of its whole sign-off run with `--record`
 (s24), the top's of its run s25, both on the layouts of commit `a7ad19d`
-(run record r12). The release run from a clean checkout is described below.
+(run record r12). `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of commit `70e45fc` (s26) rebuilt both levels with databases
+identical bit for bit to those, and under the release bars the lane failed
+on its one open item and the top on its `levels` check; every other check of
+the command passed at both levels (the `record` checks included), every own
+check passed, and no tracked file changed.
 
 What was run for release 1.3: the bench and the faults at both levels, the
 command's mutant draws on the RTL before any layout (run record g01), the
