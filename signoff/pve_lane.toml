@@ -46,6 +46,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, chained after global placement and chained again along the built clock tree"
 
+# the clock gates' test enable: its own entry, so that the analysis of
+# mutants takes it as held low in the functional mode
+[[inserted]]
+hold = { test_mode = 0 }
+stage = "synthesis"
+reason = "test_mode reaches only the test enable (SE) of the clock gates, which force the clock on in test; the functional mode holds it low and the shift mode, timed on its own, holds it high"
+
 # lane port budgets: maximum delays from the block's, minimum delays from the
 # top's earliest arrival at the lane pins in flat timing at FF
 [[timing.port]]
@@ -148,3 +155,17 @@ output_ns = [0.0, 0.584]
 [[fault]]
 patch = "tests/faults/lane_stall.patch"
 fails = "bench"
+
+# targets of release 1.3 that are figures of sign-off: a lane's power at TT on
+# the bench workload, and the slack margins at each level
+[[goal]]
+figure = "power_mw"
+max = 22.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.004

@@ -88,6 +88,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, chained after global placement and chained again along the built clock tree"
 
+# the clock gates' test enable: its own entry, so that the analysis of
+# mutants takes it as held low in the functional mode
+[[inserted]]
+hold = { test_mode = 0 }
+stage = "synthesis"
+reason = "test_mode reaches only the test enable (SE) of the clock gates, which force the clock on in test; the functional mode holds it low and the shift mode, timed on its own, holds it high"
+
 # functional port budgets in the shift mode too, and the scan ports in func
 [[timing.port]]
 name = "rx*"
@@ -134,3 +141,22 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/event_order.patch"
 fails = "bench"
+
+# targets of release 1.3 that are figures of sign-off: the block's power at TT
+# on the bench workload, the top's clock skew at SS and the slack margins at
+# each level
+[[goal]]
+figure = "power_mw"
+max = 120.0
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.040
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.004
