@@ -16,8 +16,8 @@ CELL_MODEL_FILES = $(CHECKS_DIR)/models/cells.v $(CHECKS_DIR)/models/icg.v tb/ce
 
 .PHONY: signoff-checks test-signoff-checks withdrawn
 
-signoff-checks: $(foreach level,$(LEVELS),scan-$(level) xcheck-$(level) targets-$(level)) withdrawn flat-timing
-test-signoff-checks: $(foreach level,$(LEVELS),test-scan-$(level)) test-xcheck-pve_lane $(foreach level,$(LEVELS),test-targets-$(level)) test-flat-timing
+signoff-checks: $(foreach level,$(LEVELS),scan-$(level) xcheck-$(level) targets-$(level) release-targets-$(level)) withdrawn flat-timing
+test-signoff-checks: $(foreach level,$(LEVELS),test-scan-$(level)) test-xcheck-pve_lane $(foreach level,$(LEVELS),test-targets-$(level) test-release-targets-$(level)) test-flat-timing
 
 # every clock gate the layout may size to
 $(CHECKS_DIR)/models/icg.v: scripts/icg_models.tcl
@@ -131,6 +131,30 @@ test-targets-$(1): $(CHECK_BUILD)/$(1)/$(CHECK_STAGE).odb
 	    echo "test-targets-$(1): the check failed on the bad input, as it must"; \
 	fi
 .PHONY: targets-$(1) test-targets-$(1)
+
+# release 1.3's cell targets, read from the routed cell classes
+release-targets-$(1): cell-classes-$(1)
+	@mkdir -p $(CHECKS_DIR)/targets
+	tclsh scripts/check_release_targets.tcl $(1) $(CHECK_BUILD)/$(1)/reports/cell_classes.rpt $(CHECKS_DIR)/release-targets-$(1).txt
+
+# a copy of the report with the level's buffer class 1,000 cells over its target
+test-release-targets-$(1): cell-classes-$(1)
+	@mkdir -p $(CHECKS_DIR)/targets
+	@awk -v level=$(1) 'BEGIN { class = (level == "pve_lane") ? "hold buffers" : "setup and slew repair buffers"; \
+		most = (level == "pve_lane") ? 1500 : 10000 } \
+		{ if (index($$$$0, class) == 1 && $$$$NF ~ /^[0-9]+$$$$/) { $$$$0 = sprintf("%-34s %8d", class, most + 1000); \
+		  print "bad input: " $$$$0 > "/dev/stderr" } print }' \
+		$(CHECK_BUILD)/$(1)/reports/cell_classes.rpt > $(CHECKS_DIR)/targets/$(1)_bad_classes.rpt 2> $(CHECKS_DIR)/targets/$(1)_bad_classes.log
+	@grep -q '^bad input: ' $(CHECKS_DIR)/targets/$(1)_bad_classes.log || { echo "test-release-targets-$(1): no bad input made"; exit 1; }
+	@if tclsh scripts/check_release_targets.tcl $(1) $(CHECKS_DIR)/targets/$(1)_bad_classes.rpt \
+		$(CHECKS_DIR)/test-release-targets-$(1).txt > $(CHECKS_DIR)/targets/$(1)_bad_release.log 2>&1; then \
+	    echo "test-release-targets-$(1): the check passed a bad input"; exit 1; \
+	else \
+	    cat $(CHECKS_DIR)/targets/$(1)_bad_classes.log >> $(CHECKS_DIR)/test-release-targets-$(1).txt; \
+	    grep 'MISS\|check_release_targets' $(CHECKS_DIR)/targets/$(1)_bad_release.log; \
+	    echo "test-release-targets-$(1): the check failed on the bad input, as it must"; \
+	fi
+.PHONY: release-targets-$(1) test-release-targets-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call targets_rules,$(level))))
 
