@@ -961,14 +961,16 @@ every ``lane_fifo``           ``fifo_flags``: ``empty`` and ``full`` follow the 
 ``lane_outq_check``,          ``outq_order``: entries reach the output register in push order,
 every ``lane_outq``           and ``next_data`` is the oldest. ``outq_load``: the register is
                               loaded in every cycle in which it is free, an entry waits and
-                              ``hold`` is low, and in no other. ``outq_flags``,
-                              ``outq_overflow``.
+                              ``hold`` is low, and in no other. ``outq_flags``: ``full`` is
+                              high exactly when four entries wait behind the register.
+                              ``outq_overflow``: at most four entries wait.
 ``lane_rx_check``             ``rx_ready``: no ``rx_ready`` before the contexts are ready.
                               ``rx_beat``: the beat register carries the accepted beats in
                               order, and ``issue_first`` marks each first beat with its qid.
                               ``rx_hold``: the beat register loads only at an issue.
                               ``rx_credits``: at most 28 beats, 15 PDUs and 12 verdicts in
-                              flight. ``rx_buffer``.
+                              flight. ``rx_buffer``: no beat is accepted while three accepted
+                              beats wait for their issue (see Weaknesses).
 ``lane_hdr_check``            ``hdr_capture``: ``header0`` and ``header1`` load at the first and
                               second beat of a PDU and at no other beat. ``hdr_lookup``: one
                               lookup push a PDU, at its second beat, with its qid.
@@ -1009,9 +1011,12 @@ with faults planted by ``tb/plant_lane_faults.sh``. Each fault stays off
 unless the run names it (``+fault=NAME``). The target runs the headers test
 with no fault, which must pass, and then each fault with one test, whose
 first ``lane check`` message must name the rule given below. The second
-fault runs again in the four-state simulator. The run without a fault
-passed, and every fault failed its run on its rule, in four states too. The
-last column gives the same run with the same fault and without the checkers.
+fault runs again in the four-state simulator. On the RTL of release 1.3
+the run without a fault passed, and each of the 29 faults failed its run on
+its rule, in four states too. The last column gives the same run with the
+same fault and without the checkers. For the last five rows that run was
+made on a second build of the same planted copies, with
+``tb/pve_lane_checks.sv`` taken out of the file list.
 
 ============================= ========== =================== ===========
 fault                         run        first rule          bench alone
@@ -1058,14 +1063,49 @@ request register refilled     headers    ``outq_order``      fails
 with the push data
 ``rx_ready`` high while the   headers    ``rx_ready``        passes
 table is cleared
+``rx_ready`` a cycle late     headers    ``fifo_overflow``   fails
+(from the occupancy before
+the cycle's beats)
+``rx_ready`` a cycle late,    headers    ``rx_buffer``       fails
+and a beat that finds the
+buffer full dropped
+request queues report room    headers    ``outq_flags``      passes
+while the register is free,
+even under ``hold``
+final verdict does not wait   queues     ``outq_overflow``   fails
+for room in the event queue,
+which drops the entry
+a new mark's qid written      queues     ``qctx_mark``       fails
+over the mark that waits for
+its write
 ============================= ========== =================== ===========
 
-Five rules have no failing input yet: ``fifo_overflow``, ``outq_flags``,
-``outq_overflow``, ``rx_buffer`` and ``qctx_mark``. No run of the bench
-reaches the limit of 15 PDUs in flight. With that limit raised to 16 in a
-copy of ``lane_rx``, each of the bench's tests passed once with the
-checkers bound, because the limit of 12 verdicts binds first, so the bench
-does not exercise that limit.
+Every rule now has a failing input. The last five faults reach their rules
+through buffers that do fill in the bench: the input buffer while the issue
+credits hold beats back, the commit queues in the headers run and the event
+queue in the queues run. None of them needs the limit of 15 PDUs in flight,
+which no run of the bench reaches. With that limit raised to 16 in a copy of
+``lane_rx``, each of the bench's tests passed once with the checkers bound,
+because the limit of 12 verdicts binds first. So the PDU part of
+``rx_credits`` still fails on no input.
+
+The faults for ``rx_buffer`` and ``outq_overflow`` keep the extra beat or
+entry out of the unit's FIFO. Where the FIFO takes it, its own
+``fifo_overflow`` fires first. With the late ``rx_ready`` alone that happens
+two cycles before ``rx_buffer`` fires. In a probe build of the event queue
+overrun in which the queue keeps the entry, both rules fired at the same
+edge of the queues test and Verilator printed ``fifo_overflow`` first. So
+these two rules add something of their own only for a unit that guards its
+FIFO.
+
+Some of the faults also fail other runs, and not always on the same rule.
+The dropped beat fails the sweep and random runs on ``rx_beat`` first,
+because there a beat is issued before a second beat too many arrives (see
+Weaknesses). The request queue fault passes the bench alone because, in the
+headers run, no commit was pushed in a cycle in which ``hold`` kept the
+refill back. With Verilator's error limit raised, that run gave 129
+``outq_flags`` failures in the commit queues of the four lanes and no other
+lane check failure.
 
 Sign-off and the mutant draw
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1121,6 +1161,14 @@ Weaknesses
   the build.
 * The FIFO checker compares a head only when it is popped, so a stray write
   into an entry shows only once that entry leaves.
+* ``rx_buffer`` is one beat loose. The input buffer has two entries, but
+  the rule fires only when a beat is accepted while three wait, so the
+  first beat that overruns the buffer passes it. In the headers run with
+  the dropped beat it fired on the second beat too many, two cycles after
+  the first. Where a beat is issued in between, ``rx_beat`` reports the
+  lost beat instead, once its place in the order comes up. Failing on more
+  than two waiting beats in any cycle would catch the first one, a cycle
+  after it arrives. The rule is left as written.
 * The rules were written on the RTL of ``a0a9174`` and hold on the lane's
   clock-gated RTL too (``fbb73dd``), which writes some free FIFO entries
   without a push: there ``make bench`` passed all thirteen runs with the

@@ -145,7 +145,12 @@ LANE_FAULTS ?= \
 	cmd_sweep_reload:queues:port_hold \
 	cmd_pop_empty_answers:headers:fifo_underflow \
 	outq_refill_wrong_entry:headers:outq_order \
-	rx_ready_while_clearing:headers:rx_ready
+	rx_ready_while_clearing:headers:rx_ready \
+	rx_ready_late:headers:fifo_overflow \
+	rx_beat_dropped:headers:rx_buffer \
+	outq_full_ignores_hold:headers:outq_flags \
+	cmd_event_queue_overrun:queues:outq_overflow \
+	cmd_mark_qid_overwritten:queues:qctx_mark
 
 $(LANE_FAULT_BINARY): $(BENCH_FILES) $(BENCH_SOURCES) tb/plant_lane_faults.sh
 	@rm -rf $(LANE_FAULT_BUILD)

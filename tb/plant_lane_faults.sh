@@ -128,3 +128,32 @@ plant lane_outq outq_refill_wrong_entry \
 # rx_ready raised while the contexts are cleared
 plant lane_rx rx_ready_while_clearing \
     's/(ready     <= )enable &&/${1}(enable || planted_rx_ready_while_clearing) \&\&/'
+
+# rx_ready taken from the buffer's occupancy before this cycle's beats, so
+# a beat can arrive with the buffer full
+plant lane_rx rx_ready_late \
+    's/\(occupancy_next != 2'"'"'d2\)/((planted_rx_ready_late ? occupancy : occupancy_next) != 2'"'"'d2)/'
+
+# the same late rx_ready, with the buffer's push held off while it is full,
+# so that the beat is dropped
+plant lane_rx rx_beat_dropped \
+    's/\(planted_rx_ready_late \?/((planted_rx_ready_late || planted_rx_beat_dropped) ?/;
+     s/(\n    wire         buffer_empty;)/${1}\n    wire         buffer_full;/;
+     s/\.push      \(accept\),\n(\s*)\.write     \(accept\),/.push      (accept \&\& !(planted_rx_beat_dropped \&\& buffer_full)),\n${1}.write     (accept \&\& !(planted_rx_beat_dropped \&\& buffer_full)),/;
+     s/\.full      \(\)/.full      (buffer_full)/'
+
+# request queues clear full while their register is free, forgetting that
+# hold can keep the refill back
+plant lane_outq outq_full_ignores_hold \
+    's/(assign full          = fifo_full);/${1} \&\& !(planted_outq_full_ignores_hold \&\& register_free);/'
+
+# final verdict does not wait for room in the event queue, and the queue
+# drops an entry pushed while it is full and nothing leaves
+plant lane_cmd cmd_event_queue_overrun \
+    's/(\&\& !\(b_event \&\& event_full)\)/${1} \&\& !planted_cmd_event_queue_overrun)/'
+plant lane_outq cmd_event_queue_overrun \
+    's/\.push      \(push && !direct\),\n(\s*)\.write     \(push\),/.push      (push \&\& !direct \&\& !(planted_cmd_event_queue_overrun \&\& fifo_full \&\& !refill)),\n${1}.write     (push \&\& !(planted_cmd_event_queue_overrun \&\& fifo_full \&\& !refill)),/'
+
+# a new quarantine mark's qid written over the mark waiting for its write
+plant lane_cmd cmd_mark_qid_overwritten \
+    's/mark_qid\[mark_alloc\] <= b_qid;/mark_qid[planted_cmd_mark_qid_overwritten ? mark_land : mark_alloc] <= b_qid;/'
