@@ -165,12 +165,48 @@ bank 2 of the original still holds the word of address 127 where the mutant
 has read address 0. Neither reaches a port of the block in the functional
 mode.
 
+The test enable in the command's analysis
+------------------------------------------
+
+The command sets a mutant aside, without a proof, when its difference can
+only show while a clock gate's test pin is high and the configuration holds
+that input low under ``[[inserted]]``. Both configurations held only
+``scan_en`` there. ``test_mode`` reaches nothing but the test enable (SE) of
+the clock gates, and the functional mode holds it low by case analysis, so
+each configuration now holds it low in an ``[[inserted]]`` entry of its own
+(commit ``5439bd3``). The shift mode still holds it high and is timed on its
+own, and the equivalence check then compares with ``test_mode = 0``, as it
+already did with ``scan_en = 0``. A wrong test enable in the netlist is left
+to the scan shift check, which shifts every chain with ``test_mode`` high.
+
+The same checks on the RTL (run m1, ``--only
+lock,design,bench,coverage,mutants``, the gate plan above):
+
+============ ================================ ================================
+level        all (26)                         control (14)
+============ ================================ ================================
+``pve_lane`` 29 of 30 (10 set aside)          14 of 20 (98 and 103 set aside)
+``pve_top``  28 of 30                         17 of 20 (107 set aside)
+============ ================================ ================================
+
+Mutant 103 is the header unit's ``check_valid`` stuck at 1, whose record
+the project's own proof shows reaching no pushed record. Mutant 98 is the
+quarantine buffer's chip enable reset to 1, an idle access that the earlier
+draws caught. Each set-aside mutant is replaced by the next one drawn, and
+the two new control mutants (110 and 111) were both caught. The lane's six
+survivors are 93, 94, 96, 97, 99 and 100, as above; the command's analysis
+does not decide 94 and 99 in its time with the test pin held either, and
+the project's proofs of those two stand as before. The lane's control draw
+now meets its bar exactly, with no room: one more survivor in a later draw
+would miss it again. The row in ``signoff/pending`` is gone.
+
 What was taken
 --------------
 
-The row ``pve_lane:mutants:control`` in ``signoff/pending`` lists the miss as
-a fault of the command, with the best figure of 13 of 20, and the README
-says that the lane is not signed off while it stands. The gates stay: the
+Until the test enable was held, the row ``pve_lane:mutants:control`` in
+``signoff/pending`` listed the miss as a fault of the command, with the best
+figure of 13 of 20, and the lane was not signed off while it stood. The
+gates stay: the
 lane meets its power target only with them (18.53 mW against 22), and the
 three mutants are undecided rather than caught or missed. No other gate
 plan was drawn in this release. A plan without the context table's macro
