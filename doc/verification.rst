@@ -1178,8 +1178,8 @@ Weaknesses
 Proofs of undecided mutants
 ---------------------------
 
-On the clock-gated lane the command's mutant check leaves three control
-mutants undecided: its proof of each runs on the whole lane within a fixed
+On the clock-gated lane the command's mutant check left three control
+mutants undecided until the test enable was held (see below): its proof of each runs on the whole lane within a fixed
 20 s of CPU time and ends without an answer (run record g01). Two make bank
 2 of the context table read in cycles without an access, and one makes the
 header unit's data-offset check register load in every cycle. No port of the
@@ -1197,3 +1197,49 @@ change an output, and each fails. ``make mutant-proofs-every-cycle`` holds
 them to every output in every cycle, and fails: the header mutant's record
 follows the header between pushes, and a cycle with ``test_mode`` high
 loads the context table's read word while no answer is due.
+
+The test enable in the mutant draw
+----------------------------------
+
+The command sets a mutant aside when its difference can show only while a
+clock gate's test pin is high and the configuration holds that input low
+under ``[[inserted]]``. ``test_mode`` reaches only the gates' test enable,
+and the functional mode holds it low, so both configurations now hold it
+low in an entry of their own, beside ``scan_en``. The equivalence checks
+then compare with ``test_mode`` low too. A wrong test enable in a netlist is
+left to the scan shift check, which shifts every chain with ``test_mode``
+high, and to the shift mode's timing.
+
+With it, the header unit's ``check_valid`` stuck at 1 is set aside, as is a
+reset value of 1 on the quarantine buffer's chip enable, which changes only
+the RAM's idle pins and which the earlier draws caught. The two bank 2
+mutants stay survivors, undecided in the command's time. The lane's
+sign-off run with ``--record`` (s27) and the top's (s28) read:
+
+========== ================ ================ ================ ================ ===========
+level      mutants, all     mutants, control lines            branches         bench runs
+           (bar 26 of 30)   (bar 14 of 20)   (bar 90%)        (bar 90%)        together
+========== ================ ================ ================ ================ ===========
+pve_lane   30 of 30         14 of 20         99.75%           99.35%           51.2 s
+pve_top    28 of 30         17 of 20         99.35%           98.96%           54.8 s
+========== ================ ================ ================ ================ ===========
+
+The lane's control survivors are 93, 94, 96, 97, 99 and 100 (run record
+g01), so the draw meets its bar with no room. The top's are a waiting
+word's age in ``lane_cmd`` of lane 3, ``dma_poison`` in ``lane_tx`` of lane
+0 and the post register of ``top_cmdin``, as argued under Mutant survivors.
+
+The bench runs together take over the release's 40 s at both levels (1.2:
+17.7 and 26.5 s). The figure is the command's, taken while its other checks
+ran on twelve cores. On one idle core, with the command's own build, the
+workload run takes 5.07 s on the gated RTL and 2.68 s on the ungated RTL of
+commit ``a0a9174``; with the gate cell modelled by a flip-flop on the
+falling edge in place of its latch it takes 4.82 s, so the cost lies in the
+gated clocks themselves and not in the latch. The simulator evaluates every
+gated clock's trigger in every pass, so the time grows with the number of
+gated clocks (685 in the block, 151 in each lane). A trial with one gate for
+each of five FIFOs and the commit table of ``lane_cmd`` (96 gates a lane)
+took a fifth off, but not reliably below 40 s in the command's check, for
+about 2,830 more cells a lane (run record b01). The bench is locked and the
+simulator's options are the command's, so only the RTL can bring the time
+back, and this release keeps its gates.

@@ -659,3 +659,58 @@ page.
      - 0
      - 37,895 / 37,678
      - -
+   * - m1
+     - 5439bd3
+     - both
+     - mutant draws on the RTL with test_mode held low in the analysis: lane 30 of 30, 14 of 20; top 28 of 30, 17 of 20 (record g01)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - s27
+     - 3a21b4b
+     - pve_lane
+     - whole sign-off with --record: SIGNOFF PASS, 30 passed; control mutants 14 of 20; 18.61 mW; bench runs 51.2 s together
+     - +18.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 37,895
+     - 7,525
+   * - s28
+     - 0b68cf0
+     - pve_top
+     - whole sign-off with --record: SIGNOFF PASS, 31 passed; 103.9 mW for the block, skew 32.5 ps; bench runs 54.8 s together
+     - +17.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 37,678
+     - 5,358
+   * - b1 to b3
+     - 0b68cf0
+     - both
+     - simulation time of the gated RTL: 23.84 G instructions in the workload run against 13.19 G ungated; one gate a FIFO 19.23 G, 46.0 / 46.6 s in the bench check (record b01)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - s29
+     - 8329c18
+     - both
+     - make signoff --release from a clean checkout: SIGNOFF PASS at both levels, every own check PASS, databases identical to s27 and s28, no tracked file changed
+     - +17.4
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 37,895 / 37,678
+     - -
