@@ -198,7 +198,8 @@ survivors are 93, 94, 96, 97, 99 and 100, as above; the command's analysis
 does not decide 94 and 99 in its time with the test pin held either, and
 the project's proofs of those two stand as before. The lane's control draw
 now meets its bar exactly, with no room: one more survivor in a later draw
-would miss it again. The row in ``signoff/pending`` is gone.
+would miss it again. The row ``pve_lane:mutants:control`` in
+``signoff/pending`` is gone.
 
 What was taken
 --------------

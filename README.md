@@ -42,13 +42,14 @@ pins. Two lane survivors stay undecided in the command's
 time (bank 2's idle reads of the context table); the project's own proofs
 of them and of the header mutant (`make mutant-proofs`, failing on mutants
 that do change an output in `make test-mutant-proofs`) stay as evidence.
-No check of the command stands open, so `signoff/pending` is gone. The
+No check of the command stands open. The
 release's power, skew and slack margins
 are `[[goal]]` bounds in each level's configuration, which the command
 judges; the cell and buffer targets are an own check (`make
-release-targets-LEVEL`). One target of the release is missed: the bench's
-twelve runs took 48.5 s (lane) and 41.2 s (top) together in the command's
-bench check of s29, against 40 s (see What stays open).
+release-targets-LEVEL`). One target of the release is missed and listed in
+`signoff/pending` with its figure and cause: the bench's twelve runs took
+48.5 s (lane) and 41.2 s (top) together in the command's bench check of
+s29, against 40 s (see What stays open).
 
 | target of release 1.3 | limit | release 1.2 | release 1.3 | run |
 |---|---|---|---|---|
