@@ -714,3 +714,14 @@ page.
      - 0
      - 37,895 / 37,678
      - -
+   * - b4, b5
+     - 0b68cf0 + trial
+     - both
+     - trial RTL with one gate a FIFO laid out: lane +14.0 / +9.2 ps at the ECO stage, 40,899 cells spares apart, 18.15 mW; top +13.9 / +8.4 ps; bench check alone 42 s against 51 s (record b01)
+     - +13.9
+     - 0
+     - +8.4
+     - 0
+     - -
+     - 40,899
+     - -

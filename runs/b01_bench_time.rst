@@ -56,12 +56,39 @@ limit of 42,000; power was not measured (the grouped FIFOs are written in
 about 1.7% of cycles). It would need both levels laid out and signed off
 again, and its mutant draw moves with the edited lines.
 
+Trial layouts
+-------------
+
+The trial RTL was laid out at both levels with the release's flow and
+constraints (run b4, unchanged scripts, 8 threads). Both closed at the ECO
+stage, and the command's slack and power checks on the lane read:
+
+============================== ================ ================
+figure                         release 1.3      one gate a FIFO
+============================== ================ ================
+lane gates                     151              96
+lane placed cells, spares apart 37,447          40,899
+lane hold buffers              1,138            902
+lane setup / hold, ECO stage   +17.2 / +8.4 ps  +14.0 / +9.2 ps
+lane setup / hold, sign-off    +18.6 / +6.1 ps  +19.6 / +6.9 ps
+lane power at TT               18.61 mW         18.15 mW
+top setup / hold, ECO stage    +13.0 / +8.8 ps  +13.9 / +8.4 ps
+============================== ================ ================
+
+The command's bench check alone on an idle machine (``--only bench -j 12``,
+run b5) then read 42 s for the trial and 51 s for the release's RTL. So one
+gate a FIFO costs no power and keeps the lane under its cell target, but
+does not bring the bench under 40 s by itself either. The trial was not
+signed off, and its top was not put through the command's checks.
+
 What was taken
 --------------
 
 Release 1.3 keeps its gates and misses the 40 s target, with the figures
-of s27 and s28 as its best. Sharing gates gains about a fifth of the time
-for a tenth more cells, and going further runs into the lane's cell
-target, so the next step is to be decided with the layout: fewer, larger
-gates where the entries' enable multiplexers are cheap, measured at
-sign-off in a quiet hour.
+of s29 as its best (48.5 s lane, 41.2 s top). One gate a FIFO gains about a
+fifth of the time at no cost in power, and closes at both levels, but reads
+42 s in the command's check even on an idle machine. The rest of the time
+lies in the 465 gated clocks that remain in the block (96 in each lane, 81
+in the top), so a release that
+meets 40 s needs fewer gated clocks than that trial has, within the lane's
+cell target.
