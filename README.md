@@ -278,9 +278,10 @@ project's own checks on the same layouts (`make signoff-checks`).
   workload test on an idle core takes 5.07 s on the gated RTL and 2.68 s on
   the ungated RTL of commit `a0a9174`, with the command's own build, and
   the time grows with the number of gated clocks. One gate for each FIFO
-  of `lane_cmd` took a fifth off in a trial, not reliably under 40 s, for
-  about 2,830 more cells a lane (run record b01); the command only notes
-  the time, and this release keeps its gates.
+  of `lane_cmd` took a fifth off in a trial that closed at both levels with
+  no cost in power (18.15 mW a lane, 40,899 placed cells spares apart), but
+  read 42 s in the command's check on an idle machine (run record b01); the
+  command only notes the time, and this release keeps its gates.
 - The lane's control draw meets its bar of 14 exactly. Two survivors (bank
   2's idle reads of the context table, mutants 94 and 99) stay undecided in
   the command's analysis, and the project's proofs show them changing no
