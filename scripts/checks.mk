@@ -137,12 +137,11 @@ release-targets-$(1): cell-classes-$(1)
 	@mkdir -p $(CHECKS_DIR)/targets
 	tclsh scripts/check_release_targets.tcl $(1) $(CHECK_BUILD)/$(1)/reports/cell_classes.rpt $(CHECKS_DIR)/release-targets-$(1).txt
 
-# a copy of the report with the level's buffer class 1,000 cells over its target
+# a copy of the report with the level's buffer class at 99,999 cells, over any target
 test-release-targets-$(1): cell-classes-$(1)
 	@mkdir -p $(CHECKS_DIR)/targets
-	@awk -v level=$(1) 'BEGIN { class = (level == "pve_lane") ? "hold buffers" : "setup and slew repair buffers"; \
-		most = (level == "pve_lane") ? 1500 : 10000 } \
-		{ if (index($$$$0, class) == 1 && $$$$NF ~ /^[0-9]+$$$$/) { $$$$0 = sprintf("%-34s %8d", class, most + 1000); \
+	@awk -v level=$(1) 'BEGIN { class = (level == "pve_lane") ? "hold buffers" : "setup and slew repair buffers" } \
+		{ if (index($$$$0, class) == 1 && $$$$NF ~ /^[0-9]+$$$$/) { $$$$0 = sprintf("%-34s %8d", class, 99999); \
 		  print "bad input: " $$$$0 > "/dev/stderr" } print }' \
 		$(CHECK_BUILD)/$(1)/reports/cell_classes.rpt > $(CHECKS_DIR)/targets/$(1)_bad_classes.rpt 2> $(CHECKS_DIR)/targets/$(1)_bad_classes.log
 	@grep -q '^bad input: ' $(CHECKS_DIR)/targets/$(1)_bad_classes.log || { echo "test-release-targets-$(1): no bad input made"; exit 1; }
