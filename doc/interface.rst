@@ -226,7 +226,10 @@ dropped                      nothing at all, counted
 Fatal PDUs never stop a lane. A fatal PDU's verdict waits only for room for
 its event and for one of the lane's two sweep requests, and a request leaves
 once the PDU's event has left the lane and every earlier commit of the lane
-has been answered. With ``evt_ready`` and the lane's ``dma`` ready held high,
+has been answered. A lane queues up to four events and an event leaves only
+after its PDU's header is kept (see Quarantine buffer), so while the lane's
+``dma`` ready is held low, the fifth PDU with an error code waits for its
+verdict, and the PDUs behind it wait with it, until the DMA takes beats again. With ``evt_ready`` and the lane's ``dma`` ready held high,
 a burst of fatal PDUs on different queues therefore slows the lane to the
 pace at which the chain unit takes the sweeps, and PDUs of other queues
 behind the burst are judged and forwarded in order once it has passed.
@@ -341,7 +344,8 @@ code name             source and detail
                       2 slot in use
 ==== ================ ========================================================
 
-A lane's events leave in PDU order. The lane's event for a fatal PDU leaves
+A lane's events leave in PDU order, each only after its PDU's header is kept
+(see Quarantine buffer). The lane's event for a fatal PDU leaves
 before its sweep request, so it precedes that sweep's ABORT events. The sweep request leaves only
 after every earlier commit of the lane has been answered, so no commit of the
 lane ever meets an ABORT while firmware keeps to the release rule above (a
@@ -385,6 +389,15 @@ then a verdict word with the code at
 [3:0], 1 at [4] for a fatal code, the qid at [13:5], 0 at [15:14] and the
 command ID (or 0) at [31:16]. When all 64 entries are in use, further headers
 are counted in QBUF_DROPPED and dropped.
+
+A header is kept, or counted as dropped, as its PDU's last beat leaves the
+lane towards the DMA, which is after the PDU's verdict. A lane's event for a
+PDU with an error code leaves the lane only once that PDU's header is in the
+quarantine buffer and counted in LANE_STATUS, or counted in QBUF_DROPPED for
+lack of room. Firmware that reads LANE_STATUS when it takes an event
+therefore always finds the event's header counted, and its entry can be read
+at once. While the lane's ``dma`` ready is held low, the PDU's beats and so
+its event wait too.
 
 Register map
 ------------
