@@ -5,3 +5,9 @@
 # repair stopped 12 ps short of its margin, with cells left at their sizes
 # (run e6).
 set_opt_config -area_per_period 100
+
+# Faults of the wiring by metal alone (opens, dead ends, rings and joints),
+# by the tool's own check, for the join of a metal-only route
+proc wiring_faults {} {
+    check_wiring -verbose
+}
