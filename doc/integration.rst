@@ -424,6 +424,18 @@ from ``spare_3_1_low`` and joined to the two signals, the NAND output drives
 the inverter's input, which is cut from ``spare_3_1_high``, and the
 inverter's output drives the loads.
 
+The fix is routed by ``flow/eco_metal_route.tcl`` and
+``flow/eco_metal_join.tcl`` (``make eco-metal-LEVEL``), after a patch script
+in ``eco/`` that wires the spares in and lists the nets that it changed. Only
+those nets get new wire, on M2 to M4 with M1 in the pins, so the lane's clock
+trunks and straps on M5 and M6 stay as signed off. A net that only gains a
+load, such as the leaf clock net of a spare flop, keeps its wires, and a
+branch from the new pin joins one of its own segments on M2 to M4. A net that
+loses a pin, such as a cluster's tie net, loses its wire in the patch and is
+routed again. ``scripts/eco_metal_compare.py`` then holds the routed DEF to
+the start: every component, supply net and unlisted net must be unchanged
+byte for byte, and no wire or via on M5, M6, V4 or V5 may change.
+
 Estimates
 ---------
 

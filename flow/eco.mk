@@ -50,7 +50,7 @@ include tools/eco.mk
 pve_lane_ECO_SDC = constraints/pve_lane
 pve_top_ECO_SDC = constraints/pve_top
 ECO_START = 12_eco
-ECO_LAST = 15_repair
+ECO_LAST = 15_final
 ECO_COMMON = $(FLOW_COMMON) $(PNR_TOOL_ECO_SETTINGS) flow/eco.settings.tcl $(wildcard constraints/*.sdc)
 
 # $(1) level, $(2) stage, $(3) script, $(4) input database, $(5) more inputs, $(6) more of the environment
@@ -63,39 +63,18 @@ $$($(1)_ECO_DIR)/$(2).odb: $$(call hashes,$(3) $(ECO_COMMON) flow/$(1).settings.
 		|| { tail -40 $$($(1)_ECO_DIR)/logs/$(2).log; exit 1; }
 endef
 
-# Nets of the new netlist that the 1.1 netlist already carries, where the
-# copy of a cone stops (random simulation of both netlists; every cut is
-# proved by sign-off's equivalence check of the final netlist). The late
-# inputs are those of eco_late_inputs in flow/eco.settings.tcl. No level
-# took cuts in release 1.2, so both copied their cones whole. With cuts the
-# lane's new logic loaded the reset tree's inverters, and a path of release
-# 1.1 from core_rst_n stayed 7 ps short after three rounds of repair; the
-# top's cut patch (4 registers, 28 gates) failed sign-off's equivalence
-# check on u_chain.sweep_ready[1], where a cut that the simulation matched
-# did not hold (run record e01). A level named here takes them.
-ECO_CUT_LEVELS =
 ECO_LATE_INPUTS_pve_lane = ev_ready
 ECO_LATE_INPUTS_pve_top = cmd_valid
-define eco_cut_rules
-$$($(1)_ECO_DIR)/compare/cuts.txt: $$(call hashes,scripts/eco_cuts.py $$($(1)_DIR)/synth/synth.v $$($(1)_ECO_DIR)/synth/synth.v \
-		$$($(1)_ECO_DIR)/compare/changes.txt)
-	$$(PIN) python3 scripts/eco_cuts.py $$($(1)_DIR)/synth/synth.v $$($(1)_ECO_DIR)/synth/synth.v \
-		$(PLATFORM_DIR)/lib/NLDM $$($(1)_ECO_DIR)/compare/changes.txt $$@ $$(ECO_LATE_INPUTS_$(1))
-endef
-$(foreach level,$(LEVELS),$(eval $(call eco_cut_rules,$(level))))
 
 define eco_layout
-$$(eval $$(call eco_stage_rules,$(1),13_patch,flow/eco_patch.tcl,$$($(1)_DIR)/$(ECO_START).odb,\
-	$$($(1)_ECO_DIR)/compare/changes.txt $$(if $$(filter $(1),$(ECO_CUT_LEVELS)),$$($(1)_ECO_DIR)/compare/cuts.txt) \
-	$$($(1)_ECO_DIR)/synth/synth.v,\
-	CHANGES=$$($(1)_ECO_DIR)/compare/changes.txt NEW_NETLIST=$$($(1)_ECO_DIR)/synth/synth.v \
-	$$(if $$(filter $(1),$(ECO_CUT_LEVELS)),CUTS=$$($(1)_ECO_DIR)/compare/cuts.txt)))
+$$(eval $$(call eco_stage_rules,$(1),13_patch,flow/eco_spare_patch.tcl,$$($(1)_DIR)/$(ECO_START).odb,\
+	$$($(1)_ECO_DIR)/compare/new_patch.txt,PATCH=$$($(1)_ECO_DIR)/compare/new_patch.txt))
 $$(eval $$(call eco_stage_rules,$(1),14_route,flow/eco_route.tcl,$$($(1)_ECO_DIR)/13_patch.odb))
 $$(eval $$(call eco_stage_rules,$(1),15_repair,flow/eco_repair.tcl,$$($(1)_ECO_DIR)/14_route.odb,flow/finish_steps.tcl,\
 	PATCH_CELLS=$$($(1)_ECO_DIR)/reports/patch.rpt))
 
 eco-patch-$(1): $$($(1)_ECO_DIR)/13_patch.odb
-	@grep '^patch:' $$($(1)_ECO_DIR)/reports/patch.rpt
+	@grep '^patch:' $$($(1)_ECO_DIR)/reports/metal_patch.rpt
 eco-route-$(1): $$($(1)_ECO_DIR)/14_route.odb
 eco-repair-$(1): $$($(1)_ECO_DIR)/15_repair.odb
 	@cat $$($(1)_ECO_DIR)/reports/eco_repair_timing_summary.rpt
@@ -227,9 +206,9 @@ $(foreach level,$(LEVELS),$(eval $(call eco_handoff_rules,$(level))))
 # stages, its views, GDS, picture, cells by class and hand-off. The top's
 # stages read the lane's ECO views and its GDS takes the lane's, so these are
 # built first where they are out of date.
-eco-pve_lane-final: eco-repair-pve_lane eco-views-pve_lane eco-gds-pve_lane eco-picture-pve_lane \
+eco-pve_lane-final: eco-finish-pve_lane eco-views-pve_lane eco-gds-pve_lane eco-picture-pve_lane \
 	eco-cell-classes-pve_lane eco-handoff-pve_lane
-eco-pve_top-final: eco-repair-pve_top eco-gds-pve_top eco-picture-pve_top \
+eco-pve_top-final: eco-finish-pve_top eco-gds-pve_top eco-picture-pve_top \
 	eco-cell-classes-pve_top eco-handoff-pve_top
 eco-final: eco-pve_lane-final eco-pve_top-final
 .PHONY: eco-pve_lane-final eco-pve_top-final eco-final
@@ -242,3 +221,116 @@ eco-frozen-except-$(1): $$($(1)_ECO_DIR)/13_patch.odb
 .PHONY: eco-frozen-except-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_frozen_rules,$(level))))
+
+# Metal-only ECO on the release's routed database: the changed registers'
+# new function found in the routed netlist (substitutions at its pins, with
+# the cones that they read), mapped onto the spare cells, wired in, routed on
+# the layers of eco_metal_layers alone and finished. The route runs in a
+# scratch session read from the patched DEF, and its wires are then joined
+# into the patched database. The comparison holds the result to the start,
+# with the cells, the supply nets and every other net unchanged byte for byte
+# and nothing changed on the held layers. A level without a metal patch (the
+# top) takes the start database as it is, with the lane's new views.
+ECO_METAL_LEVELS = pve_lane
+# layers that the comparison holds unchanged: everything above M4 that the
+# level routes on
+ECO_METAL_HELD_pve_lane = M5,M6,V4,V5
+ECO_METAL_HELD_pve_top = M5,M6,M7,V4,V5,V6
+
+define eco_metal_generate_rules
+$$($(1)_ECO_DIR)/compare/metal_cuts.txt: $$(call hashes,scripts/eco_cuts.py scripts/eco_netlist.py \
+		$$($(1)_DIR)/$(ECO_START).v $$($(1)_ECO_DIR)/synth/synth.v $$($(1)_ECO_DIR)/compare/changes.txt)
+	$$(PIN) python3 scripts/eco_cuts.py $$($(1)_DIR)/$(ECO_START).v $$($(1)_ECO_DIR)/synth/synth.v \
+		$(PLATFORM_DIR)/lib/NLDM $$($(1)_ECO_DIR)/compare/changes.txt $$@
+
+$$($(1)_ECO_DIR)/compare/rectify.txt: $$(call hashes,scripts/eco_rectify.py scripts/eco_netlist.py \
+		$$($(1)_DIR)/$(ECO_START).v $$($(1)_ECO_DIR)/synth/synth.v $$($(1)_ECO_DIR)/compare/changes.txt \
+		$$($(1)_DIR)/$(ECO_START).def)
+	$$(PIN) python3 scripts/eco_rectify.py $$($(1)_DIR)/$(ECO_START).v $$($(1)_ECO_DIR)/synth/synth.v \
+		$(PLATFORM_DIR)/lib/NLDM $$($(1)_ECO_DIR)/compare/changes.txt $$@ "$$(ECO_LATE_INPUTS_$(1))" \
+		$$($(1)_DIR)/$(ECO_START).def $(ECO_METAL_HELD_$(1))
+
+$$($(1)_ECO_DIR)/compare/spare_patch.txt: $$(call hashes,scripts/eco_spares.py scripts/eco_netlist.py \
+		$$($(1)_ECO_DIR)/synth/synth.v $$($(1)_ECO_DIR)/compare/changes.txt $$($(1)_ECO_DIR)/compare/metal_cuts.txt \
+		$$($(1)_ECO_DIR)/compare/rectify.txt $$($(1)_DIR)/$(ECO_START).def)
+	$$(PIN) python3 scripts/eco_spares.py $$($(1)_ECO_DIR)/synth/synth.v $(PLATFORM_DIR)/lib/NLDM \
+		$$($(1)_ECO_DIR)/compare/changes.txt $$($(1)_ECO_DIR)/compare/metal_cuts.txt $$($(1)_ECO_DIR)/compare/rectify.txt \
+		$$($(1)_DIR)/$(ECO_START).def $$($(1)_ECO_DIR)/compare/spares $$@
+
+$$($(1)_ECO_DIR)/compare/new_patch.txt: $$(call hashes,scripts/eco_spares.py scripts/eco_netlist.py \
+		$$($(1)_ECO_DIR)/synth/synth.v $$($(1)_ECO_DIR)/compare/changes.txt $$($(1)_ECO_DIR)/compare/metal_cuts.txt \
+		$$($(1)_ECO_DIR)/compare/rectify.txt $$($(1)_DIR)/$(ECO_START).def)
+	$$(PIN) python3 scripts/eco_spares.py --new-cells $$($(1)_ECO_DIR)/synth/synth.v $(PLATFORM_DIR)/lib/NLDM \
+		$$($(1)_ECO_DIR)/compare/changes.txt $$($(1)_ECO_DIR)/compare/metal_cuts.txt $$($(1)_ECO_DIR)/compare/rectify.txt \
+		$$($(1)_DIR)/$(ECO_START).def $$($(1)_ECO_DIR)/compare/new_cells $$@
+
+$$($(1)_ECO_DIR)/13_metal_patch.odb: $$(call hashes,flow/eco_spare_patch.tcl $(ECO_COMMON) flow/$(1).settings.tcl \
+		$$($(1)_DIR)/$(ECO_START).odb $$($(1)_ECO_DIR)/compare/spare_patch.txt)
+	@mkdir -p $$($(1)_ECO_DIR)/logs $$($(1)_ECO_DIR)/reports
+	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_ECO_DIR) SDC=$$($(1)_ECO_SDC).func.sdc \
+		IN_DB=$$($(1)_DIR)/$(ECO_START).odb PATCH=$$($(1)_ECO_DIR)/compare/spare_patch.txt $(ROUTED_ENV) \
+		$$(PNR_RUN) flow/eco_spare_patch.tcl -log $$($(1)_ECO_DIR)/logs/13_metal_patch.log > /dev/null 2>&1 \
+		|| { tail -20 $$($(1)_ECO_DIR)/logs/13_metal_patch.log; exit 1; }
+
+$$($(1)_ECO_DIR)/14_metal_route.odb: $$(call hashes,flow/eco_metal_route.tcl flow/eco_metal_join.tcl $(ECO_COMMON) \
+		flow/$(1).settings.tcl $$($(1)_ECO_DIR)/13_metal_patch.odb)
+	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_ECO_DIR) IN_DEF=$$($(1)_ECO_DIR)/13_metal_patch.def \
+		ECO_NETS=$$($(1)_ECO_DIR)/reports/metal_nets.txt OUT_WIRES=$$($(1)_ECO_DIR)/14_metal_wires.txt \
+		$$(PNR_RUN) flow/eco_metal_route.tcl -log $$($(1)_ECO_DIR)/logs/14_metal_route.log > /dev/null 2>&1 \
+		|| { tail -20 $$($(1)_ECO_DIR)/logs/14_metal_route.log; exit 1; }
+	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_ECO_DIR) SDC=$$($(1)_ECO_SDC).func.sdc \
+		IN_DB=$$($(1)_ECO_DIR)/13_metal_patch.odb ECO_NETS=$$($(1)_ECO_DIR)/reports/metal_nets.txt \
+		ECO_WIRES=$$($(1)_ECO_DIR)/14_metal_wires.txt $(ROUTED_ENV) \
+		$$(PNR_RUN) flow/eco_metal_join.tcl -log $$($(1)_ECO_DIR)/logs/14_metal_join.log > /dev/null 2>&1 \
+		|| { tail -20 $$($(1)_ECO_DIR)/logs/14_metal_join.log; exit 1; }
+
+$$($(1)_ECO_DIR)/reports/metal_compare.rpt: scripts/eco_metal_compare.py $$($(1)_ECO_DIR)/14_metal_route.odb
+	$$(PIN) python3 scripts/eco_metal_compare.py $$($(1)_DIR)/$(ECO_START).def $$($(1)_ECO_DIR)/14_metal_route.def \
+		$$($(1)_ECO_DIR)/reports/metal_changed.txt $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(ECO_METAL_HELD_$(1)) \
+		> $$@.part || { cat $$@.part; rm -f $$@.part; exit 1; }
+	mv $$@.part $$@
+
+eco-metal-$(1): $$($(1)_ECO_DIR)/reports/metal_compare.rpt
+	@cat $$<
+
+# the comparison must fail on a copy with one wire of the held layers moved
+test-eco-metal-compare-$(1): $$($(1)_ECO_DIR)/14_metal_route.odb
+	sed -E '0,/^( +NEW M5 \( [0-9]+ [0-9]+ \) \( \* )([0-9]+)/s//\1\248/' $$($(1)_ECO_DIR)/14_metal_route.def \
+		> $$($(1)_ECO_DIR)/metal_compare_bad.def
+	@if $$(PIN) python3 scripts/eco_metal_compare.py $$($(1)_DIR)/$(ECO_START).def $$($(1)_ECO_DIR)/metal_compare_bad.def \
+		$$($(1)_ECO_DIR)/reports/metal_changed.txt $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(ECO_METAL_HELD_$(1)); then \
+	    echo "test-eco-metal-compare-$(1): the comparison passed a moved M5 wire"; exit 1; \
+	else \
+	    echo "test-eco-metal-compare-$(1): the comparison failed on the moved M5 wire, as it must"; \
+	fi
+.PHONY: eco-metal-$(1) test-eco-metal-compare-$(1)
+endef
+$(foreach level,$(ECO_METAL_LEVELS),$(eval $(call eco_metal_generate_rules,$(level))))
+
+# The late inputs steer only the search for substitutions, which takes pins
+# off their paths. The cones of the patch may cut at nets that read them: a
+# new register that takes such a net straight in has the whole cycle.
+
+# The last database of each level: the functional ECO's repaired layout, the
+# metal-only route, or the start database as it is (the top), finished with
+# parasitics, timing and the router's check. A metal-only change is tried
+# first; where it cannot close, the level is named here and takes new cells
+# (run record e02).
+ECO_FUNCTIONAL_LEVELS = pve_lane
+eco_final_input = $(if $(filter $(1),$(ECO_FUNCTIONAL_LEVELS)),$($(1)_ECO_DIR)/15_repair.odb,$(if $(filter $(1),$(ECO_METAL_LEVELS)),$($(1)_ECO_DIR)/14_metal_route.odb $($(1)_ECO_DIR)/reports/metal_compare.rpt,$($(1)_DIR)/$(ECO_START).odb))
+define eco_final_rules
+$$($(1)_ECO_DIR)/15_final.odb: $$(call hashes,flow/eco_final.tcl flow/finish_steps.tcl $(ECO_COMMON) \
+		flow/$(1).settings.tcl $$(firstword $$(call eco_final_input,$(1))) \
+		$$(foreach block,$$($(1)_BLACK_BOXES),$$(addprefix $(ECO_DIR)/$$(block)/views/,$$(block).lef $$(foreach corner,$(CORNER_NAMES),$$(block)_$$(corner).lib)))) \
+		$$(wordlist 2,2,$$(call eco_final_input,$(1)))
+	@mkdir -p $$($(1)_ECO_DIR)/logs $$($(1)_ECO_DIR)/reports
+	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_ECO_DIR) SDC=$$($(1)_ECO_SDC).func.sdc \
+		IN_DB=$$(firstword $$(call eco_final_input,$(1))) $(ROUTED_ENV) \
+		$$(PNR_RUN) flow/eco_final.tcl -log $$($(1)_ECO_DIR)/logs/15_final.log > /dev/null 2>&1 \
+		|| { tail -20 $$($(1)_ECO_DIR)/logs/15_final.log; exit 1; }
+
+eco-finish-$(1): $$($(1)_ECO_DIR)/15_final.odb
+	@cat $$($(1)_ECO_DIR)/reports/eco_final_timing_summary.rpt
+.PHONY: eco-finish-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_final_rules,$(level))))

@@ -72,3 +72,24 @@ set eco_repair_rounds 2
 # A cut that exists only as the complement of an old net is read through
 # this inverter.
 set eco_cut_inverter INVx2_ASAP7_75t_R
+
+# metal-only ECO
+# The lane's clock trunks and the supply straps lie on M5 and M6, so a fix
+# that changes metal only keeps to M2 to M4 (M1 in pin access only) and
+# leaves those layers and the vias V4 and V5 as signed off.
+set eco_metal_layers {M2 M4}
+# A branch joins its net's wire at an anchor this long (database units), two
+# tracks of M4, so that a via from either neighbouring layer can land on it.
+set eco_metal_anchor_length 96
+# A functional ECO builds the patch of new cells of these masters, LVT at the
+# spares' strengths or the next up.
+set eco_new_masters {
+    inv   INVx2_ASAP7_75t_L
+    buf   BUFx2_ASAP7_75t_L
+    nand2 NAND2x1_ASAP7_75t_L
+    nor2  NOR2x1_ASAP7_75t_L
+    aoi21 AOI21x1_ASAP7_75t_L
+    oai21 OAI21x1_ASAP7_75t_L
+    xor2  XOR2x1_ASAP7_75t_L
+    flop  SDFHx1_ASAP7_75t_L
+}

@@ -1,0 +1,36 @@
+# Last stage of an ECO: parasitics of each corner, timing, the
+# router's rule check, and the database, DEF and netlist. Nothing is repaired,
+# placed or filled here, so cells and fill stay as the stage before left them.
+source flow/load.tcl
+source flow/checks.tcl
+source flow/eco.settings.tcl
+source flow/finish_steps.tcl
+unset_case_analysis [get_ports scan_en]
+
+# The SDC is read again once the parasitics are in, so that the port budgets
+# count from the extracted mean clock arrival, as sign-off's do.
+extract_corners 15_final
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+
+set stage eco_final
+source flow/report_timing.tcl
+
+# signal nets with pins to join and no wire
+proc unrouted_count {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} { incr count }
+    }
+    return $count
+}
+
+set violations [router_violations $results/reports/eco_metal_finish_check.rpt]
+set unrouted [unrouted_count]
+puts "eco final: router violations $violations, nets without a wire $unrouted"
+if {$violations || $unrouted} {
+    error "eco final: $violations router violations and $unrouted nets without a wire"
+}
+
+write_stage 15_final
