@@ -10,146 +10,63 @@
      // counters
      output wire         count_pdu,
      output wire         count_forwarded,
-@@ -241,7 +244,8 @@
-         .pop       (request_pass && !request_empty),
-         .head      (request_head),
-         .empty     (request_empty),
--        .full      ()
-+        .full      (),
-+        .level     ()
-     );
+@@ -550,7 +553,12 @@
+         end
+     end
  
-     always @(posedge clk) begin
-@@ -303,7 +307,8 @@
-         .pop       (lookup_consume && !word_empty),
-         .head      (word_head),
-         .empty     (word_empty),
--        .full      ()
-+        .full      (),
-+        .level     ()
-     );
- 
-     // ages of the waiting words, beside the FIFO and with its pointers
-@@ -362,7 +367,8 @@
-         .pop       (response_valid && !stamp_empty),
-         .head      (stamp_head),
-         .empty     (stamp_empty),
--        .full      ()
-+        .full      (),
-+        .level     ()
-     );
- 
-     always @(posedge clk) begin
-@@ -402,7 +408,8 @@
-         .pop       (verdict_take),
-         .head      (record_head),
-         .empty     (record_empty),
--        .full      ()
-+        .full      (),
-+        .level     ()
-     );
- 
-     lane_fifo #(
-@@ -419,7 +426,8 @@
-         .pop       (verdict_take),
-         .head      (pad_head),
-         .empty     (pad_empty),
--        .full      ()
-+        .full      (),
-+        .level     ()
-     );
- 
-     // skip marks, from the header to the match stage
-@@ -437,7 +445,8 @@
-         .pop       (verdict_take),
-         .head      (skip_head),
-         .empty     (),
--        .full      ()
-+        .full      (),
-+        .level     ()
-     );
- 
-     wire final_now;
-@@ -456,7 +465,8 @@
-         .pop       (final_now),
-         .head      (digest_head),
-         .empty     (digest_empty),
--        .full      ()
-+        .full      (),
-+        .level     ()
-     );
+-    assign a_mark_hit = issued_covered[issued_read];
++    // The read index never passes VERDICT_MAX - 1. Past it the value is
++    // written out as release 1.3 was built (the entries eight and four
++    // below, together), so that the metal-only change leaves this logic as
++    // it stands.
++    assign a_mark_hit = (issued_read < VERDICT_MAX) ? issued_covered[issued_read] :
++                        (issued_covered[issued_read - 4'd8] || issued_covered[issued_read - 4'd4]);
  
      // ------------------------------------------------------------------
-@@ -837,7 +847,8 @@
-         .pop       (release_pop),
-         .head      (release_token),
-         .empty     (release_empty),
--        .full      (release_full)
-+        .full      (release_full),
-+        .level     ()
-     );
- 
-     lane_fifo #(
-@@ -854,7 +865,8 @@
-         .pop       (release_pop),
-         .head      (final_token),
-         .empty     (final_empty),
--        .full      (final_full)
-+        .full      (final_full),
-+        .level     ()
-     );
- 
-     // A commit answer goes straight to the delay line when none is waiting,
-@@ -876,7 +888,8 @@
-         .pop       (applied_pop && !applied_fifo_empty),
-         .head      (applied_fifo_head),
-         .empty     (applied_fifo_empty),
--        .full      ()
-+        .full      (),
-+        .level     ()
-     );
- 
-     assign applied_empty = applied_fifo_empty && !commit_response;
-@@ -915,7 +928,9 @@
-         .out_data  (commit_data),
-         .out_ready (cm_ready),
-         .hold      (commit_hold),
--        .next_data (commit_next)
-+        .head_wait (1'b0),
-+        .next_data (commit_next),
-+        .queued    ()
-     );
- 
-     assign cm_op     = commit_data[51:49];
-@@ -1130,6 +1145,27 @@
+     // decision stage
+@@ -1130,6 +1138,41 @@
  
      wire [36:0] event_data;
  
 +    // An event leaves only once its PDU's header is kept in the quarantine
-+    // buffer or counted as dropped there. The header is kept as the PDU's
-+    // last beat leaves the delay line, after its verdict, so the queued
-+    // events still waiting for theirs are always the newest ones, and the
-+    // head waits while every queued event does.
-+    reg  [2:0] events_unkept;
-+    wire [2:0] events_queued;
++    // buffer or counted as dropped there. Headers are kept in PDU order and
++    // after their verdicts, so the kept headers of events not yet sent
++    // belong to the oldest events, and the head of the queue waits while the
++    // event in the port register, if any, holds the only one.
++    reg  [2:0] headers_kept;
++    reg        header_taken;
++    reg        event_gone;
++    wire [2:0] headers_ahead;
 +    wire       event_push;
-+    wire       event_wait;
++
++    // kept as a net of its own, where the metal-only change reads it
++    (* keep *) wire event_wait;
 +
 +    assign event_push = final_now && b_event;
-+    assign event_wait = (events_unkept == events_queued);
++
++    // A kept header and a sent event come late in the cycle, so the count
++    // takes both a cycle late and headers_ahead adds them back. The two
++    // flags need no reset: their sources are low all through a reset.
++    always @(posedge clk) begin
++        header_taken <= header_kept;
++        event_gone   <= ev_valid && ev_ready;
++    end
 +
 +    always @(posedge clk) begin
 +        if (!rst_n) begin
-+            events_unkept <= 3'd0;
++            headers_kept <= 3'd0;
 +        end else begin
-+            events_unkept <= events_unkept + {2'd0, event_push} - {2'd0, header_kept};
++            headers_kept <= headers_ahead;
 +        end
 +    end
++
++    assign headers_ahead = headers_kept + {2'd0, header_taken} - {2'd0, event_gone};
++    assign event_wait    = (headers_ahead == {2'd0, ev_valid});
 +
      lane_outq #(
          .WIDTH       (37),
          .DEPTH       (4),
-@@ -1138,14 +1174,16 @@
+@@ -1138,13 +1181,13 @@
          .clk       (clk),
          .rst_n     (rst_n),
          .test_mode (test_mode),
@@ -160,15 +77,12 @@
          .out_valid (ev_valid),
          .out_data  (event_data),
          .out_ready (ev_ready),
-         .hold      (1'b0),
--        .next_data ()
-+        .head_wait (event_wait),
-+        .next_data (),
-+        .queued    (events_queued)
+-        .hold      (1'b0),
++        .hold      (event_wait),
+         .next_data ()
      );
  
-     assign ev_code   = event_data[3:0];
-@@ -1158,7 +1196,7 @@
+@@ -1158,7 +1201,7 @@
              events_made <= 5'd0;
              events_sent <= 5'd0;
          end else begin
@@ -177,89 +91,16 @@
              events_sent <= events_sent + {4'd0, ev_valid && ev_ready};
          end
      end
---- a/rtl/lane/lane_fifo.v
-+++ b/rtl/lane/lane_fifo.v
-@@ -13,7 +13,8 @@
-     input  wire             pop,
-     output wire [WIDTH-1:0] head,
-     output wire             empty,
--    output wire             full
-+    output wire             full,
-+    output wire [INDEX_WIDTH:0] level
- );
- 
-     localparam integer LAST = DEPTH - 1;
-@@ -91,5 +92,6 @@
-     assign head  = storage[WIDTH*read_index +: WIDTH];
-     assign empty = (count == 0);
-     assign full  = (count == DEPTH);
-+    assign level = count;
- 
- endmodule
 --- a/rtl/lane/lane_outq.v
 +++ b/rtl/lane/lane_outq.v
-@@ -1,6 +1,9 @@
+@@ -1,6 +1,6 @@
  // FIFO in front of an output register, for the lane's request ports. An entry
  // goes straight to the register when the FIFO is empty and the register is
- // free, unless hold keeps the next entry (next_data) back for a cycle.
-+// head_wait keeps the next entry back too, but only from the valid flag and
-+// the FIFO: the data register loads as it would without it, and nothing
-+// reads it while the valid flag is low.
+-// free, unless hold keeps the next entry (next_data) back for a cycle.
++// free, unless hold keeps the next entry (next_data) back.
  module lane_outq #(
      parameter WIDTH       = 8,
      parameter DEPTH       = 4,
-@@ -16,7 +19,9 @@
-     output reg  [WIDTH-1:0] out_data,
-     input  wire             out_ready,
-     input  wire             hold,
--    output wire [WIDTH-1:0] next_data
-+    input  wire             head_wait,
-+    output wire [WIDTH-1:0] next_data,
-+    output wire [INDEX_WIDTH:0] queued
- );
- 
-     wire             fifo_empty;
-@@ -25,10 +30,14 @@
-     wire             register_free;
-     wire             direct;
-     wire             refill;
-+    wire             take_direct;
-+    wire             take_refill;
- 
-     assign register_free = !out_valid || out_ready;
-     assign direct        = push && fifo_empty && register_free && !hold;
-     assign refill        = !fifo_empty && register_free && !hold;
-+    assign take_direct   = direct && !head_wait;
-+    assign take_refill   = refill && !head_wait;
-     assign next_data     = fifo_empty ? push_data : fifo_head;
-     assign full          = fifo_full;
- 
-@@ -42,20 +51,21 @@
-         .clk       (clk),
-         .rst_n     (rst_n),
-         .test_mode (test_mode),
--        .push      (push && !direct),
-+        .push      (push && !take_direct),
-         .write     (push),
-         .push_data (push_data),
--        .pop       (refill),
-+        .pop       (take_refill),
-         .head      (fifo_head),
-         .empty     (fifo_empty),
--        .full      (fifo_full)
-+        .full      (fifo_full),
-+        .level     (queued)
-     );
- 
-     always @(posedge clk) begin
-         if (!rst_n) begin
-             out_valid <= 1'b0;
-         end else if (register_free) begin
--            out_valid <= direct || refill;
-+            out_valid <= take_direct || take_refill;
-         end
-     end
- 
 --- a/rtl/lane/lane_qbuf.v
 +++ b/rtl/lane/lane_qbuf.v
 @@ -27,7 +27,8 @@
@@ -280,18 +121,6 @@
      assign read_accept    = read_valid && !write;
  
      always @(posedge clk) begin
---- a/rtl/lane/lane_rx.v
-+++ b/rtl/lane/lane_rx.v
-@@ -70,7 +70,8 @@
-         .pop       (issue),
-         .head      (buffer_head),
-         .empty     (buffer_empty),
--        .full      ()
-+        .full      (),
-+        .level     ()
-     );
- 
-     assign head_data = buffer_head[127:0];
 --- a/rtl/lane/pve_lane.v
 +++ b/rtl/lane/pve_lane.v
 @@ -181,6 +181,7 @@

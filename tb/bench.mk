@@ -206,3 +206,25 @@ test-lane-checks: $(LANE_FAULT_BINARY)
 	exit $$failed
 
 .PHONY: test-lane-checks
+
+# The bench runs and the lane checkers' planted faults on the ECO's patched
+# copy of the RTL, bench and model (flow/eco.mk). Make runs this file again
+# inside the copy, so that its file list, units and fault script are the
+# copy's own. One more fault there is planted in the unit that the ECO
+# changed, on a line that the release sources do not have.
+ECO_BENCH_BUILD = $(abspath $(ECO_DIR))/bench
+ECO_LANE_FAULTS = $(LANE_FAULTS) \
+	cmd_event_ignores_header:ddgst:event_header
+ECO_BENCH_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk SHELL=$(SHELL) \
+	BUILD=$(ECO_BENCH_BUILD) BENCH_JOBS=$(BENCH_JOBS) BENCH_PERIOD=$(BENCH_PERIOD) SIM_RUN='$(value SIM_RUN)'
+
+eco-bench: $(ECO_SRC)/.done
+	@$(ECO_BENCH_MAKE) bench
+
+eco-bench-four-state: $(ECO_SRC)/.done
+	@$(ECO_BENCH_MAKE) bench-four-state
+
+eco-test-lane-checks: $(ECO_SRC)/.done
+	@$(ECO_BENCH_MAKE) test-lane-checks LANE_FAULTS="$(ECO_LANE_FAULTS)"
+
+.PHONY: eco-bench eco-bench-four-state eco-test-lane-checks
