@@ -92,16 +92,23 @@ release-abstracts:
 		"pve_lane of release 1.2 (commit 3606a8e), from its routed database" $(pve_lane_MACROS)
 .PHONY: release-abstracts
 
-# Every level from a clean checkout: both levels from their sources to the
-# routed database, the lane's views, each level's GDS and hand-off, then the
-# sign-off of the lane, of the top, and the project's own checks. The
+# Every level from a clean checkout: release 1.3's layouts from their
+# sources, the ECO of release 1.4 on them (eco/, flow/eco.mk) with its views,
+# GDS and hand-off, then the sign-off of the lane's ECO, of the top's, and
+# the project's own checks on the ECO's databases and patched RTL. The
 # commands run even when an earlier one fails, and make fails if any did.
 # SIGNOFF_FLAGS=--release gives the release bars.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-signoff: handoff $(foreach level,$(LEVELS),eco-$(level) gds-$(level)) views-pve_lane power-sources
+signoff: $(foreach level,$(LEVELS),eco-$(level)-final) power-sources
 	status=0; \
-	signoff run signoff/pve_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/pve_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) signoff-checks || status=1; \
+	signoff run signoff/pve_lane_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pve_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-signoff-checks || status=1; \
 	exit $$status
+
+# the project's own checks on the ECO's databases and patched RTL
+eco-signoff-checks:
+	$(MAKE) signoff-checks CHECK_BUILD=$(ECO_DIR) CHECK_STAGE=$(ECO_LAST) CHECK_RTL=$(ECO_SRC) \
+		CHECKS_DIR=$(ECO_DIR)/checks CHECK_CLASSES=eco-cell-classes
+.PHONY: eco-signoff-checks

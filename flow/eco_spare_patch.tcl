@@ -182,20 +182,23 @@ if {$functional} {
     global_connect
 }
 
-# A new flop stays off the scan chains, with its scan input and enable on the
-# low tie of the nearest spare cluster.
-proc nearest_low_tie {inst} {
+# A new flop joins the scan chain of the nearest chained register, just
+# ahead of it, and takes that register's scan enable.
+proc nearest_chained {flop} {
     global block
-    lassign [centre $inst] x0 y0
+    lassign [centre $flop] x0 y0
     set nearest {}
-    foreach tie [$block getInsts] {
-        if {![regexp {^(spare_\d+_\d+)_tielow$} [$tie getName]]} continue
-        lassign [centre $tie] x y
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential] || $inst eq $flop} continue
+        set si [$inst findITerm SI]
+        if {$si eq "NULL" || [$si getNet] eq "NULL"} continue
+        set driver [[$si getNet] getFirstOutput]
+        if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+        lassign [centre $inst] x y
         set distance [expr {abs($x - $x0) + abs($y - $y0)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance [$tie getName]] }
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $inst] }
     }
-    regexp {^(spare_\d+_\d+)_tielow$} [lindex $nearest 1] -> cluster
-    return [$block findNet ${cluster}_low]
+    return [lindex $nearest 1]
 }
 
 set used {}
@@ -219,9 +222,13 @@ foreach fields $lines {
                 lassign [nearest_leaf $inst] leaf clock_register
                 move_pin [pin $inst CLK] $leaf
                 if {$kind eq "new"} {
-                    set tie [nearest_low_tie $inst]
-                    move_pin [pin $inst SE] $tie
-                    move_pin [pin $inst SI] $tie
+                    set next [nearest_chained $inst]
+                    set next_si [pin $next SI]
+                    set chain_net [$next_si getNet]
+                    move_pin [pin $inst SE] [[pin $next SE] getNet]
+                    move_pin [pin $inst SI] $chain_net
+                    move_pin $next_si [[pin $inst QN] getNet]
+                    note "patch: [$inst getName] joins the scan chain ahead of [$next getName]"
                 }
                 note "patch: [$inst getName] holds $register, clocked from [$leaf getName] as [$clock_register getName]"
             }

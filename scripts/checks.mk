@@ -11,6 +11,8 @@ CHECKS_DIR ?= $(BUILD)/checks
 CHECK_STAGE ?= $(LAST_STAGE)
 CHECK_BUILD ?= $(BUILD)
 CHECK_RTL ?= .
+# the target that writes each level's routed cells by class
+CHECK_CLASSES ?= cell-classes
 
 CELL_MODEL_FILES = $(CHECKS_DIR)/models/cells.v $(CHECKS_DIR)/models/icg.v tb/cells/ICGx1_ASAP7_75t_R.v $(sort $(wildcard rtl/models/*.v))
 
@@ -133,12 +135,12 @@ test-targets-$(1): $(CHECK_BUILD)/$(1)/$(CHECK_STAGE).odb
 .PHONY: targets-$(1) test-targets-$(1)
 
 # release 1.3's cell targets, read from the routed cell classes
-release-targets-$(1): cell-classes-$(1)
+release-targets-$(1): $(CHECK_CLASSES)-$(1)
 	@mkdir -p $(CHECKS_DIR)/targets
 	tclsh scripts/check_release_targets.tcl $(1) $(CHECK_BUILD)/$(1)/reports/cell_classes.rpt $(CHECKS_DIR)/release-targets-$(1).txt
 
 # a copy of the report with the level's buffer class at 99,999 cells, over any target
-test-release-targets-$(1): cell-classes-$(1)
+test-release-targets-$(1): $(CHECK_CLASSES)-$(1)
 	@mkdir -p $(CHECKS_DIR)/targets
 	@awk -v level=$(1) 'BEGIN { class = (level == "pve_lane") ? "hold buffers" : "setup and slew repair buffers" } \
 		{ if (index($$$$0, class) == 1 && $$$$NF ~ /^[0-9]+$$$$/) { $$$$0 = sprintf("%-34s %8d", class, 99999); \
