@@ -66,6 +66,14 @@ endef
 ECO_LATE_INPUTS_pve_lane = ev_ready
 ECO_LATE_INPUTS_pve_top = cmd_valid
 
+# Registers whose cones the functional patch copies whole from the new
+# netlist, though their next state is the same. Against release 1.3's
+# structure the sign-off equivalence check left the header digest's result
+# undecided, and with that cone copied one bit of the data digest's state
+# (its proof needs more effort than the check spends), as in release 1.2. With
+# both digests' cones copied it compares like with like.
+ECO_WHOLE_pve_lane = u_hcrc.digest_bad,u_dcrc.crc_state*
+
 define eco_layout
 $$(eval $$(call eco_stage_rules,$(1),13_patch,flow/eco_spare_patch.tcl,$$($(1)_DIR)/$(ECO_START).odb,\
 	$$($(1)_ECO_DIR)/compare/new_patch.txt,PATCH=$$($(1)_ECO_DIR)/compare/new_patch.txt))
@@ -260,7 +268,8 @@ $$($(1)_ECO_DIR)/compare/spare_patch.txt: $$(call hashes,scripts/eco_spares.py s
 $$($(1)_ECO_DIR)/compare/new_patch.txt: $$(call hashes,scripts/eco_spares.py scripts/eco_netlist.py \
 		$$($(1)_ECO_DIR)/synth/synth.v $$($(1)_ECO_DIR)/compare/changes.txt $$($(1)_ECO_DIR)/compare/metal_cuts.txt \
 		$$($(1)_ECO_DIR)/compare/rectify.txt $$($(1)_DIR)/$(ECO_START).def)
-	$$(PIN) python3 scripts/eco_spares.py --new-cells $$($(1)_ECO_DIR)/synth/synth.v $(PLATFORM_DIR)/lib/NLDM \
+	$$(PIN) python3 scripts/eco_spares.py --new-cells $$(if $$(ECO_WHOLE_$(1)),--whole $$(ECO_WHOLE_$(1))) \
+		$$($(1)_ECO_DIR)/synth/synth.v $(PLATFORM_DIR)/lib/NLDM \
 		$$($(1)_ECO_DIR)/compare/changes.txt $$($(1)_ECO_DIR)/compare/metal_cuts.txt $$($(1)_ECO_DIR)/compare/rectify.txt \
 		$$($(1)_DIR)/$(ECO_START).def $$($(1)_ECO_DIR)/compare/new_cells $$@
 

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Patch of a metal-only ECO: the new logic on the start database's spare cells.
 
-usage: eco_spares.py [--new-cells] NEW.v LIBERTY_DIR CHANGES CUTS RECTIFY START.def WORK OUT [LATE_INPUTS]
+usage: eco_spares.py [--new-cells] [--whole REGISTERS] NEW.v LIBERTY_DIR CHANGES CUTS RECTIFY START.def WORK OUT
+                     [LATE_INPUTS]
 
 The gates of the patch are the substitutions of RECTIFY (from eco_rectify.py:
 an old pin that takes AND or OR with a new net), the cones of those new nets,
@@ -13,8 +14,11 @@ a late input is split on it, and every gate takes the nearest free spare of
 its kind. OUT lists each used spare with the nets on its pins, the old pins
 that move to a new net and the registers whose data input moves. With
 --new-cells each gate is a new cell instead, at the place that its
-connections give it, for a functional ECO.
+connections give it, for a functional ECO. The registers of --whole
+(comma-separated patterns) take their cones from the new netlist whole, with no cut,
+though their next state is the same.
 """
+import fnmatch
 import json
 import math
 import os
@@ -27,6 +31,11 @@ from eco_netlist import read_functions, read_netlist, register_name  # noqa: E40
 
 new_cells = '--new-cells' in sys.argv
 arguments = [word for word in sys.argv[1:] if word != '--new-cells']
+whole = []
+if '--whole' in arguments:
+    at = arguments.index('--whole')
+    whole = list(filter(None, arguments[at + 1].split(',')))
+    del arguments[at:at + 2]
 new_path, liberty_dir, changes_path, cuts_path, rectify_path, def_path, work, out_path = arguments[:8]
 late_inputs = list(filter(None, arguments[8].split(','))) if len(arguments) > 8 else []
 os.makedirs(work, exist_ok=True)
@@ -149,6 +158,15 @@ with open(rectify_path) as handle:
     rests = {line.split()[1] for line in handle if line.startswith('rest ')}
 endpoints = []
 added = set()
+patterns = whole
+whole = sorted(name for name in new_registers if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns))
+for pattern in patterns:
+    if not any(fnmatch.fnmatchcase(name, pattern) for name in whole):
+        fail('--whole %s matches no register of the new netlist' % pattern)
+for name in whole:
+    if name not in registers:
+        fail('register %s of --whole is not in %s' % (name, def_path))
+    endpoints.append(name)
 for kind, name in changes:
     if kind == 'changed' and name not in rests:
         mended.add(name)
@@ -228,7 +246,7 @@ def identifier(net):
 def cone(net):
     if net in reads_late:
         return reads_late[net]
-    if net in new_driver and net not in cuts:
+    if net in new_driver and (net not in cuts or uncut):
         name = new_driver[net]
         master, pins = new_instances[name]
         output = [pin for pin in functions[master] if pins.get(pin) == net][0]
@@ -248,11 +266,14 @@ def cone(net):
     return reads_late[net]
 
 
+# Whole cones first, so that the nets they share with cut cones are copied.
 roots = {}
-for name in endpoints:
+for name in sorted(endpoints, key=lambda name: name not in whole):
     master, pins = new_instances[new_registers[name]]
     roots[name] = pins['D']
+    uncut = name in whole
     cone(pins['D'])
+uncut = False
 
 # each substitution: the old pin's net through AND or OR with a new net
 for index, (inst, pin, operation, signal) in enumerate(substitutions):
