@@ -27,7 +27,8 @@ lock:
 	signoff lock
 
 # checks of every landing: sources, bench, coverage and mutants at both
-# levels (coverage since RTL freeze), the bench with the direct-write checker,
+# levels (coverage since RTL freeze) on release 1.4's patched sources, its
+# bench with the direct-write checker and the lane checkers,
 # both levels through global placement with their gates, equivalence of those
 # netlists, the constraints of both levels, and the floorplan and scan targets.
 # The function checks of the two levels and the flow's checks run side by
@@ -42,8 +43,10 @@ CI_FLOW_CPUS ?= 12-14
 ci:
 	$(MAKE) -j 3 --output-sync=target ci-function-pve_lane ci-function-pve_top ci-flow
 
-$(foreach level,$(LEVELS),ci-function-$(level)):
-	taskset -c $(CI_CPUS_$(patsubst ci-function-%,%,$@)) signoff run signoff/$(patsubst ci-function-%,%,$@).toml \
+# The function checks read the ECO's configurations, whose sources are the
+# patched copy of release 1.4.
+$(foreach level,$(LEVELS),ci-function-$(level)): eco-sources
+	taskset -c $(CI_CPUS_$(patsubst ci-function-%,%,$@)) signoff run signoff/$(patsubst ci-function-%,%,$@)_eco.toml \
 		--only $(CI_CHECKS) -j $(CI_JOBS) --out $(SIGNOFF_CI)/$(patsubst ci-function-%,%,$@)
 
 # The top is placed in CI on the views of the lane's placement, which need no
@@ -52,9 +55,9 @@ CI_TOP_DIR = $(BUILD)/ci/pve_top
 CI_TOP = pve_top_DIR=$(CI_TOP_DIR) \
 	pve_top_BLOCK_VIEWS="$(addprefix $(BUILD)/ci/pve_lane/views/,pve_lane.lef pve_lane_slow.lib pve_lane_typical.lib pve_lane_fast.lib)"
 
-ci-flow:
+ci-flow: eco-sources
 	$(MAKE) -j 1 THREADS=3 CPUS=$(CI_FLOW_CPUS) EQCHECK_THREADS=3 BENCH_JOBS=3 \
-		bench ci-pve_lane ci-floorplan equivalence-pve_lane check-withdrawn test-withdrawn
+		eco-bench ci-pve_lane ci-floorplan equivalence-pve_lane check-withdrawn test-withdrawn
 	$(MAKE) -j 1 THREADS=3 CPUS=$(CI_FLOW_CPUS) EQCHECK_THREADS=3 ci-lane-views
 	$(MAKE) -j 1 THREADS=3 CPUS=$(CI_FLOW_CPUS) EQCHECK_THREADS=3 $(CI_TOP) equivalence-pve_top ci-early
 

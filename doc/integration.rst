@@ -305,7 +305,11 @@ Receive TCP engine
 Placement DMA
   Takes the validated streams. A beat with ``poison`` on the last beat of a
   PDU means that the PDU's data must be discarded. ``flags[2]`` on a
-  CapsuleResp means that its command had a data digest error.
+  CapsuleResp means that its command had a data digest error. Its ready must
+  not wait for an event of the same lane. Since release 1.4 a lane's event
+  for a PDU with an error code leaves only after that PDU's last beat has
+  left the delay line, which needs the DMA to take the beats ahead of it
+  (interface specification, Quarantine buffer).
 
 Transmit engine
   Assigns wire CIDs whose low 11 bits are unique across all queues of the

@@ -10,8 +10,9 @@ without a read (a direct commit) when the bank can tell that the lane's view
 of the word is still exact, and is a read-modify-write otherwise. The path of
 a fatal PDU is the other place where units hand work to each other and wait:
 the lane's quarantine marks, its decision stage, the read-modify-write engine
-of the queue context table, the sweep requests, and the top's chain unit and
-event queue. We model-checked both with small Murphi models run by rumur:
+of the queue context table, the sweep requests, the delay line's exit where
+the PDU's header is kept, and the top's chain unit and event queue. We
+model-checked both with small Murphi models run by rumur:
 
 - ``model/murphi/cmd_messages.m`` is the message level. Every lookup, commit,
   claim, link edit and abort is one atomic bank access, and every component
@@ -24,8 +25,9 @@ event queue. We model-checked both with small Murphi models run by rumur:
 - ``model/murphi/lane_verdict.m`` is one lane's path of a fatal PDU, cycle by
   cycle: the issue credit, the match and decision stages, the two quarantine
   marks, the issue-order FIFO with its covered bits, the queue context
-  engine shared with firmware, the commit and event ports and the two sweep
-  request slots.
+  engine shared with firmware, the commit and event ports, the two sweep
+  request slots, and the delay line's exit towards the DMA, where the
+  header of a fatal PDU is counted before its event may leave.
 - ``model/murphi/top_events.m`` is the top's side of the same path, cycle by
   cycle: the event queue at ``EVQ_DEPTH`` 8 with its input registers and
   round-robin arbiter, the chain unit with the sweep and its event register,
@@ -35,7 +37,9 @@ event queue. We model-checked both with small Murphi models run by rumur:
 ``make model`` runs every model, the pipeline, lane and top models in two
 configurations each, and is not part of CI. ``make model-variants`` breaks
 one rule at a time and expects each model to give a counterexample. One of
-them is the quarantine mark rule of release 1.1, which deadlocks.
+them is the quarantine mark rule of release 1.1, which deadlocks, and
+another is the event order of release 1.3, which lets an event leave before
+its header is counted.
 
 What is checked
 ---------------
@@ -273,6 +277,17 @@ with a covered bit. The bit is set when the PDU is issued while a mark of its
 queue is held (or taken in the same cycle), or when a mark of its queue is
 taken while the PDU waits. A mark is freed in the cycle its write is issued.
 
+Release 1.4 adds a rule at the other end of the lane. The header of a PDU
+with an error code is kept in the quarantine buffer, or counted as dropped
+when the buffer is full, as the PDU's last beat leaves the delay line towards
+the DMA, which is after its final verdict. Its event must not leave the lane
+before that. The RTL counts the events pushed whose headers are still on
+their way (``events_unkept``, up at the final verdict and down as a header
+is counted). Since headers are counted in PDU order, those events are the
+newest in the event FIFO, so the FIFO's head waits while the count equals
+the FIFO's level. In release 1.3 the event went into the FIFO, or straight
+into the port register, at the final verdict.
+
 ``lane_verdict`` models this cycle by cycle. Every signal is formed from the
 registers as they stand at the start of the cycle, and every register is
 written at its end, as in the RTL:
@@ -301,17 +316,28 @@ firmware           one read or write of a queue context at   the management
                    waiting
 commits            one in flight, answered in any later      commit FIFO of 4,
                    cycle                                     port, crossbar
-events             FIFO of one and the port register         FIFO of 4
+events             FIFO of one and the port register. The    FIFO of 4, the same
+                   head waits while ``events_unkept``        rule
+                   equals the FIFO's level
 sweep requests     two slots and the port register. A        the same
                    request counts down the commits not yet
                    answered and the events not yet sent
                    ahead of it, its own included, and
                    leaves at zero
+delay line exit    fatal PDUs from their final verdict on,   every PDU's last
+                   in order, each with the commits of        beat, after its own
+                   earlier PDUs not yet answered. The        commit's answer
+                   oldest leaves in any cycle the DMA takes
+                   it, once those are answered
+quarantine buffer  a fatal PDU's header is counted as its    64 entries, kept or
+                   last beat leaves                          counted as dropped
 ================== ========================================= ====================
 
 The constant ``MARKS_WAIT_FOR_MATCH`` selects the mark rule. False gives
 release 1.2, and true gives release 1.1 with its mark count
 (``pdus_unchecked`` taken at the write and counted down at each match).
+The constant ``EVENT_AT_VERDICT`` selects the event order. False gives
+release 1.4, and true gives release 1.3.
 
 The checks:
 
@@ -323,16 +349,29 @@ The checks:
   check failed in the states they explored before it.
 - No mark is taken over a mark in use, and a held mark always belongs to a
   queue whose fatal PDU has had its final verdict.
-- Deadlock. The rx stream, firmware and the top may stop offering work in
-  any state. From then on the model takes every timing choice at once:
-  the head PDU is matched as soon as the decision stage is free, commits are
-  answered, and ``ev_ready`` and ``sw_ready`` are high. The lane must then
+- Every event offered on the lane's event port has its PDU's header counted
+  (interface specification, Quarantine buffer). For this check each event
+  carries a flag from its final verdict through the FIFO to the port
+  register, and a counted header sets the flag of the oldest event whose
+  header was not yet counted. An event is offered before it is taken, so
+  the check is a little stronger than the rule.
+- The events whose headers are on their way are the newest in the FIFO,
+  which is what the compare of ``events_unkept`` with the FIFO's level rests
+  on, and no header is counted while ``events_unkept`` is zero.
+- A sweep request whose own event has left waits for no commit (see What the
+  checks found).
+- Deadlock. The rx stream, firmware, the DMA and the top may stop offering
+  work in any state. From then on the model takes every timing choice at
+  once: the head PDU is matched as soon as the decision stage is free,
+  commits are answered, the DMA takes every last beat that may leave, and
+  ``ev_ready`` and ``sw_ready`` are high. The lane must then
   drain to idle, and a state that no longer changes is reported as a
   deadlock (rumur's stuttering check).
 
 That last rule is the fairness the lane relies on. Stated plainly, lookups
-and commits are answered, and the top holds ``ev_ready`` and ``sw_ready``
-low only for a finite stretch. The top model shows the second part for as
+and commits are answered, the placement DMA holds ``dmaN_ready`` low only
+for a finite stretch, and the top holds ``ev_ready`` and ``sw_ready`` low
+only for a finite stretch. The top model shows the last part for as
 long as the completion engine's ``evt_ready`` is low only for a finite
 stretch, which is the completion engine's side of the interface. While the
 environment runs, every choice is free in every cycle, so the readies and
@@ -342,9 +381,9 @@ The lane model has no check for a loop of states that never drains. On an
 earlier form of this model with about four million states, rumur's
 liveness proof settled a few hundred states a second, which would take
 hours. Once the environment has stopped no new work enters the lane,
-and every cycle either moves a PDU, mark, commit, event or request on or
-steps the engine through its fixed sequence towards a write, so such a loop
-cannot form. This is reasoning, not a model result. The top model does run
+and every cycle either moves a PDU, mark, commit, header, event or request
+on or steps the engine through its fixed sequence towards a write, so such
+a loop cannot form. This is reasoning, not a model result. The top model does run
 the liveness check.
 
 Why two PDUs in flight are enough
@@ -363,9 +402,13 @@ wide configuration (three in flight, no firmware) gives the same results.
 What the lane model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- beats after the first, the delay line and its beat and PDU credits, and the
+- beats after the first, the delay line's beat and PDU credits, and the
   release and final FIFOs. These only hold back the issue, or are never full
   while the decision stage holds a PDU (see the table of waits below).
+- at the delay line's exit, the last beats of PDUs that commit or are
+  dropped. They only hold a fatal PDU's header back, for a commit's answer
+  (which the model keeps as the count of earlier commits not yet answered)
+  or for the DMA, and neither waits for the lane.
 - the real latencies from issue to match (header record, pad result and
   lookup), which are several cycles. The model allows any latency of one
   cycle or more.
@@ -377,17 +420,30 @@ What the lane model leaves out
   command-context models cover those, and the table of waits gives the
   reasoning for the commit table.
 - DDGST events, and PDUs that neither commit nor raise an event. Events come
-  only from fatal PDUs, through the same FIFO and port.
+  only from fatal PDUs, through the same FIFO and port. A DDGST PDU's header
+  also waits for its own commit's answer, which waits for nothing in the
+  lane.
+- the quarantine buffer's occupancy and firmware's pops. A header is counted
+  whether it is kept or dropped, and nothing in the lane waits for the
+  buffer, so its state would only multiply the states. The model with a
+  one-entry buffer and a firmware pop in any cycle passed with 3,792,248
+  states in 611 s on the two threads of the runs below, over the five-minute
+  limit. A header written in the cycle of a pop of a full buffer is left to
+  the bench.
+- resets. A core reset clears every register of the lane at the same edge
+  (design review, Review of the kept headers).
 - the sizes: one commit in flight, an event FIFO of one, two or three PDUs
-  issued and not matched, three queues. Counters are as wide as their
-  range in the model, so a counter of the RTL that is too narrow would not
-  show here.
+  issued and not matched, three queues, two fatal PDUs at the delay line's
+  exit (one in the 1.4 order, since their events wait in the FIFO).
+  Counters are as wide as their range in the model, so a counter of the RTL
+  that is too narrow would not show here.
 - the queue of a firmware access. Any PDU read may take the engine's bank
   from it, which covers every queue it could name.
 - firmware release of a queue while PDUs are in flight. It is modelled only
   with the lane idle, because the order of the release against PDUs in
   flight is free.
-- the other lanes and the top, except through ``ev_ready`` and ``sw_ready``.
+- the other lanes, the top and the DMA, except through ``ev_ready``,
+  ``sw_ready`` and ``dmaN_ready``.
 
 Event queue and sweep
 ---------------------
@@ -490,22 +546,21 @@ Results
 The figures below were made on this machine (15 cores) with rumur
 2025.02.02 and gcc 12.4, on 2 threads pinned to two cores, by::
 
-  taskset -c 11-12 make model MODEL_THREADS=2
-  taskset -c 11-12 make model-variants MODEL_THREADS=2
+  taskset -c 4-5 make model MODEL_THREADS=2
+  taskset -c 4-5 make model-variants MODEL_THREADS=2
 
-Times are those of the verifiers. ``make model`` took 1,009 s in all,
-generating and compiling included, with the top model of release 1.1;
-``top_events`` was run again on its own after the top's rule changed.
+Times are those of the verifiers. ``make model`` took 1,124 s in all,
+generating and compiling included.
 
 ================== ========== ============ ======= ==============================
 model              states     rules fired  time    result
 ================== ========== ============ ======= ==============================
-cmd_messages       8,505,220  31,150,710   95 s    pass
-cmd_pipeline       5,347,542  10,001,864   292 s   pass
-cmd_pipeline_slow  4,699,661   8,326,409   202 s   pass
-lane_verdict       1,639,708  22,706,790   87 s    pass
-lane_verdict_wide  2,288,208  31,320,480   129 s   pass
-top_events         314,448    1,816,396    130 s   pass; the exploration takes
+cmd_messages       8,505,220  31,150,710   90 s    pass
+cmd_pipeline       5,347,542  10,001,864   291 s   pass
+cmd_pipeline_slow  4,699,661   8,326,409   197 s   pass
+lane_verdict       2,076,852  23,842,498   156 s   pass
+lane_verdict_wide  2,794,468  31,437,984   211 s   pass
+top_events         314,448    1,816,396    127 s   pass; the exploration takes
                                                    14 s and the liveness check
                                                    the rest (the rule of 1.1
                                                    fails: sweep event ahead of
@@ -513,7 +568,9 @@ top_events         314,448    1,816,396    130 s   pass; the exploration takes
 ================== ========== ============ ======= ==============================
 
 ``cmd_pipeline`` took 196 s on three threads, and on two it comes within
-eight seconds of the five-minute limit.
+nine seconds of the five-minute limit. Before the delay line's exit was
+added, the lane model gave 1,639,708 states in 87 s and its wide
+configuration 2,288,208 states in 129 s.
 
 The two mark rules in the same configurations (the 1.1 rule from
 ``make model-variants``; the states up to the error differ from run to run
@@ -522,15 +579,18 @@ on several threads):
 ================== ================================ ==================================
 configuration      rule of release 1.2              rule of release 1.1
 ================== ================================ ==================================
-lane_verdict       no deadlock, 1,639,708 states,   deadlock after 201,217 states,
-                   87 s                             8 s
-lane_verdict_wide  no deadlock, 2,288,208 states,   deadlock after 1,603,492 states,
-                   129 s                            71 s
+lane_verdict       no deadlock, 2,076,852 states,   deadlock after 569,163 states,
+                   156 s                            32 s
+lane_verdict_wide  no deadlock, 2,794,468 states,   deadlock after 1,801,920 states,
+                   211 s                            103 s
 ================== ================================ ==================================
 
 On one thread, which explores breadth first, the 1.1 rule in
-``lane_verdict`` deadlocks after 997,719 states (92 s) with the 13-cycle
-trace above.
+``lane_verdict`` deadlocks after 1,336,483 states (182 s, ``taskset -c 4``)
+with the 13-cycle trace above. In it the DMA takes the last beats of PDUs 1
+and 2 in cycles 6 and 9, so their headers are counted before their events
+leave in cycles 10 and 11. Before the delay line's exit was added, the same
+run took 997,719 states (92 s).
 
 Every cover is hit (a cover of the other configuration's path holds trivially):
 
@@ -562,16 +622,22 @@ cmd_pipeline_slow   lookup merged with a commit in flight; CapsuleResp right
                     unit and a lane wait for one bank; sweep waits on a full
                     event queue
 lane_verdict,       PDU dropped beside the fatal PDU's final verdict; PDU
-lane_verdict_wide   dropped by a mark; PDU dropped by the quarantined bit;
-                    fatal PDU waits for a mark slot; quarantine write waits
-                    for a PDU read of its bank; firmware access waits for a
-                    quarantine write; quarantine write waits for a firmware
-                    access; sweep request waits for an earlier commit; sweep
-                    request waits for its event; sweep request waits for the
-                    top; two sweep requests wait in the lane; fatal PDU waits
-                    for a sweep request slot; final verdict waits for the lane
-                    event queue; final verdict waits for commit answers; PDU
-                    covered when its mark is taken; PDU covered at its issue
+lane_verdict_wide   dropped by a mark; PDU dropped by the quarantined bit; fatal
+                    PDU waits for a mark slot; quarantine write waits for a PDU
+                    read of its bank; firmware access waits for a quarantine
+                    write; quarantine write waits for a firmware access; sweep
+                    request waits for an earlier commit; sweep request waits for
+                    its event; sweep request waits for the top; two sweep
+                    requests wait in the lane; fatal PDU waits for a sweep
+                    request slot; final verdict waits for the lane event queue;
+                    final verdict waits for commit answers; PDU covered when its
+                    mark is taken; PDU covered at its issue; header waits for an
+                    earlier commit's answer; event queue full while its head
+                    waits for a header behind the DMA; fatal verdict waits for
+                    room for its event behind a header; sweep request waits for
+                    an event whose header is on its way; event port held while
+                    the next event waits for its header; event port held with
+                    the next event's header counted
 top_events          lane event waits on a full event queue; sweep waits on a
                     full event queue; lane event waits for the top's input
                     register; sweep request waits for the chain unit; two
@@ -580,34 +646,38 @@ top_events          lane event waits on a full event queue; sweep waits on a
 =================== ============================================================
 
 ``make model-variants`` breaks one rule in a copy under ``build/model`` and
-expects its counterexample. All sixteen fail as expected, in 468 s in all.
+expects its counterexample. All nineteen fail as expected, in 544 s in all.
 The states explored up to the error differ from run to run on several
 threads. Those below are from the run named above. The traces in the
-findings are from earlier runs of the same variants, and the 1.1 trace from
-the one-thread run.
+findings are from earlier runs of the same variants, except that of the 1.3
+event order, which is from this run, and the 1.1 trace is from the
+one-thread run.
 
 ============================ ================= ====================================== =========
 variant                      model             counterexample                         states
 ============================ ================= ====================================== =========
-CLAIM only on a free slot    cmd_messages      CLAIM of a slot in use                 209
-post ignores quarantine      cmd_messages      no open command on a swept queue       21,232
-no merge of commits          cmd_pipeline_slow lookup sees the wrong expected offset  12,009
-sweep before commits answer  cmd_pipeline_slow commit of a valid lookup did not apply 677,726
-CLAIM only on a free slot    cmd_pipeline_slow CLAIM of a slot in use                 39,836
-LINK_NEXT raises no count    cmd_pipeline      direct write over a changed word       35,907
-firmware raises no count     cmd_pipeline      direct write over a changed word       3,544
-merge takes own count        cmd_pipeline      direct write over a changed word       62,121
-skipped lookup count current cmd_pipeline      direct write over a changed word       4,466
-one-bit count, no age limit  cmd_pipeline      direct write over a changed word       120,367
-mark rule of release 1.1     lane_verdict      deadlock                               201,217
-mark rule of release 1.1     lane_verdict_wide deadlock                               1,603,492
-issue misses a new mark      lane_verdict      PDU dropped other than after a fatal   6,324
+CLAIM only on a free slot    cmd_messages      CLAIM of a slot in use                 5,320
+post ignores quarantine      cmd_messages      no open command on a swept queue       8,514
+no merge of commits          cmd_pipeline_slow lookup sees the wrong expected offset  13,497
+sweep before commits answer  cmd_pipeline_slow commit of a valid lookup did not apply 641,916
+CLAIM only on a free slot    cmd_pipeline_slow CLAIM of a slot in use                 166,812
+LINK_NEXT raises no count    cmd_pipeline      direct write over a changed word       117,734
+firmware raises no count     cmd_pipeline      direct write over a changed word       3,281
+merge takes own count        cmd_pipeline      direct write over a changed word       70,072
+skipped lookup count current cmd_pipeline      direct write over a changed word       3,919
+one-bit count, no age limit  cmd_pipeline      direct write over a changed word       202,238
+mark rule of release 1.1     lane_verdict      deadlock                               569,163
+mark rule of release 1.1     lane_verdict_wide deadlock                               1,801,920
+issue misses a new mark      lane_verdict      PDU dropped other than after a fatal   1,281
                                                PDU of its queue
-no drop beside the final     lane_verdict      the same                               229
+no drop beside the final     lane_verdict      the same                               686
 verdict
-mark misses PDUs waiting     lane_verdict      the same                               9,566
+mark misses PDUs waiting     lane_verdict      the same                               5,673
+event order of release 1.3   lane_verdict      every event offered on the event port  283
+                                               has its header counted
+event order of release 1.3   lane_verdict_wide the same                               94
 sweep never advances         top_events        liveness property violated             335,092
-sweep before the lane event  top_events        sweep event ahead of its lane's        253,833
+sweep before the lane event  top_events        sweep event ahead of its lane's        298,772
                                                error event
 ============================ ================= ====================================== =========
 
@@ -633,10 +703,47 @@ Each part of the 1.2 cover rule is needed
   - while it waits, from a mark taken after its issue.
 
   The issue-time compare also counts a mark in the cycle of its write. That
-  term never decides anything. The lane model without it gives the same
-  1,639,708 states and no failed check, because a PDU read of the mark's
-  queue takes the bank, so the write is never issued in a cycle in which a
-  PDU of its queue is issued. It is harmless and the RTL keeps it.
+  term never decides anything. The lane model of release 1.2 without it
+  gave the same 1,639,708 states and no failed check, because a PDU read of
+  the mark's queue takes the bank, so the write is never issued in a cycle
+  in which a PDU of its queue is issued. It is harmless and the RTL keeps it.
+
+The event order of release 1.3 lets an event leave before its header
+  With the event loaded at the final verdict (variant ``event_at_verdict``)
+  the lane model fails the header check three cycles after the start state,
+  in both configurations::
+
+    cycle 1  fatal PDU on queue B issued, the DMA stalled from here on
+    cycle 2  matched
+    cycle 3  final verdict: mark, sweep request, and the event straight
+             into the port register, while the PDU's last beat is still
+             in the delay line and its header not counted
+
+  Firmware that takes this event and reads LANE_STATUS does not find the
+  header. With the 1.4 order neither configuration fails a check.
+
+Every event now passes through the event FIFO
+  With the FIFO empty, ``events_unkept`` is zero and equals the FIFO's
+  level, so the head waits and an event is never loaded straight into the
+  port register at its final verdict, as it could be in release 1.3. The
+  second check above implies it. An event now reaches the port at least a
+  cycle after its header is counted.
+
+A sweep request whose event has left has no commit to wait for
+  A request leaves once its own event has left and every earlier commit of
+  the lane has been answered. With the 1.4 order the first implies the
+  second. The event waits for the fatal PDU's header, the header for the
+  PDU's last beat, and that beat leaves the delay line only after the last
+  beats of the earlier PDUs, each of which waits for its own commit's
+  answer. The lane model holds this as an invariant in both configurations,
+  so its cover of a request that waits for a commit with its event already
+  sent can no longer be hit and now reads "sweep request waits for an
+  earlier commit" with the event still in the lane. A first form of the
+  model, in which PDUs that commit also waited at the exit and a one-entry
+  quarantine buffer was kept, never reached that state either (7,140,044
+  states in 1,227 s on two threads, too slow to keep). The RTL keeps its
+  commit count, which does no harm, and would be needed again if a header
+  were ever kept before its last beat leaves.
 
 A sweep's events could pass its lane's error event
   The interface specification (Events) says that the lane's event for a
@@ -901,10 +1008,12 @@ with ``lane_verdict_wide``, and the top model is ``top_events``.
        and ``PDU_MAX`` is 15. Not modelled.
    * - lane event FIFO and port
      - events, and so the decision stage of a PDU with an event
-     - ``ev_ready``, from the top's input register, which waits for the
-       event queue
-     - Lane model (``ev_ready`` free, high once stopped), top model (the
-       input register is always granted once ``evt_ready`` is).
+     - since release 1.4, the header of the head event's PDU, counted as
+       its last beat leaves the delay line; ``ev_ready``, from the top's
+       input register, which waits for the event queue
+     - Lane model (the DMA's and ``ev_ready`` free, taken at once once
+       stopped), top model (the input register is always granted once
+       ``evt_ready`` is).
    * - lane sweep request slots (two) and port
      - requests, and so the decision stage of a fatal PDU
      - the answers of every earlier commit, the request's own event being
@@ -915,7 +1024,10 @@ with ``lane_verdict_wide``, and the top model is ``top_events``.
      - the PDU's decision, its final verdict and commit answer for the last
        beat, and ``dma_ready``
      - Reasoning. None of these waits for the delay line, and
-       ``dma_ready`` is the placement DMA's.
+       ``dma_ready`` is the placement DMA's. The quarantine buffer never
+       holds a last beat back, since a header is kept or counted as dropped
+       in the cycle the beat leaves. The lane model has the exit of fatal
+       PDUs.
    * - AHB read of the quarantine buffer
      - the management port, the bridge and the AHB bus
      - a cycle without a header write
@@ -1130,3 +1242,12 @@ silent.
   commands, and raise ``evt_ready`` after 10 to 20 cycles. The lane's error
   event must reach ``evt_`` before the sweep's ABORT and SWEEP_DONE events.
   This is expected to fail on the RTL as built (above).
+
+the kept-header case
+  Hold the lane's ``dma`` ready low while fatal and DDGST PDUs of one lane
+  reach their verdicts, four and then five of them, with the event port
+  open. No event may reach ``evt_`` before LANE_STATUS or QBUF_DROPPED
+  counts its header. Repeat with the quarantine buffer full and a firmware
+  pop in the cycle of a header write, with ``evt_ready`` held low while the
+  headers are kept, and with a core reset while an event waits for its
+  header. The event order of release 1.3 fails it on the first PDU.

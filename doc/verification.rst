@@ -201,7 +201,8 @@ run                          covers
                              (DR-4); a digest error in the first of two C2HData (R2-1); SUCCESS
                              with and without a digest error (R2-3); bursts of poisoned and
                              clean PDUs on every lane through random DMA stalls, with the event
-                             port held low
+                             port held low; in release 1.4, kept headers against their events
+                             (see Bench of release 1.4)
 ``+test=sweep``              sweep of active, failed and retired commands and reuse of every
                              swept slot (R2-5); a post in each cycle from 6 before to 40 after
                              a quarantine of its queue (DR-6), while three lanes keep looking up
@@ -920,10 +921,12 @@ sum                            18.44     32.92
 Open points
 ~~~~~~~~~~~
 
-* The specification does not say when a kept header can be read relative to
-  its PDU's event. The lane writes the header when the PDU leaves the delay
-  line, so with the DMA stalled an event can reach firmware well before its
-  header. The bench reads only what LANE_STATUS counts.
+* Release 1.2 and 1.3 left open when a kept header can be read relative to
+  its PDU's event, and with the DMA stalled an event reached firmware well
+  before its header. Release 1.4 specifies it (interface specification,
+  section Quarantine buffer), and the ``ddgst`` run checks it on the patched
+  copy (see Bench of release 1.4). The bursts still read only what
+  LANE_STATUS counts.
 * What a release before SWEEP_DONE does is not specified and not tested.
 * The rate of good traffic while fatal PDUs pass, or while the event port is
   held, has no target and is only printed.
@@ -1008,7 +1011,14 @@ Failing inputs
 
 ``make test-lane-checks`` builds the bench once on copies of the lane units
 with faults planted by ``tb/plant_lane_faults.sh``. Each fault stays off
-unless the run names it (``+fault=NAME``). The target runs the headers test
+unless the run names it (``+fault=NAME``). The script applies every edit of
+a fault on its own and stops when one of them changes nothing, since a
+fault with several edits could otherwise lose one (to an earlier fault's
+edit of the same line, say) while the others still show. ``make
+test-plant-faults`` runs it on a copy of the lane sources in which the rx
+buffer's full output drives another net, and passes only when the script
+stops on the fourth edit of ``rx_beat_dropped``, which would otherwise have
+left that fault's ``buffer_full`` undriven. The target runs the headers test
 with no fault, which must pass, and then each fault with one test, whose
 first ``lane check`` message must name the rule given below. The second
 fault runs again in the four-state simulator. On the RTL of release 1.3
@@ -1243,3 +1253,242 @@ took a fifth off, but not reliably below 40 s in the command's check, for
 about 2,830 more cells a lane (run record b01). The bench is locked and the
 simulator's options are the command's, so only the RTL can bring the time
 back, and this release keeps its gates.
+
+Bench of release 1.4
+--------------------
+
+Release 1.4 adds one rule to the lane (interface specification, sections
+Quarantine buffer and Events). The event of a PDU with an error code leaves
+the lane only once the PDU's header is in the quarantine buffer and counted
+in LANE_STATUS, or counted in QBUF_DROPPED for lack of room. In release 1.3
+the event left as soon as the verdict was final, so with the DMA stalled
+firmware could take an event long before its header was there. The release
+is a metal-only ECO, so the sources of 1.3 stay as they are. The bench,
+model and checker changes below are in ``eco/bench.patch``, which make
+applies together with the RTL patch to the copy in ``build/eco/src``
+(``make eco-sources``). The patched checkers bind the new unit ports, so
+they build only with the RTL of release 1.4.
+
+Kept headers against their events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``ddgst`` run, which both levels list, ends with one more case on lane 0.
+It runs in three phases:
+
+================ =========================================================== ==========================
+phase            PDUs on lane 0, in order                                    headers
+================ =========================================================== ==========================
+DMA ready        good C2HData, DDGST, PAD, R2T, DDGST, HDGST, DDGST, good    5 kept
+                 C2HData
+filling          57 short C2HData with a bad digest, not watched             kept, 62 entries in use
+DMA held low     good C2HData of 64 bytes, DDGST, C2HTermReq, DDGST, CMD     2 kept, 4 counted as
+                 (an R2T naming a free slot), DDGST, DDGST, good C2HData,    dropped
+                 with ``dma0_ready`` low for 300 cycles from the offer of
+                 the first
+================ =========================================================== ==========================
+
+The fatal PDUs (PAD, HDGST, C2HTermReq and CMD) go to queues 43 to 46, whose
+chains are empty, so each sweep ends with its SWEEP_DONE alone. The good
+C2HData at the head of the last phase keeps every later beat in the lane
+while the DMA is held. By the specification the fifth PDU with an error code
+then waits for its verdict, which the bench does not check.
+
+While a phase runs, the bench acts as firmware for every lane 0 event that it
+takes on ``evt_``. It reads LANE_STATUS at once, or QBUF_DROPPED for a header
+that the model counts as dropped, and the count must already include the
+event's header. For a kept header it then reads words 0, 2 and 7 of the
+entry, which must hold the PDU's bytes and verdict word as the model keeps
+them. No header is popped during the case, so a count read after the event
+can only be higher than when the event left, and only a long stall makes this
+check bite. The bench also requires the event of a PDU forwarded with poison
+(DDGST) to come after the PDU's last beat on the dma stream, because the
+header is kept as that beat leaves the lane and the stream reaches the
+block's port through top cells only (design plan, section Lane port budgets).
+The checks are ``kept_header_before_event_dma_ready`` and
+``kept_header_before_event_dma_stalled``. The buffer stays full and the four
+queues stay quarantined to the end of the run, whose counter check reads
+them.
+
+The lane checkers measure the delay from each event's final verdict to its
+handshake on the lane's event port (below). With them bound, the case prints
+it as ``INFO`` lines and, for the phase with the DMA ready, as ``FIGURE
+event_delay_cycles N`` with the largest delay. Sign-off's bench has no
+checkers, so its runs print an ``INFO`` line that the delay was not measured
+and no such figure. Its figures (``lane_gbps``, ``header_pdu_cycles``,
+``lookup_cycles`` and ``cycles``) read as before in the command's bench
+check.
+
+Lane checkers on the units of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lane_outq`` has a new input ``head_wait``, which keeps the next entry from
+the valid flag and the FIFO while its data register may still load, and a
+new output ``queued``. ``lane_fifo`` has a new output ``level``. The lane
+design notes do not describe these outputs yet, so the checkers take
+``level`` as the FIFO's count of entries and ``queued`` as the entries
+waiting behind the port register. The rules change as follows:
+
+================== ==============================================================
+rule               change
+================== ==============================================================
+``outq_load``      the register is loaded only in a cycle in which ``head_wait``
+                   is low as well. Its data while the valid flag is low is not
+                   judged, as before.
+``outq_flags``     ``queued`` equals the entries waiting behind the register.
+``fifo_flags``     ``level`` equals the count of entries.
+``event_header``   new, in ``lane_cmd_check``. The events on the lane's event
+                   port are paired in order with the headers that
+                   ``lane_qbuf_check`` sees kept or counted as dropped (a last
+                   beat with an error code taken by ``lane_qbuf``). The header
+                   must be taken at or before the edge at which its event moves,
+                   and its code, qid, command ID and FLAGS byte must equal the
+                   event's. The rule judges each event one edge later, since
+                   the two checkers run at the same edge in no fixed order.
+================== ==============================================================
+
+The checker of the event queue (the ``lane_outq`` instance ``u_events``) also
+counts the cycles from each push, which is the PDU's final verdict, to its
+handshake, and leaves them in a package that the bench reads. Every other
+rule is unchanged.
+
+``make eco-bench``, ``make eco-bench-four-state`` and ``make
+eco-test-lane-checks`` (``tb/bench.mk``) run ``tb/bench.mk`` again inside
+``build/eco/src``, with their build folders under ``build/eco/bench``, so
+that the copy's file list, units and fault script are the ones used. The
+fault script of the copy plants the release 1.3 faults into the 1.4 units.
+Only ``cmd_event_queue_overrun`` needed a new pattern, since the FIFO of
+``lane_outq`` now pushes and pops through ``take_direct`` and
+``take_refill``. Four faults are added for the new rules:
+
+================================ ========== ================== ===========
+fault                            run        first rule         bench alone
+================================ ========== ================== ===========
+a waiting head loaded into the   ddgst      ``outq_load``      fails
+port register all the same
+the event queue's head never     ddgst      ``event_header``   fails
+waits for its header
+``level`` one too high in the    headers    ``fifo_flags``     passes
+FIFOs deeper than four
+``queued`` counting the entry    headers    ``outq_flags``     passes
+in the port register too
+================================ ========== ================== ===========
+
+On the patched copy the run without a fault passed, each of the 33 faults
+failed its run on its rule, and the four-state case failed on
+``hdr_record``. The last column was run on a second build of the same
+planted copies without ``tb/pve_lane_checks.sv``. There the two event faults
+fail the new case on the event that leaves before its PDU's last dma beat.
+``make test-lane-checks`` on the 1.3 sources, with the 1.3 checkers, still
+passes its run without a fault and fails each of its 29 faults on its rule.
+
+Faults of the ECO
+~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configurations take their sources from ``build/eco/src``,
+so their faults patch that copy:
+
+======================================== ============================================ ====================
+fault                                    content                                      caught by
+======================================== ============================================ ====================
+``eco_event_before_header.patch``        the event queue's head never waits, which    ``ddgst``, lane and
+                                         puts back the event order of release 1.3     top
+``eco_lane_stall.patch``                 ``lane_stall.patch`` made again on the copy  ``sweep+burst`` (lane),
+                                                                                      ``sweep+burst_all_lanes``
+                                                                                      (top)
+``eco_event_order.patch``                ``event_order.patch`` made again on the      ``sweep+burst_all_lanes``
+                                         copy                                         (top, the only level
+                                                                                      that lists it)
+======================================== ============================================ ====================
+
+The two copies change the same lines as the faults of release 1.3, which
+apply to the 1.4 copy too, at offsets of up to 38 lines. The copies apply
+without offsets. The configurations of release 1.4 are not written yet. We
+ran the command's design, bench and fault checks on copies of the 1.3
+configurations outside the repository, with the design files and macro
+models taken from ``build/eco/src`` and these faults, at both levels. Every
+fault made its run fail.
+
+Results of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+On the patched copy all thirteen entries of ``make eco-bench`` pass in
+Verilator with the checkers bound, and all thirteen pass in ``make
+eco-bench-four-state``. The command's bench check passes both levels'
+twelve runs on it. With the DMA ready the events of the case left the lane 7
+to 9 cycles after their final verdict (mean 8.6, ``FIGURE
+event_delay_cycles 9``). With ``dma0_ready`` held low for 300 cycles they
+left 11 to 293 cycles after it (mean 198.7), the four-state simulator
+giving 12 to 293.
+
+On the RTL of release 1.3, with the patched bench and model, the ``ddgst``
+run fails, and so does the command's bench check of it at the lane level.
+Four of the messages of the phase with the DMA held low, in their order,
+read::
+
+    MISMATCH ... lane 0 event of pdu 1281 (code 2 queue 02a cid 3414 detail 02) came out before the PDU's last dma beat
+    MISMATCH ... lane 0 event of pdu 1281 (code 2 queue 02a cid 3414 detail 02) taken with 62 entries in LANE_STATUS (response 0), 63 expected
+    MISMATCH ... read of 11208 QBUF entry 16 word 2 of pdu 1281: expected 00003414 (mask ffffffff), got 00004c10
+    MISMATCH ... lane 0 event of pdu 1283 (code 2 queue 02a cid 3414 detail 02) taken with QBUF_DROPPED at 0 (response 0), 1 expected
+
+Three DDGST events of the phase with the DMA ready also came out before
+their PDU's last dma beat on 1.3, so both checks fail there.
+
+Each run's time in ``make eco-bench`` (four CPUs, checkers bound) beside
+``make bench`` on the 1.3 sources, run one after the other, and the
+sign-off runs' time on one CPU each, without the checkers, as the command
+builds them (the lower of two runs):
+
+============================== ============ ============ ============= =============
+run                            make bench   make         sign-off      sign-off
+                               1.3 (ms)     eco-bench    build, 1.3    build, 1.4
+                                            (ms)         (ms)          (ms)
+============================== ============ ============ ============= =============
+``workload``                   6,529        7,645        4,422         4,842
+``headers``                    2,882        3,220        1,994         2,137
+``lookup``                     12,727       14,360       8,561         9,104
+``errors+pad``                 5,608        5,780        4,281         4,142
+``cmdcheck``                   1,790        2,008        1,187         1,239
+``ddgst``                      2,017        2,250        1,408         1,586
+``sweep+burst``                6,110        6,701        4,758         4,505
+``sweep+burst_all_lanes``      9,938        10,838       7,747         7,561
+``chains``                     5,991        6,899        4,094         4,035
+``queues``                     2,306        2,808        1,566         1,793
+``registers``                  1,188        1,761        812           827
+``resets``                     6,823        7,340        4,826         5,472
+``random +seed=7``             1,131        1,312        824           1,003
+lane's twelve                  55,102       62,084       38,733        40,685
+top's twelve                   58,930       66,221       41,722        43,741
+============================== ============ ============ ============= =============
+
+The machine ran other jobs at the same time, and the same binary varied by
+up to a third between two runs. On the 1.4 RTL without the new case the
+sign-off build gave 41.3 s (lane) and 42.0 s (top), within that spread. The
+case itself adds 1,474 cycles to the ``ddgst`` run, and five runs of each
+build in turn on one CPU took 1.53 s with it and 1.42 s without it (medians).
+``make eco-bench`` took 13% longer than ``make bench`` over the lane's runs,
+and 3 to 48% longer in each run. We have not separated the share of the 1.4
+RTL from that of the checkers' new work. The command's own
+bench check read 52 s for the lane's runs on release 1.3, and on the copy
+59 s and then 44 s for the lane's and 58 s and then 45 s for the top's, so
+the target of 40 s stays missed as in release 1.3 (README, What stays open).
+
+Weaknesses
+~~~~~~~~~~
+
+* The read of LANE_STATUS is one-sided. The bench reads it after it takes
+  the event, so a header kept in between passes. At the ports only a long
+  stall or, for PDUs forwarded with poison, the order against the last dma
+  beat tells the two orders apart, and only ``event_header`` checks the
+  order of a fatal PDU's event exactly.
+* ``event_header`` and the delay figure exist only where the checkers are
+  bound, in ``make eco-bench`` and its four-state twin. Sign-off's bench and
+  mutant draw do not see them, and CI runs ``make bench`` on the 1.3 sources
+  only.
+* The delay starts at the push into the lane's event queue. A final verdict
+  that waits for room in that queue (the fifth error PDU while the DMA is
+  held) starts its count late, so such waits are not in the figure.
+* ``level`` and ``queued`` are judged against the meaning their names and
+  the FIFO's count give, not against a written description. Their two faults
+  pass the bench alone.
+* The case covers lane 0 only, one stall length and one point of a full
+  buffer. The other lanes run the same unit.

@@ -142,7 +142,8 @@ $$($(1)_ECO_DIR)/pictures/$(1)_changes.png: $$(call hashes,flow/eco_picture.tcl 
 		$$(foreach block,$$($(1)_BLACK_BOXES),$(ECO_DIR)/$$(block)/views/$$(block).lef))
 	@mkdir -p $$($(1)_ECO_DIR)/pictures $$($(1)_ECO_DIR)/logs
 	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_ECO_DIR) IN_DEF=$$($(1)_ECO_DIR)/$(ECO_LAST).def \
-		PATCH_REPORT=$$($(1)_ECO_DIR)/reports/patch.rpt IMAGE=$$@ $$(IMAGE_RUN) flow/eco_picture.tcl \
+		PATCH_REPORT=$$($(1)_ECO_DIR)/reports/patch.rpt NETS=$$($(1)_ECO_DIR)/reports/patch_nets.txt \
+		IMAGE=$$@ $$(IMAGE_RUN) flow/eco_picture.tcl \
 		> $$($(1)_ECO_DIR)/logs/picture_changes.log 2>&1 \
 		|| { tail -20 $$($(1)_ECO_DIR)/logs/picture_changes.log; exit 1; }
 eco-picture-changes-$(1): $$($(1)_ECO_DIR)/pictures/$(1)_changes.png

@@ -1,4 +1,5 @@
-# Picture of an ECO layout with the added and the spare cells in colour
+# Picture of an ECO layout with the added and the spare cells, and the nets
+# that the ECO changed, in colour
 set level $::env(LEVEL)
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
@@ -36,7 +37,15 @@ foreach inst [$block getInsts] {
 dict for {name -} $added {
     if {[$block findInst $name] eq "NULL"} { error "eco picture: $name of the patch report is not in $::env(IN_DEF)" }
 }
-puts "eco picture: [dict size $added] cells added, [dict size $spares] spare cells"
+set changed {}
+if {[info exists ::env(NETS)]} {
+    set file [open $::env(NETS)]
+    foreach name [split [string trim [read $file]] \n] {
+        if {[$block findNet $name] ne "NULL"} { lappend changed $name }
+    }
+    close $file
+}
+puts "eco picture: [dict size $added] cells added, [dict size $spares] spare cells, [llength $changed] nets changed"
 
 # the die and a band above it for the key
 set width 900
@@ -51,14 +60,16 @@ set die_x1 [expr {double([$die xMax]) / $dbu}]
 set die_y1 [expr {double([$die yMax]) / $dbu}]
 set pixel_size [expr {($die_x1 - $die_x0) / ($width - 20)}]
 set area [list [expr {$die_x0 - 10 * $pixel_size}] [expr {$die_y0 - 10 * $pixel_size}] \
-    [expr {$die_x1 + 10 * $pixel_size}] [expr {$die_y1 + 70 * $pixel_size}]]
+    [expr {$die_x1 + 10 * $pixel_size}] [expr {$die_y1 + 95 * $pixel_size}]]
 
-# Highlight group 4 draws in red and group 2 in cyan; the dots and the key
-# repeat these colours.
+# Highlight group 4 draws in red, group 2 in cyan and group 3 in magenta;
+# the dots and the key repeat these colours.
 set added_group 4
 set added_colour red
 set spare_group 2
 set spare_colour cyan
+set net_group 3
+set net_colour magenta
 set dot_size 10
 set key_size 14
 
@@ -79,6 +90,10 @@ set picture {
     }
     gui::set_display_controls {Shape Types/Pins} visible true
 
+    foreach name $changed {
+        gui::highlight_net $name $net_group
+    }
+
     foreach {names group colour} [list $added $added_group $added_colour $spares $spare_group $spare_colour] {
         dict for {name -} $names {
             gui::highlight_inst $name $group
@@ -95,6 +110,10 @@ set picture {
         -size $key_size "\u25cf [dict size $added] cells added by the ECO"
     add_label -position [list $die_x0 [expr {$die_y1 + $line}]] -anchor {left center} -color $spare_colour \
         -size $key_size "\u25cf [dict size $spares] spare cells"
+    if {[llength $changed]} {
+        add_label -position [list $die_x0 [expr {$die_y1 + 3 * $line}]] -anchor {left center} -color $net_colour \
+            -size $key_size "\u2014 [llength $changed] nets changed by the ECO"
+    }
 
     save_image -area $area -width $width [file normalize $::env(IMAGE)]
 }

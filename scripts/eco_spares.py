@@ -486,8 +486,10 @@ for _ in range(60):
 # first, each to the nearest free one.
 free = {} if new_cells else dict(spares)
 # New flops take their registers' names from the new netlist, so that the
-# equivalence check pairs them by name.
-assignment = {index: plain(new_registers[gate['register']]) if gate['kind'] == 'flop' else 'eco_cell_%d' % index
+# equivalence check pairs them by name, with their brackets escaped as the
+# database keeps the names of the flow's own registers.
+assignment = {index: re.sub(r'([][])', r'\\\1', plain(new_registers[gate['register']]))
+              if gate['kind'] == 'flop' else 'eco_cell_%d' % index
               for index, gate in enumerate(gates)} if new_cells else {}
 order = sorted(range(len(gates)), key=lambda i: -min(
     [math.hypot(s[1] - places[i][0], s[2] - places[i][1]) for s in spares.values() if s[0] == gates[i]['kind']]

@@ -228,3 +228,26 @@ eco-test-lane-checks: $(ECO_SRC)/.done
 	@$(ECO_BENCH_MAKE) test-lane-checks LANE_FAULTS="$(ECO_LANE_FAULTS)"
 
 .PHONY: eco-bench eco-bench-four-state eco-test-lane-checks
+
+# The fault script must stop when one edit of a fault changes nothing while
+# the fault's other edits apply. On a copy of the lane sources in which the
+# rx buffer's full output drives a net of another name, the last edit of
+# rx_beat_dropped finds nothing and its buffer_full would be left undriven,
+# so the script must stop and name that edit.
+PLANT_STALE_BUILD = $(BUILD)/plant_stale
+
+test-plant-faults:
+	@rm -rf $(PLANT_STALE_BUILD)
+	@mkdir -p $(PLANT_STALE_BUILD)
+	@cp -r rtl/lane $(PLANT_STALE_BUILD)/source
+	@sed -i 's/^        \.full      ()$$/        .full      (buffer_at_limit)/' $(PLANT_STALE_BUILD)/source/lane_rx.v
+	@! cmp -s rtl/lane/lane_rx.v $(PLANT_STALE_BUILD)/source/lane_rx.v || { echo "test-plant-faults: nothing to change in lane_rx"; exit 1; }
+	@if tb/plant_lane_faults.sh $(PLANT_STALE_BUILD)/rtl $(PLANT_STALE_BUILD)/source > $(PLANT_STALE_BUILD)/plant.log 2>&1; then \
+		echo "test-plant-faults: the script passed a fault with an edit that changed nothing"; exit 1; \
+	fi
+	@cat $(PLANT_STALE_BUILD)/plant.log
+	@grep -q '^plant_lane_faults: rx_beat_dropped edit 4 of 4 changed nothing in $(PLANT_STALE_BUILD)/source/lane_rx.v$$' $(PLANT_STALE_BUILD)/plant.log \
+		|| { echo "test-plant-faults: the script failed for another reason"; exit 1; }
+	@echo "test-plant-faults: the script stopped on the edit that changed nothing, as it must"
+
+.PHONY: test-plant-faults

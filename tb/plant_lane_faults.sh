@@ -1,18 +1,21 @@
 #!/bin/bash
 # Copies of lane units with one planted fault each, for make test-lane-checks.
-# Usage: tb/plant_lane_faults.sh OUT_DIR
+# Usage: tb/plant_lane_faults.sh OUT_DIR [SOURCE_DIR]
 #
 # Every fault stays off unless the run has +fault=NAME, so that one build of
-# the bench serves them all. A unit whose line no longer matches stops the
-# target, since the fault would then not be there.
+# the bench serves them all. Each edit of a fault is applied on its own, and
+# one that changes nothing stops the script, since that part of the fault
+# would then be missing while its other edits still show.
 set -euo pipefail
 
 out=$1
+source_dir=${2:-rtl/lane}
 mkdir -p "$out"
 
 plant() {
-    local unit=$1 name=$2 edit=$3
-    local source=rtl/lane/$unit.v
+    local unit=$1 name=$2
+    shift 2
+    local source=$source_dir/$unit.v
     local copy=$out/$unit.v
 
     [ -f "$copy" ] || cp "$source" "$copy"
@@ -22,9 +25,18 @@ plant() {
         perl -0pi -e 's/(\n    reg planted_\w+;\n)/${1}    reg planted_'"$name"';\n    initial planted_'"$name"' = \$test\$plusargs("fault='"$name"'");\n/' "$copy"
     fi
 
-    local before
+    local before number=0 edit
     before=$(grep -c "planted_$name" "$copy")
-    perl -0pi -e "$edit" "$copy"
+    for edit in "$@"; do
+        number=$((number + 1))
+        cp "$copy" "$copy.before"
+        perl -0pi -e "$edit" "$copy"
+        if cmp -s "$copy" "$copy.before"; then
+            echo "plant_lane_faults: $name edit $number of $# changed nothing in $source"
+            exit 1
+        fi
+        rm "$copy.before"
+    done
     if [ "$(grep -c "planted_$name" "$copy")" -le "$before" ]; then
         echo "plant_lane_faults: $name found nothing to change in $source"
         exit 1
@@ -39,11 +51,9 @@ plant lane_qctx qctx_extra_read \
 plant lane_hdr hdr_check_every_cycle \
     's/if \(check_valid\) begin/if (check_valid || planted_hdr_check_every_cycle) begin/'
 
-# entry 3 of every one-bit FIFO written in every cycle, in a FIFO with one
-# storage array or with one register an entry
+# entry 3 of every one-bit FIFO written in every cycle
 plant lane_fifo fifo_entry_every_cycle \
-    's/(            storage\[write_index\] <= push_data;\n        end\n)/${1}        if (planted_fifo_entry_every_cycle \&\& (WIDTH == 1) \&\& (DEPTH > 3)) begin\n            storage[3] <= push_data;\n        end\n/;
-     s/if \(write && \(write_index == entry\)\) begin(\n\s*value <= push_data;)/if ((write \&\& (write_index == entry)) || (planted_fifo_entry_every_cycle \&\& (WIDTH == 1) \&\& (DEPTH > 3) \&\& (entry == 3))) begin${1}/'
+    's/if \(write && \(write_index == entry\)\) begin(\n\s*value <= push_data;)/if ((write \&\& (write_index == entry)) || (planted_fifo_entry_every_cycle \&\& (WIDTH == 1) \&\& (DEPTH > 3) \&\& (entry == 3))) begin${1}/'
 
 # quarantine buffer macro enabled by a pop
 plant lane_qbuf qbuf_access_on_pop \
@@ -137,10 +147,10 @@ plant lane_rx rx_ready_late \
 # the same late rx_ready, with the buffer's push held off while it is full,
 # so that the beat is dropped
 plant lane_rx rx_beat_dropped \
-    's/\(planted_rx_ready_late \?/((planted_rx_ready_late || planted_rx_beat_dropped) ?/;
-     s/(\n    wire         buffer_empty;)/${1}\n    wire         buffer_full;/;
-     s/\.push      \(accept\),\n(\s*)\.write     \(accept\),/.push      (accept \&\& !(planted_rx_beat_dropped \&\& buffer_full)),\n${1}.write     (accept \&\& !(planted_rx_beat_dropped \&\& buffer_full)),/;
-     s/\.full      \(\)/.full      (buffer_full)/'
+    's/\(planted_rx_ready_late \?/((planted_rx_ready_late || planted_rx_beat_dropped) ?/' \
+    's/(\n    wire         buffer_empty;)/${1}\n    wire         buffer_full;/' \
+    's/\.push      \(accept\),\n(\s*)\.write     \(accept\),/.push      (accept \&\& !(planted_rx_beat_dropped \&\& buffer_full)),\n${1}.write     (accept \&\& !(planted_rx_beat_dropped \&\& buffer_full)),/' \
+    's/\.full      \(\)/.full      (buffer_full)/'
 
 # request queues clear full while their register is free, forgetting that
 # hold can keep the refill back

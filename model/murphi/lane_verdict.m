@@ -1,10 +1,15 @@
--- Quarantine marks, decision stage, queue context engine and sweep requests of a lane, cycle by cycle
+-- Quarantine marks, decision stage, queue context engine, sweep requests and kept headers of a lane, cycle by cycle
 
 const
   -- A mark is freed in the cycle its quarantine write is issued. make
   -- model-variants sets this to true for the rule of release 1.1, which also
   -- waits until every PDU issued up to the write has been matched.
   MARKS_WAIT_FOR_MATCH: false;
+
+  -- An event leaves only once its PDU's header is counted by the quarantine
+  -- buffer. make model-variants sets this to true for the order of release
+  -- 1.3, in which an event leaves as soon as its PDU's verdict is final.
+  EVENT_AT_VERDICT: false;
 
   -- make model also runs a wide configuration, derived from this file, with
   -- three PDUs issued and not matched and no firmware accesses
@@ -15,6 +20,9 @@ const
   COMMITS: 1;
   LANE_EVENTS: 1;
 
+  -- fatal PDUs between their final verdict and the delay line's exit
+  EXITS: 2;
+
 type
   queue_t: scalarset(QUEUES);
   issued_count_t: 0..VERDICT_MAX;
@@ -23,6 +31,8 @@ type
   lane_event_count_t: 0..LANE_EVENTS;
   events_ahead_t: 0..LANE_EVENTS+2;
   slot_t: 0..1;
+  exit_count_t: 0..EXITS;
+  exit_index_t: 0..EXITS-1;
 
   -- a PDU that commits, and a fatal one
   kind_t: enum { GOOD, FATAL };
@@ -87,6 +97,20 @@ var
   sweep_count: 0..2;
   sweep_out: boolean;
 
+  -- Fatal PDUs decided and not yet out of the delay line, oldest first, each
+  -- with the commits of earlier PDUs not yet answered, whose last beats leave
+  -- ahead of it
+  exit_commits: array [exit_index_t] of commit_count_t;
+  exit_count: exit_count_t;
+
+  -- events pushed whose headers are not yet counted (events_unkept of the
+  -- RTL). For the checks only: how many events at the head of the event
+  -- FIFO, and whether the event in the port register, have their headers
+  -- counted.
+  events_unkept: exit_count_t;
+  fifo_counted: lane_event_count_t;
+  event_out_counted: boolean;
+
   -- the rx stream, firmware and the top are offering work
   environment_on: boolean;
 
@@ -130,6 +154,9 @@ begin
   if decision_fatal() & (sweep_count = 2 | mark[mark_alloc].valid) then
     return false;
   endif;
+  if decision_fatal() & exit_count = EXITS then
+    return false;
+  endif;
   return true;
 end;
 
@@ -171,9 +198,19 @@ begin
   return op_queue != q;
 end;
 
+-- the oldest fatal PDU's last beat may leave the delay line if the DMA
+-- takes it
+function exit_ready(): boolean;
+begin
+  if exit_count = 0 then
+    return false;
+  endif;
+  return exit_commits[0] = 0;
+end;
+
 function idle(): boolean;
 begin
-  return issued_count = 0 & !decision.valid
+  return issued_count = 0 & !decision.valid & exit_count = 0
          & !mark[0].valid & !mark[1].valid
          & engine = E_IDLE & firmware = F_NONE
          & commits = 0 & event_fifo = 0 & !event_out
@@ -183,7 +220,7 @@ end;
 -- One clock cycle. Every signal is formed from the registers as they stand
 -- at the start of the cycle, and every register is written at its end.
 procedure cycle(action: action_t; record_in: boolean; answer: boolean; ev_ready: boolean;
-                sw_ready: boolean; clash: boolean);
+                sw_ready: boolean; clash: boolean; dma: boolean);
 var
   final: boolean;
   take: boolean;
@@ -206,6 +243,11 @@ var
   refill: boolean;
   start: boolean;
   n: issued_count_t;
+  kept: boolean;
+  head_wait: boolean;
+  count_out: boolean;
+  count_fifo: boolean;
+  head_counted: boolean;
 begin
   issue := action = A_ISSUE;
 
@@ -263,25 +305,47 @@ begin
   cover "quarantine write waits for a firmware access"
     !FIRMWARE_ACCESSES | (firmware = F_BUSY & quarantine_valid());
 
-  -- event port, sweep request port, lane event queue
+  -- delay line exit. A fatal PDU's header is counted as its last beat
+  -- leaves, kept or dropped for lack of room alike.
+  kept := dma;
+  cover "header waits for an earlier commit's answer" exit_count > 0 & exit_commits[0] > 0;
+
+  -- event port, sweep request port, lane event queue. The head of the
+  -- queue waits while every queued event's header is on its way.
   transfer := event_out & ev_ready;
   push := final & decision_event();
   register_free := !event_out | transfer;
-  direct := push & event_fifo = 0 & register_free;
-  refill := event_fifo > 0 & register_free;
+  head_wait := !EVENT_AT_VERDICT & events_unkept = event_fifo;
+  direct := push & event_fifo = 0 & register_free & !head_wait;
+  refill := event_fifo > 0 & register_free & !head_wait;
+
+  -- the counted header belongs to the oldest event not yet counted
+  count_out := kept & event_out & !event_out_counted;
+  count_fifo := kept & !count_out & fifo_counted < event_fifo;
+  head_counted := fifo_counted > 0 | count_fifo;
+
   start := false;
   if sweep_count > 0 & (!sweep_out | sw_ready) then
     start := sweep[0].commits = 0 & sweep[0].events = 0;
   endif;
 
-  cover "sweep request waits for an earlier commit"
-    sweep_count > 0 & sweep[0].commits > 0 & sweep[0].events = 0;
+  cover "sweep request waits for an earlier commit" sweep_count > 0 & sweep[0].commits > 0;
   cover "sweep request waits for its event" sweep_count > 0 & sweep[0].events > 0;
   cover "sweep request waits for the top" sweep_out & !sw_ready;
   cover "two sweep requests wait in the lane" sweep_count = 2;
   cover "fatal PDU waits for a sweep request slot" decision_fatal() & sweep_count = 2;
   cover "final verdict waits for the lane event queue" decision_event() & event_fifo = LANE_EVENTS;
   cover "final verdict waits for commit answers" decision_commit() & commits = COMMITS;
+  cover "event queue full while its head waits for a header behind the DMA"
+    event_fifo = LANE_EVENTS & head_wait & exit_ready() & !dma;
+  cover "fatal verdict waits for room for its event behind a header"
+    decision_fatal() & event_fifo = LANE_EVENTS & head_wait;
+  cover "sweep request waits for an event whose header is on its way"
+    sweep_count > 0 & sweep[0].events > (event_out ? 1 : 0) & head_wait;
+  cover "event port held while the next event waits for its header"
+    event_out & !ev_ready & event_fifo > 0 & head_wait;
+  cover "event port held with the next event's header counted"
+    event_out & !ev_ready & event_fifo > 0 & !head_wait;
 
   -- registers: sweep requests
   if !sweep_out | sw_ready then
@@ -313,18 +377,52 @@ begin
   -- registers: events and commits
   if register_free then
     event_out := direct | refill;
+    if refill then
+      event_out_counted := head_counted;
+    elsif direct then
+      event_out_counted := false;
+    else
+      undefine event_out_counted;
+    endif;
+  elsif count_out then
+    event_out_counted := true;
   endif;
   if push & !direct & !refill then
     event_fifo := event_fifo + 1;
   elsif refill & !(push & !direct) then
     event_fifo := event_fifo - 1;
   endif;
+  fifo_counted := fifo_counted + (count_fifo ? 1 : 0) - ((refill & head_counted) ? 1 : 0);
+  if kept then
+    assert events_unkept > 0 "header kept with no event waiting for it";
+  endif;
+  events_unkept := events_unkept + (push ? 1 : 0) - (kept ? 1 : 0);
   if final & decision_commit() then
     commits := commits + 1;
   endif;
   if answer then
     commits := commits - 1;
   endif;
+
+  -- registers: delay line exit
+  if dma then
+    for i: exit_index_t do
+      if i + 1 < exit_count then
+        exit_commits[i] := exit_commits[i + 1];
+      endif;
+    endfor;
+    undefine exit_commits[exit_count - 1];
+    exit_count := exit_count - 1;
+  endif;
+  if take then
+    exit_commits[exit_count] := commits;
+    exit_count := exit_count + 1;
+  endif;
+  for i: exit_index_t do
+    if i < exit_count & answer & exit_commits[i] > 0 then
+      exit_commits[i] := exit_commits[i] - 1;
+    endif;
+  endfor;
 
   -- registers: engine and firmware access
   if done then
@@ -492,6 +590,11 @@ begin
   undefine sweep;
   sweep_count := 0;
   sweep_out := false;
+  undefine exit_commits;
+  exit_count := 0;
+  events_unkept := 0;
+  fifo_counted := 0;
+  undefine event_out_counted;
   environment_on := true;
   undefine in_queue;
   undefine in_kind;
@@ -501,14 +604,15 @@ end;
 -- Choices of a cycle that stand for timing outside the model: the PDU at the
 -- head has its header record and lookup answer (record_in), a commit answer
 -- returns, the top takes the lane's event (ev_ready) or its sweep request
--- (sw_ready), and a PDU read of another queue falls in the engine's bank
--- (clash). Each is offered only where it changes something. Once the
--- environment has stopped, each is taken at once. That is the fairness the
--- lane relies on: lookups and commits are answered, and the top's readies
--- are low only for a finite stretch, which the top model shows for them as
+-- (sw_ready), a PDU read of another queue falls in the engine's bank
+-- (clash), and the DMA takes the oldest fatal PDU's last beat (dma). Each is
+-- offered only where it changes something. Once the environment has
+-- stopped, each is taken at once. That is the fairness the lane relies on:
+-- lookups and commits are answered, the DMA and the top's readies are low
+-- only for a finite stretch, which the top model shows for the top's as
 -- long as the completion engine's evt_ready is.
 function choices_ok(action: action_t; record_in: boolean; answer: boolean; ev_ready: boolean;
-                    sw_ready: boolean; clash: boolean): boolean;
+                    sw_ready: boolean; clash: boolean; dma: boolean): boolean;
 begin
   if record_in & !(issued_count > 0 & decision_free()) then
     return false;
@@ -525,42 +629,53 @@ begin
   if clash & !(action = A_ISSUE & engine_wants_bank()) then
     return false;
   endif;
+  if dma & !exit_ready() then
+    return false;
+  endif;
   if !environment_on then
     return action = A_NONE & record_in = (issued_count > 0 & decision_free())
-           & answer = (commits > 0) & ev_ready = event_out & sw_ready = sweep_out & !clash;
+           & answer = (commits > 0) & ev_ready = event_out & sw_ready = sweep_out & !clash
+           & dma = exit_ready();
   endif;
   return true;
 end;
 
-ruleset record_in: boolean; answer: boolean; ev_ready: boolean; sw_ready: boolean do
+-- The first line of each guard repeats the cheapest checks of choices_ok,
+-- so that most choices are turned down without the call. That takes about
+-- a sixth off the run time.
+ruleset record_in: boolean; answer: boolean; ev_ready: boolean; sw_ready: boolean;
+        dma: boolean do
   rule "cycle"
-    choices_ok(A_NONE, record_in, answer, ev_ready, sw_ready, false)
+    (!answer | commits > 0) & (!ev_ready | event_out) & (!sw_ready | sweep_out) & (!dma | exit_ready())
+    & choices_ok(A_NONE, record_in, answer, ev_ready, sw_ready, false, dma)
   ==>
   begin
-    cycle(A_NONE, record_in, answer, ev_ready, sw_ready, false);
+    cycle(A_NONE, record_in, answer, ev_ready, sw_ready, false, dma);
   end;
 
   ruleset q: queue_t; k: kind_t; clash: boolean do
     rule "PDU issued"
-      environment_on & issued_count < VERDICT_MAX
-      & choices_ok(A_ISSUE, record_in, answer, ev_ready, sw_ready, clash)
+      (!answer | commits > 0) & (!ev_ready | event_out) & (!sw_ready | sweep_out) & (!dma | exit_ready())
+      & environment_on & issued_count < VERDICT_MAX
+      & choices_ok(A_ISSUE, record_in, answer, ev_ready, sw_ready, clash, dma)
       & (!clash | other_bank(q))
     ==>
     begin
       in_queue := q;
       in_kind := k;
-      cycle(A_ISSUE, record_in, answer, ev_ready, sw_ready, clash);
+      cycle(A_ISSUE, record_in, answer, ev_ready, sw_ready, clash, dma);
     end;
   end;
 
   ruleset w: boolean do
     rule "firmware accesses a queue context"
-      FIRMWARE_ACCESSES & environment_on & firmware = F_NONE
-      & choices_ok(A_FIRMWARE, record_in, answer, ev_ready, sw_ready, false)
+      (!answer | commits > 0) & (!ev_ready | event_out) & (!sw_ready | sweep_out) & (!dma | exit_ready())
+      & FIRMWARE_ACCESSES & environment_on & firmware = F_NONE
+      & choices_ok(A_FIRMWARE, record_in, answer, ev_ready, sw_ready, false, dma)
     ==>
     begin
       in_write := w;
-      cycle(A_FIRMWARE, record_in, answer, ev_ready, sw_ready, false);
+      cycle(A_FIRMWARE, record_in, answer, ev_ready, sw_ready, false, dma);
     end;
   end;
 end;
@@ -595,3 +710,19 @@ invariant "a mark belongs to a queue after its fatal PDU"
   forall s: slot_t do
     mark[s].valid -> poisoned[mark[s].queue]
   endforall;
+
+invariant "every event offered on the event port has its header counted"
+  event_out -> event_out_counted;
+
+invariant "the events whose headers are on their way are the newest in the FIFO"
+  EVENT_AT_VERDICT | events_unkept + fifo_counted = event_fifo;
+
+-- A fatal PDU's header is kept only after the last beats of the earlier PDUs
+-- have left, and the last beat of a PDU that commits waits for its answer.
+-- So once a sweep request's own event has left, every earlier commit is
+-- answered.
+invariant "a sweep request whose event has left waits for no commit"
+  EVENT_AT_VERDICT
+  | forall s: slot_t do
+      s < sweep_count -> (sweep[s].events = 0 -> sweep[s].commits = 0)
+    endforall;

@@ -95,5 +95,7 @@ model-variants: $(MODEL_BUILD)/cmd_pipeline_slow.m $(MODEL_BUILD)/lane_verdict_w
 	$(call model_variant,issue_misses_new_mark,lane_verdict,s/^                       | (take \& decision.queue = in_queue);$$/;/,PDU dropped other than after a fatal PDU of its queue)
 	$(call model_variant,no_drop_beside_final,lane_verdict,s/^    dropped := head.quarantined | hit | (take \& decision.queue = head.queue);$$/    dropped := head.quarantined | hit;/,PDU dropped other than after a fatal PDU of its queue)
 	$(call model_variant,mark_misses_issued,lane_verdict,s/^          issued\[i\].covered := true;$$/          issued[i].covered := issued[i].covered;/,PDU dropped other than after a fatal PDU of its queue)
+	$(call model_variant,event_at_verdict,lane_verdict,s/^  EVENT_AT_VERDICT: false;$$/  EVENT_AT_VERDICT: true;/,every event offered on the event port has its header counted)
+	$(call model_variant,event_at_verdict_wide,lane_verdict_wide,s/^  EVENT_AT_VERDICT: false;$$/  EVENT_AT_VERDICT: true;/,every event offered on the event port has its header counted)
 	$(call model_variant,sweep_never_advances,top_events,s/^    chain_left := chain_left - 1;$$/    chain_left := chain_left;/,liveness property)
 	$(call model_variant,sweep_before_lane_event,top_events,s/^  SWEEP_AFTER_LANE_EVENTS: true;$$/  SWEEP_AFTER_LANE_EVENTS: false;/,sweep event ahead of its lane)

@@ -338,14 +338,14 @@ so none was replaced. Everything builds into `build/`.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants of both levels side by side, the bench with its direct-write checker, both levels of the flow through global placement with their gates, equivalence, constraints, floorplan and withdrawn-macro checks |
 | `make bench` | the thirteen bench runs (both levels' lists) on the RTL, with the direct-write checker |
-| `make model`, `make model-variants` | the protocol model check (outside CI), and the variants that each must fail, the 1.1 mark rule and the 1.1 top among them |
+| `make model`, `make model-variants` | the protocol model check (outside CI), and the variants that each must fail, the 1.1 mark rule, the 1.1 top and the 1.3 event order among them |
 | `make eco-pve_lane-final`, `make eco-pve_top-final` | a functional ECO of a level (patches in `eco/`, none open) on the level's last database: patch, route, repair, views, GDS, pictures, cells by class and hand-off into `build/eco/` |
 | `make signoff` | from a clean checkout: both levels to their routed databases, views, GDS and hand-off, the sign-off of both levels (`SIGNOFF_FLAGS=--release` for the release bars) and the project's own checks |
 | `make release-targets-LEVEL`, `make test-release-targets-LEVEL` | the release's cell and buffer targets from the routed cell classes, and the same check failing on a report with too many buffers |
 | `make congestion-LEVEL`, `make cell-classes-LEVEL`, `make read-paths-LEVEL` | congestion map of the first global-route pass, routed cells by class, SRAM read paths at SS |
 | `make power-breakdown-LEVEL`, `make clock-gates-LEVEL` | power of the last sign-off run by group and unit, clock gates and the registers they cover |
 | `make sram-window`, `make test-bench-pad` | the bench on SRAM models whose read word turns after the next edge; the pad check failing on its FIFO fault |
-| `make test-lane-checks` | the lane's bound checkers, each failing on a fault planted for it in a copy of the RTL |
+| `make test-lane-checks`, `make test-plant-faults` | the lane's bound checkers, each failing on a fault planted for it in a copy of the RTL; the fault script stopping on an edit that changes nothing |
 | `make mutant-proofs`, `make test-mutant-proofs`, `make mutant-proofs-every-cycle` | the own proofs of the three lane mutants that the command once left undecided, the same proofs failing on mutants that change an output, and the strict forms that fail (outside CI) |
 | `make release-abstracts RELEASE_1_2_BUILD=DIR` | the die, rows, pins and macros of release 1.2's layouts for the frozen checks (generated, committed in `signoff/release_1.2/`) |
 
