@@ -83,6 +83,12 @@ doc-pictures: picture-pve_top picture-pve_lane
 	convert $(pve_top_DIR)/pictures/pve_top.png -resize 280x doc/pve_top_small.png
 .PHONY: doc-pictures
 
+# the lane of release 1.4 with the ECO's cells and changed nets (generated,
+# committed)
+doc-eco-picture: eco-picture-changes-pve_lane
+	cp $(pve_lane_ECO_DIR)/pictures/pve_lane_changes.png doc/pve_lane_eco14.png
+.PHONY: doc-eco-picture
+
 # The [frozen] starts of release 1.3: die, rows, pins and placed macros of
 # release 1.2's routed databases (generated, committed). RELEASE_1_2_BUILD is
 # the build folder of a checkout of commit 3606a8e after make signoff there.

@@ -462,7 +462,7 @@ PDU's header is in the quarantine buffer and counted, or counted as dropped
 (interface specification, Quarantine buffer). The RTL change is the ECO
 patch ``eco/kept_header.patch``. In ``lane_cmd`` the head of the event FIFO
 waits while every queued event's header is still on its way, which the
-3-bit ``events_unkept`` counts against the FIFO's level. The hold is a new
+count of kept headers of events not yet sent (``headers_kept``) decides. The hold is a new
 wait in the lane, so each case in which it could stop a lane or the block
 was worked through the patch cycle by cycle, as for the earlier changes.
 For the last column, the thirteen runs of ``make bench`` (seed 11) were also
@@ -488,20 +488,22 @@ twenty-six runs passed. These are called the patched runs below.
        that reads LANE_STATUS on that event does not find the header
        counted, and reads an older entry or none.
      - serious
-     - The patch. ``events_unkept`` rises with each event pushed and falls
-       with each header that ``lane_qbuf`` stores or drops (``kept``). The
-       FIFO's head is not loaded into the port register while the count
-       equals the FIFO's level. Headers are counted in PDU order, so the
-       events still waiting are always the newest.
+     - The patch. ``headers_kept`` rises with each header that ``lane_qbuf``
+       stores or drops (``kept``) and falls with each event sent, both taken
+       a cycle late through registers and added back. The FIFO's head is
+       not loaded into the port register (``event_wait`` on the queue's
+       ``hold``) while the count is no more than the register's own event.
+       Headers are counted in PDU order, so the kept ones belong to the
+       oldest events.
      - model ``lane_verdict`` and ``lane_verdict_wide``, check that every
        event offered on the event port has its header counted, which the
        variants ``event_at_verdict`` and ``event_at_verdict_wide`` break in
-       three cycles; the kept-header case of the bench
+       three cycles; the kept-header case of the ``ddgst`` run
    * - K-2
      - Event FIFO full while its head waits behind a stalled DMA. The DMA
        holds lane 0's ready low and four PDUs with error codes reach their
-       verdicts. Each push enters the FIFO, since with the FIFO empty
-       ``events_unkept`` is 0 and equals the level. At four, ``event_full``
+       verdicts. Each push enters the FIFO, since with no kept header
+       ahead of it the head waits. At four, ``event_full``
        is high and the fifth such PDU holds the decision stage, and the
        PDUs behind it wait. The four are older and their final tokens are
        in the final FIFO, so their last beats need only the DMA (a DDGST
@@ -581,14 +583,16 @@ twenty-six runs passed. These are called the patched runs below.
        drops, but no pop in the cycle of a header write in that run or in
        the sweep, burst, errors, ddgst and random runs, so the same-cycle
        case is not yet run. The model leaves the buffer's occupancy out.
-       The kept-header case of the bench is to run it.
+       The kept-header case of the ``ddgst`` run is to run it.
    * - K-7
      - Core reset in the middle. The lane's reset is one registered copy of
-       ``core_rst_n``, so ``events_unkept``, the event FIFO's count and
+       ``core_rst_n``, so ``headers_kept``, the event FIFO's count and
        valid register, the delay line, the final FIFO and the ring's
        ``used`` are all cleared at the same edge. No event is left waiting
        for a header that is gone, and a header stored in the reset cycle
-       itself is overridden by the count's reset. After the reset the count
+       itself is overridden by the count's reset. The two flags that take
+       the kept header and the sent event a cycle late have no reset, and
+       their sources are low all through a reset. After the reset the count
        is 0 with the FIFO empty, as in an idle lane.
      - none
      - None needed.
@@ -596,10 +600,10 @@ twenty-six runs passed. These are called the patched runs below.
        mid-traffic, each followed by a DISABLED PDU whose event and sweep
        must come). The model has no reset, and no run so far aims a reset at
        an event that waits for its header. The bench cases of the protocol
-       model check ask the kept-header case of the bench to.
+       model check ask the kept-header case of the ``ddgst`` run to.
    * - K-8
      - Rates. Headers-only PDUs that pass raise no events, so
-       ``events_unkept`` stays 0 and nothing waits. A burst of fatal PDUs
+       no header is kept and nothing waits. A burst of fatal PDUs
        is paced by the chain unit's sweeps, and the hold only moves each
        sweep request later by the cycles from its verdict to its header.
        Every event now passes through the FIFO, since the head waits

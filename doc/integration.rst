@@ -440,6 +440,19 @@ routed again. ``scripts/eco_metal_compare.py`` then holds the routed DEF to
 the start: every component, supply net and unlisted net must be unchanged
 byte for byte, and no wire or via on M5, M6, V4 or V5 may change.
 
+Release 1.4 tried its fix on the spares first and took new cells in the end
+(run record e02), so every spare of release 1.3 is still free: 32 clusters
+of 12 logic cells, one flop and two ties in each lane, 24 at the top. The
+trials show what the next metal-only fix can expect. A spare is a
+single-strength RVT cell, and the gates of a fix spread over several
+clusters 21 um apart, so each level of spare logic cost 100 to 230 ps at SS
+with its wire in the lane. A fix of two or three levels off the critical
+paths fits. The 1.4 fix, which fed a new wait into the event port's register
+enables (at +17 ps before the fix), missed setup by 224 ps and more. The
+patch itself is found on the routed netlist by ``scripts/eco_rectify.py``
+and mapped onto the spares by ``scripts/eco_spares.py``, so that a new fix
+starts from its RTL patch and the flow's make rules.
+
 Estimates
 ---------
 
@@ -461,9 +474,12 @@ Hand-off views
 
 ``make handoff`` writes the files below into ``build/handoff/pve_top/``
 and ``build/handoff/pve_lane/`` from each level's last database
-(``12_eco``), the layout of release 1.3. A later functional ECO writes the
+(``12_eco``), the layout of release 1.3. The ECO of release 1.4 writes the
 same files into ``build/eco/handoff/`` from its own last database
-(``make eco-pve_lane-final``, ``make eco-pve_top-final``). The chip places
+(``15_final``; ``make eco-pve_lane-final``, ``make eco-pve_top-final``), and
+these are the files of release 1.4. At the top only the GDS and the timing
+of the lanes change with them, since the top's own layout stays that of
+release 1.3. The chip places
 ``pve_top``. The lane's files serve a flat analysis of the block or a
 rebuild of the top, and are written in the same way. Each SDC and GDS comes
 with a short check report beside it (``.sdc.txt``, ``.gds.txt``).

@@ -397,7 +397,9 @@ quarantine buffer and counted in LANE_STATUS, or counted in QBUF_DROPPED for
 lack of room. Firmware that reads LANE_STATUS when it takes an event
 therefore always finds the event's header counted, and its entry can be read
 at once. While the lane's ``dma`` ready is held low, the PDU's beats and so
-its event wait too.
+its event wait too. With the DMA ready, an event leaves the lane 7 to 9
+cycles after its PDU's final verdict, where release 1.3 let it leave in the
+next cycle (the bench's ``ddgst`` run measures it).
 
 Register map
 ------------

@@ -277,12 +277,37 @@ the same PDUs, and a mark no longer waits for the match stage. A sweep request l
 sent and every commit made before it has been acknowledged; two requests can
 wait in the lane.
 
+Events wait for their headers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since release 1.4 an event enters the event port's register only once its
+PDU's header is kept in the quarantine buffer or counted as dropped there.
+The quarantine buffer reports each kept or dropped header (``kept``, a last
+beat with an error code leaving the delay line), and those come in PDU order
+and after their verdicts. ``lane_cmd`` therefore counts the kept headers of
+events not yet sent (``headers_kept``, 0 to 5): the oldest events own them,
+the one in the port register first. The queue's head may load while the
+count is more than the register's share, that is 1 with an event in the
+register and 0 without, and the event queue's ``hold`` (``event_wait``)
+keeps it back otherwise, so the direct path into an empty register is never
+taken any more.
+
+The kept header and the sent event both come late in the cycle (the first
+behind the DMA's ready, the second behind the event port's ready), so the
+count takes them a cycle late, through ``header_taken`` and ``event_gone``,
+and ``headers_ahead`` adds them back. The wait then reads registers only and
+stays off the late paths into the event register. With the DMA ready an
+event leaves 7 to 9 cycles after its final verdict (release 1.3: 1), so the
+four-entry event FIFO holds a few more events during bursts; with the DMA
+held low the events wait with the PDU's beats. ``event_wait`` is kept as a
+net of its own in synthesis.
+
 Rules decided here, where the interface specification leaves room:
 
 * A PDU on a quarantined queue, or after a fatal PDU of its queue, is dropped
   before any check, DISABLED included.
 * Events leave from ``lane_cmd``, which orders them with the commits and the
-  sweep requests.
+  sweep requests, each once its header is kept (release 1.4).
 * PDU_COUNT, PDU_FORWARDED, PDU_ERRORS and PDU_DROPPED count at the final
   verdict. A DDGST PDU counts both as forwarded and as an error.
 * A counter write clears the counter; an event in the same cycle is counted

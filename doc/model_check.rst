@@ -281,12 +281,16 @@ Release 1.4 adds a rule at the other end of the lane. The header of a PDU
 with an error code is kept in the quarantine buffer, or counted as dropped
 when the buffer is full, as the PDU's last beat leaves the delay line towards
 the DMA, which is after its final verdict. Its event must not leave the lane
-before that. The RTL counts the events pushed whose headers are still on
-their way (``events_unkept``, up at the final verdict and down as a header
-is counted). Since headers are counted in PDU order, those events are the
-newest in the event FIFO, so the FIFO's head waits while the count equals
-the FIFO's level. In release 1.3 the event went into the FIFO, or straight
-into the port register, at the final verdict.
+before that. The RTL counts the kept headers of events not yet sent
+(``headers_kept``). Since headers are counted in PDU order, they belong to
+the oldest events, so the FIFO's head waits while the count is no more than
+the event in the port register needs. The model keeps the other side of the
+same count: the events pushed whose headers are still on their way
+(``events_unkept``, up at the final verdict and down as a header is
+counted), which are the newest in the FIFO, with the head waiting while that
+count equals the FIFO's level. Both give the same wait in every reachable
+state. In release 1.3 the event went into the FIFO, or straight into the
+port register, at the final verdict.
 
 ``lane_verdict`` models this cycle by cycle. Every signal is formed from the
 registers as they stand at the start of the cycle, and every register is
@@ -356,8 +360,9 @@ The checks:
   header was not yet counted. An event is offered before it is taken, so
   the check is a little stronger than the rule.
 - The events whose headers are on their way are the newest in the FIFO,
-  which is what the compare of ``events_unkept`` with the FIFO's level rests
-  on, and no header is counted while ``events_unkept`` is zero.
+  which is what the model's compare of ``events_unkept`` with the FIFO's
+  level, and the RTL's count of kept headers, rest on, and no header is
+  counted while ``events_unkept`` is zero.
 - A sweep request whose own event has left waits for no commit (see What the
   checks found).
 - Deadlock. The rx stream, firmware, the DMA and the top may stop offering
@@ -724,7 +729,8 @@ The event order of release 1.3 lets an event leave before its header
 
 Every event now passes through the event FIFO
   With the FIFO empty, ``events_unkept`` is zero and equals the FIFO's
-  level, so the head waits and an event is never loaded straight into the
+  level (in the RTL, no kept header is ahead of the register's own event),
+  so the head waits and an event is never loaded straight into the
   port register at its final verdict, as it could be in release 1.3. The
   second check above implies it. An event now reaches the port at least a
   cycle after its header is counted.

@@ -1263,11 +1263,10 @@ the lane only once the PDU's header is in the quarantine buffer and counted
 in LANE_STATUS, or counted in QBUF_DROPPED for lack of room. In release 1.3
 the event left as soon as the verdict was final, so with the DMA stalled
 firmware could take an event long before its header was there. The release
-is a metal-only ECO, so the sources of 1.3 stay as they are. The bench,
-model and checker changes below are in ``eco/bench.patch``, which make
-applies together with the RTL patch to the copy in ``build/eco/src``
-(``make eco-sources``). The patched checkers bind the new unit ports, so
-they build only with the RTL of release 1.4.
+is an ECO on the layouts of 1.3, so the sources of 1.3 stay as they are. The
+bench, model and checker changes below are in ``eco/bench.patch``, which
+make applies together with the RTL patch to the copy in ``build/eco/src``
+(``make eco-sources``).
 
 Kept headers against their events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1321,29 +1320,22 @@ check.
 Lane checkers on the units of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``lane_outq`` has a new input ``head_wait``, which keeps the next entry from
-the valid flag and the FIFO while its data register may still load, and a
-new output ``queued``. ``lane_fifo`` has a new output ``level``. The lane
-design notes do not describe these outputs yet, so the checkers take
-``level`` as the FIFO's count of entries and ``queued`` as the entries
-waiting behind the port register. The rules change as follows:
+The event queue of release 1.4 holds its head through the ``hold`` input of
+``lane_outq``, which the checker of that unit already judges (a register is
+loaded only while ``hold`` is low), so ``outq_load`` needs no change. One rule
+is new:
 
 ================== ==============================================================
-rule               change
+rule               check
 ================== ==============================================================
-``outq_load``      the register is loaded only in a cycle in which ``head_wait``
-                   is low as well. Its data while the valid flag is low is not
-                   judged, as before.
-``outq_flags``     ``queued`` equals the entries waiting behind the register.
-``fifo_flags``     ``level`` equals the count of entries.
-``event_header``   new, in ``lane_cmd_check``. The events on the lane's event
-                   port are paired in order with the headers that
-                   ``lane_qbuf_check`` sees kept or counted as dropped (a last
-                   beat with an error code taken by ``lane_qbuf``). The header
-                   must be taken at or before the edge at which its event moves,
-                   and its code, qid, command ID and FLAGS byte must equal the
-                   event's. The rule judges each event one edge later, since
-                   the two checkers run at the same edge in no fixed order.
+``event_header``   in ``lane_cmd_check``. The events on the lane's event port
+                   are paired in order with the headers that ``lane_qbuf_check``
+                   sees kept or counted as dropped (a last beat with an error
+                   code taken by ``lane_qbuf``). The header must be taken at or
+                   before the edge at which its event moves, and its code, qid,
+                   command ID and FLAGS byte must equal the event's. The rule
+                   judges each event one edge later, since the two checkers run
+                   at the same edge in no fixed order.
 ================== ==============================================================
 
 The checker of the event queue (the ``lane_outq`` instance ``u_events``) also
@@ -1355,31 +1347,15 @@ rule is unchanged.
 eco-test-lane-checks`` (``tb/bench.mk``) run ``tb/bench.mk`` again inside
 ``build/eco/src``, with their build folders under ``build/eco/bench``, so
 that the copy's file list, units and fault script are the ones used. The
-fault script of the copy plants the release 1.3 faults into the 1.4 units.
-Only ``cmd_event_queue_overrun`` needed a new pattern, since the FIFO of
-``lane_outq`` now pushes and pops through ``take_direct`` and
-``take_refill``. Four faults are added for the new rules:
+fault script of the copy plants the release 1.3 faults into the 1.4 units,
+and one fault is added for the new rule:
 
 ================================ ========== ================== ===========
 fault                            run        first rule         bench alone
 ================================ ========== ================== ===========
-a waiting head loaded into the   ddgst      ``outq_load``      fails
-port register all the same
 the event queue's head never     ddgst      ``event_header``   fails
 waits for its header
-``level`` one too high in the    headers    ``fifo_flags``     passes
-FIFOs deeper than four
-``queued`` counting the entry    headers    ``outq_flags``     passes
-in the port register too
 ================================ ========== ================== ===========
-
-On the patched copy the run without a fault passed, each of the 33 faults
-failed its run on its rule, and the four-state case failed on
-``hdr_record``. The last column was run on a second build of the same
-planted copies without ``tb/pve_lane_checks.sv``. There the two event faults
-fail the new case on the event that leaves before its PDU's last dma beat.
-``make test-lane-checks`` on the 1.3 sources, with the 1.3 checkers, still
-passes its run without a fault and fails each of its 29 faults on its rule.
 
 Faults of the ECO
 ~~~~~~~~~~~~~~~~~
@@ -1400,13 +1376,10 @@ fault                                    content                                
                                                                                       that lists it)
 ======================================== ============================================ ====================
 
-The two copies change the same lines as the faults of release 1.3, which
-apply to the 1.4 copy too, at offsets of up to 38 lines. The copies apply
-without offsets. The configurations of release 1.4 are not written yet. We
-ran the command's design, bench and fault checks on copies of the 1.3
-configurations outside the repository, with the design files and macro
-models taken from ``build/eco/src`` and these faults, at both levels. Every
-fault made its run fail.
+The two copies change the same lines as the faults of release 1.3 and apply
+to the 1.4 copy without offsets. The ECO's configurations
+(``signoff/pve_lane_eco.toml``, ``signoff/pve_top_eco.toml``) list them, and
+the command's fault check runs them (run records e02 and s30 onwards).
 
 Results of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1482,13 +1455,9 @@ Weaknesses
   order of a fatal PDU's event exactly.
 * ``event_header`` and the delay figure exist only where the checkers are
   bound, in ``make eco-bench`` and its four-state twin. Sign-off's bench and
-  mutant draw do not see them, and CI runs ``make bench`` on the 1.3 sources
-  only.
+  mutant draw do not see them.
 * The delay starts at the push into the lane's event queue. A final verdict
   that waits for room in that queue (the fifth error PDU while the DMA is
   held) starts its count late, so such waits are not in the figure.
-* ``level`` and ``queued`` are judged against the meaning their names and
-  the FIFO's count give, not against a written description. Their two faults
-  pass the bench alone.
 * The case covers lane 0 only, one stall length and one point of a full
   buffer. The other lanes run the same unit.

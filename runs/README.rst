@@ -725,3 +725,36 @@ page.
      - -
      - 40,899
      - -
+   * - m2
+     - 2cfc9e5
+     - pve_lane
+     - protocol model with the 1.4 rule: lane_verdict 2,076,852 states (156 s), wide 2,794,468 (211 s), no deadlock, every cover hit; variant with the 1.3 order breaks the new property after 283 and 94 states (model check notes)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - m1 to m4 (e02)
+     - 2851596 to 2cfc9e5
+     - pve_lane
+     - metal-only ECO attempts m1 to m4 on the 1.3 spares, routed on M2 to M4 with M5, M6 and their vias unchanged: 62, 44, 37, 52 spares; setup missed (record e02)
+     - -224.3 / -416.1 / -393.2 / -565.9
+     - -
+     - +8.4
+     - 0
+     - 0
+     - 37,895
+     - -
+   * - f1 to f3 (e02)
+     - 2cfc9e5 to 7576225
+     - pve_lane
+     - functional ECO with new cells: the patch alone (equivalence undecided on the header digest), with the header digest's cone copied (undecided on a data digest bit), with both digests' cones copied: 1,754 new cells, equivalence and frozen pass (record e02)
+     - +18.1
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 39,653
+     - -
