@@ -19,18 +19,18 @@ pve_lane_eco,bench_cycles,78376
 pve_lane_eco,bench_header_pdu_cycles,2
 pve_lane_eco,bench_lane_gbps,140.81
 pve_lane_eco,bench_lookup_cycles,5
-pve_lane_eco,cell_area_um2,8554.26
-pve_lane_eco,core_area_um2,17457.7
-pve_lane_eco,die_area_um2,18049.3
+pve_lane_eco,cell_area_um2,7795.4
+pve_lane_eco,core_area_um2,15971.9
+pve_lane_eco,die_area_um2,16532.7
 pve_lane_eco,excepted_endpoints,0
 pve_lane_eco,exceptions,2
-pve_lane_eco,hold_slack_ns,0.006995
+pve_lane_eco,hold_slack_ns,0.006101
 pve_lane_eco,period_ns,0.909
-pve_lane_eco,power_mw,42.8397
-pve_lane_eco,setup_slack_ns,0.015815
-pve_lane_eco,synth_cells,41400
-pve_lane_eco,timed_endpoints,53222
-pve_lane_eco,wire_length_um,362323
+pve_lane_eco,power_mw,19.7654
+pve_lane_eco,setup_slack_ns,0.018602
+pve_lane_eco,synth_cells,32021
+pve_lane_eco,timed_endpoints,53446
+pve_lane_eco,wire_length_um,338639
 pve_top,bench_cycles,78376
 pve_top,bench_header_pdu_cycles,2
 pve_top,bench_lane_gbps,140.81
