@@ -150,7 +150,7 @@ eco-picture-changes-$(1): $$($(1)_ECO_DIR)/pictures/$(1)_changes.png
 
 # routed cells by class against both netlists; the start database's own
 # figures come from cell-classes-$(1)
-eco-cell-classes-$(1): $$($(1)_ECO_DIR)/$(ECO_LAST).odb
+eco-cell-classes-$(1): $$($(1)_ECO_DIR)/$(ECO_LAST).odb $$($(1)_ECO_DIR)/synth/synth.v
 	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_ECO_DIR) SDC=$$($(1)_ECO_SDC).func.sdc \
 		IN_DB=$$< NETLIST=$$($(1)_DIR)/synth/synth.v ECO_NETLIST=$$($(1)_ECO_DIR)/synth/synth.v \
 		$$(PNR_RUN) flow/cell_classes.tcl -log $$($(1)_ECO_DIR)/logs/cell_classes.log > /dev/null 2>&1 \
