@@ -63,6 +63,10 @@ $$($(1)_ECO_DIR)/$(2).odb: $$(call hashes,$(3) $(ECO_COMMON) flow/$(1).settings.
 		|| { tail -40 $$($(1)_ECO_DIR)/logs/$(2).log; exit 1; }
 endef
 
+# The ECO's scripts walk sets of names, so the hash seed is fixed to give the
+# same patch, in the same order, on every run.
+export PYTHONHASHSEED = 0
+
 ECO_LATE_INPUTS_pve_lane = ev_ready
 ECO_LATE_INPUTS_pve_top = cmd_valid
 

@@ -401,7 +401,7 @@ for output, name, variant in outputs:
     gates.append({'kind': 'nand2', 'pins': {'A': late_inverse[late_net], 'B': zero}, 'output': ('Y', take_zero)})
     gates.append({'kind': 'nand2', 'pins': {'A': take_one, 'B': take_zero}, 'output': ('Y', joined)})
     endpoint_signal[name] = joined
-for name in added:
+for name in sorted(added):
     gates.append({'kind': 'flop', 'register': name, 'pins': {'D': endpoint_signal[name]},
                   'output': ('QN', ('added', name))})
 
