@@ -15,7 +15,7 @@ gds = "build/eco/pve_top/pve_top.gds"
 # scripts/release_abstract.py (make release-abstracts)
 # The top of release 1.3 as it stands, timed again with the lanes of release 1.4
 [frozen]
-start = "build/pve_top/12_eco.odb"
+start = "build/pve_top/12_eco.def"
 keep = ["netlist", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 reason = "Release 1.4 changes the lanes in metal alone, inside their outline and with their pins kept. The top's own cells, wires and vias stay those of release 1.3; its GDS takes the lanes' new layout and its timing their new views."
