@@ -52,16 +52,16 @@ pve_top_eco,bench_cycles,78376
 pve_top_eco,bench_header_pdu_cycles,2
 pve_top_eco,bench_lane_gbps,140.81
 pve_top_eco,bench_lookup_cycles,5
-pve_top_eco,cell_area_um2,5361.98
+pve_top_eco,cell_area_um2,5358.37
 pve_top_eco,core_area_um2,124366
 pve_top_eco,die_area_um2,125940
 pve_top_eco,excepted_endpoints,368
 pve_top_eco,exceptions,14
-pve_top_eco,hold_slack_ns,0.009802
+pve_top_eco,hold_slack_ns,0.007711
 pve_top_eco,max_delays_ns,0.8
 pve_top_eco,period_ns,0.909
-pve_top_eco,power_mw,200.57
-pve_top_eco,setup_slack_ns,0.0126
+pve_top_eco,power_mw,29.4917
+pve_top_eco,setup_slack_ns,0.017438
 pve_top_eco,synth_cells,26323
 pve_top_eco,timed_endpoints,26734
-pve_top_eco,wire_length_um,872507
+pve_top_eco,wire_length_um,884436
