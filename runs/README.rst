@@ -758,3 +758,36 @@ page.
      - 0
      - 39,653
      - -
+   * - s30
+     - 7576225
+     - pve_lane
+     - ECO's whole sign-off with --record: FAIL on power, drop and parasitics (new flops named with bare brackets) and faults (made on an earlier RTL patch) (record s30_s33)
+     - +20.4
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 39,653
+     - -
+   * - s31
+     - d7c7aea
+     - pve_lane
+     - ECO's whole sign-off with --record: SIGNOFF PASS, 30 passed; 19.77 mW; frozen 1,758 added, none moved; mutants 30/30, 16/20; bench runs 37.3 s together
+     - +18.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 39,653
+     - 7,795
+   * - s32
+     - 9aa5d90
+     - pve_top
+     - ECO's whole sign-off with --record: 29 passed; levels failed (the lane's GDS rebuilt after s31), faults ran out of disk; frozen: nothing changed; 29.49 mW own, skew 32.5 ps
+     - +17.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 37,678
+     - 5,358

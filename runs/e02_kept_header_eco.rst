@@ -109,9 +109,16 @@ with like and proves every register. The old cones stay in place and read
 their inputs, but drive nothing.
 
 The frozen check of f3 (``signoff/pve_lane_eco.toml``, keep placement, ports,
-pins, pin order, outline): 1,758 cells added (1,754 of the patch, 4 by
-repair), none removed, resized or moved, 2,727 nets rerouted. The changed
+pins, pin order, outline, run s31): 1,758 cells added (1,754 of the patch, 4
+by repair), none removed, resized or moved, 2,727 nets rerouted. The changed
 nets' new wiring uses every signal layer of the lane, M1 to M6.
+
+The patch then lists its new flops in name order, so that it comes out the
+same on every run. The same cells in that order took the repair another
+way: in the released lane (run s33) the first round left -35.4 ps and the
+second +18.3 ps with 526 cells added and 818 of the patch's resized, so the
+frozen check counts 2,280 cells added, none removed, resized or moved, and
+3,398 nets rerouted (run record s30 to s33).
 
 .. image:: ../doc/pve_lane_eco14.png
 
