@@ -791,3 +791,14 @@ page.
      - 0
      - 37,678
      - 5,358
+   * - s33
+     - b332d9d
+     - both
+     - make signoff --release from an empty build folder: lane SIGNOFF PASS, 30 passed; top 30 passed, record failed (power 109.74 mW against 29.49 recorded in s32 without the lanes); every own check PASS; no tracked file changed
+     - +17.4
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 40,175 / 37,678
+     - -

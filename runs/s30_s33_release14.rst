@@ -66,3 +66,22 @@ s33 is ``make signoff SIGNOFF_FLAGS=--release`` in a checkout of commit
 differ only in ``runs/signoff.csv``). That build made the 1.3 databases and
 the ECO's bit for bit as the working build: ``12_eco`` and ``15_final`` of
 both levels compared equal; the GDS files differ in their date stamps.
+
+s33 gave SIGNOFF PASS for the lane under the release bars (30 checks), with
+setup +19.9 ps, hold +6.1 ps, 20.06 mW, coverage 99.63% and 99.15%, mutants
+30 of 30 and 16 of 20, and a frozen check of 2,280 cells added and 3,398
+nets rerouted, none moved. Its record check passed against s31's figures
+(power 20.06 against 19.77 mW, within 2%). The top passed 30 checks, its
+levels and all three faults included, and failed its record check::
+
+    FAIL  record       18 of 19 items passed, 0 s
+            fail power_mw: 109.74, recorded as 29.492 (within 0.59)
+
+s32 had recorded the top's own power, because its levels check failed and
+the lanes were not counted; s33 counted them (29.5 mW of the top and 4 x
+20.06 mW of the lanes, against the goal of 120 mW). Every own check passed on
+the ECO's databases (scan shift of every chain, four-state reset, targets,
+release targets, withdrawn macro, flat timing at +13.0 ps and +7.6 ps), and
+no tracked file changed. Release 1.4 therefore stands signed off at the lane
+only. The top needs a ``--record`` run on a build whose lane has its own run,
+and then a release run.

@@ -11,6 +11,107 @@ and a top (`pve_top`) that owns the 2,048 shared command contexts.
 
 ![pve_top after routing: four lanes on the west, the bank stacks and the chain table in the top column](doc/pve_top_small.png)
 
+## Release 1.4
+
+Release 1.4 mends a fault of the interface as release 1.3 specified it: a
+lane wrote a failed PDU's header into its quarantine buffer as the PDU's
+last beat left towards the DMA, but let the PDU's event leave at the
+verdict, so with the DMA stalled firmware could take the event long before
+the header was there. A lane's event for a PDU with an error code now leaves
+only once that PDU's header is in the quarantine buffer and counted in
+LANE_STATUS, or counted in QBUF_DROPPED (interface specification,
+Quarantine buffer). With the DMA ready an event leaves 7 to 9 cycles after
+its verdict instead of 1; with the DMA held low the lane's events wait with
+its beats.
+
+The change is an ECO on the signed-off layouts of release 1.3, whose sources
+stay as they are, so that `make` rebuilds the 1.3 databases bit for bit. The
+RTL, bench and reference model changes are patches in `eco/` that make
+applies to a copy in `build/eco/src`. The patch of the layout is found on
+the routed 1.3 netlist (four pins that take AND or OR with the new wait, run
+record e02) and built by a script from the comparison of the 1.3 and 1.4
+netlists. It was to change metal only, on the spare cells of 1.3: four
+attempts routed on M2 to M4 with M5, M6 and their vias unchanged, but missed
+setup by 224 ps at best, because the single-strength spares on their 21 um
+grid cost 100 to 230 ps a gate level. Release 1.4 is therefore a functional
+ECO, as release 1.2 was: new cells round the locked cells of 1.3, none of
+which moves, is resized or goes, and every mask of the lane changes. The
+metal-only target stands in `signoff/pending` with its best figure. The top's
+own layout does not change.
+
+**The lane is signed off; the top is not yet.** `make signoff
+SIGNOFF_FLAGS=--release` in a checkout of commit `b332d9d` (s33), whose
+build folder was filled from empty at commit `9aa5d90` (the same sources),
+rebuilt the 1.3 databases and the ECO's identically
+to the working build, gave SIGNOFF PASS for the lane (30 checks under the
+release bars), passed every own check on the ECO's databases and changed no
+tracked file. The top passed 30 checks and failed one, `record`: the
+figure recorded for its power in s32 (29.49 mW) was the top's own, because
+that run's `levels` check had failed on a lane GDS rebuilt after s31, so the
+lanes' power was left out, while s33 measured the block, 109.74 mW, within
+its goal of 120 mW. A `--record` run of the top on the release build and a
+new release run are the work left (What stays open). The figures below are
+those of s33 unless a row says otherwise.
+
+| target of release 1.4 | limit | release 1.3 | release 1.4 | run |
+|---|---|---|---|---|
+| kept-header case (`ddgst` run) | fails on 1.3, passes on 1.4 | fails (20 misses) | passes, lane and top | s33, verification notes |
+| fault putting the 1.3 order back | fails the bench at both levels | - | caught by `ddgst` at both levels | s33 |
+| 1.3 runs and faults | as before | pass, faults caught | pass, faults caught (`sweep+burst`, `sweep+burst_all_lanes`) | s33 |
+| protocol model | no deadlock; 1.3 order breaks the property | - | 2,076,852 states, no deadlock; 1.3 variant fails after 283 | model check notes |
+| coverage | 90% of lines and branches | lane 99.75 / 99.35%, top 99.35 / 98.96% | lane 99.63 / 99.15%, top 99.29 / 98.97% | s33 |
+| mutants | 26 of 30, 14 of 20 in control | lane 30 / 14, top 28 / 17 | lane 30 / 16, top 28 / 17 | s33 |
+| frozen, lane | metal only: 0 cells added, moved, resized or removed; M5, M6 held | - | **functional: 2,280 added, 0 removed, resized or moved; every mask changes (missed, listed)** | s33 |
+| frozen, top | nothing changed, 0 nets rerouted | - | 0 cells added, removed, resized or moved, 0 nets rerouted, every layer unchanged | s33 |
+| setup at SS | at least +10 ps | lane +18.6, top +17.4 ps | lane +19.9, top +17.4 ps | s33 |
+| hold at FF | at least +4 ps | lane +6.1, top +7.7 ps | lane +6.1, top +7.7 ps | s33 |
+| flat timing | the same margins | +13.0 / +7.6 ps | +13.0 / +7.6 ps | own check on the ECO |
+| lane power at TT, bench workload | at most 22 mW | 18.61 mW | 20.06 mW | s33 |
+| block power at TT, bench workload | at most 120 mW | 103.9 mW (top 29.5, lanes 4 x 18.61) | 109.7 (top 29.5, lanes 4 x 20.06) mW | s33 |
+| top clock skew at SS | at most 40 ps | 32.5 ps | 32.5 ps | s33 |
+| lane placed cells, spares apart | at most 42,000 | 37,447 | 39,727 | own check |
+| top placed cells, spares apart | at most 44,500 | 37,342 | 37,342 | own check |
+| lane hold buffers | at most 1,500 | 1,138 | 1,143 | own check |
+| top setup and slew repair buffers | at most 10,000 | 6,621 | 6,621 | own check |
+| lane intake, headers-only PDU, lookup | 140.8 Gb/s, 2 cycles, 5 cycles | 140.81, 2.000, 5 | 140.81, 2.000, 5 | s33 |
+| lane utilisation | 56% at the floorplan | 56.0% | 56.0% (the floorplan of 1.3) | own check |
+| outline, channels, SLVT, IR drop | as in 1.3 | kept; 8.10 um; lane 8.8%, top 1.5%; lane 0.49%, top 0.61% | kept; 8.10 um; lane 10.8%, top 1.5%; lane 0.49%, top 0.66% | s33, own checks |
+| scan shift, four-state reset, withdrawn macro | pass | pass | pass (the five new flops on chains) | own checks |
+| bench runs together | under 40 s (1.3's target) | 48.5 s lane, 41.2 s top (missed) | 40.3 s lane, 40.4 s top (37.3 and 38.7 s in s31, s32) | s33 |
+
+
+| level | cells added | cells removed | cells resized | cells moved | nets rerouted | masks changed |
+|---|---|---|---|---|---|---|
+| `pve_lane` | 2,280 | 0 | 0 | 0 | 3,398 | all: the base layers (new cells) and M1 to M6 |
+| `pve_top` | 0 | 0 | 0 | 0 | 0 | none of its own; the lanes inside it change |
+
+The lane's new cells are the wait and its count (5 flops and 32 gates), the
+four gates of the patch, the cones of the header digest and of the data
+digest's state, copied whole from the new netlist (1,717 cells), because
+against 1.3's structure the command's equivalence check left those bits
+undecided, and 526 cells of repair. No spare cell is used, so all 32 clusters of each lane and the
+24 of the top stay free for the next fix (integration notes, Spare cells).
+
+![the lane of release 1.4: the ECO's cells in red, the nets it changed in magenta, the unused spares in cyan](doc/pve_lane_eco14.png)
+
+What was run for release 1.4: the bench on the patched copy at both levels
+with the lane checkers (`make eco-bench`, `make eco-test-lane-checks`), the
+kept-header case and its fault on 1.3 and 1.4, the protocol model and its
+variants, the four metal-only attempts to their routed and compared layouts
+(timing alone, no sign-off), the functional ECO at both levels with its
+views, GDS and hand-off, the lane's and the top's whole sign-off with
+`--record` (s31, s32), and every own check on the ECO's databases (scan
+shift of every chain, four-state reset, targets, release targets, withdrawn
+macro, flat timing). `make signoff SIGNOFF_FLAGS=--release` from an empty build folder (s33, lane passed, top failed on its record figure only). Not run: crosstalk
+analysis, a reset aimed at an event that waits for its header, and a pop of
+a full quarantine buffer in the cycle of a new header (design review, rows
+K-6 and K-7).
+
+To build release 1.3 again: `git checkout 8329c18`, then `make signoff` in
+that checkout, with an empty `build/`. Release 1.2 is commit `3606a8e`,
+release 1.1 is commit `dbaa7a2` and release 1.0 is commit `4787733`, built
+the same way.
+
 ## Release 1.3
 
 Release 1.3 is the next base-layer version of the block. The fix of release
@@ -247,7 +348,9 @@ rules and no LVS deck; sign-off traces the GDS's metal to the cells' pins.
 
 Figures are from the sign-off runs of the release 1.3 layouts (s24 lane,
 s25 top), bench figures from the workload run, and the rest from the
-project's own checks on the same layouts (`make signoff-checks`).
+project's own checks on the same layouts (`make signoff-checks`). Release
+1.4 changes the lane by ECO on these layouts; its figures stand in its own
+section above.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -272,17 +375,35 @@ project's own checks on the same layouts (`make signoff-checks`).
 
 ## What stays open
 
+- Release 1.4 is not signed off at the top: its release run s33 failed on
+  the `record` check alone, since the top's power was recorded in s32 without
+  the lanes (29.49 mW) and s33 measured the block (109.74 mW). The top's
+  `--record` run on the release build, then `make signoff
+  SIGNOFF_FLAGS=--release` from a clean checkout, remain.
+- Release 1.4 is a functional ECO, not the metal-only change that it aimed
+  at: on the spares of 1.3 the fix missed setup by 224.3 ps at best (run
+  record e02), and `signoff/pending` lists the target (`metal_only_eco`)
+  with that figure and its cause. Every mask of the lane changes.
 - The bench's twelve runs took 48.5 s (lane) and 41.2 s (top) together in
-  the command's bench check of the release run s29 (51.2 and 54.8 s in s27
-  and s28), against the release's 40 s; release 1.2 took 17.7 and 26.5 s. The clock gates cost it: one run of the
+  the command's bench check of release 1.3's release run s29 (51.2 and
+  54.8 s in s27 and s28), against that release's 40 s; release 1.2 took 17.7
+  and 26.5 s. In release 1.4 they took 37.3 s (lane, s31) and 38.7 s
+  (top, s32), and 40.3 s (lane) and 40.4 s (top) in the release run
+  s33, read while other checks ran beside them, so the figure moves from run
+  to run; the row stays in `signoff/pending`. The clock gates cost
+  it: one run of the
   workload test on an idle core takes 5.07 s on the gated RTL and 2.68 s on
   the ungated RTL of commit `a0a9174`, with the command's own build, and
   the time grows with the number of gated clocks. One gate for each FIFO
   of `lane_cmd` took a fifth off in a trial that closed at both levels with
   no cost in power (18.15 mW a lane, 40,899 placed cells spares apart), but
   read 42 s in the command's check on an idle machine (run record b01); the
-  command only notes the time, and this release keeps its gates.
-- The lane's control draw meets its bar of 14 exactly. Two survivors (bank
+  command only notes the time, and neither release changes the gates.
+- The lane's copies of the two digests' logic (1,717 cells) leave the 1.3
+  cones in place: they read their inputs and drive nothing, so they still
+  switch and leak (the lane's power rose from 18.61 to 20.06 mW).
+- The lane's control draw of release 1.3 met its bar of 14 exactly (1.4's
+  reads 16 of 20 in s31). Two survivors of 1.3 (bank
   2's idle reads of the context table, mutants 94 and 99) stay undecided in
   the command's analysis, and the project's proofs show them changing no
   output only with `test_mode` low or held; compared at every output in
@@ -315,9 +436,14 @@ project's own checks on the same layouts (`make signoff-checks`).
   buffers do not always clock 5 ps ahead of the mean (run record r11).
 - The interface specification gives no rate for good traffic while fatal
   PDUs pass or the event port is held; the bench checks the full rate only
-  after the bursts. It also does not order a kept header's visibility
-  against its PDU's event, and what a release of a queue before its
-  SWEEP_DONE does is unspecified, so no test makes one.
+  after the bursts. What a release of a queue before its SWEEP_DONE does is
+  unspecified, so no test makes one.
+- The kept-header case reads LANE_STATUS after it takes an event, so only a
+  long stall or a poisoned PDU's last beat tells the two orders apart at
+  the ports; the lane checker `event_header` checks the order exactly, but
+  only in `make eco-bench`. No run aims a core reset at an event that
+  waits for its header, and none pops a full quarantine buffer in the cycle
+  of a new header (design review, rows K-6 and K-7).
 - The top's first global-route pass leaves 7,588 edges short, at the lanes'
   east pins and along the column's upper layers; the rip-up rounds clear
   them.
@@ -336,11 +462,13 @@ so none was replaced. Everything builds into `build/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels side by side, the bench with its direct-write checker, both levels of the flow through global placement with their gates, equivalence, constraints, floorplan and withdrawn-macro checks |
-| `make bench` | the thirteen bench runs (both levels' lists) on the RTL, with the direct-write checker |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels' ECO configurations (release 1.4's patched sources) side by side, the ECO's bench with its direct-write checker and lane checkers, both levels of the flow through global placement with their gates, equivalence, constraints, floorplan and withdrawn-macro checks |
+| `make bench`, `make eco-bench` | the thirteen bench runs (both levels' lists) on the 1.3 RTL, or on release 1.4's patched copy, with the direct-write checker and the lane checkers |
+| `make eco-test-lane-checks` | the lane checkers on release 1.4's copy, each failing on its planted fault |
 | `make model`, `make model-variants` | the protocol model check (outside CI), and the variants that each must fail, the 1.1 mark rule, the 1.1 top and the 1.3 event order among them |
-| `make eco-pve_lane-final`, `make eco-pve_top-final` | a functional ECO of a level (patches in `eco/`, none open) on the level's last database: patch, route, repair, views, GDS, pictures, cells by class and hand-off into `build/eco/` |
-| `make signoff` | from a clean checkout: both levels to their routed databases, views, GDS and hand-off, the sign-off of both levels (`SIGNOFF_FLAGS=--release` for the release bars) and the project's own checks |
+| `make eco-pve_lane-final`, `make eco-pve_top-final` | release 1.4's ECO of a level (patches in `eco/`) on the level's 1.3 database: the patch found on the routed netlist, new cells, route, repair, last stage, views, GDS, pictures, cells by class and hand-off into `build/eco/` |
+| `make eco-metal-pve_lane`, `make test-eco-metal-compare-pve_lane` | the same patch on the spare cells in metal alone (the attempts of run record e02), routed on M2 to M4 and compared with the 1.3 DEF, and the comparison failing on a moved M5 wire |
+| `make signoff` | from a clean checkout: both levels of release 1.3 to their routed databases, release 1.4's ECO with its views, GDS and hand-off, the sign-off of both ECO configurations (`SIGNOFF_FLAGS=--release` for the release bars) and the project's own checks on the ECO's databases |
 | `make release-targets-LEVEL`, `make test-release-targets-LEVEL` | the release's cell and buffer targets from the routed cell classes, and the same check failing on a report with too many buffers |
 | `make congestion-LEVEL`, `make cell-classes-LEVEL`, `make read-paths-LEVEL` | congestion map of the first global-route pass, routed cells by class, SRAM read paths at SS |
 | `make power-breakdown-LEVEL`, `make clock-gates-LEVEL` | power of the last sign-off run by group and unit, clock gates and the registers they cover |
@@ -374,5 +502,5 @@ so none was replaced. Everything builds into `build/`.
 - `doc/integration.rst`: notes for chip integration, with the hand-off views
 - `doc/verification.rst`: the bench, the reference model, coverage and mutants
 - `doc/lane_design.rst`, `doc/top_design.rst`: the units' design notes
-- `doc/pve_top.png`, `doc/pve_lane.png`: the routed levels of 1.3 (`make doc-pictures`); `doc/pve_lane_eco.png`, `doc/pve_top_eco.png`: the ECO's added and spare cells of the release 1.2 layouts (`make eco-picture-changes-LEVEL` at commit 3606a8e; the red count is the patch's own cells, without spares and repair, see run record e01)
+- `doc/pve_top.png`, `doc/pve_lane.png`: the routed levels of 1.3 (`make doc-pictures`); `doc/pve_lane_eco14.png`: the lane of release 1.4 with the ECO's cells and changed nets (`make doc-eco-picture`); `doc/pve_lane_eco.png`, `doc/pve_top_eco.png`: the ECO's added and spare cells of the release 1.2 layouts (`make eco-picture-changes-LEVEL` at commit 3606a8e; the red count is the patch's own cells, without spares and repair, see run record e01)
 - `tools/README.rst`: which tool runs which step
