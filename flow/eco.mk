@@ -132,7 +132,7 @@ $$($(1)_ECO_DIR)/$(1).gds: $$(call hashes,tools/write_gds.tcl flow/merge_gds.py 
 		> $$($(1)_ECO_DIR)/logs/merge_gds.log 2>&1 || { tail -20 $$($(1)_ECO_DIR)/logs/merge_gds.log; exit 1; }
 eco-gds-$(1): $$($(1)_ECO_DIR)/$(1).gds
 
-$$($(1)_ECO_DIR)/pictures/$(1).png: $$(call hashes,flow/picture.tcl flow/$(1).settings.tcl $$($(1)_ECO_DIR)/$(ECO_LAST).odb \
+$$($(1)_ECO_DIR)/pictures/$(1).png: $$(call hashes,flow/picture.tcl flow/lefs.tcl flow/$(1).settings.tcl $$($(1)_ECO_DIR)/$(ECO_LAST).odb \
 		$$(foreach block,$$($(1)_BLACK_BOXES),$(ECO_DIR)/$$(block)/views/$$(block).lef))
 	@mkdir -p $$($(1)_ECO_DIR)/pictures $$($(1)_ECO_DIR)/logs
 	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_ECO_DIR) IN_DEF=$$($(1)_ECO_DIR)/$(ECO_LAST).def \
@@ -141,7 +141,7 @@ $$($(1)_ECO_DIR)/pictures/$(1).png: $$(call hashes,flow/picture.tcl flow/$(1).se
 eco-picture-$(1): $$($(1)_ECO_DIR)/pictures/$(1).png
 
 # the same with the cells that the ECO added and the spare cells in colour
-$$($(1)_ECO_DIR)/pictures/$(1)_changes.png: $$(call hashes,flow/eco_picture.tcl flow/eco.settings.tcl flow/$(1).settings.tcl \
+$$($(1)_ECO_DIR)/pictures/$(1)_changes.png: $$(call hashes,flow/eco_picture.tcl flow/lefs.tcl flow/eco.settings.tcl flow/$(1).settings.tcl \
 		$$($(1)_ECO_DIR)/13_patch.odb $$($(1)_ECO_DIR)/$(ECO_LAST).odb \
 		$$(foreach block,$$($(1)_BLACK_BOXES),$(ECO_DIR)/$$(block)/views/$$(block).lef))
 	@mkdir -p $$($(1)_ECO_DIR)/pictures $$($(1)_ECO_DIR)/logs

@@ -16,16 +16,6 @@ unset_case_analysis [get_ports scan_en]
 set stage eco_final
 source flow/report_timing.tcl
 
-# signal nets with pins to join and no wire
-proc unrouted_count {} {
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} { incr count }
-    }
-    return $count
-}
-
 set violations [router_violations $results/reports/eco_metal_finish_check.rpt]
 set unrouted [unrouted_count]
 puts "eco final: router violations $violations, nets without a wire $unrouted"

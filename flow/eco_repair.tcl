@@ -47,16 +47,6 @@ if {[info exists ::env(PNR_TOOL_ECO_SETTINGS)]} {
 }
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# signal nets with pins to join but no wire
-proc unrouted_count {} {
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} { incr count }
-    }
-    return $count
-}
-
 # Rounds of repair, each routed and extracted before the next: the repair
 # times its new wires by estimate, and the first round of run e6 ended 12 ps
 # below its aim once routed. A patch that added nothing gets none, so that

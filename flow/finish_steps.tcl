@@ -53,3 +53,13 @@ proc router_violations {report} {
     drt::check_drc -output_file $report
     regexp -all -line {^violation type} [exec cat $report]
 }
+
+# signal nets with pins to join and no wire
+proc unrouted_count {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} { incr count }
+    }
+    return $count
+}

@@ -72,7 +72,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # layout stages, each a script that reads the previous database and writes its own
 STAGES = 1_floorplan 2_scan_swap 3_tapcell 4_pdn 5_scan_stitch 6_global_place 7_place_repair
-FLOW_COMMON = flow/load.tcl flow/checks.tcl flow/report_timing.tcl $(PNR_TOOL_SETTINGS)
+FLOW_COMMON = flow/load.tcl flow/lefs.tcl flow/checks.tcl flow/report_timing.tcl $(PNR_TOOL_SETTINGS)
 
 # 6_global_place runs flow/global_place.tcl
 script_of = $(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1))
@@ -199,7 +199,7 @@ $$($(1)_DIR)/$(1).gds: $$(call hashes,tools/write_gds.tcl flow/merge_gds.py $(FL
 gds-$(1): $$($(1)_DIR)/$(1).gds
 
 # layout picture of the last database; the DEF is written with it
-$$($(1)_DIR)/pictures/$(1).png: $$(call hashes,flow/picture.tcl flow/$(1).settings.tcl $$($(1)_DIR)/$(LAST_STAGE).odb $$($(1)_BLOCK_VIEWS))
+$$($(1)_DIR)/pictures/$(1).png: $$(call hashes,flow/picture.tcl flow/lefs.tcl flow/$(1).settings.tcl $$($(1)_DIR)/$(LAST_STAGE).odb $$($(1)_BLOCK_VIEWS))
 	@mkdir -p $$($(1)_DIR)/pictures $$($(1)_DIR)/logs
 	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_DIR) IN_DEF=$$($(1)_DIR)/$(LAST_STAGE).def \
 		IMAGE=$$@ $$(IMAGE_RUN) flow/picture.tcl > $$($(1)_DIR)/logs/picture.log 2>&1 \

@@ -4,16 +4,7 @@ set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
 source flow/$level.settings.tcl
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $macros {
-    read_lef $platform/lef/$macro.lef
-}
-foreach block $hard_blocks {
-    read_lef $results/../$block/views/$block.lef
-}
+source flow/lefs.tcl
 
 # Timing corners: the slow one alone unless the stage names others. With one
 # corner the libraries are read without a corner name, so that a view written
