@@ -578,12 +578,16 @@ twenty-six runs passed. These are called the patched runs below.
        back.
      - none
      - None needed.
-     - patched runs, ``test=queues`` (64 headers kept and 6 dropped, then
-       pops among new headers). A display added to a copy showed the 6
-       drops, but no pop in the cycle of a header write in that run or in
-       the sweep, burst, errors, ddgst and random runs, so the same-cycle
-       case is not yet run. The model leaves the buffer's occupancy out.
-       The kept-header case of the ``ddgst`` run is to run it.
+     - ``test=ddgst``, full-buffer case: five pops of lane 0's full buffer,
+       each against a DDGST PDU one core cycle later. With the lane
+       checkers bound, the pop met the header write in one cycle once, and
+       that header was kept in the popped entry with 64 entries in use and
+       QBUF_DROPPED unchanged. The two tries before it were counted as
+       dropped and the two after it kept. The planted fault that decides
+       full before the pop fails it on ``qbuf_count``. At the ports alone a
+       drop in the cycle of the pop looks like a late pop, so sign-off's
+       bench and a netlist do not see that fault. The model leaves the
+       buffer's occupancy out.
    * - K-7
      - Core reset in the middle. The lane's reset is one registered copy of
        ``core_rst_n``, so ``headers_kept``, the event FIFO's count and
@@ -598,9 +602,14 @@ twenty-six runs passed. These are called the patched runs below.
      - None needed.
      - reasoning; patched runs, ``test=resets`` (two core resets in
        mid-traffic, each followed by a DISABLED PDU whose event and sweep
-       must come). The model has no reset, and no run so far aims a reset at
-       an event that waits for its header. The bench cases of the protocol
-       model check ask the kept-header case of the ``ddgst`` run to.
+       must come); the last case of ``test=resets``: a reset while a DDGST
+       PDU's event waits for its header behind ``dma0_ready`` and an event
+       with its header counted waits for ``evt_ready``. The lane checkers
+       saw one event waiting at the reset. No event of the PDUs before it
+       came out, LANE_STATUS, QBUF_HEAD and QBUF_DROPPED read 0, and the
+       next DDGST event waited for its header. The planted fault that keeps
+       the count of kept headers through the reset fails it on
+       ``event_header``, and at the ports too. The model has no reset.
    * - K-8
      - Rates. Headers-only PDUs that pass raise no events, so
        no header is kept and nothing waits. A burst of fatal PDUs

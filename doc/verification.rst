@@ -1304,9 +1304,9 @@ check bite. The bench also requires the event of a PDU forwarded with poison
 header is kept as that beat leaves the lane and the stream reaches the
 block's port through top cells only (design plan, section Lane port budgets).
 The checks are ``kept_header_before_event_dma_ready`` and
-``kept_header_before_event_dma_stalled``. The buffer stays full and the four
-queues stay quarantined to the end of the run, whose counter check reads
-them.
+``kept_header_before_event_dma_stalled``. The four queues stay quarantined
+to the end of the run, whose counter check reads them, and the buffer stays
+full for the next case.
 
 The lane checkers measure the delay from each event's final verdict to its
 handshake on the lane's event port (below). With them bound, the case prints
@@ -1316,6 +1316,69 @@ checkers, so its runs print an ``INFO`` line that the delay was not measured
 and no such figure. Its figures (``lane_gbps``, ``header_pdu_cycles``,
 ``lookup_cycles`` and ``cycles``) read as before in the command's bench
 check.
+
+A full buffer popped as a header is written
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``ddgst`` run then pops lane 0's full buffer around the cycle in which a
+DDGST PDU's header is written. The pop is taken first (interface
+specification, Where requests meet), so in the cycle of the write the
+header must be kept in the entry that the pop frees, with 64 entries still
+in use and QBUF_DROPPED unchanged. A pop that lands a cycle after the write
+leaves the header counted as dropped and 63 entries in use, which is also
+correct.
+
+The bench drives firmware on ``fab_clk`` and cannot place a pop on one core
+cycle, so it makes five tries in which the pop stays put and the PDU moves.
+Each try waits for a fabric edge that falls 0.4 to 0.6 of a core period
+after a core edge, issues the QBUF_POP write 20 fabric cycles later, and
+sends a 16-byte C2HData with a bad digest 36 to 40 core cycles after the
+same edge, one cycle later from try to try. With the phase fixed the
+synchroniser adds no jitter, so the header write moves by exactly one
+cycle against the pop. Before each try the buffer is filled to 64 again
+with short bad-digest PDUs.
+
+The model places a header when its PDU is presented, long before the pop,
+so it counts every try's header as dropped. After each event the bench
+reads QBUF_DROPPED and LANE_STATUS, accepts either outcome above and puts
+the model right. It then checks the event's header as in the kept-header
+case, that a kept header sits in the entry that the pop freed, that
+QBUF_HEAD has moved on by one and that the new oldest entry still holds its
+header. The quarantine buffer's checker counts the header writes into a
+full buffer that meet a pop in the same cycle. Where it is bound the bench
+requires at least one such try, and requires such a try to end with the
+header kept. Where it is not (sign-off's bench, a netlist) the run prints
+an ``INFO`` line that the coincidence was not measured. On every level the
+tries must end both ways at least once, which shows that the pop crossed
+the header write. The check is ``qbuf_pop_with_header_write``.
+
+A core reset while an event waits for its header
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``resets`` run ends, once its traffic has drained, with a core reset
+aimed at lane 0 while an event waits for its header. The buffer is filled
+to 64, ``evt_ready`` is held low and EVQ_DEPTH + 2 more bad-digest PDUs go
+through, whose headers are counted as dropped. The top's event queue and
+its lane register take EVQ_DEPTH + 1 of their events, and the last one
+stays in the lane's port register with its header counted, so the lane's
+count of such headers is 1. Then ``dma0_ready`` is held low behind a good
+64-byte C2HData and a DDGST PDU follows. Forty cycles after its last beat
+was accepted its verdict is final and its event waits in the lane. The
+bench reads QBUF_DROPPED one short of the model's count, which shows at the
+ports that the header is still in the lane, and presses ``core_rst_n`` for
+16 cycles.
+
+A core reset clears every core register (interface specification, Resets),
+so the events in the lane and in the top's queue are lost and every entry of
+the buffer is free. Once STATUS shows the core ready, LANE_STATUS must read
+0 entries, QBUF_HEAD 0 and QBUF_DROPPED 0, and no event may have come out
+since the reset. A good C2HData and a DDGST PDU then go through with
+``dma0_ready`` low for 100 cycles, and the DDGST event must wait for its
+header as in an idle lane (the kept-header checks above). The event queue's
+checker counts the events pushed whose header is not yet kept or dropped
+and keeps that count at each reset of its lane. Where it is bound the case
+requires at least one at its reset, and where it is not it prints an
+``INFO`` line. The check is ``core_reset_with_event_waiting_for_header``.
 
 Lane checkers on the units of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1340,8 +1403,10 @@ rule               check
 
 The checker of the event queue (the ``lane_outq`` instance ``u_events``) also
 counts the cycles from each push, which is the PDU's final verdict, to its
-handshake, and leaves them in a package that the bench reads. Every other
-rule is unchanged.
+handshake, and the events still waiting for their header at each reset. The
+checker of ``lane_qbuf`` counts the header writes into a full buffer with a
+pop in the same cycle. Both leave their counts in a package that the bench
+reads (``pve_event_pkg``). Every other rule is unchanged.
 
 ``make eco-bench``, ``make eco-bench-four-state`` and ``make
 eco-test-lane-checks`` (``tb/bench.mk``) run ``tb/bench.mk`` again inside
@@ -1355,7 +1420,36 @@ fault                            run        first rule         bench alone
 ================================ ========== ================== ===========
 the event queue's head never     ddgst      ``event_header``   fails
 waits for its header
+a full buffer decides to drop a  ddgst      ``qbuf_count``     passes
+header before it takes the pop
+of the same cycle
+the count of kept headers whose  resets     ``event_header``   fails
+events are still in the lane
+survives every reset after the
+first
 ================================ ========== ================== ===========
+
+The last two fail first in the new cases: ``qbuf_count`` at 25,347 ns, in
+the try whose pop meets the header write (``dropped 1 with 63 entries in
+use``), and ``event_header`` at 90,835 ns, at the first event after the
+reset. The count fault keeps the first reset, because the bench starts every
+register at a random value and a count that no reset clears fails the first
+event of every run. The last column was run on a second build of the same
+planted copies without ``tb/pve_lane_checks.sv``. Without the checkers the
+full-buffer fault passes, since at the ports a header dropped in the cycle
+of the pop looks like one written a cycle before it. The reset fault fails
+there on the bench's own checks::
+
+    MISMATCH ... lane 0 event of pdu 995 (code 2 queue 02a cid 1400 detail 02) came out before the PDU's last dma beat
+    MISMATCH ... lane 0 event of pdu 995 (code 2 queue 02a cid 1400 detail 02) taken with 0 entries in LANE_STATUS (response 0), 1 expected
+
+The two requirements that rest on the checkers' counts were also seen to
+fail once, on copies of the bench. With the try at 38 cycles left out,
+``ddgst`` ends with ``CHECK qbuf_pop_with_header_write FAIL 2 kept, 2
+dropped, 0 in one cycle``. With ``dma0_ready`` left high before the reset,
+``resets`` reads QBUF_DROPPED one higher than expected before the reset and
+ends with ``CHECK core_reset_with_event_waiting_for_header FAIL 0 events
+waiting for their header at the reset``.
 
 Faults of the ECO
 ~~~~~~~~~~~~~~~~~
@@ -1445,6 +1539,30 @@ bench check read 52 s for the lane's runs on release 1.3, and on the copy
 59 s and then 44 s for the lane's and 58 s and then 45 s for the top's, so
 the target of 40 s stays missed as in release 1.3 (README, What stays open).
 
+The full-buffer and reset cases came later. With them all thirteen entries
+of ``make eco-bench`` pass (``ddgst`` 3,025 ms and ``resets`` 7,435 ms in
+the last such run, on a loaded machine), and ``ddgst`` and ``resets`` pass in ``make
+eco-bench-four-state``, whose other eleven entries were not run again. In
+both simulators the cases printed::
+
+    INFO full buffer pops: the pop met the header write in one core cycle in 1 of 5 tries (delays 36 to 40), 3 headers kept and 2 counted as dropped
+    INFO lane 0 had 1 events waiting for their header at the core reset
+
+They add 1,241 cycles to ``ddgst`` (28,112 to 29,353) and 2,858 to
+``resets`` (97,151 to 100,009), most of the latter the clearing after the
+reset. Five runs of each Verilator build in turn on one CPU, with the
+checkers bound, took (medians):
+
+========== ================= ==============
+run        without the cases with the cases
+========== ================= ==============
+``ddgst``  2.14 s            2.31 s
+``resets`` 6.94 s            7.09 s
+========== ================= ==============
+
+That is about 0.3 s for the two. The command's bench check has not been run
+with the new cases.
+
 Weaknesses
 ~~~~~~~~~~
 
@@ -1461,3 +1579,19 @@ Weaknesses
   held) starts its count late, so such waits are not in the figure.
 * The case covers lane 0 only, one stall length and one point of a full
   buffer. The other lanes run the same unit.
+* The full-buffer case knows the pop's cycle only through the buffer's
+  checker. Sign-off's bench and a netlist check each try's outcome and that
+  the tries end both ways, but cannot tell a header dropped in the cycle of
+  the pop from one dropped before a late pop, so ``qbuf_full_before_pop``
+  passes there.
+* The tries rest on the latency of the bridge and the lane as built, with the
+  pop meeting the header write at 38 cycles. A change of more than two
+  cycles moves the meeting point out of the five tries, and the case then
+  fails where the checkers are bound.
+* The model does not order a pop against a header write. The bench reads the
+  outcome back from the registers and puts the model right, so only the
+  checker's count says which outcome a try must have.
+* Both new cases run on lane 0 at one phase of the two clocks, and the reset
+  comes at one point, with one event waiting for its header and one at the
+  port. A reset with several events waiting, or in the cycle of a header
+  write, is not run.

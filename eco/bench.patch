@@ -1,6 +1,6 @@
 --- a/tb/plant_lane_faults.sh
 +++ b/tb/plant_lane_faults.sh
-@@ -157,3 +157,7 @@
+@@ -167,3 +167,18 @@
  # a new quarantine mark's qid written over the mark waiting for its write
  plant lane_cmd cmd_mark_qid_overwritten \
      's/mark_qid\[mark_alloc\] <= b_qid;/mark_qid[planted_cmd_mark_qid_overwritten ? mark_land : mark_alloc] <= b_qid;/'
@@ -8,6 +8,17 @@
 +# the event queue's head never waits for its PDU's header
 +plant lane_cmd cmd_event_ignores_header \
 +    's/\.hold      \(event_wait\)/.hold      (event_wait \&\& !planted_cmd_event_ignores_header)/'
++
++# a full buffer decides to drop a header before it takes the pop of the
++# same cycle
++plant lane_qbuf qbuf_full_before_pop \
++    's/(assign write          = store && \()used_after_pop( != 7'"'"'d64\);)/${1}(planted_qbuf_full_before_pop ? used : used_after_pop)${2}/' \
++    's/(assign dropped        = store && \()used_after_pop( == 7'"'"'d64\);)/${1}(planted_qbuf_full_before_pop ? used : used_after_pop)${2}/'
++
++# the count of kept headers whose events are still in the lane is cleared by
++# the first reset only, so it survives a core reset in mid-traffic
++plant lane_cmd cmd_kept_count_not_reset \
++    's/(\n    always \@\(posedge clk\) begin\n        if \(!rst_n\) begin\n            headers_kept <= )3'"'"'d0;/\n    reg [1:0] planted_count_resets;\n    initial planted_count_resets = 2'"'"'d0;\n    always \@(posedge clk) begin\n        if ((rst_n === 1'"'"'b0) \&\& (planted_count_resets == 2'"'"'d0)) begin\n            planted_count_resets <= 2'"'"'d1;\n        end else if ((rst_n === 1'"'"'b1) \&\& (planted_count_resets == 2'"'"'d1)) begin\n            planted_count_resets <= 2'"'"'d2;\n        end\n    end\n${1}(planted_cmd_kept_count_not_reset \&\& (planted_count_resets == 2'"'"'d2)) ? headers_ahead : 3'"'"'d0;/'
 --- a/tb/pve_lane_checks.sv
 +++ b/tb/pve_lane_checks.sv
 @@ -6,21 +6,37 @@
@@ -91,7 +102,7 @@
  );
  
    logic [WIDTH-1:0] waiting [DEPTH + 1];
-@@ -98,12 +115,34 @@
+@@ -98,12 +115,35 @@
    bit  last_hold;
    bit  reset_seen = 1'b0;
  
@@ -101,6 +112,7 @@
 +  int     lane = -1;
 +  longint edges = 0;
 +  longint pushed_at [$];
++  bit     running = 1'b0;
 +
 +  initial begin
 +    string path;
@@ -126,15 +138,26 @@
      if (rst_n !== 1'b1) begin
        reset_seen = reset_seen || rst_n === 1'b0;
        count      = 0;
-@@ -111,6 +150,7 @@
+@@ -111,7 +151,18 @@
        load       = 1'b0;
        last_valid = 1'b0;
        last_ready = 1'b0;
 +      pushed_at.delete();
++      // events pushed whose header had not yet been kept or dropped when
++      // the reset came
++      if (events && lane >= 0) begin
++        if (running) begin
++          pve_event_pkg::due_at_reset[lane].push_back(pve_event_pkg::headers_due[lane]);
++        end
++        pve_event_pkg::headers_due[lane] = 0;
++      end
++      running = 1'b0;
      end else if (reset_seen) begin
++      running = 1'b1;
        // the register as the last edge left it
        if (load) begin
-@@ -131,6 +171,16 @@
+         if (out_valid !== 1'b1) begin
+@@ -131,6 +182,17 @@
          fail("outq_flags", $sformatf("full %b with %0d entries waiting", full, count));
        end
  
@@ -145,13 +168,14 @@
 +        end
 +        if (push) begin
 +          pushed_at.push_back(edges);
++          pve_event_pkg::headers_due[lane]++;
 +        end
 +      end
 +
        // this cycle's push and load
        if (push) begin
          if (count == DEPTH + 1) begin
-@@ -143,6 +193,8 @@
+@@ -143,6 +205,8 @@
        if (count != 0 && next_data !== waiting[0]) begin
          fail("outq_order", $sformatf("next_data %h, oldest entry %h", next_data, waiting[0]));
        end
@@ -160,7 +184,7 @@
        load = (!out_valid || out_ready) && !hold && count != 0;
        if (load) begin
          loaded = waiting[0];
-@@ -609,6 +661,11 @@
+@@ -609,6 +673,14 @@
    bit           write_issued;
    bit           read_issued;
    bit           reset_seen = 1'b0;
@@ -168,11 +192,14 @@
 +
 +  initial begin
 +    lane = pve_lane_check_pkg::lane_of($sformatf("%m"));
++    if (lane >= 0) begin
++      pve_event_pkg::buffers++;
++    end
 +  end
  
    function automatic void fail(string rule, string message);
      pve_lane_check_pkg::failures++;
-@@ -626,6 +683,10 @@
+@@ -626,6 +698,10 @@
        for (int i = 0; i < 3; i++) begin
          read_pending[i] = 1'b0;
        end
@@ -183,7 +210,7 @@
      end else if (reset_seen) begin
        bit          store;
        bit          pop_taken;
-@@ -697,6 +758,12 @@
+@@ -697,6 +773,16 @@
        header0 = next_header0;
        header1 = next_header1;
  
@@ -191,12 +218,16 @@
 +      if (store && lane >= 0) begin
 +        pve_lane_check_pkg::header_times[lane].push_back($realtime);
 +        pve_lane_check_pkg::header_fields[lane].push_back({beat_verdict[3:0], beat_qid, beat_verdict[20:5], next_header0[15:8]});
++        pve_event_pkg::headers_due[lane]--;
++        if (model_used == 64 && pop_taken) begin
++          pve_event_pkg::full_buffer_pops[lane]++;
++        end
 +      end
 +
        write_issued  = write;
        write_address = 6'(model_head + 6'(model_used));
        write_data    = {beat_verdict[20:5], 2'b00, beat_qid, beat_verdict[4], beat_verdict[3:0], next_header1, next_header0};
-@@ -794,8 +861,9 @@
+@@ -794,8 +880,9 @@
  
  endmodule
  
@@ -208,7 +239,7 @@
  module lane_cmd_check (
    input wire        clk,
    input wire        rst_n,
-@@ -825,12 +893,45 @@
+@@ -825,12 +912,45 @@
    bit  lk_free;
    bit  cm_free;
    bit  reset_seen = 1'b0;
@@ -254,7 +285,7 @@
    always @(posedge clk) begin
      if (rst_n !== 1'b1) begin
        reset_seen = reset_seen || rst_n === 1'b0;
-@@ -840,7 +941,15 @@
+@@ -840,7 +960,15 @@
        ev_waited  = 1'b0;
        lk_free    = 1'b1;
        cm_free    = 1'b1;
@@ -270,7 +301,7 @@
        if (lk_waited && (!lk_valid || lk_slot !== last_lk_slot)) begin
          fail("port_hold", "lookup request changed before it was taken");
        end
-@@ -876,7 +985,7 @@
+@@ -876,7 +1004,7 @@
  endmodule
  
  // binds
@@ -279,7 +310,7 @@
    .clk       (clk),
    .rst_n     (rst_n),
    .push      (push),
-@@ -887,7 +996,7 @@
+@@ -887,7 +1015,7 @@
    .full      (full)
  );
  
@@ -290,21 +321,42 @@
    .push      (push),
 --- a/tb/pve_tb.sv
 +++ b/tb/pve_tb.sv
-@@ -11,6 +11,13 @@
+@@ -11,6 +11,19 @@
    longint lane_commits = 0;
  endpackage
  
-+// cycles from each lane event's final verdict to the lane's event port,
-+// filled by the lane checkers where they are bound
++// Filled by the lane checkers where they are bound: cycles from each lane
++// event's final verdict to the lane's event port, the events still waiting
++// for their header at each core reset of a lane, and the header writes into
++// a full quarantine buffer that met a pop in the same cycle.
 +package pve_event_pkg;
 +  int     queues = 0;
 +  longint delays [4][$];
++  int     buffers = 0;
++  int     headers_due [4];
++  int     due_at_reset [4][$];
++  longint full_buffer_pops [4];
 +endpackage
 +
  module pve_tb;
    import pve_ref_pkg::*;
  
-@@ -564,6 +571,9 @@
+@@ -321,6 +334,14 @@
+   // bank of the direct-commit stimulus
+   localparam int DIRECT_BANK = 9;
+ 
++  // A pop of the full quarantine buffer is issued POP_FABRIC_CYCLES after a
++  // fabric edge, and the PDU whose header write it is to meet is sent
++  // POP_DELAY_FIRST to POP_DELAY_LAST core cycles after the same edge, one
++  // try each. On the RTL of release 1.4 the two meet at 38.
++  localparam int POP_FABRIC_CYCLES = 20;
++  localparam int POP_DELAY_FIRST = 36;
++  localparam int POP_DELAY_LAST = 40;
++
+   int     fab_reset_edges = 0;
+   bit     fab_in_reset = 1'b0;
+ 
+@@ -564,6 +585,9 @@
      int     stall_longest = 0;
      bit     burst_running = 1'b0;
      int     headers_read = 0;
@@ -314,7 +366,7 @@
  
      // Inputs of the design are driven only by module-level processes. The
      // steps set these members and return them, and the per-cycle process
-@@ -629,6 +639,7 @@
+@@ -629,6 +653,7 @@
        end
        for (int lane = 0; lane < 4; lane++) begin
          stall_cycles[lane] = 0;
@@ -322,7 +374,7 @@
        end
      endfunction
  
-@@ -1151,6 +1162,9 @@
+@@ -1151,6 +1176,9 @@
            end
            if (expected.last) begin
              dma_pdus[lane]++;
@@ -332,7 +384,7 @@
              if (expected.ends_command) begin
                command_end(expected.command_slot, "retire on the dma stream");
              end
-@@ -1309,6 +1323,15 @@
+@@ -1309,6 +1337,15 @@
            if (expected.job != null) begin
              expected.job.fatal_seen = 1'b1;
            end
@@ -348,7 +400,7 @@
          end
        end else if (seen.code == EVT_ABORT || seen.code == EVT_SWEEP_DONE) begin
          sweep_events_seen++;
-@@ -3241,6 +3264,172 @@
+@@ -3241,6 +3278,308 @@
      // ddgst: data digest errors fail only their command
      // ----------------------------------------------------------------
  
@@ -512,23 +564,292 @@
 +      check("kept_header_before_event_dma_stalled", failures == start_failures && model.qbuf_count[lane] == 64,
 +            $sformatf("6 events, 4 DDGST and 2 fatal, %0d of them counted as dropped", model.qbuf_dropped[lane]));
 +
-+      // The buffer stays full and the four queues quarantined for the
-+      // checks at the end of the run, which is the test's last case.
++      // The four queues stay quarantined for the checks at the end of the
++      // run, and the buffer full for the next case.
 +      send_capsule(y);
 +      wait_ended(y);
++    endtask
++
++    // Firmware pops lane 0's full quarantine buffer around the cycle in
++    // which a DDGST PDU's header is written. The pop is taken first, so the
++    // header is kept in the oldest entry's place (interface specification,
++    // Where requests meet). A pop that lands after the write leaves the
++    // header counted as dropped, which is also allowed. The AHB cannot place
++    // a pop on one core cycle, so each try sends the PDU one core cycle later
++    // against the pop, and the lane checkers, where they are bound, count
++    // the tries in which the two met.
++    task pop_at_header_write();
++      int lane = 0;
++      int kept = 0;
++      int dropped = 0;
++      int met = 0;
++      bit measured = pve_event_pkg::buffers > 0;
++      cmd_rec z;
++      int start_failures = failures;
++
++      post_new(z, lane, 42, take_slot(), 0);
++      for (int delay = POP_DELAY_FIRST; delay <= POP_DELAY_LAST; delay++) begin
++        pve_pdu pdu;
++        pve_event item;
++        bit [31:0] count;
++        bit [31:0] status;
++        int resp;
++        int status_resp;
++        int old_head;
++        longint popped_before;
++        bit coincided;
++        int guard = 0;
++        realtime core_edge;
++        real phase;
++
++        // full again, with nothing else in the lane
++        for (int i = model.qbuf_count[lane]; i < 64; i++) begin
++          send_data(z, rng.range(1, 4), 1'b0, 1'b0, 1'b1);
++        end
++        wait_lane_drained(lane);
++
++        old_head = model.qbuf_head[lane];
++        popped_before = pve_event_pkg::full_buffer_pops[lane];
++        pdu = data_for(z, 16);
++        corrupt_ddgst(pdu);
++        z.offset += 16;
++        header_watch[lane] = 1'b1;
++
++        // Each try starts from a fabric edge at the same place in the core
++        // cycle, so that the pop reaches the lane at the same core edge
++        // after it and only the PDU moves.
++        @(posedge core_clk);
++        core_edge = $realtime;
++        do begin
++          @(posedge fab_clk);
++          phase = ($realtime - core_edge) / core_period_ns;
++          phase = phase - $floor(phase);
++        end while (phase < 0.4 || phase >= 0.6);
++        fork
++          begin
++            repeat (POP_FABRIC_CYCLES) @(posedge fab_clk);
++            ahb_raw_write(addr_lane(lane, QBUF_POP), 32'h0, resp);
++          end
++          begin
++            wait_cycles(delay);
++            send(lane, z.qid, pdu);
++          end
++        join
++        if (resp != AHB_OKAY) begin
++          fail($sformatf("QBUF_POP of lane %0d ended with response %0d", lane, resp));
++        end
++        while (watched.size() == 0 && guard < 2000) begin
++          @(posedge core_clk);
++          guard++;
++        end
++        if (watched.size() == 0) begin
++          report_pending($sformatf("full buffer pop, delay %0d: no event of pdu %0d", delay, pdu.id));
++          break;
++        end
++        item = watched.pop_front();
++        coincided = pve_event_pkg::full_buffer_pops[lane] != popped_before;
++        met += coincided;
++
++        // The model counts the header as dropped when the PDU is presented,
++        // before the pop, so a pop taken first is put in its place here.
++        ahb_raw_read(addr_lane(lane, QBUF_DROPPED), count, resp);
++        ahb_raw_read(addr_lane(lane, LANE_STATUS), status, status_resp);
++        if (resp != AHB_OKAY || status_resp != AHB_OKAY) begin
++          fail($sformatf("full buffer pop, delay %0d: QBUF_DROPPED and LANE_STATUS read with responses %0d and %0d",
++                         delay, resp, status_resp));
++        end else if (count == model.qbuf_dropped[lane] - 1 && status[7:1] == 7'd64) begin
++          model.qbuf_dropped[lane]--;
++          model.qbuf_pop(lane);
++          item.header_entry = model.keep_header(lane, pdu, {item.cid, 2'b00, item.global_queue[8:0], 1'b0, item.code});
++          item.header_rank = model.qbuf_kept[lane];
++          kept++;
++          if (item.header_entry != old_head) begin
++            fail($sformatf("full buffer pop, delay %0d: header of pdu %0d kept in entry %0d, the popped entry was %0d",
++                           delay, pdu.id, item.header_entry, old_head));
++          end
++        end else if (count == model.qbuf_dropped[lane] && status[7:1] == 7'd63) begin
++          model.qbuf_pop(lane);
++          dropped++;
++          if (coincided) begin
++            fail($sformatf("full buffer pop, delay %0d: pop and header write of pdu %0d in one cycle, but the header was counted as dropped",
++                           delay, pdu.id));
++          end
++        end else begin
++          fail($sformatf("full buffer pop, delay %0d: QBUF_DROPPED %0d and %0d entries, expected %0d and 64 (pop first) or %0d and 63 (pop after)",
++                         delay, count, status[7:1], model.qbuf_dropped[lane] - 1, model.qbuf_dropped[lane]));
++        end
++        if (verbose > 0) begin
++          $display("FULL POP cycle %0d delay %0d pdu %0d %s%s", cycle, delay, pdu.id,
++                   (model.qbuf_count[lane] == 64) ? "kept" : "dropped", coincided ? ", pop in the same cycle" : "");
++        end
++
++        // the event's header counted, the oldest entry freed and the rest kept
++        check_kept_header(lane, item);
++        reg_check(addr_lane(lane, QBUF_HEAD), "QBUF_HEAD after a pop of the full buffer");
++        reg_check(addr_qbuf(lane, model.qbuf_head[lane], 7), "oldest entry after a pop of the full buffer");
++        header_watch[lane] = 1'b0;
++      end
++
++      // The delays must take the pop from after the header write to before
++      // it, on every level.
++      if (measured) begin
++        $display("INFO full buffer pops: the pop met the header write in one core cycle in %0d of %0d tries (delays %0d to %0d), %0d headers kept and %0d counted as dropped",
++                 met, POP_DELAY_LAST - POP_DELAY_FIRST + 1, POP_DELAY_FIRST, POP_DELAY_LAST, kept, dropped);
++      end else begin
++        $display("INFO full buffer pops: no checker is bound to a lane's quarantine buffer in this bench, so a pop in the cycle of the header write was not measured (%0d headers kept and %0d counted as dropped)",
++                 kept, dropped);
++      end
++      check("qbuf_pop_with_header_write", failures == start_failures && kept > 0 && dropped > 0 && (met > 0 || !measured),
++            measured ? $sformatf("%0d kept, %0d dropped, %0d in one cycle", kept, dropped, met) :
++                       $sformatf("%0d kept, %0d dropped", kept, dropped));
++      send_capsule(z);
++      wait_ended(z);
 +    endtask
 +
      task test_ddgst();
        cmd_rec y;
        cmd_rec next;
-@@ -3352,6 +3541,7 @@
+@@ -3352,6 +3691,8 @@
        evt_stall_percent = 0;
        check("ddgst_bursts_through_stalls", failures == start_failures);
  
 +      ddgst_kept_headers();
++      pop_at_header_write();
        check_command_ends("ddgst");
        check_counters("ddgst");
      endtask
+@@ -4290,10 +4631,131 @@
+       check("both_resets_together", failures == start_failures);
+ 
+       drain_traffic();
++      reset_with_event_waiting();
+       check_command_ends("resets");
+       check_counters("resets");
+     endtask
+ 
++    // A core reset while lane 0's event waits for its header. The DMA holds
++    // a DDGST PDU's last beat in the lane after its verdict, and evt_ready
++    // holds the event ahead of it in the lane's port register, with its
++    // header already counted, so the lane's count of such headers is not 0
++    // either. The reset clears every core register (interface
++    // specification, Resets), so no event of the PDUs before it may come
++    // out, the buffer reads empty with none dropped, and the next PDU with
++    // an error code waits for its header as in an idle lane.
++    task reset_with_event_waiting();
++      int lane = 0;
++      int stall = 100;
++      int resets_before = pve_event_pkg::due_at_reset[lane].size();
++      int due = -1;
++      int depth;
++      int resp;
++      int guard = 0;
++      longint events_before;
++      bit [31:0] data;
++      cmd_rec y;
++      pve_pdu head;
++      pve_pdu waiting;
++      int start_failures = failures;
++
++      ahb_raw_read(REG_TOP_CONFIG, data, resp);
++      depth = data[7:0];
++      if (resp != AHB_OKAY || depth < 8) begin
++        fail($sformatf("TOP_CONFIG read as %08x (response %0d) before the core reset case", data, resp));
++      end
++      set_queue(lane, 42, queue_word(1'b0, 1'b1, 2'd0));
++      post_new(y, lane, 42, take_slot(), 0);
++
++      // The buffer is filled, then EVQ_DEPTH + 2 headers are dropped with
++      // evt_ready low. The top's event queue and its lane register take
++      // EVQ_DEPTH + 1 of the events, and the last one waits in the lane.
++      for (int i = model.qbuf_count[lane]; i < 64; i++) begin
++        send_data(y, rng.range(1, 4), 1'b0, 1'b0, 1'b1);
++      end
++      wait_lane_drained(lane);
++      evt_forced_low = 1'b1;
++      for (int i = 0; i < depth + 2; i++) begin
++        send_data(y, rng.range(1, 4), 1'b0, 1'b0, 1'b1);
++      end
++      while ((!lane_idle(lane) || model.dma_expect[lane].items.size() > 0) && guard < 4000) begin
++        @(posedge core_clk);
++        guard++;
++      end
++      if (guard >= 4000) begin
++        report_pending($sformatf("lane %0d beats not out with evt_ready held low", lane));
++      end
++
++      // a DDGST PDU behind a good one, held by the DMA after its verdict
++      dma_forced_low[lane] = 1'b1;
++      head = data_for(y, 64);
++      y.offset += 64;
++      send(lane, 42, head);
++      waiting = data_for(y, 8);
++      corrupt_ddgst(waiting);
++      y.offset += 8;
++      send(lane, 42, waiting);
++      wait_delivered(waiting);
++      wait_cycles(40);
++      ahb_raw_read(addr_lane(lane, QBUF_DROPPED), data, resp);
++      if (resp != AHB_OKAY || data != model.qbuf_dropped[lane] - 1) begin
++        fail($sformatf("QBUF_DROPPED of lane %0d before the reset: %0d (response %0d), %0d expected with the last header still in the lane",
++                       lane, data, resp, model.qbuf_dropped[lane] - 1));
++      end
++
++      core_reset(16);
++      core_resets_done++;
++      events_before = events_seen;
++      evt_forced_low = 1'b0;
++      dma_forced_low[lane] = 1'b0;
++      if (pve_event_pkg::queues == 0) begin
++        $display("INFO events waiting for their header at the core reset not measured: no checker is bound to a lane's event queue in this bench");
++      end else if (pve_event_pkg::due_at_reset[lane].size() != resets_before + 1) begin
++        fail($sformatf("lane %0d event queue checker saw %0d core resets, 1 expected",
++                       lane, pve_event_pkg::due_at_reset[lane].size() - resets_before));
++      end else begin
++        due = pve_event_pkg::due_at_reset[lane][resets_before];
++        $display("INFO lane %0d had %0d events waiting for their header at the core reset", lane, due);
++      end
++      wait_core_ready();
++
++      // registers as the reset leaves them, and no event since
++      reg_check(addr_lane(lane, LANE_STATUS), "LANE_STATUS after the core reset");
++      reg_check(addr_lane(lane, QBUF_HEAD), "QBUF_HEAD after the core reset");
++      reg_check(addr_lane(lane, QBUF_DROPPED), "QBUF_DROPPED after the core reset");
++      if (events_seen != events_before) begin
++        fail($sformatf("%0d events came out after the core reset, none expected", events_seen - events_before));
++      end
++
++      // the next DDGST PDU, behind a good one with the DMA held
++      set_queue(lane, 42, queue_word(1'b0, 1'b1, 2'd0));
++      post_new(y, lane, 42, take_slot(), 0);
++      last_beat_cycle.delete();
++      watched.delete();
++      header_watch[lane] = 1'b1;
++      dma_forced_low[lane] = 1'b1;
++      head = data_for(y, 64);
++      y.offset += 64;
++      send(lane, 42, head);
++      send_data(y, 8, 1'b0, 1'b0, 1'b1);
++      fork
++        begin
++          while (!head.presented) begin
++            @(posedge core_clk);
++          end
++          wait_cycles(stall);
++          dma_forced_low[lane] = 1'b0;
++        end
++        check_kept_headers(lane, 1, "first DDGST PDU after the core reset", stall + 4000);
++      join
++      wait_lane_drained(lane);
++      header_watch[lane] = 1'b0;
++      send_capsule(y);
++      wait_ended(y);
++      check("core_reset_with_event_waiting_for_header", failures == start_failures && (due > 0 || pve_event_pkg::queues == 0),
++            (due < 0) ? "events waiting at the reset not measured" : $sformatf("%0d events waiting for their header at the reset", due));
++    endtask
++
+     // a transfer whose address phase is sampled at the very next fabric edge
+     task ahb_transfer_now(input bit write, input bit [31:0] address, input bit [31:0] wdata,
+                                     output bit [31:0] rdata, output int resp);
 --- a/model/pve_ref_pkg.sv
 +++ b/model/pve_ref_pkg.sv
 @@ -453,10 +453,14 @@

@@ -211,10 +211,14 @@ test-lane-checks: $(LANE_FAULT_BINARY)
 # copy of the RTL, bench and model (flow/eco.mk). Make runs this file again
 # inside the copy, so that its file list, units and fault script are the
 # copy's own. One more fault there is planted in the unit that the ECO
-# changed, on a line that the release sources do not have.
+# changed, on a line that the release sources do not have, and two more
+# fail the cases of a full buffer popped as a header is written and of a
+# core reset while an event waits for its header.
 ECO_BENCH_BUILD = $(abspath $(ECO_DIR))/bench
 ECO_LANE_FAULTS = $(LANE_FAULTS) \
-	cmd_event_ignores_header:ddgst:event_header
+	cmd_event_ignores_header:ddgst:event_header \
+	qbuf_full_before_pop:ddgst:qbuf_count \
+	cmd_kept_count_not_reset:resets:event_header
 ECO_BENCH_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk SHELL=$(SHELL) \
 	BUILD=$(ECO_BENCH_BUILD) BENCH_JOBS=$(BENCH_JOBS) BENCH_PERIOD=$(BENCH_PERIOD) SIM_RUN='$(value SIM_RUN)'
 

@@ -103,9 +103,10 @@ views, GDS and hand-off, the lane's and the top's whole sign-off with
 `--record` (s31, s32), and every own check on the ECO's databases (scan
 shift of every chain, four-state reset, targets, release targets, withdrawn
 macro, flat timing). `make signoff SIGNOFF_FLAGS=--release` from an empty build folder (s33, lane passed, top failed on its record figure only). Not run: crosstalk
-analysis, a reset aimed at an event that waits for its header, and a pop of
-a full quarantine buffer in the cycle of a new header (design review, rows
-K-6 and K-7).
+analysis. The bench cases of a core reset aimed at an event that waits for
+its header and of a pop of a full quarantine buffer in the cycle of a new
+header (design review, rows K-6 and K-7) came after s33 and have run in
+`make eco-bench` and `make eco-test-lane-checks`, not in sign-off.
 
 To build release 1.3 again: `git checkout 8329c18`, then `make signoff` in
 that checkout, with an empty `build/`. Release 1.2 is commit `3606a8e`,
@@ -441,9 +442,10 @@ section above.
 - The kept-header case reads LANE_STATUS after it takes an event, so only a
   long stall or a poisoned PDU's last beat tells the two orders apart at
   the ports; the lane checker `event_header` checks the order exactly, but
-  only in `make eco-bench`. No run aims a core reset at an event that
-  waits for its header, and none pops a full quarantine buffer in the cycle
-  of a new header (design review, rows K-6 and K-7).
+  only in `make eco-bench`. Likewise only the lane checkers see whether a
+  pop of a full quarantine buffer met a header write in one cycle, so
+  sign-off's bench cannot catch a header dropped in that cycle (design
+  review, row K-6).
 - The top's first global-route pass leaves 7,588 edges short, at the lanes'
   east pins and along the column's upper layers; the rip-up rounds clear
   them.
