@@ -802,3 +802,14 @@ page.
      - 0
      - 40,175 / 37,678
      - -
+   * - s34
+     - b332d9d
+     - pve_top
+     - ECO's whole sign-off with --record on the build of s33, whose lane has its own run: SIGNOFF PASS, 30 passed; block 109.74 mW recorded; frozen: nothing changed; mutants 28/30, 17/20; skew 32.5 ps (record s34_s35)
+     - +17.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 37,678
+     - 5,358

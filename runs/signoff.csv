@@ -60,7 +60,7 @@ pve_top_eco,exceptions,14
 pve_top_eco,hold_slack_ns,0.007711
 pve_top_eco,max_delays_ns,0.8
 pve_top_eco,period_ns,0.909
-pve_top_eco,power_mw,29.4917
+pve_top_eco,power_mw,109.735
 pve_top_eco,setup_slack_ns,0.017438
 pve_top_eco,synth_cells,26323
 pve_top_eco,timed_endpoints,26734
