@@ -813,3 +813,14 @@ page.
      - 0
      - 37,678
      - 5,358
+   * - s35
+     - e7bb0dd
+     - both
+     - make signoff --release from a clean checkout and an empty build folder: SIGNOFF PASS at both levels (lane 30, top 31 passed), every own check PASS, databases identical to s33's, no tracked file changed; bench runs 48.9 and 62.2 s (record s34_s35)
+     - +17.4
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 40,175 / 37,678
+     - -

@@ -63,3 +63,59 @@ and the same two bad edits made to it failed::
 
 These trials were run by hand on copies outside the repository and are not
 part of ``make``.
+
+s35, the release run
+--------------------
+
+s35 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit
+``e7bb0dd`` with an empty build folder. It took 92 minutes and ended with
+exit status 0 and no tracked file changed::
+
+    SIGNOFF PASS pve_lane_eco: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    SIGNOFF PASS pve_top_eco: 31 passed; not applicable: lock, antenna, rebuilt
+    flat_timing: PASS
+
+Against s33 the checkout adds the bench's two cases of design review rows
+K-6 and K-7 and a flow change that moves the LEF reads into one file. The
+1.3 databases and the ECO's came out bit for bit as in s33 (``12_eco`` and
+``15_final`` of both levels, DEF and database). The new cases ran in the
+command's bench at both levels, where no lane checker is bound, and
+printed::
+
+    INFO full buffer pops: no checker is bound to a lane's quarantine buffer in this bench, so a pop in the cycle of the header write was not measured (3 headers kept and 2 counted as dropped)
+    CHECK qbuf_pop_with_header_write PASS 3 kept, 2 dropped
+    CHECK core_reset_with_event_waiting_for_header PASS events waiting at the reset not measured
+
+============================ ====================== ======================
+figure                       lane                   top
+============================ ====================== ======================
+setup at SS, hold at FF      +19.9 ps, +6.1 ps      +17.4 ps, +7.7 ps
+power at TT (workload)       20.06 mW               109.74 mW (block)
+coverage, lines and branches 99.63%, 99.15%         99.29%, 98.97%
+mutants                      30 of 30, 16 of 20     28 of 30, 17 of 20
+frozen                       2,280 added, none      nothing changed,
+                             removed, resized or    0 nets rerouted
+                             moved, 3,398 nets
+                             rerouted
+clock skew, port skew        44.2 ps, 29.5 ps       32.5 ps, 16.1 ps
+static drop                  0.49%                  0.66%
+faults                       2 of 2 caught          3 of 3 caught
+record                       18 of 18 within bounds 19 of 19 within bounds
+bench's twelve runs          48.9 s                 62.2 s
+============================ ====================== ======================
+
+The bench times are the sum of the twelve runs as the command's bench check
+timed them while its other checks ran beside it on the same cores. The
+two new cases add about 0.3 s on an idle core (verification notes), so most
+of the rise from s33 (40.3 and 40.4 s) is load, and the figure stays listed
+as a miss. The lane's clock skew has no target of its own (the 40 ps target
+is the top's).
+
+Every own check passed on the ECO's databases: scan shift of every chain
+(lane 4 chains, top 20, the spare flops off the chains), the four-state
+reset check at both levels, the floorplan and cell targets (SLVT 10.8% and
+1.5%), the release targets (lane 1,143 hold buffers, top 6,621 setup and
+slew repair buffers), the withdrawn-macro check (1,297 files) and flat
+timing (+13.0 ps setup at SS, +7.6 ps hold at FF).
+
+Release 1.4 is therefore signed off at both levels, at commit ``e7bb0dd``.

@@ -39,45 +39,43 @@ which moves, is resized or goes, and every mask of the lane changes. The
 metal-only target stands in `signoff/pending` with its best figure. The top's
 own layout does not change.
 
-**The lane is signed off; the top is not yet.** `make signoff
-SIGNOFF_FLAGS=--release` in a checkout of commit `b332d9d` (s33), whose
-build folder was filled from empty at commit `9aa5d90` (the same sources),
-rebuilt the 1.3 databases and the ECO's identically
-to the working build, gave SIGNOFF PASS for the lane (30 checks under the
-release bars), passed every own check on the ECO's databases and changed no
-tracked file. The top passed 30 checks and failed one, `record`: the
-figure recorded for its power in s32 (29.49 mW) was the top's own, because
-that run's `levels` check had failed on a lane GDS rebuilt after s31, so the
-lanes' power was left out, while s33 measured the block, 109.74 mW, within
-its goal of 120 mW. A `--record` run of the top on the release build and a
-new release run are the work left (What stays open). The figures below are
-those of s33 unless a row says otherwise.
+**SIGNOFF PASS at both levels under the release bars.** The release commit
+is `e7bb0dd`. `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of
+it, with an empty build folder (run s35), rebuilt the 1.3 databases and the
+ECO's bit for bit as the earlier release run s33, gave SIGNOFF PASS for the
+lane (30 checks) and the top (31 checks), passed every own check on the
+ECO's databases and changed no tracked file. The recorded figures come from
+the lane's `--record` run s31 and the top's s34 (s34 counted the lanes'
+power, which s32 had left out, so s33 failed the top on its record check
+alone). The figures below are those of s35 unless a row says otherwise
+(run records s30 to s33 and s34, s35).
 
 | target of release 1.4 | limit | release 1.3 | release 1.4 | run |
 |---|---|---|---|---|
-| kept-header case (`ddgst` run) | fails on 1.3, passes on 1.4 | fails (20 misses) | passes, lane and top | s33, verification notes |
-| fault putting the 1.3 order back | fails the bench at both levels | - | caught by `ddgst` at both levels | s33 |
-| 1.3 runs and faults | as before | pass, faults caught | pass, faults caught (`sweep+burst`, `sweep+burst_all_lanes`) | s33 |
+| kept-header case (`ddgst` run) | fails on 1.3, passes on 1.4 | fails (20 misses) | passes, lane and top | s35, verification notes |
+| full buffer popped in a header's cycle, core reset with an event waiting (design review K-6, K-7) | pass; their planted faults fail | - | pass at both levels; the faults fail on the lane checkers | s35, `make eco-test-lane-checks` |
+| fault putting the 1.3 order back | fails the bench at both levels | - | caught by `ddgst` at both levels | s35 |
+| 1.3 runs and faults | as before | pass, faults caught | pass, faults caught (`sweep+burst`, `sweep+burst_all_lanes`) | s35 |
 | protocol model | no deadlock; 1.3 order breaks the property | - | 2,076,852 states, no deadlock; 1.3 variant fails after 283 | model check notes |
-| coverage | 90% of lines and branches | lane 99.75 / 99.35%, top 99.35 / 98.96% | lane 99.63 / 99.15%, top 99.29 / 98.97% | s33 |
-| mutants | 26 of 30, 14 of 20 in control | lane 30 / 14, top 28 / 17 | lane 30 / 16, top 28 / 17 | s33 |
-| frozen, lane | metal only: 0 cells added, moved, resized or removed; M5, M6 held | - | **functional: 2,280 added, 0 removed, resized or moved; every mask changes (missed, listed)** | s33 |
-| frozen, top | nothing changed, 0 nets rerouted | - | 0 cells added, removed, resized or moved, 0 nets rerouted, every layer unchanged | s33 |
-| setup at SS | at least +10 ps | lane +18.6, top +17.4 ps | lane +19.9, top +17.4 ps | s33 |
-| hold at FF | at least +4 ps | lane +6.1, top +7.7 ps | lane +6.1, top +7.7 ps | s33 |
+| coverage | 90% of lines and branches | lane 99.75 / 99.35%, top 99.35 / 98.96% | lane 99.63 / 99.15%, top 99.29 / 98.97% | s35 |
+| mutants | 26 of 30, 14 of 20 in control | lane 30 / 14, top 28 / 17 | lane 30 / 16, top 28 / 17 | s35 |
+| frozen, lane | metal only: 0 cells added, moved, resized or removed; M5, M6 held | - | **functional: 2,280 added, 0 removed, resized or moved; every mask changes (missed, listed)** | s35 |
+| frozen, top | nothing changed, 0 nets rerouted | - | 0 cells added, removed, resized or moved, 0 nets rerouted, every layer unchanged | s35 |
+| setup at SS | at least +10 ps | lane +18.6, top +17.4 ps | lane +19.9, top +17.4 ps | s35 |
+| hold at FF | at least +4 ps | lane +6.1, top +7.7 ps | lane +6.1, top +7.7 ps | s35 |
 | flat timing | the same margins | +13.0 / +7.6 ps | +13.0 / +7.6 ps | own check on the ECO |
-| lane power at TT, bench workload | at most 22 mW | 18.61 mW | 20.06 mW | s33 |
-| block power at TT, bench workload | at most 120 mW | 103.9 mW (top 29.5, lanes 4 x 18.61) | 109.7 (top 29.5, lanes 4 x 20.06) mW | s33 |
-| top clock skew at SS | at most 40 ps | 32.5 ps | 32.5 ps | s33 |
+| lane power at TT, bench workload | at most 22 mW | 18.61 mW | 20.06 mW | s35 |
+| block power at TT, bench workload | at most 120 mW | 103.9 mW (top 29.5, lanes 4 x 18.61) | 109.7 (top 29.5, lanes 4 x 20.06) mW | s35 |
+| top clock skew at SS | at most 40 ps | 32.5 ps | 32.5 ps | s35 |
 | lane placed cells, spares apart | at most 42,000 | 37,447 | 39,727 | own check |
 | top placed cells, spares apart | at most 44,500 | 37,342 | 37,342 | own check |
 | lane hold buffers | at most 1,500 | 1,138 | 1,143 | own check |
 | top setup and slew repair buffers | at most 10,000 | 6,621 | 6,621 | own check |
-| lane intake, headers-only PDU, lookup | 140.8 Gb/s, 2 cycles, 5 cycles | 140.81, 2.000, 5 | 140.81, 2.000, 5 | s33 |
+| lane intake, headers-only PDU, lookup | 140.8 Gb/s, 2 cycles, 5 cycles | 140.81, 2.000, 5 | 140.81, 2.000, 5 | s35 |
 | lane utilisation | 56% at the floorplan | 56.0% | 56.0% (the floorplan of 1.3) | own check |
-| outline, channels, SLVT, IR drop | as in 1.3 | kept; 8.10 um; lane 8.8%, top 1.5%; lane 0.49%, top 0.61% | kept; 8.10 um; lane 10.8%, top 1.5%; lane 0.49%, top 0.66% | s33, own checks |
+| outline, channels, SLVT, IR drop | as in 1.3 | kept; 8.10 um; lane 8.8%, top 1.5%; lane 0.49%, top 0.61% | kept; 8.10 um; lane 10.8%, top 1.5%; lane 0.49%, top 0.66% | s35, own checks |
 | scan shift, four-state reset, withdrawn macro | pass | pass | pass (the five new flops on chains) | own checks |
-| bench runs together | under 40 s (1.3's target) | 48.5 s lane, 41.2 s top (missed) | 40.3 s lane, 40.4 s top (37.3 and 38.7 s in s31, s32) | s33 |
+| bench runs together | under 40 s (1.3's target) | 48.5 s lane, 41.2 s top (missed) | 48.9 s lane, 62.2 s top, with the other checks beside them (40.3 and 40.4 s in s33; missed, listed) | s35 |
 
 
 | level | cells added | cells removed | cells resized | cells moved | nets rerouted | masks changed |
@@ -100,13 +98,15 @@ kept-header case and its fault on 1.3 and 1.4, the protocol model and its
 variants, the four metal-only attempts to their routed and compared layouts
 (timing alone, no sign-off), the functional ECO at both levels with its
 views, GDS and hand-off, the lane's and the top's whole sign-off with
-`--record` (s31, s32), and every own check on the ECO's databases (scan
-shift of every chain, four-state reset, targets, release targets, withdrawn
-macro, flat timing). `make signoff SIGNOFF_FLAGS=--release` from an empty build folder (s33, lane passed, top failed on its record figure only). Not run: crosstalk
-analysis. The bench cases of a core reset aimed at an event that waits for
-its header and of a pop of a full quarantine buffer in the cycle of a new
-header (design review, rows K-6 and K-7) came after s33 and have run in
-`make eco-bench` and `make eco-test-lane-checks`, not in sign-off.
+`--record` (s31, s34), every own check on the ECO's databases (scan shift
+of every chain, four-state reset, targets, release targets, withdrawn
+macro, flat timing), and `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout (s35). The bench cases of a core reset aimed at an event
+that waits for its header and of a pop of a full quarantine buffer in the
+cycle of a new header (design review, rows K-6 and K-7) ran in s35's bench
+and in `make eco-bench` and `make eco-test-lane-checks`. The frozen tables
+were tried once on bad layouts and failed on them (run record s34, s35).
+Not run: crosstalk analysis.
 
 To build release 1.3 again: `git checkout 8329c18`, then `make signoff` in
 that checkout, with an empty `build/`. Release 1.2 is commit `3606a8e`,
@@ -376,11 +376,6 @@ section above.
 
 ## What stays open
 
-- Release 1.4 is not signed off at the top: its release run s33 failed on
-  the `record` check alone, since the top's power was recorded in s32 without
-  the lanes (29.49 mW) and s33 measured the block (109.74 mW). The top's
-  `--record` run on the release build, then `make signoff
-  SIGNOFF_FLAGS=--release` from a clean checkout, remain.
 - Release 1.4 is a functional ECO, not the metal-only change that it aimed
   at: on the spares of 1.3 the fix missed setup by 224.3 ps at best (run
   record e02), and `signoff/pending` lists the target (`metal_only_eco`)
@@ -389,9 +384,11 @@ section above.
   the command's bench check of release 1.3's release run s29 (51.2 and
   54.8 s in s27 and s28), against that release's 40 s; release 1.2 took 17.7
   and 26.5 s. In release 1.4 they took 37.3 s (lane, s31) and 38.7 s
-  (top, s32), and 40.3 s (lane) and 40.4 s (top) in the release run
-  s33, read while other checks ran beside them, so the figure moves from run
-  to run; the row stays in `signoff/pending`. The clock gates cost
+  (top, s32), 40.3 s and 40.4 s in the release run s33, and 48.9 s and
+  62.2 s in the release run s35 with the two cases of design review rows K-6
+  and K-7 (about 0.3 s on an idle core), all read while other checks ran
+  beside them, so the figure moves from run to run; the row stays in
+  `signoff/pending`. The clock gates cost
   it: one run of the
   workload test on an idle core takes 5.07 s on the gated RTL and 2.68 s on
   the ungated RTL of commit `a0a9174`, with the command's own build, and
