@@ -224,7 +224,13 @@ Resets
 ``core_rst_n`` and ``fab_rst_n`` are asynchronous inputs, each synchronised
 inside the block. Each must be held low for at least 16 cycles of its own
 clock with that clock running. Either may be asserted alone or both
-together, and no order between them is required. The testbench checks each
+together, and no order between them is required. Neither pin needs to change
+in step with its clock. A pin reaches its synchroniser up to 800 ps after it
+changes, so a change less than 800 ps before a rising edge of its clock can be
+seen one edge later. The block therefore takes an AHB access whose address
+phase starts at the third rising edge of ``fab_clk`` after ``fab_rst_n`` rises,
+or later, and no port accepts a transfer at or after the fourth rising edge of
+``core_clk`` after ``core_rst_n`` falls. The testbench checks each
 reset alone and both together at that length. What each reset clears, when
 the ports take transfers again and how an AHB access in flight ends are given
 in *Interface of ASTRAGAL-PVE*, section Resets.

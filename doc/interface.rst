@@ -89,9 +89,11 @@ queues of the port, and restores the host's own CID outside this block. Slot
 is low from the cycle after a post is accepted until that post has taken
 effect, and while a sweep or a firmware access to the chain table runs. The
 transmit engine sends a command to the controller only once its post has
-taken effect. A post takes 9 to about 32 cycles, so the port takes at least
-one post every 32 cycles (34 million a second), well above the roughly
-12 million 4 KiB commands a second of a 400 Gb/s port.
+taken effect. A post takes 5 to 36 cycles, from the accepting edge to the
+first cycle with ``cmd_ready`` high, while no lane request holds its banks and
+the event queue has room, so the port takes a post at least every 37 cycles
+(29.7 million a second), well above the roughly 12 million 4 KiB commands a
+second of a 400 Gb/s port. Bank contention from the lanes adds to it.
 
 Event queue (``evt_``)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -204,7 +206,8 @@ code name           fatal fails when
 ==== ============== ===== ===================================================================
 
 A PDU on a queue whose context is quarantined, or that follows a fatal PDU of
-its queue in the lane, is dropped before any check, without an error code: nothing leaves,
+its queue and read its queue context before the lane set the quarantined bit,
+is dropped before any check, without an error code: nothing leaves,
 nothing is committed, no event is raised and no header is kept. It is counted
 in PDU_DROPPED.
 
@@ -256,7 +259,9 @@ bits      field   meaning
 [10:0]    queue   global queue of the command
 [15:11]   cid_hi  CID[15:11]
 [17:16]   state   0 free, 1 active, 2 failed, 3 retired
-[41:18]   offset  expected data offset of the next C2HData, in bytes
+[41:18]   offset  expected data offset of the next C2HData, in bytes, kept
+                  modulo 2^24, so a command moves at most 16 MiB; a C2HData
+                  with DATAO of 2^24 or more fails OFFSET
 [52:42]   next    next slot of the queue's chain
 [63:53]   prev    previous slot of the queue's chain
 ========= ======= ==========================================================
@@ -322,10 +327,12 @@ posted again or swept, so retires never wait for the chain unit.
 A sweep of queue ``q`` sets ``q``'s quarantined bit in the chain table when the
 request is taken, then walks the chain from head to tail. For each slot it
 reads the next link and applies ABORT. A slot that was active or failed gives
-an ABORT event (detail: the old state), and every slot becomes free. At the
-end the chain is emptied and SWEEP_DONE is raised. While the event queue is
-full the sweep waits. The chain unit holds at most one waiting sweep request
-per lane.
+an ABORT event (detail: the old state), and every slot becomes free, except an
+active or failed command into which firmware has written another queue. That
+command is left as it is, with no ABORT event, and the emptied chain no longer
+holds it. At the end the chain is emptied and SWEEP_DONE is raised. While the
+event queue is full the sweep waits. The chain unit holds at most one waiting
+sweep request per lane.
 
 Firmware releases a quarantined queue by clearing the quarantined bit in the
 lane's queue context and in the chain table word, after SWEEP_DONE.
@@ -404,8 +411,9 @@ next cycle (the bench's ``ddgst`` run measures it).
 Register map
 ------------
 
-Byte addresses on the AHB. Every register is 32 bits. Counters wrap, and a
-write of any value clears them.
+Byte addresses on the AHB. Every register is 32 bits. Bits that the tables do
+not name read 0, except bit 7 of a queue context, which is left open.
+Counters wrap, and a write of any value clears them.
 
 Fabric side
 ~~~~~~~~~~~
@@ -427,7 +435,9 @@ Until STATUS[0] is 1, every access to the addresses below ends with ERROR.
 address                          name             access meaning
 ================================ ================ ====== ==========================================
 0x01000                          TOP_STATUS       RO     [0] ready, [1] chain unit busy,
-                                                         [2] sweep running, [15:8] event count
+                                                         also while a sweep waits for the
+                                                         event queue, [2] sweep running,
+                                                         [15:8] event count
 0x01004                          TOP_CONFIG       RO     [7:0] EVQ_DEPTH
 0x01008                          POSTS            RW0    posts accepted, refused ones included
 0x0100C                          POSTS_REFUSED    RW0    posts refused
@@ -439,7 +449,7 @@ address                          name             access meaning
 0x12004 + 0x4000*L               QBUF_HEAD        RO     [5:0] index of the oldest entry
 0x12008 + 0x4000*L               QBUF_POP         WO     frees the oldest entry, if any
 0x1200C + 0x4000*L               QBUF_DROPPED     RW0    headers not kept for lack of room
-0x12010 + 0x4000*L               PDU_COUNT        RW0    PDUs received
+0x12010 + 0x4000*L               PDU_COUNT        RW0    PDUs received, dropped ones included
 0x12014 + 0x4000*L               PDU_FORWARDED    RW0    PDUs forwarded
 0x12018 + 0x4000*L               PDU_ERRORS       RW0    PDUs with an error code
 0x1201C + 0x4000*L               PDU_DROPPED      RW0    PDUs dropped on quarantined queues
@@ -449,7 +459,8 @@ address                          name             access meaning
                                                          (h = 1 holds bits [38:32] in [6:0])
 ================================ ================ ====== ==========================================
 
-RW0 means read, and a write clears. The PDU counters count at the PDU's
+RW0 means read, and a write clears. QBUF word w holds entry bytes 4w to
+4w+3, byte 4w in [7:0]. The PDU counters count at the PDU's
 verdict, and a PDU with a DDGST error counts as both forwarded and an error.
 LOOKUP_MAX holds 8 bits and stops at 255. A write of one half changes only that
 half. LOOKUP_MAX counts from the cycle in which a lookup request leaves the
@@ -474,6 +485,7 @@ RETIRE and a post of the same slot           the post is refused unless the RETI
 post and sweep of one queue                  in arrival order at the chain unit: a post taken
                                              before the sweep request is swept, one after it
                                              is refused
+lookup and a chain unit change of one slot   whichever the bank serves first
 two requests to one bank in one cycle        round robin among the requesters; each requester's
                                              requests complete in order
 firmware and a lane on one queue context     in either order; a PDU uses the word as read in
@@ -499,11 +511,14 @@ fab_rst_n       16 cycles of fab_clk,        every fab_clk register but the brid
                 with fab_clk running         address and data
 =============== ============================ ============================================
 
-Both reset pins are synchronised inside the block. A reset takes hold at the
-first rising edge of its clock after the pin falls and ends at the second
-rising edge after the pin rises. No port accepts a transfer at or after the
-third rising edge of ``core_clk`` after ``core_rst_n`` falls, and beats or
-posts accepted before that are lost with the reset.
+Both reset pins are asynchronous inputs, synchronised inside the block. A
+reset takes hold at the first rising edge of its clock after the pin falls and
+ends at the second rising edge after the pin rises. A pin reaches its
+synchroniser up to 800 ps after it changes, so where it changes less than
+800 ps before a rising edge of its clock, each of these edges may come one
+edge later. No port accepts a transfer at or after the fourth rising edge of
+``core_clk`` after ``core_rst_n`` falls, and beats or posts accepted before
+that are lost with the reset.
 
 The core side is ready once the reset has ended and all clearing has ended,
 about 2,060 cycles later. Until then ``rxN_ready`` and ``cmd_ready``
@@ -511,7 +526,7 @@ are 0, ``dmaN_valid`` and ``evt_valid`` are 0, and core-side AHB accesses end
 with ERROR once the fabric side has seen the core side not ready.
 
 During a fabric reset ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and no
-access is taken. An access whose address phase starts at the second rising
+access is taken. An access whose address phase starts at the third rising
 edge of ``fab_clk`` after ``fab_rst_n`` rises, or later, is taken normally.
 
 A fabric reset alone leaves the core side running. A core-side access in
@@ -523,6 +538,8 @@ A core reset alone leaves the fabric side running. A core-side access in
 flight waits through the reset and the clearing, and is then carried out
 once, as if issued at that time. New core-side accesses end with ERROR from
 the time the fabric side sees the core side not ready.
+
+When both resets overlap, a core-side access in flight is dropped.
 
 Contents of the quarantine buffers are not cleared, but every entry is free
 after a core reset.

@@ -30,21 +30,23 @@ commit response in the response register        15
 last beat released from the delay line          15
 =============================================== ========
 
-Latencies, rx handshake to dma handshake, with five-cycle lookups and
-commits. They were measured in a unit simulation of the lane against a top
-model (that testbench is not kept in the repository; the top-level testbench
-checks the stream behaviour). Since then the commit answer releases the last
-beat one cycle earlier, and the figures of PDUs that commit are one cycle
-lower than measured there:
+Latencies, rx handshake to dma handshake, on lane 0 of an idle block with the
+DMA ready, measured at the block's ports (run record d01):
 
-========================================== =========================== ======
-PDU                                        from                        cycles
-========================================== =========================== ======
-CapsuleResp, 2 beats                       first rx beat to dma beat   18
-CapsuleResp, 2 beats                       last rx beat to dma beat    17
-C2HData, digests on, any length            first rx beat to first dma  15
-C2HData, digests on, any length            last rx beat to last dma    15
-========================================== =========================== ======
+============================================= =========================== ======
+PDU                                           from                        cycles
+============================================= =========================== ======
+CapsuleResp, 2 beats                          first rx beat to dma beat   18
+CapsuleResp, 2 beats                          last rx beat to dma beat    17
+C2HData, digests on, PDO 28, DATAL 1 to 16    first rx beat to first dma  18
+C2HData, digests on, PDO 28, DATAL 1 to 16    last rx beat to last dma    16
+C2HData, digests on, PDO 28, DATAL 17 or more first rx beat to first dma  15
+C2HData, digests on, PDO 28, DATAL 17 or more last rx beat to last dma    15
+============================================= =========================== ======
+
+A larger PDO delays the first data beat, and the last by up to two cycles. At
+DATAL 64 to 1,001, PDO 32 gives 16 and 15 or 16 cycles, and PDO 128 gives 25
+and 16 or 17.
 
 The lookup round trip reads 5 in LOOKUP_MAX when uncontended. A commit leaves
 one cycle after the final verdict, and its answer releases the PDU's last beat
@@ -304,8 +306,9 @@ net of its own in synthesis.
 
 Rules decided here, where the interface specification leaves room:
 
-* A PDU on a quarantined queue, or after a fatal PDU of its queue, is dropped
-  before any check, DISABLED included.
+* A PDU on a quarantined queue, or after a fatal PDU of its queue with a
+  context read before the quarantined bit was set, is dropped before any
+  check, DISABLED included.
 * Events leave from ``lane_cmd``, which orders them with the commits and the
   sweep requests, each once its header is kept (release 1.4).
 * PDU_COUNT, PDU_FORWARDED, PDU_ERRORS and PDU_DROPPED count at the final

@@ -213,17 +213,18 @@ A post of CID ``c`` to queue ``q`` (slot ``s = c[10:0]``):
    covers ``q' = q``.
 
 ``cmd_ready`` rises again in the cycle after the job ends. Cycles from the edge
-at which the post is accepted to the first cycle with ``cmd_ready`` high,
-measured in the unit testbench:
+at which the post is accepted to the first cycle with ``cmd_ready`` high, with
+no lane request on the banks, measured at the block's ports (run record d01):
 
-=========================================================== ======
-post                                                        cycles
-=========================================================== ======
-free slot, empty chain                                      9
-free slot, appended to a chain                              13
-retired slot in the middle of another chain, then appended  32
-refused, quarantined queue                                  5
-=========================================================== ======
+============================================================================ ======
+post                                                                         cycles
+============================================================================ ======
+free slot, empty chain                                                       9
+free slot, appended to a chain                                               13
+retired slot in the middle of another chain, empty chain                     32
+retired slot in the middle of another chain, appended to a non-empty chain   36
+refused, quarantined queue                                                   5
+============================================================================ ======
 
 A sweep of queue ``q`` reads the table word, writes it back with the
 quarantined bit set, and then walks the chain from head to tail. For each slot

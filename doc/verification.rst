@@ -302,9 +302,11 @@ the first access after the fabric reset is taken, that core-side accesses
 end with ERROR until STATUS[0] rises, and that ready rises no earlier than
 2,048 cycles after the core reset. Throughout every run the bench checks
 that no ready or valid output is high from the third rising edge of the
-reset until 2,048 cycles after its release, that ``cmd_ready`` is low in
-the cycle after a post is accepted, that valid outputs hold their payload
-until taken, and that no handshake output is unknown after reset. Each run
+reset until 2,048 cycles after its release (the bench's reset pins reach
+their synchronisers without delay, so no reset edge comes one edge later
+there), that ``cmd_ready`` is low in the cycle after a post is accepted, that
+valid outputs hold their payload until taken, and that no handshake output is
+unknown after reset. Each run
 ends with all counters read and compared, and with the check that every
 posted command ended exactly once unless it is still active.
 
@@ -335,8 +337,10 @@ The workload run prints the three figures that sign-off reads.
 The workload run also checks the post rate (``post_rate``): the cycles from a
 post's acceptance to the cycle in which ``cmd_ready`` is seen high again,
 averaged over every post of the run, must be at most 32, and none may be below
-9. The chain unit is the limit of the workload's command supply, so the run
-posts the commands of its later phases before the data phase.
+9. The bound on the average is the bench's own. The specification gives no
+average, and a single post may take 36 cycles without contention. The chain
+unit is the limit of the workload's command supply, so the run posts the
+commands of its later phases before the data phase.
 
 The headers run measures the headers-only rate in four ways, each as cycles
 between the last beats of the 8th (16th with four lanes) and the last but 8th
@@ -375,7 +379,9 @@ measure                           run           target        measured
                                                 140.8
 ``header_pdu_cycles``             workload      at most 2.0   2.000
 ``lookup_cycles``                 workload      at most 5     5
-post rate, cycles per post        workload      9 to 32       31.2
+post rate, cycles per post        workload      at most 32    31.2
+                                                on average,
+                                                none below 9
 headers-only PDUs, one lane       headers       2.0           2.000
 headers-only PDUs, four lanes     headers       2.0           2.000
 on their own banks
@@ -633,9 +639,13 @@ What is not covered
 * Whether a PDU right behind one of the same command skips its lookup. The
   bench checks what the PDU sees, which is the same either way outside the
   free orders, and not the lookup itself.
-* The longest post. The workload checks the average and the shortest post
-  against 9 to 32 cycles. Single posts take up to about 42 cycles there,
-  while lane commits hold the banks.
+* A reset edge one edge late. The bench's reset pins reach their
+  synchronisers without delay, so the later edges that the interface
+  specification allows for a pin changing less than 800 ps before a clock
+  edge rest on the synchronisers and the constraints' 800 ps bound.
+* The longest post. The workload checks only the average against 32 cycles
+  and the shortest post against 9. Single posts take up to about 42 cycles
+  there, while lane commits hold the banks.
 * Direct writes in sign-off's runs. Its bench does not list the checker, and
   a flat netlist has no ``top_bank``, so there only the outputs are compared.
 * A direct commit that should have been a read-modify-write but finds the

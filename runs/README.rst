@@ -824,3 +824,14 @@ page.
      - 0
      - 40,175 / 37,678
      - -
+   * - d01
+     - 4918051
+     - pve_top
+     - directed simulation at the ports of the 1.4 RTL: posts 5 to 36 cycles with no lane traffic (36 for a retired middle slot appended to a non-empty chain), C2HData with digests at PDO 28 15 / 15 cycles from DATAL 17 and 18 / 16 below it (record d01)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

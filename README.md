@@ -436,6 +436,11 @@ section above.
   PDUs pass or the event port is held; the bench checks the full rate only
   after the bursts. What a release of a queue before its SWEEP_DONE does is
   unspecified, so no test makes one.
+- The bench's reset pins reach their synchronisers without delay, so a
+  reset edge one edge late, which the interface specification allows for a
+  pin that changes less than 800 ps before a clock edge, is never simulated.
+  The bench's post-rate bound (at most 32 cycles on average) is its own; the
+  specification gives 5 to 36 cycles for a single post without contention.
 - The kept-header case reads LANE_STATUS after it takes an event, so only a
   long stall or a poisoned PDU's last beat tells the two orders apart at
   the ports; the lane checker `event_header` checks the order exactly, but
