@@ -532,36 +532,12 @@ wire to the lane. We measure it in flat timing at FF: for each group, the
 earliest arrival at any of its pins in the four lanes, less that lane's mean
 register clock arrival. We keep 20 ps or a third of the figure, whichever is
 more, as margin for later layouts of either level and for the lane's own
-wire behind the pin, and round down to 5 ps. The budgets were derived on the
-release 1.0 layouts and, for ``lk_ready`` and ``sw_ready``, on a trial
-layout of release 1.1 whose lanes carried clock gates (run record s15_s20). The table also gives the figures of
-the release 1.1 layouts themselves (flat timing of commit f7a7126), whose
-top tree clocks the crossbar earlier: there ``lk_ready`` arrives 0.6 ps
-before its budget and ``lk_rsp*`` 1.0 ps after it, so the margin is used up
-on those two. Flat timing of the pair, which judges it, passes with +9.6 ps
-of hold at FF. The budgets were not lowered for the release, because the
-lane was signed off with them; the next layout of either level re-derives
-them (run record s15_s20).
-
-=============== =========================== ========== ========== ========== ==========
-lane inputs     driven from                 earliest   margin     minimum    earliest
-                                            arrival,   (ps)       input      arrival,
-                                            derivation            delay (ps) release
-                                            (ps, FF)                         1.1 (ps)
-=============== =========================== ========== ========== ========== ==========
-``rx_*``        block ports (TCP engine)    18.2       kept at 0  0          -1.1
-``dma_ready``   block port (DMA)            47.3       kept at 0  0          19.8
-``lk_rsp*``     crossbar registers          53.8       20.0       30         31.0
-``lk_ready``    crossbar registers          64.4       21.5       40         39.4
-``cm_rsp*``     crossbar registers          57.2       20.0       35         51.6
-``cm_ready``    crossbar registers          67.0       22.3       40         44.8
-``sw_ready``    chain unit                  60.2       20.1       40         53.4
-``ev_ready``    event queue                 59.1       20.0       35         52.6
-``mg_*``        management bridge           53.4       20.0       30         46.1
-``core_rst_n``  reset register of the top   57.7       20.0       35         42.1
-``lane_id``     constants in the top        none       \-         584        none
-``scan_in``     block ports                 66.5       kept at 0  0          37.5
-=============== =========================== ========== ========== ========== ==========
+wire behind the pin, and round down to whole ps. The arrivals move with each
+pair of layouts, because the lane's registers and the top's are clocked by
+two trees, so each budget is the lower of the derivations on the two layouts
+of release 1.3, and it holds for both. The summary below gives the figures
+in force, and the integration notes' table (Port budgets between the top and
+the lanes) gives both layouts' arrivals behind them.
 
 The slow corner gives larger figures, so the fast corner binds. The stream inputs and ``scan_in`` come from the block's own
 ports, where the block promises the chip no more than a minimum delay of 0,
@@ -579,10 +555,8 @@ change to the tree of either level moves them, so they must be measured
 again before they are relied on. ``make flat-timing`` prints them at each
 corner as ``lane input`` lines, with each lane's mean register arrival.
 Flat timing is also the check that the top keeps to them, since sign-off
-judges each level alone. With the lane laid out again to these budgets and
-the release top, it passed with +4.3 ps of hold at FF, at a quarantine SRAM
-address inside the lanes, and every lane input kept at least 35 ps of hold
-(run r08).
+judges each level alone. On the released pair it passes with +7.6 ps of hold
+at FF (run s35).
 
 Summary
 ~~~~~~~
@@ -611,25 +585,25 @@ Summary
    * - ``lk_*``, ``cm_*``
      - east
      - 584
-     - 30 (``lk_rsp*``), 35 (``cm_rsp*``)
+     - 27 (``lk_rsp*``), 48 (``cm_rsp*``)
      - 584
      - registered both sides, lane keeps 300
    * - ``lk_ready``, ``cm_ready``
      - east
      - 400
-     - 70, 40
+     - 44, 33
      -
      - registers of the crossbar, about 200 ps to the lane
    * - ``sw_*``, ``ev_*``, ``mg_*``, ``lane_ready``
      - east
      - 584
-     - 50, 35, 30
+     - 73, 77, 73
      - 584
      - registered in the top
    * - ``core_rst_n``, ``lane_id``
      - east
      - 584
-     - 35, 584
+     - 23, 584
      -
      - registers of the top, constants
    * - ``scan_in``, ``scan_out`` (shift)

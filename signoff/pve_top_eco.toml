@@ -11,14 +11,13 @@ synth = "build/eco/pve_top/synth/synth.v"
 def = "build/eco/pve_top/15_final.def"
 gds = "build/eco/pve_top/pve_top.gds"
 
-# against the signed-off layout of release 1.2, written by
-# scripts/release_abstract.py (make release-abstracts)
-# The top of release 1.3 as it stands, timed again with the lanes of release 1.4
+# the top held against its own layout of release 1.3, with the lanes of the
+# functional ECO placed in it
 [frozen]
 start = "build/pve_top/12_eco.def"
 keep = ["netlist", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "Release 1.4 changes the lanes in metal alone, inside their outline and with their pins kept. The top's own cells, wires and vias stay those of release 1.3; its GDS takes the lanes' new layout and its timing their new views."
+reason = "Release 1.4 is a functional ECO of the lanes, with new cells in each lane and every lane mask changed, inside the lanes' outline and with their pins kept. The top is held against its release 1.3 layout, so its own cells, wires and vias stay as they were; its GDS takes the lanes' new layout and its timing their new views."
 
 [[mode]]
 name = "func"
