@@ -329,7 +329,8 @@ Resets
 
 ``top_rst`` passes each reset pin through a two-stage reset synchroniser
 (``cell_reset_sync``), whose flops are cleared asynchronously by the pin and
-released two edges of their own clock after it rises. These are the only
+released two edges of their own clock after the pin's rise reaches them, up
+to 800 ps after it changes at the port. These are the only
 asynchronous clears in the design. One register per lane and one per group of
 top units (crossbar, banks, chain unit, the rest) carries the core reset on,
 so every lane and unit sees a registered synchronous reset, three edges after
@@ -340,8 +341,9 @@ each lane's ``rx_ready`` and ``rx_valid`` with the core-side ready, because the
 top's chain table clear outlasts the lanes' own.
 
 The fabric registers take the synchronised fabric reset. The slave is
-therefore still in reset for two edges after ``fab_rst_n`` rises, and the
-interface specification gives the first edge at which an access is taken.
+therefore still in reset for two edges after the rise of ``fab_rst_n``
+reaches its synchroniser, and the interface specification gives the first
+edge at which an access is taken.
 
 Clock gating
 ------------
