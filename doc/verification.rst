@@ -306,9 +306,9 @@ reset until 2,048 cycles after its release (the bench's reset pins reach
 their synchronisers without delay, so no reset edge comes one edge later
 there), that ``cmd_ready`` is low in the cycle after a post is accepted, that
 valid outputs hold their payload until taken, and that no handshake output is
-unknown after reset. Each run
-ends with all counters read and compared, and with the check that every
-posted command ended exactly once unless it is still active.
+unknown after reset. Each run ends with all counters read and compared, and
+with the check that every posted command ended exactly once unless it is
+still active.
 
 Figures
 -------
@@ -639,10 +639,9 @@ What is not covered
 * Whether a PDU right behind one of the same command skips its lookup. The
   bench checks what the PDU sees, which is the same either way outside the
   free orders, and not the lookup itself.
-* A reset edge one edge late. The bench's reset pins reach their
-  synchronisers without delay, so the later edges that the interface
-  specification allows for a pin changing less than 800 ps before a clock
-  edge rest on the synchronisers and the constraints' 800 ps bound.
+* A reset edge one edge late, which the bench's reset pins, without delay
+  to their synchronisers, never give. Those edges rest on the synchronisers
+  and the constraints' 800 ps bound.
 * The longest post. The workload checks only the average against 32 cycles
   and the shortest post against 9. Single posts take up to about 42 cycles
   there, while lane commits hold the banks.
