@@ -33,6 +33,25 @@ $$($(1)_ECO_DIR)/compare/changes.txt: $$(call hashes,$$($(1)_DIR)/synth/synth.v 
 	    mv $$@.part $$@; \
 	fi
 eco-compare-$(1): $$($(1)_ECO_DIR)/compare/changes.txt
-.PHONY: eco-compare-$(1)
+
+# The list's check on a bad input: the same job with a search budget too
+# small to decide every point has to fail as incomplete.
+test-eco-compare-$(1): $$($(1)_ECO_DIR)/compare/changes.txt
+	@test -f $$($(1)_ECO_DIR)/compare/run/job.yaml || { echo "test-eco-compare-$(1): $(1)'s netlist did not change, so no job to test"; exit 1; }
+	@rm -rf $$($(1)_ECO_DIR)/compare_bad && mkdir -p $$($(1)_ECO_DIR)/compare_bad/run
+	@cp -r $$($(1)_ECO_DIR)/compare/run/in $$($(1)_ECO_DIR)/compare/run/job.yaml $$($(1)_ECO_DIR)/compare/run/registers.txt \
+		$$($(1)_ECO_DIR)/compare_bad/run/
+	@echo "budget_steps: 1000" >> $$($(1)_ECO_DIR)/compare_bad/run/job.yaml
+	@cd $$$$(realpath $$($(1)_ECO_DIR)/compare_bad/run) && { $(PIN) eqcheck --config job.yaml > run.log 2>&1; echo $$$$? > exit_code; }
+	@if tclsh tools/eco_compare_points.tcl $$($(1)_ECO_DIR)/compare_bad/run $$($(1)_ECO_DIR)/compare_bad/changes.txt \
+		> $$($(1)_ECO_DIR)/compare_bad/check.log 2>&1; then \
+	    echo "test-eco-compare-$(1): the check passed a bad input"; exit 1; \
+	elif grep -q '^eco compare: the list of differences is incomplete' $$($(1)_ECO_DIR)/compare_bad/check.log; then \
+	    head -1 $$($(1)_ECO_DIR)/compare_bad/check.log; \
+	    echo "test-eco-compare-$(1): the check failed on the bad input, as it must"; \
+	else \
+	    cat $$($(1)_ECO_DIR)/compare_bad/check.log; echo "test-eco-compare-$(1): the check failed for another reason"; exit 1; \
+	fi
+.PHONY: eco-compare-$(1) test-eco-compare-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_compare_rules,$(level))))

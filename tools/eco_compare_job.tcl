@@ -105,7 +105,8 @@ puts $job "clock: [quoted $clocks]"
 if {[llength $clocks] > 1} {
     puts $job "control_rule: off"
 }
-puts $job "max_reported_differences: 100000"
+# one sweep that decides every compare point and names each one left
+puts $job "search: points"
 puts $job "report_json: 'report.json'"
 puts $job "log_file: 'eqcheck.log'"
 puts $job "threads: $threads"

@@ -1,8 +1,14 @@
 # Tool commands of the flow. Only this folder names the tools.
 
 THREADS ?= 8
-# CPUs that our jobs are pinned to
-CPUS ?= 7-14
+# CPUs that our jobs are pinned to: by default the last THREADS of those that
+# make may use (7 to 14 on a machine of 15), or all of them on a smaller one
+ifndef CPUS
+CPUS := $(shell python3 -c 'import os, sys; print(",".join(map(str, sorted(os.sched_getaffinity(0))[-int(sys.argv[1]):])))' $(THREADS))
+endif
+ifeq ($(strip $(CPUS)),)
+$(error no CPUs to pin the jobs to)
+endif
 PIN = taskset -c $(CPUS)
 
 SYNTH_EFFORT ?= medium
