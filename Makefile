@@ -103,17 +103,22 @@ release-abstracts:
 
 # Every level from a clean checkout: release 1.3's layouts from their
 # sources, the ECO of release 1.4 on them (eco/, flow/eco.mk) with its views,
-# GDS and hand-off, then the sign-off of the lane's ECO, of the top's, and
-# the project's own checks on the ECO's databases and patched RTL. The
-# commands run even when an earlier one fails, and make fails if any did.
-# SIGNOFF_FLAGS=--release gives the release bars.
+# GDS and hand-off, then the sign-off of every configuration whose figures
+# runs/signoff.csv records: release 1.3's lane and top, on which the ECO
+# starts, then the lane's ECO and the top's. Then the project's own checks on
+# the ECO's databases and patched RTL, and the ECO comparison's check on a bad
+# input. The commands run even when an earlier one fails, and make fails if
+# any did. SIGNOFF_FLAGS=--release gives the release bars.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-signoff: $(foreach level,$(LEVELS),eco-$(level)-final) power-sources
+SIGNOFF_CONFIGS = pve_lane pve_top pve_lane_eco pve_top_eco
+signoff: $(foreach level,$(LEVELS),eco-$(level) gds-$(level) eco-$(level)-final) views-pve_lane power-sources
 	status=0; \
-	signoff run signoff/pve_lane_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/pve_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) eco-signoff-checks || status=1; \
+	$(MAKE) test-eco-compare-pve_lane || status=1; \
 	exit $$status
 
 # the project's own checks on the ECO's databases and patched RTL
