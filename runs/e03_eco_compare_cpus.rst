@@ -1,0 +1,59 @@
+e03: the ECO's netlist comparison on few CPUs
+=============================================
+
+``make signoff`` from a clean checkout of ``f1a19a4`` stopped at the lane's
+ECO comparison on other machines: the list of changed registers was
+incomplete, so its check failed (``eco compare: the list of differences is
+incomplete``) and no configuration was signed off. On this machine the same
+step passed. We ran the comparison's job of that commit (``make
+eco-compare-pve_lane``: release 1.3's lane netlist against release 1.4's,
+registers paired by name, 27,047 compare points, 50 of them different) again
+by hand in copies of its folder, with ``taskset`` and the job's thread count
+changed, and read each report. "Threads used" is the figure that the checker
+reports: the smaller of the job's threads and the CPUs it may use. Make's default ``CPUS`` was then 7-14, so on a machine of 8
+CPUs the job's 8 threads ran on CPU 7 alone.
+
+The job of ``f1a19a4`` asks for every difference:
+
+============================ =========== ========= ============ ===============
+CPUs, job threads            threads     listed    cut short    points left
+                             used                               undecided
+============================ =========== ========= ============ ===============
+1, 8 (as on 8 CPUs)          1           49        yes          26,998
+1, 1                         1           49        yes          26,998
+3, 1                         1           50        yes          3,190
+8, 1                         1           50        yes          3,192
+2, 2 (two runs)              2           50, 50    yes, yes     160, 42
+2, 8 (two runs)              2           50, 50    no, yes      0, 42
+3, 3 (two runs)              3           50, 50    no, no       0, 0
+8, 4                         4           50        no           0
+7, 16                        7           50        no           0
+8, 8 (as make signoff here)  8           50        no           0
+============================ =========== ========= ============ ===============
+
+How far the checker's listing of differences gets depends on the threads it
+has, and on two it changes from run to run. The job now asks for one sweep
+of the compare points, which decides each point and names every one left as
+differing or open (``tools/README.rst``):
+
+===================================== ========= ========= ====== ==============
+CPUs, job threads                     threads   differ    open   wall (s)
+                                      used
+===================================== ========= ========= ====== ==============
+1, 1                                  1         50        0      21.9
+2, 2                                  2         50        0      11.5
+1, 8, three jobs on the same CPU      1         50        0      70.1 to 70.5
+8, 8                                  8         50        0      9.0
+1 (``make eco-compare-pve_lane        1         50        0      15.1
+CPUS=7 THREADS=8``)
+===================================== ========= ========= ====== ==============
+
+Each sweep named the same 50 points as the full listing on 8 CPUs, and the
+``make`` run on one CPU wrote the same list of changes, byte for byte, as the
+former job on 8 (45 registers with a new next state, 5 added). The same job
+with a step budget of 1 or 1,000 leaves 4,300 points open and none
+found different; ``make test-eco-compare-pve_lane`` runs it with 1,000 and
+the list's check fails on it as incomplete.
+
+Not run: the whole flow on a machine of fewer than 15 CPUs; the top's
+comparison, whose netlist the ECO does not change.

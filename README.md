@@ -462,7 +462,9 @@ OpenROAD-flow-scripts' ASAP7 platform, Verilator, Yosys, KLayout, OpenSTA,
 OpenROAD (for pictures), rumur for the model check, and the synthesis,
 layout, simulation and equivalence tools listed in `tools/README.rst`.
 Every package that the specification names was available on this machine,
-so none was replaced. Everything builds into `build/`.
+so none was replaced. Everything builds into `build/`. Each tool runs with
+8 threads (`THREADS`), pinned to the last 8 of the CPUs that make may use, or
+to all of them on a smaller machine (`CPUS`, `tools/README.rst`).
 
 | command | what it does |
 |---|---|
@@ -472,7 +474,8 @@ so none was replaced. Everything builds into `build/`.
 | `make model`, `make model-variants` | the protocol model check (outside CI), and the variants that each must fail, the 1.1 mark rule, the 1.1 top and the 1.3 event order among them |
 | `make eco-pve_lane-final`, `make eco-pve_top-final` | release 1.4's ECO of a level (patches in `eco/`) on the level's 1.3 database: the patch found on the routed netlist, new cells, route, repair, last stage, views, GDS, pictures, cells by class and hand-off into `build/eco/` |
 | `make eco-metal-pve_lane`, `make test-eco-metal-compare-pve_lane` | the same patch on the spare cells in metal alone (the attempts of run record e02), routed on M2 to M4 and compared with the 1.3 DEF, and the comparison failing on a moved M5 wire |
-| `make signoff` | from a clean checkout: both levels of release 1.3 to their routed databases, release 1.4's ECO with its views, GDS and hand-off, the sign-off of both ECO configurations (`SIGNOFF_FLAGS=--release` for the release bars) and the project's own checks on the ECO's databases |
+| `make signoff` | from a clean checkout: both levels of release 1.3 to their routed databases, release 1.4's ECO with its views, GDS and hand-off, the sign-off of all four configurations, release 1.3's lane and top and then the ECO's lane and top (`SIGNOFF_FLAGS=--release` for the release bars), the project's own checks on the ECO's databases and the ECO comparison's check on a bad input |
+| `make eco-compare-LEVEL`, `make test-eco-compare-LEVEL` | the registers whose next state release 1.4 changes, from one sweep of the equivalence checker over release 1.3's netlist against 1.4's, and the list's check failing on the same job with too small a step budget |
 | `make release-targets-LEVEL`, `make test-release-targets-LEVEL` | the release's cell and buffer targets from the routed cell classes, and the same check failing on a report with too many buffers |
 | `make congestion-LEVEL`, `make cell-classes-LEVEL`, `make read-paths-LEVEL` | congestion map of the first global-route pass, routed cells by class, SRAM read paths at SS |
 | `make power-breakdown-LEVEL`, `make clock-gates-LEVEL` | power of the last sign-off run by group and unit, clock gates and the registers they cover |
