@@ -846,3 +846,14 @@ page.
      - -
      - -
      - -
+   * - s36
+     - da7e3db
+     - both
+     - make signoff --release from a clean checkout and an empty build folder, now with release 1.3's lane and top before the ECO's: SIGNOFF PASS for all four (lane 31, top 32, lane ECO 31, top ECO 32 passed), every own check PASS, the comparison's check failing on its bad input, no tracked file changed; bench runs 69.8, 50.5, 47.0 and 52.6 s (record s36)
+     - +17.4
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 40,175 / 37,678
+     - -

@@ -50,6 +50,20 @@ power, which s32 had left out, so s33 failed the top on its record check
 alone). The figures below are those of s35 unless a row says otherwise
 (run records s30 to s33 and s34, s35).
 
+`make signoff` now signs off all four configurations whose figures are
+recorded: release 1.3's lane and top, on which the ECO starts, and then the
+ECO's lane and top. The release run s36, `make signoff
+SIGNOFF_FLAGS=--release` in a clean checkout of `da7e3db` with an empty
+build folder, gave SIGNOFF PASS for each of the four (31, 32, 31 and 32
+checks passed), passed every own check on the ECO's databases and changed
+no tracked file; its timing, power, coverage and mutant figures are those of
+s29 and s35 (run record s36). Against `e7bb0dd` that commit changes no
+design, constraint or layout script: the ECO's netlist comparison is one
+sweep of the compare points, whose list of changed registers no longer
+depends on how many CPUs the machine gives it (run record e03), jobs are
+pinned to the CPUs that the machine has, and `make signoff` signs off the
+two 1.3 configurations too.
+
 | target of release 1.4 | limit | release 1.3 | release 1.4 | run |
 |---|---|---|---|---|
 | kept-header case (`ddgst` run) | fails on 1.3, passes on 1.4 | fails (20 misses) | passes, lane and top | s35, verification notes |
@@ -75,7 +89,7 @@ alone). The figures below are those of s35 unless a row says otherwise
 | lane utilisation | 56% at the floorplan | 56.0% | 56.0% (the floorplan of 1.3) | own check |
 | outline, channels, SLVT, IR drop | as in 1.3 | kept; 8.10 um; lane 8.8%, top 1.5%; lane 0.49%, top 0.61% | kept; 8.10 um; lane 10.8%, top 1.5%; lane 0.49%, top 0.66% | s35, own checks |
 | scan shift, four-state reset, withdrawn macro | pass | pass | pass (the five new flops on chains) | own checks |
-| bench runs together | under 40 s (1.3's target) | 48.5 s lane, 41.2 s top (missed) | 48.9 s lane, 62.2 s top, with the other checks beside them (40.3 and 40.4 s in s33; missed, listed) | s35 |
+| bench runs together | under 40 s (1.3's target) | 48.5 s lane, 41.2 s top (missed) | 48.9 s lane, 62.2 s top, with the other checks beside them (40.3 and 40.4 s in s33, 47.0 and 52.6 s in s36; missed, listed) | s35 |
 
 
 | level | cells added | cells removed | cells resized | cells moved | nets rerouted | masks changed |
@@ -387,8 +401,9 @@ section above.
   (top, s32), 40.3 s and 40.4 s in the release run s33, and 48.9 s and
   62.2 s in the release run s35 with the two cases of design review rows K-6
   and K-7 (about 0.3 s on an idle core), all read while other checks ran
-  beside them, so the figure moves from run to run; the row stays in
-  `signoff/pending`. The clock gates cost
+  beside them, so the figure moves from run to run (the release run s36
+  read 69.8 and 50.5 s for release 1.3's lane and top, and 47.0 and 52.6 s
+  for release 1.4's); the row stays in `signoff/pending`. The clock gates cost
   it: one run of the
   workload test on an idle core takes 5.07 s on the gated RTL and 2.68 s on
   the ungated RTL of commit `a0a9174`, with the command's own build, and
