@@ -55,5 +55,15 @@ with a step budget of 1 or 1,000 leaves 4,300 points open and none
 found different; ``make test-eco-compare-pve_lane`` runs it with 1,000 and
 the list's check fails on it as incomplete.
 
-Not run: the whole flow on a machine of fewer than 15 CPUs; the top's
-comparison, whose netlist the ECO does not change.
+With ``CPUS`` now taken from the CPUs that make may use, ``taskset -c 0-3
+make eco-pve_lane-final`` in a clean checkout of ``1b9bca9`` with an empty
+build folder stood in for a machine of four CPUs: the lane's 1.3 layout, the
+comparison (four threads used, 45 changed and 5 added, as above) and the
+ECO to its views, GDS and hand-off, in 446 s, exit 0. Its 1.3 and ECO DEF
+files, both synthesized netlists, the ECO's database and the list of changes
+are byte for byte those of the release run s36 on 8 CPUs, and its GDS differs
+only in the dates of its library and structure headers.
+
+Not run: the whole of ``make signoff`` on fewer CPUs (the top's layout and
+the four sign-offs); the top's comparison, whose synthesized netlist the ECO
+does not change.
