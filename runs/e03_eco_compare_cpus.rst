@@ -1,17 +1,15 @@
 e03: the ECO's netlist comparison on few CPUs
 =============================================
 
-``make signoff`` from a clean checkout of ``f1a19a4`` stopped at the lane's
-ECO comparison on other machines: the list of changed registers was
-incomplete, so its check failed (``eco compare: the list of differences is
-incomplete``) and no configuration was signed off. On this machine the same
-step passed. We ran the comparison's job of that commit (``make
-eco-compare-pve_lane``: release 1.3's lane netlist against release 1.4's,
-registers paired by name, 27,047 compare points, 50 of them different) again
-by hand in copies of its folder, with ``taskset`` and the job's thread count
-changed, and read each report. "Threads used" is the figure that the checker
-reports: the smaller of the job's threads and the CPUs it may use. Make's default ``CPUS`` was then 7-14, so on a machine of 8
-CPUs the job's 8 threads ran on CPU 7 alone.
+The ECO's netlist comparison (``make eco-compare-pve_lane``: release 1.3's
+lane netlist against release 1.4's, registers paired by name, 27,047 compare
+points, 50 of them different) was run by hand in copies of its folder, with
+``taskset`` and the job's thread count changed, and each report was read:
+first the job of commit ``f1a19a4``, which asks for every difference, then
+the job that ``make`` writes now, one sweep of the compare points. "Threads
+used" is the figure that the checker reports: the smaller of the job's
+threads and the CPUs it may use. Make's default ``CPUS`` at ``f1a19a4`` was
+7-14, so on a machine of 8 CPUs the job's 8 threads ran on CPU 7 alone.
 
 The job of ``f1a19a4`` asks for every difference:
 
@@ -32,9 +30,9 @@ CPUs, job threads            threads     listed    cut short    points left
 ============================ =========== ========= ============ ===============
 
 How far the checker's listing of differences gets depends on the threads it
-has, and on two it changes from run to run. The job now asks for one sweep
-of the compare points, which decides each point and names every one left as
-differing or open (``tools/README.rst``):
+has, and on two it changes from run to run; with a list cut short, the
+list's check fails as incomplete. The sweep decides each point and names
+every one left as differing or open (``tools/README.rst``):
 
 ===================================== ========= ========= ====== ==============
 CPUs, job threads                     threads   differ    open   wall (s)
@@ -55,7 +53,7 @@ with a step budget of 1 or 1,000 leaves 4,300 points open and none
 found different; ``make test-eco-compare-pve_lane`` runs it with 1,000 and
 the list's check fails on it as incomplete.
 
-With ``CPUS`` now taken from the CPUs that make may use, ``taskset -c 0-3
+With ``CPUS`` taken from the CPUs that make may use, ``taskset -c 0-3
 make eco-pve_lane-final`` in a clean checkout of ``1b9bca9`` with an empty
 build folder stood in for a machine of four CPUs: the lane's 1.3 layout, the
 comparison (four threads used, 45 changed and 5 added, as above) and the

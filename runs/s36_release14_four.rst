@@ -2,10 +2,11 @@ s36: the release run with all four configurations
 =================================================
 
 s36 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit
-``da7e3db`` with an empty build folder. Against the release run s35 (commit
-``e7bb0dd``), ``make signoff`` now signs off release 1.3's lane and top, on
-whose routed databases the ECO starts, before the ECO's lane and top, and the
-ECO's netlist comparison is one sweep of the compare points (run record e03).
+``da7e3db`` with an empty build folder. At that commit ``make signoff`` signs
+off release 1.3's lane and top, on whose routed databases the ECO starts,
+before the ECO's lane and top, and the ECO's netlist comparison is one sweep
+of the compare points (run record e03); the release run s35 (commit
+``e7bb0dd``) signed off the ECO's two alone.
 No design, constraint or layout script changed. It took 167 minutes and ended
 with exit status 0 and no tracked file changed::
 

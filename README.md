@@ -59,10 +59,10 @@ checks passed), passed every own check on the ECO's databases and changed
 no tracked file; its timing, power, coverage and mutant figures are those of
 s29 and s35 (run record s36). Against `e7bb0dd` that commit changes no
 design, constraint or layout script: the ECO's netlist comparison is one
-sweep of the compare points, whose list of changed registers no longer
-depends on how many CPUs the machine gives it (run record e03), jobs are
-pinned to the CPUs that the machine has, and `make signoff` signs off the
-two 1.3 configurations too.
+sweep of the compare points, whose list of changed registers was the same
+on 1, 2, 4 and 8 CPUs (run record e03), jobs are pinned to the CPUs that
+the machine has, and `make signoff` signs off the two 1.3 configurations
+too.
 
 | target of release 1.4 | limit | release 1.3 | release 1.4 | run |
 |---|---|---|---|---|
