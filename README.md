@@ -412,6 +412,10 @@ section above.
   no cost in power (18.15 mW a lane, 40,899 placed cells spares apart), but
   read 42 s in the command's check on an idle machine (run record b01); the
   command only notes the time, and neither release changes the gates.
+- `make signoff` has run whole only on this machine's 15 CPUs (run s36). On
+  four, only the lane's 1.3 layout and its ECO were built, with the same
+  databases (run record e03); the top's layout and the four sign-offs have
+  not run on fewer CPUs.
 - The lane's copies of the two digests' logic (1,717 cells) leave the 1.3
   cones in place: they read their inputs and drive nothing, so they still
   switch and leak (the lane's power rose from 18.61 to 20.06 mW).
