@@ -50,7 +50,7 @@ power, which s32 had left out, so s33 failed the top on its record check
 alone). The figures below are those of s35 unless a row says otherwise
 (run records s30 to s33 and s34, s35).
 
-`make signoff` now signs off all four configurations whose figures are
+`make signoff` signs off all four configurations whose figures are
 recorded: release 1.3's lane and top, on which the ECO starts, and then the
 ECO's lane and top. The release run s36, `make signoff
 SIGNOFF_FLAGS=--release` in a clean checkout of `da7e3db` with an empty
