@@ -838,7 +838,7 @@ page.
    * - e03
      - f1a19a4
      - pve_lane
-     - the ECO's netlist comparison by hand on 1 to 8 CPUs: the job that lists every difference stopped short with one or two threads (26,998 points undecided on one CPU), so its check failed; one sweep of the points named the same 50 points, none open, on 1, 2 and 8 CPUs (record e03)
+     - the ECO's netlist comparison by hand on 1 to 8 CPUs: the job that lists every difference stopped short with one or two threads (26,998 points undecided on one CPU), so its check failed; one sweep of the points named the same 50 points, none open, on 1, 2, 4 and 8 CPUs, and the lane built on four CPUs gave the databases of s36 (record e03)
      - -
      - -
      - -
